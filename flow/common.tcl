@@ -94,3 +94,61 @@ proc write_stage {stage} {
   write_db $build/$stage.odb
   write_def $build/$stage.def
 }
+
+# Supply vias that the grid drops onto an SRAM's M4 supply pins next to its
+# signal pins: the SRAMs' own layouts are empty, so the via's M4 pad stands
+# alone in the GDS, and a pad closer than the M4 spacing (40 nm) to the end
+# of a signal pin's wire breaks M4.S.2. Each supply pin keeps its other vias.
+proc clear_supply_vias_at_sram_pins {} {
+  global srams
+  set block [ord::get_db_block]
+  set spacing [ord::microns_to_dbu 0.040]
+  set reach [ord::microns_to_dbu 0.100]
+  # each SRAM's outline, widened by the reach, with its signal pins
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $srams [[$inst getMaster] getName]] < 0} continue
+    set outline [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      lappend pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    }
+    lappend macros [list [expr {[$outline xMin] - $reach}] [expr {[$outline yMin] - $reach}] \
+      [expr {[$outline xMax] + $reach}] [expr {[$outline yMax] + $reach}] $pins]
+  }
+  set removed 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set near 0
+        foreach shape [$box getViaBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
+          set x0 [$shape xMin]; set y0 [$shape yMin]
+          set x1 [$shape xMax]; set y1 [$shape yMax]
+          foreach macro $macros {
+            lassign $macro mx0 my0 mx1 my1 pins
+            if {$x1 < $mx0 || $x0 > $mx1 || $y1 < $my0 || $y0 > $my1} continue
+            foreach pin $pins {
+              lassign $pin px0 py0 px1 py1
+              if {$y0 >= $py1 || $y1 <= $py0} continue
+              if {max($x0 - $px1, $px0 - $x1) < $spacing} { set near 1; break }
+            }
+            if {$near} break
+          }
+          if {$near} break
+        }
+        if {$near} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "supply vias cleared next to SRAM signal pins: $removed"
+  return $removed
+}

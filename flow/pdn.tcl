@@ -25,6 +25,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+clear_supply_vias_at_sram_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 
