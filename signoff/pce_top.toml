@@ -86,10 +86,10 @@ reason = "command and write data are held on the ring side while the request is 
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement, the top's own segment between u_slice1 and u_slice2; a slice's scan_in reaches only the scan data input of its first flops, so with scan_en low it is not read, which the slice's own equiv and rtl checks prove"
 
 [[allow]]
 what = "latch"
