@@ -4,6 +4,7 @@
     "rtl/pce_pkg.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_sync2.sv",
+    "rtl/pce_check_enable.sv",
     "rtl/pce_sram_sp_128x64.sv",
     "rtl/pce_sram_rf_128x64.sv",
     "rtl/pce_hash.sv",

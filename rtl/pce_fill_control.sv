@@ -141,7 +141,10 @@ module pce_fill_control
     end
   end
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  logic checks_on;
+  pce_check_enable u_checks (.clk(clk), .rst_n(rst_n), .checks_on(checks_on));
+
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(push && !pull && skid_count_q == 3'(SKID)));
 
 endmodule

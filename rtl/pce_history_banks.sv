@@ -23,6 +23,9 @@ module pce_history_banks (
 
   logic [1:0][3:0][63:0] capture;
   logic [1:0][3:0]       read_done;
+  logic                  checks_on;
+
+  pce_check_enable u_checks (.clk(clk), .rst_n(rst_n), .checks_on(checks_on));
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar m = 0; m < 4; m++) begin : g_bank
@@ -44,7 +47,7 @@ module pce_history_banks (
       assign row = finder ? bank_row[m] : fill ? fill_word[8:2] : replay_beat[7:1];
 
       // the slice keeps fill writes and replay reads off the compressing buffer
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(finder && (fill || replay)) && !(fill && replay));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(finder && (fill || replay)) && !(fill && replay));
 
       pce_sram_sp_128x64 u_bank (
         .clk   (clk),

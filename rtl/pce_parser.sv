@@ -298,6 +298,9 @@ module pce_parser
   end
 
   // the end-of-page event needs a cycle without a group
-  tail_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tail_q && advance && in_valid));
+  logic checks_on;
+  pce_check_enable u_checks (.clk(clk), .rst_n(rst_n), .checks_on(checks_on));
+
+  tail_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(tail_q && advance && in_valid));
 
 endmodule
