@@ -7,6 +7,9 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set clk_ref [at_mean_arrival clk]
+# Minimum delay of the clk inputs: 0 in sign-off. The layout constraints may
+# ask for hold margin against an earlier edge (pce_top.flow.sdc).
+set clk_input_min [expr {[info exists ::pce_input_hold_margin] ? -$::pce_input_hold_margin : 0}]
 set ring_ref [at_mean_arrival ring_clk]
 
 set host_in [get_ports {host_dsc_valid host_dsc_data[*] host_req_ready host_pgd_valid host_pgd_slot[*]
@@ -32,13 +35,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 if {$pce_mode eq "func"} {
   # host DMA ports
   set_input_delay {*}$clk_ref -max 400 $host_in
-  set_input_delay {*}$clk_ref -min 0 $host_in
+  set_input_delay {*}$clk_ref -min $clk_input_min $host_in
   set_output_delay {*}$clk_ref -max 400 $host_out
   set_output_delay {*}$clk_ref -min 0 $host_out
 
   # link
   set_input_delay {*}$clk_ref -max 450 $link_in
-  set_input_delay {*}$clk_ref -min 0 $link_in
+  set_input_delay {*}$clk_ref -min $clk_input_min $link_in
   set_output_delay {*}$clk_ref -max 450 $link_out
   set_output_delay {*}$clk_ref -min 0 $link_out
 
@@ -50,9 +53,9 @@ if {$pce_mode eq "func"} {
 
   # scan
   set_input_delay {*}$clk_ref -max 400 [get_ports scan_en]
-  set_input_delay {*}$clk_ref -min 0 [get_ports scan_en]
+  set_input_delay {*}$clk_ref -min $clk_input_min [get_ports scan_en]
   set_input_delay {*}$clk_ref -max 400 $scan_in_clk
-  set_input_delay {*}$clk_ref -min 0 $scan_in_clk
+  set_input_delay {*}$clk_ref -min $clk_input_min $scan_in_clk
   set_input_delay {*}$ring_ref -max 2000 [get_ports {scan_in[8]}]
   set_input_delay {*}$ring_ref -min 0 [get_ports {scan_in[8]}]
   set_output_delay {*}$clk_ref -max 400 $scan_out_clk

@@ -7,6 +7,73 @@ stage_start pdn
 read_kit_lefs
 read_db $build/floorplan.odb
 
+# Eight rows of cuts keep a stack's M6 pads within the 0.64 um that M6 allows
+# (M6.W.2). Where an M5 strap crosses a whole 2 um M8 strap, two more stacks
+# of eight rows stand 0.688 um above and below the first, so that the crossing
+# keeps 24 rows of cuts, on three M6 pads 74 nm apart (the wide-metal
+# spacing of M6 is 72 nm), each with the M6
+# fill that the grid draws between its vias' pads. Their top vias take
+# the M7 pad's height on M8 as well, so that they stay inside the strap.
+proc add_side_stacks {} {
+  set block [ord::get_db_block]
+  set shift [ord::microns_to_dbu 0.688]
+  set crossing [ord::microns_to_dbu 2.0]
+  set side_vias {}
+  set added 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      set stacks {}
+      set m6_fills {}
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          # the M6 fill that joins the two vias' pads of unequal width
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            dict set m6_fills [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        if {![regexp {^(VIA56|via6_7|via7_8)_} [$via getName] -> kind]} continue
+        # the bottom via's parameters give no rows: its partners' count
+        if {$kind ne "VIA56" && [[$via getViaParams] getNumCutRows] != 8} continue
+        dict set stacks [$box getViaXY] $kind [list $box $via]
+      }
+      dict for {xy parts} $stacks {
+        if {[dict size $parts] != 3 || ![dict exists $m6_fills $xy]} continue
+        lassign [dict get $parts via7_8] top_box top_via
+        set height 0
+        foreach shape [$top_box getViaBoxes] {
+          if {[[$shape getTechLayer] getName] eq "M8"} { set height [expr {[$shape yMax] - [$shape yMin]}] }
+        }
+        if {$height < $crossing} continue
+        set top_name [$top_via getName]
+        if {![dict exists $side_vias $top_name]} {
+          set params [$top_via getViaParams]
+          $params setYTopEnclosure [$params getYBottomEnclosure]
+          set side [odb::dbVia_create $block ${top_name}_side]
+          $side setViaParams $params
+          dict set side_vias $top_name $side
+        }
+        lassign $xy x y
+        foreach dy [list -$shift $shift] {
+          foreach kind {VIA56 via6_7} {
+            odb::dbSBox_create $swire [lindex [dict get $parts $kind] 1] $x [expr {$y + $dy}] STRIPE
+          }
+          odb::dbSBox_create $swire [dict get $side_vias $top_name] $x [expr {$y + $dy}] STRIPE
+          set fill [dict get $m6_fills $xy]
+          odb::dbSBox_create $swire [$fill getTechLayer] [$fill xMin] [expr {[$fill yMin] + $dy}] \
+            [$fill xMax] [expr {[$fill yMax] + $dy}] DRCFILL
+          incr added
+        }
+      }
+    }
+  }
+  puts "side stacks added: $added"
+  return $added
+}
+
 # supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -20,7 +87,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # from M5 get a wider cut pitch, because closer cuts break the V6 spacing rule.
 # A stack from M5 to M8 takes at most eight rows of cuts: across a whole 2 um
 # M8 strap its M6 pads stood 1.97 um tall, over the 0.64 um that M6 allows
-# (M6.W.2); eight rows give pads of 0.614 um.
+# (M6.W.2); eight rows give pads of 0.614 um, and two stacks beside each
+# (add_side_stacks) give back the cuts, without which the top's drop at the
+# slices rose from 0.41% to 2.2%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -43,6 +112,7 @@ add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 pdngen
 clear_supply_vias_at_sram_pins
+add_side_stacks
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -182,7 +182,10 @@ if {$mode eq "func" && $corner eq "slow"} {
         if {![string match *\[* $pattern] && ![string match *\** $pattern] && [llength [get_pins -quiet $slice/$pattern]] == 0} {
           set pattern $pattern*
         }
-        foreach pin [get_pins -quiet $slice/$pattern] {
+        # A pattern such as frm_* also matches frm_ready, an input: only pins
+        # of the row's direction count.
+        set pin_direction [dict get {in input out output} $direction]
+        foreach pin [get_pins -quiet $slice/$pattern -filter "direction == $pin_direction"] {
           set found [port_path $slice $pin $direction]
           if {![llength $found]} continue
           lassign $found leaf slack
@@ -190,8 +193,14 @@ if {$mode eq "func" && $corner eq "slow"} {
           set arrival [expr {max([get_property $leaf arrival_max_rise], [get_property $leaf arrival_max_fall]) - [dict get $reference $clock]}]
           set rest [expr {$period - $uncertainty - $arrival - $slack}]
           lassign [expr {$direction eq "in" ? [list $arrival $rest] : [list $rest $arrival]}] outside inside
-          set worst_outside [expr {max($worst_outside, $outside)}]
-          set worst_inside [expr {max($worst_inside, $inside)}]
+          if {$outside > $worst_outside} {
+            set worst_outside $outside
+            set outside_pin [get_full_name $leaf]
+          }
+          if {$inside > $worst_inside} {
+            set worst_inside $inside
+            set inside_pin [get_full_name $leaf]
+          }
           incr timed
         }
       }
@@ -203,6 +212,9 @@ if {$mode eq "func" && $corner eq "slow"} {
       if {$word ne "PASS"} { set failed 1 }
       puts [format "%-10s %-22s %-4s %9.1f %9d %9.1f %9d %s" $slice [join $names ,] $direction \
         $worst_outside $outside_budget $worst_inside $inside_budget $word]
+      if {$word ne "PASS"} {
+        puts [format "           worst outside at %s, worst inside at %s" $outside_pin $inside_pin]
+      }
     }
   }
 }
