@@ -37,15 +37,19 @@ views: slice-final slice-views top-final
 
 # The slice's drop run is fed where the top's via stacks land, so the top is
 # laid out before the slice is signed off. Sign-off writes each level's final
-# netlist and SPEF, which the flat-timing check then reads.
+# netlist and SPEF, which the flat-timing check then reads. A run that is to
+# renew runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-top
-	$(MAKE) checks
+	$(MAKE) -k checks
 
 signoff-slice: slice-final top-final slice-power-sources
-	signoff run signoff/pce_slice.toml
+	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice
-	signoff run signoff/pce_top.toml
+	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*

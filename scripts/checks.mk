@@ -24,6 +24,8 @@ CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_
 
 .PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-power-sources
 
+# make signoff runs them with -k: each runs even when an earlier one fails,
+# and the target fails if any did
 checks: tap-arrival flat-timing check-targets scan-shift xcheck
 
 # H-tree taps, with the slices as their views
