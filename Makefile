@@ -13,7 +13,7 @@ include formal/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help test ci model-check views signoff signoff-slice signoff-top clean
+.PHONY: help test ci model-check views signoff signoff-slice signoff-top readme-images clean
 
 help:
 	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, slice flow"
@@ -22,6 +22,7 @@ help:
 	@echo "make model      protocol models of the generation check (outside CI)"
 	@echo "make views      hand-off layouts and views: both levels' GDS and DEF, the slice's LEF and Liberty"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
+	@echo "make readme-images  the README's layout pictures from the final layouts"
 
 # CI entry point
 test: ci
@@ -50,6 +51,12 @@ signoff-slice: slice-final top-final slice-power-sources
 
 signoff-top: signoff-slice
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The README's layout pictures: each level's final picture (flow/picture.tcl),
+# reduced to 1400 and 600 pixels wide and 256 colours by ImageMagick.
+readme-images: slice-final top-final
+	convert $(BUILD)/flow/top/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top.png
+	convert $(BUILD)/flow/slice/final.png -resize 600x -colors 256 PNG8:doc/images/pce_slice.png
 
 clean:
 	rm -rf $(BUILD)/*
