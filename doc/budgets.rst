@@ -45,6 +45,24 @@ All minimum delays are 0, so hold is met inside the slice whatever the top's
 wiring adds. Outside and inside are in ps at a period of 1000 ps for clk and
 5000 ps for ring_clk.
 
+Measured
+--------
+
+Flat timing of the final layouts (``make flat-timing``, on sign-off's
+netlists and SPEF of both levels) measures each share from the slice's mean
+clock arrival. ``u_slice1`` and ``u_slice2``, whose pins face the top region,
+keep within every budget, with at most 432 ps outside. ``u_slice0`` and
+``u_slice3`` do not. Into the slice, the top's share reads 594 to 619 ps,
+because the wires cross the neighbouring slice, where no repeater can stand,
+and the layout drives them through chains of small buffers in the top region
+and the channel. Out of the slice it reads 580 to 617 ps, because
+``frm_valid`` also passes through the staging's ready logic before the top's
+register, which the estimate above did not count. The inside shares stay
+between 164 and 231 ps against 520, so each path still meets timing, with
++43.8 ps of setup slack flat, but a slice that used its whole inside budget
+would not meet timing at the far positions. The miss is listed in
+``signoff/pending``.
+
 Shift mode
 ----------
 

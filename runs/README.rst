@@ -17,9 +17,16 @@ slice final 1                  GDS                      +22.8     0     +25.5 / 
 slice final 3                  GDS, sign-off PASS       +45.7     0     +10.3          0        0      4,737     ``backend.rst``
 top final 1                    GDS, whole sign-off FAIL +113.2    0     +10.4          0        0      4,937     ``backend.rst``
 top final 2                    GDS, sign-off FAIL       +111.2    0     +5.9           0        0      4,807     ``backend.rst``
+slice final 4                  GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
+top final 4                    GDS, whole sign-off FAIL +105.0    0     +9.0           0        0      4,859     ``backend.rst``
+top final 5                    GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
+top trial (input max delay)    GDS (flow only)          +90.4     0     +9.0 / +4.3    0        0      5,099     ``backend.rst``
+clean checkout, slice          GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
+clean checkout, top            GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 bench and mutants              RTL                      -         -     -              -        -      -         ``function.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
-``signoff.csv`` holds the figures that ``signoff --record`` wrote from the
-slice's passing run.
+``signoff.csv`` holds the figures that ``signoff --record`` wrote for both
+levels in the clean-checkout run of commit abfe063. Slack of the sign-off rows
+is sign-off's worst over corners; flow rows give the flow's own figures.

@@ -17,6 +17,11 @@ slice final 3 (sized for 53%)  final    +41.8    +36.9 / +12.6     0        0   
 top final 1                    final    +101.4   +19.4 / +10.8     0        0     32,930    4,937    82.0
 top final 2 (slice final 3)    final    +99.3    +23.3 / +10.4     0        0     31,480    4,807    81.9
 top final 3 (denser mesh)      final    +84.8    +8.7 / +4.5       0        4     32,180    -        -
+slice final 4 (SRAM pin vias)  final    +37.3    +31.8 / +10.7     0        0     32,227    4,745    53.5
+top final 4 (8-row stacks)     final    +96.4    +27.7 / +10.2     0        0     32,121    4,859    82.0
+top final 5 (side stacks,      final    +51.8    +26.4 / +11.0     0        0     31,432    4,851    82.0
+input hold +15 ps)
+top trial (input max delay)    final    +90.4    +9.0 / +4.3       0        0     34,525    5,099    82.2
 ============================== ======== ======== ================= ======== ===== ========= ======== =======
 
 DRC here is the router's count. Sign-off verdicts:
@@ -33,6 +38,13 @@ top timing, layout, decks, final 2  FAIL             ir (2.69%), drc (V6.S.1-2-3
 top power, ir, drc, routing, fin. 3 FAIL             drc: M6.W.2 (2,277) at the stacks' M6 pads, M4.S.2 (28)
                                                      at the slices' east history banks; top drop 0.41%
 slice power, ir, with final 3 feeds PASS (partial)   none: slice drop 0.41% (VDD), 0.39% (VSS)
+slice whole, slice final 4          **PASS**         none (setup +48.4 ps, hold +11.1 ps, drop 0.54%)
+top whole, top final 4              FAIL             ir (VSS 2.22%), gatesim (an assertion before reset);
+                                                     drc, levels and record failed only on their stale
+                                                     pending rows; DRC clean on 203 windows
+top power, ir / gatesim / slack,    PASS (partial)   none: drop 0.88% (VDD), 1.72% (VSS); setup +54.6 ps,
+drc, top final 5                                     hold +10.5 ps; DRC clean on 203 windows
+clean checkout, make signoff        **PASS** both    none; see below
 =================================== ================ ===========================================================
 
 Causes and fixes
@@ -76,21 +88,108 @@ GDS merge. The top's first GDS placed the mirrored ``u_slice2`` and
 cannot find; LEF paths are now absolute and a missing one stops the merge.
 LVS then passed.
 
+Second pass: DRC, drop, gate-level simulation and equivalence at the top
+-------------------------------------------------------------------------
+
+M6 width. Across a whole 2 um M8 strap, pdngen's stack from M5 to M8 drew
+M6 pads 1.97 um tall, over the 0.64 um that M6 allows (M6.W.2, 2,277
+markers). Eight rows of cuts give pads of 0.614 um (``add_pdn_connect
+-max_rows 8``), and the whole top run on that grid (top final 4) had no DRC
+marker on its 203 windows. But its VSS drop rose to 2.22% against 2%: the
+analysis hands each of a slice's M5 pins its share of the slice's current
+(about 1.7 mA) at the pin's middle, 4 um along the 0.12 um strap from the
+nearest stacks, and a third of the cuts left too little. The grid stage now
+adds two more stacks of eight rows 0.688 um above and below each full
+crossing (``add_side_stacks`` in ``flow/top_pdn.tcl``), which gives back the
+24 rows on three pads 74 nm apart. At 0.68 um the pads stood 66 nm apart and
+the router flagged all 20,814 against M6's 72 nm wide-metal spacing. On top
+final 5 the drop is 0.88% (VDD) and 1.72% (VSS), and DRC is clean on the
+same 203 windows. The earlier 0.41% came from runs in which the slices'
+pins had no node in the analysis: the slices read exactly 0 V and 0.7 V.
+
+M4 spacing in the slices. The SRAMs' layouts are empty, so a supply via that
+the grid drops on an SRAM's M4 supply pin, 85 nm inside the pin edge, stood
+alone in the GDS 38 nm from the end of a signal pin's wire (M4.S.2, 28
+markers at the east history banks). The grid stage now removes such vias
+(18 in the slice); each supply pin keeps its other vias. The slice's
+synthesised netlist and its later stages were rebuilt on that grid and pass
+whole (slice final 4).
+
+Equivalence at the top. The top's own scan segment, stitched between
+``u_slice1`` and ``u_slice2``, left ``u_slice2/scan_in`` different from the
+synthesised netlist. The comparison now holds ``u_slice*/scan_in`` at 0 beside
+``scan_en``: with scan_en low a slice reads nothing from its scan_in, which
+the slice's own equiv and rtl checks prove. equiv, rtl and crossings pass at
+the top.
+
+Gate-level simulation at the top. From two of three random starts the
+slice's skid-overflow assertion fired at the first clk edge, before the top's
+reset synchronizer had reached the slices. The slice's three assertions now
+wait until rst_n has been low at four edges in a row (``rtl/pce_check_enable.sv``);
+the synthesised netlists are byte-identical.
+
+Flat timing. It now runs on sign-off's netlists and SPEF of both levels
+(``make flat-timing``). On top final 4 it read -1.4 ps of hold at FF from
+``host_pgd_data[42]`` and ``link_ready``: the engine's port delays count from
+the mean clock arrival over both levels' registers, about 15 ps before the
+top's own mean, where the top alone read +14.1 ps. The layout constraints
+give the clk inputs 15 ps of extra hold, and flat hold is +9.8 ps on top
+final 5. The budget table had a pattern fault: ``frm_*`` in the output row
+also took the input ``frm_ready`` and read 648 ps inside; pins now count in
+the row of their direction.
+
+Port budgets. The outside share of ``u_slice0``'s and ``u_slice3``'s fill
+and frame ports reads 594 to 619 ps into the slice and 580 to 617 ps out of
+it, against 450 ps; ``u_slice1`` and ``u_slice2`` are within. The top reaches
+the far slices across the neighbouring slice (143 um with no room for
+repeaters); the layout buffers those nets with chains of six to eight small
+buffers in the top region and the channel, and on the frame side
+``frm_valid`` passes through the staging's ready logic before its register,
+which the budget's derivation did not count. A trial in the layout
+constraints held the top's share of the input paths to 420 ps: setup repair
+then cost 3,000 cells and hold buffering rose to 10.3% of cell area (top
+trial), so it was dropped. The paths meet timing flat with +43.8 ps.
+
+H-tree taps. The taps now spread over 19.9 ps at SS (16.3 at FF), against
+8.2 ps on the first final top and the 20 ps limit. The branch wires have the
+same length (163.6 to 165.5 um from middle to end buffer), but the inner
+branches run that length over the top region, whose M6 and M7 carry the
+top's own routing, and arrive at their end buffers with 85 to 90 ps of slew
+against 58 ps on the outer branches, which cross a slice.
+
+Clean-checkout run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit abfe063,
+with an empty build folder, took 43 minutes: synthesis to GDS at both levels,
+the slice's views, its feed points, ``signoff`` whole on the slice and then on
+the top, and the project's checks. Its final DEFs are byte-identical to those
+of the working build.
+
+=============================== ==================================================
+item                            result
+=============================== ==================================================
+``pce_slice``                   SIGNOFF PASS, 27 checks; setup +48.4 ps, hold
+                                +11.1 ps, skew 34.4 ps, drop 0.52% (VDD) and
+                                0.31% (VSS), utilization 53.5%
+``pce_top``                     SIGNOFF PASS, 29 checks with levels; setup
+                                +54.6 ps, hold +10.5 ps, skew of its own
+                                registers 37.2 ps, drop 0.88% (VDD) and 1.72%
+                                (VSS), 125,213 cells over both levels
+tap arrivals                    19.9 ps at SS, 16.3 ps at FF (limit 20)
+flat timing, func and shift     setup +43.8 ps (SS), hold +9.8 ps (FF), skew
+                                71.1 ps (SS) and 49.6 ps (FF), insertion
+                                469.7 ps; per-slice budgets missed at
+                                ``u_slice0`` and ``u_slice3`` (above): FAIL
+targets check                   utilization, channels, SLVT, hold buffers pass;
+                                clock-path slew has no limit in any SDC
+scan shift                      9 chains flushed and loaded, 0 bits wrong
+four-state reset check          PASS
+=============================== ==================================================
+
 Still open
 ----------
 
-The top's grid. Its M8 and M9 straps (1.6 um at 12 um pitch) gave 2.69% of
-static drop against 2%, and its M5 to M8 via stacks broke the V6 spacing
-rule. The mesh now uses 2 um straps (the widest the kit allows) at 8 um and a
-cut pitch of 0.34 by 0.08 um in the stacks. The drop fell to 0.41% at the top
-(fed over its M9 straps) and to 0.41% in the slice, fed at the 934 new
-landing points. The slice's passing whole run was made with the earlier 585
-feed points (0.53%). On the denser mesh the V6 spacing and M6.W.3 markers are gone; M6
-wider than 640 nm at the stacks' M6 pads (2,277) and the 28 M4 spacing
-markers inside the slices remain.
-
-Flat timing. ``scripts/flat_timing.tcl`` ran on the first final layouts,
-with its own extraction, and read 203 ps of skew over both levels, because
-the top's registers were balanced to a guessed tree delay (337 to 541 ps
-against the slices' 395 to 445). The top tree was rebuilt after that; flat
-timing has not been run again on sign-off's netlists and SPEF.
+The far slices' port budgets (above) and the top's drop at bump sites: the
+top is fed over its whole M9 straps, since the chip's bump map is not given.
+Both are rows of ``signoff/pending``.

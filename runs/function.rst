@@ -22,6 +22,12 @@ short-match page         1,051      ``+test=r1``
 20-byte-match page       1,052      ``+test=r1``
 ======================== ========== ==========================================
 
+The workload and the only-incompressible run give the same figures on the
+final netlists: sign-off's gate-level runs of the clean-checkout run (commit
+abfe063) printed ``engine_mbps 14891`` and ``stored_mbps 12320`` with each
+level's final netlist in place, the slices' at the slice level and the top's
+at the top level.
+
 The short-match pages (8-byte words drawn from 16 values) take the same
 1,051 cycles as a zero page, because matches are extended by the lanes of
 later groups and the parser never waits for a read. The stored rate is lower
@@ -47,18 +53,28 @@ run                            all (of 30)    control (of 20) verdict
 top, first                     24             18              FAIL
 top, improved testbench        28             18              PASS
 slice, first                   27             18              PASS
+slice, clean checkout          27             18              PASS
+top, clean checkout            28             18              PASS
 ============================== ============== =============== ==========
 
-Two survivors stay at the top. One changes only when a full row of the
-output FIFO leaves the slice, by a cycle, and never the frames. The other is
-in the fill skid buffer, which the top never fills, because it sends a page
-only to a slice with a free buffer (the same lines are the only ones the
-coverage run misses).
+The mutants are drawn from the RTL, so the assertion enable added to the
+slice (commit 663d1e4) drew a new set at both levels. Survivors of the
+clean-checkout run, slice: the fourth skid entry's write enable stuck low
+(the top never fills the skid buffer that far), ``page_room[14]`` stuck low
+in the parser, a history bank's ``read_done`` stuck high, the bucket-valid
+table's reset stuck active, and one byte enable of the packer's first row
+stuck high. Top: the packer's ``used > 16`` compare made ``used > 17``, the
+fill push taken while waiting, the page table's buffer select stuck, and one
+length constant of the rotate compare. The ones that no stimulus at the
+engine's pins can reach are named as such in ``signoff/pending``.
 
 Coverage
 --------
 
-Lines 99.8% (1,240 of 1,242) and branches 99.4% (502 of 505), against 90%.
-Not reached: the fill skid buffer's read (two lines) and the branch in which a
-page starts while the output FIFO still holds more than 44 bytes of the
-previous one.
+Lines 99.8% (1,244 of 1,246) and branches 99.2% (505 of 509) at the top,
+against 90%, in the clean-checkout run. Not reached: the fill skid buffer
+(its read, two lines and two branches, since the top sends a page only to a
+slice with a free buffer, so fill beats never wait), the finder's boot step
+that waits for the packer (the packer is always ready then), and the
+assertion enable's branch for a reset that ends before four edges (every
+reset in the testbench is longer).

@@ -1,131 +1,162 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the sign-off command's reports, one line a check, with the
-first failing item where there is one. The full reports stay under build/.
+Short excerpts of the sign-off command's reports from the clean-checkout run
+(``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit abfe063),
+one line a check, and the items behind the figures that the README quotes.
+The full reports stay under that run's build folder.
 
 Slice, whole run
 ----------------
 
-``signoff run signoff/pce_slice.toml --record`` on the slice of commit a8e5c1c.
-
 ::
 
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 27 s
-   PASS  structure    7 of 7 items passed, 28 s
-   PASS  design       14 of 14 items passed, 39 s
-   PASS  placement    4 of 4 items passed, 58 s
-   PASS  grid         7 of 7 items passed, 72 s
-   PASS  equiv        6 of 6 items passed, 78 s
-   PASS  electrical   13 of 13 items passed, 97 s
-   PASS  parasitics   3 of 3 items passed, 99 s
-   PASS  corners      11 of 11 items passed, 99 s
-   PASS  slack        36 of 36 items passed, 99 s
-   PASS  lvs          7 of 7 items passed, 110 s
-   PASS  crossings    6 of 6 items passed, 146 s
-   PASS  constrained  19 of 19 items passed, 336 s
-   PASS  exceptions   3 of 3 items passed, 336 s
-   PASS  clocks       16 of 16 items passed, 336 s
-   PASS  sdc          21 of 21 items passed, 336 s
-   PASS  rtl          6 of 6 items passed, 346 s
-   PASS  macros       11 of 11 items passed, 347 s
-   PASS  coverage     3 of 3 items passed, 376 s
-   PASS  routing      6 of 6 items passed, 422 s
-   PASS  bench        16 of 16 items passed, 447 s
-   PASS  power        4 of 4 items passed, 451 s
-   PASS  drc          3 of 3 items passed, 509 s
-   PASS  gatesim      24 of 24 items passed, 538 s
-   PASS  ir           2 of 2 items passed, 585 s
-   PASS  mutants      2 of 2 items passed, 638 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  design       14 of 14 items passed, 69 s
+   PASS  placement    4 of 4 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 100 s
+   PASS  parasitics   3 of 3 items passed, 112 s
+   PASS  electrical   13 of 13 items passed, 113 s
+   PASS  corners      11 of 11 items passed, 113 s
+   PASS  slack        36 of 36 items passed, 113 s
+   PASS  crossings    6 of 6 items passed, 150 s
+   PASS  lvs          7 of 7 items passed, 151 s
+   PASS  routing      6 of 6 items passed, 326 s
+   PASS  macros       11 of 11 items passed, 368 s
+   PASS  rtl          6 of 6 items passed, 405 s
+   PASS  bench        16 of 16 items passed, 416 s
+   PASS  constrained  19 of 19 items passed, 420 s
+   PASS  exceptions   3 of 3 items passed, 420 s
+   PASS  clocks       16 of 16 items passed, 420 s
+   PASS  sdc          21 of 21 items passed, 420 s
+   PASS  coverage     3 of 3 items passed, 527 s
+   PASS  power        4 of 4 items passed, 577 s
+   PASS  drc          3 of 3 items passed, 582 s
+   PASS  gatesim      24 of 24 items passed, 613 s
+   PASS  mutants      2 of 2 items passed, 701 s
+   PASS  ir           2 of 2 items passed, 740 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Top, whole run on the older layout
-----------------------------------
+::
 
-``signoff run signoff/pce_top.toml`` on the first routed top, before the GDS merge, crossing entries, reset assertion and grid were mended.
+   slack/setup/func/SS: 0.04841 ns (at least 0), u_parser.ev_lit[2]$_SDFFE_PN0P_/QN to u_formatter.page_count_q[7]$_SDFFE_PN0P_/D
+   slack/hold/func/SS: 0.032021 ns (at least 0), scan_in[8] to u_ring.ring_out_valid$_SDFF_PN0_/SI
+   slack/setup/func/FF: 0.31545 ns (at least 0), rst_n to u_fill.word_q[8]$_SDFFE_PN0P_/D
+   slack/hold/func/FF: 0.011106 ns (at least 0), scan_in[8] to u_ring.ring_out_valid$_SDFF_PN0_/SI
+   slack/setup/shift/SS: 4.7435 ns (at least 0), u_finder.u_hash_banks.u_valid.g_bank[2].g_row[0].row[2]$_SDFF_PN0_/QN to scan_lockup_5/D
+   slack/hold/shift/SS: 0.032021 ns (at least 0), scan_in[8] to u_ring.ring_out_valid$_SDFF_PN0_/SI
+   slack/setup/shift/FF: 4.8561 ns (at least 0), u_finder.u_hash_banks.u_valid.g_bank[2].g_row[0].row[2]$_SDFF_PN0_/QN to scan_lockup_5/D
+   slack/hold/shift/FF: 0.011106 ns (at least 0), scan_in[8] to u_ring.ring_out_valid$_SDFF_PN0_/SI
+   slack note: paths that touch fakeram7_128x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   ir/drop/VDD: 0.51657 % (at most 1), 3.62 mV at clkbuf_sram_3 (42.768, 76.95)
+   ir/drop/VSS: 0.31114 % (at most 1), 2.18 mV at clkbuf_sram_2 (37.692, 77.22)
+   ir note: static, with ideal supplies: VDD at the 2925 points of power.sources; VSS at the 2754 points of power.sources
+   drc/gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   drc/gds/cells: 0 cells differ between the GDS and the database
+   drc/deck: ran 258 rules; markers in build/signoff/pce_slice/drc/violations.txt
+   drc note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeregfile_128x64
+   drc note: the deck ran on 36 of the die's 180 windows; --seed draws others
+   drc note: 20575 markers lie in 9 rules that stock blocks break too, and are not judged
+   mutants/all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent); see build/signoff/pce_slice/mutants/mutants.csv
+   mutants/control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent); see build/signoff/pce_slice/mutants/mutants.csv
+   mutants note: survivor 9 (all): rtl/pce_fill_control.sv:91: u_fill.push stuck at 0 in 'push & (skid_tail == 2'(e))', in the logic of u_fill.g_skid[3].u_gate.enable
+   mutants note: survivor 23 (all): rtl/pce_parser.sv:109: u_parser.page_room[14] stuck at 0
+   mutants note: survivor 26 (all): rtl/pce_history_banks.sv:61: u_finder.u_history_banks.read_done[0] stuck at 1
+
+Top, whole run
+--------------
 
 ::
 
-   PASS  lock         
-   PASS  design       
-   PASS  bench        
-   PASS  coverage     
-   PASS  mutants      
-   FAIL  gatesim      synth/test=workload,seed=1: fails from seed2, seed3, ones: %Error: pce_page_control.sv:146: Assertion failed in pce_tb.dut.u_u_slice0.u_page.release_i
-   PASS  size         
-   FAIL  equiv        macros: 9 of 987 macro inputs differ from the synthesised netlist: u_slice2/scan_in[0], u_slice2/scan_in[1], u_slice2/scan_in[2], u_slice2/scan_in[3],
-   FAIL  rtl          registers: 64 of 6318 registers' next states are undecided, with differences elsewhere: u_link_arbiter.crc[0], u_link_arbiter.crc[10], u_link_arbiter.
-   PASS  structure    
-   FAIL  crossings    unlisted/func: 562 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_reset_sync.meta (ring_clk), rst_n (asynchronous) to u_mai
-   N/A   frozen       
-   PASS  placement    
-   PASS  macros       
-   PASS  grid         
-   PASS  routing      
-   N/A   antenna      
-   PASS  power        
-   FAIL  ir           drop/VDD: 2.9264 % (at most 2), 20.5 mV at u_slice2 (536.25, 62.537)
-   FAIL  drc          gds/cells: 4 cells differ between the GDS and the database: u_slice2 (pce_slice) is not at its place in the GDS, u_slice3 (pce_slice) is not at its pl
-   FAIL  lvs          gds/cells: 4 cells differ between the GDS and the database: u_slice2 (pce_slice) is not at its place in the GDS, u_slice3 (pce_slice) is not at its pl
-   PASS  corners      
-   PASS  parasitics   
-   PASS  slack        
-   PASS  clocks       
-   PASS  electrical   
-   PASS  sdc          
-   PASS  constrained  
-   PASS  exceptions   
-   N/A   rebuilt      
-   FAIL  levels       pce_slice: /var/cache/rysy-pce/build/signoff_slice_full/report.json says FAIL
-   PASS  goals        
-   N/A   faults       
-   ERROR record       run: runs/signoff.csv has no row for pce_top: run once with --record, and commit it
-   verdict FAIL
-
-Top, timing, layout and decks
------------------------------
-
-``--only timing,layout,decks`` on the top built on the signed-off slice, before the denser mesh.
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 27 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    9 of 9 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 150 s
+   PASS  electrical   13 of 13 items passed, 154 s
+   PASS  slack        36 of 36 items passed, 256 s
+   PASS  grid         7 of 7 items passed, 264 s
+   PASS  bench        16 of 16 items passed, 264 s
+   PASS  corners      11 of 11 items passed, 265 s
+   PASS  rtl          7 of 7 items passed, 352 s
+   PASS  coverage     3 of 3 items passed, 358 s
+   PASS  clocks       10 of 10 items passed, 370 s
+   PASS  constrained  19 of 19 items passed, 370 s
+   PASS  exceptions   3 of 3 items passed, 370 s
+   PASS  sdc          21 of 21 items passed, 370 s
+   PASS  macros       15 of 15 items passed, 395 s
+   PASS  lvs          7 of 7 items passed, 404 s
+   PASS  routing      6 of 6 items passed, 428 s
+   PASS  power        4 of 4 items passed, 466 s
+   PASS  gatesim      24 of 24 items passed, 539 s
+   PASS  ir           2 of 2 items passed, 701 s
+   PASS  mutants      2 of 2 items passed, 1302 s
+   PASS  drc          3 of 3 items passed, 1371 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ::
 
-   PASS  placement    
-   PASS  macros       
-   PASS  grid         
-   PASS  routing      
-   N/A   antenna      
-   PASS  power        
-   FAIL  ir           drop/VDD: 2.6856 % (at most 2), 18.8 mV at u_slice0 (80.42, 63.75)
-   FAIL  drc          rule/M4.S.2: 24 of 'Min. horizontal spacing between M4 : 40nm' at (662.94, 121.17) in pce_top, (662.98, 121.17) in pce_top, (662.94, 118.87) in pce_to
-   PASS  lvs          
-   PASS  corners      
-   PASS  parasitics   
-   PASS  slack        
-   PASS  clocks       
-   PASS  electrical   
-   PASS  sdc          
-   PASS  constrained  
-   PASS  exceptions   
-   verdict FAIL
+   slack/setup/func/SS: 0.054613 ns (at least 0), host_pgd_data[92] to u_fill_router.g_slot[0].g_entry[1].beat[92]$_DFF_P_/D
+   slack/hold/func/SS: 0.026013 ns (at least 0), u_fill_router.g_slot[3].word[33]$_DFF_P_/QN to u_fill_router.g_slot[3].word[0]$_DFF_P_/SI
+   slack/setup/func/FF: 0.28836 ns (at least 0), link_ready to u_link_arbiter.g_queue[1].u_gate.u_cell/ENA
+   slack/hold/func/FF: 0.010488 ns (at least 0), u_fill_router.g_slot[2].g_entry[0].beat[68]$_DFF_P_/QN to u_fill_router.g_slot[2].g_entry[1].beat[68]$_DFF_P_/SI
+   slack/setup/shift/SS: 4.3504 ns (at least 0), u_slice2/scan_out[5] to u_slice3/scan_in[5]
+   slack/hold/shift/SS: 0.026013 ns (at least 0), u_fill_router.g_slot[3].word[33]$_DFF_P_/QN to u_fill_router.g_slot[3].word[0]$_DFF_P_/SI
+   slack/setup/shift/FF: 4.6383 ns (at least 0), u_slice2/scan_out[5] to u_slice3/scan_in[5]
+   slack/hold/shift/FF: 0.010488 ns (at least 0), u_fill_router.g_slot[2].g_entry[0].beat[68]$_DFF_P_/QN to u_fill_router.g_slot[2].g_entry[1].beat[68]$_DFF_P_/SI
+   slack note: paths that touch fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+   slack note: timed by the project's Liberty views as given, not flat: pce_slice
+   ir/drop/VDD: 0.883 % (at most 2), 6.18 mV at u_slice0 (80.42, 63.75)
+   ir/drop/VSS: 1.7224 % (at most 2), 12.1 mV at u_slice3 (697.696, 63.75)
+   ir note: static, with ideal supplies: VDD over its 97 pin shapes on M9; VSS over its 97 pin shapes on M9
+   drc/gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+   drc/gds/cells: 0 cells differ between the GDS and the database
+   drc/deck: ran 258 rules; markers in build/signoff/pce_top/drc/violations.txt
+   drc note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+   drc note: the deck ran on 203 of the die's 1014 windows; --seed draws others
+   drc note: 209740 markers lie in 13 rules that stock blocks break too, and are not judged
+   levels/pce_slice: build/signoff/pce_slice/report.json says PASS
+   goals/bench_engine_mbps: 14891 (at least 14500)
+   mutants/all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent); see build/signoff/pce_top/mutants/mutants.csv
+   mutants/control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside); see build/signoff/pce_top/mutants/mutants.csv
+   mutants note: survivor 7 (all): rtl/pce_byte_packer.sv:119: bit 0 of a constant inverted in 'used > 7'd16', in the logic of u_slice3.u_frame.head_ready (Yosys's $gt, pin B, bit 0 of 5)
+   mutants note: survivor 16 (all): rtl/pce_fill_control.sv:59: 'write_now & ~waiting' stuck at 1, in the logic of u_slice3.u_fill.push
+   mutants note: control: set aside by rule, without proof, and redrawn: 107. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
 
-Top, power, drop, routing and DRC on the denser mesh
-----------------------------------------------------
+Earlier whole run of the top
+----------------------------
 
-``--only power,ir,drc,routing`` on the top with 2 um M8 and M9 straps at 8 um pitch.
+On top final 4 (commit e427123, eight cut rows a stack), before the side
+stacks and the assertion enable:
 
 ::
 
-   PASS  routing      
-   PASS  power        
-   PASS  ir           
-   FAIL  drc          rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (662.98, 118.87) in pce_top, (662.98, 121.17) in pce_top, (662.94, 121.17) in pce_to
-   verdict FAIL
+   FAIL  ir           1 of 2 items passed, 615 s
+           fail drop/VSS: 2.2217 % (at most 2), 15.6 mV at u_slice2 (544.758, 63.75)
+   OPEN  gatesim      0 of 24 items passed, 680 s
+           fail synth/test=workload,seed=1: fails from seed2, seed3: %Error: pce_fill_control.sv:144:
+           Assertion failed in pce_tb.dut.u_u_slice2.u_fill.skid_never_overflows
+   SIGNOFF FAIL pce_top (not signed off): 25 passed; failed: ir, drc, levels, record; open: gatesim
 
+Its drc, levels and record items failed only because their pending rows had
+nothing left to hold; DRC had no marker on its 203 windows.
