@@ -73,6 +73,12 @@ The top's grid uses M8 and M9, fed from bumps above the strip. M6 and M7
 carry no supply straps. A static IR drop of 3% is shared as 2% for the top's
 grid and 1% inside each slice.
 
+The chip's bump map is not part of this block, so the drop analysis at bump
+sites assumes one: 16 um pads in three rows over the strip, VDD and VSS
+alternating along each row, each rail every 50 um. A sparser map gives more
+drop than the figures in the README. The feed points are written by ``make
+top-power-sources`` into ``signoff/pce_top.power.toml``.
+
 =================== ======= ============================
 macro               count   power for the drop analysis
 =================== ======= ============================
