@@ -79,7 +79,9 @@ shows the fix holds. Bench runs are named by their plusargs.
        neither level.
      - medium
      - The slice's drop run is fed only where the top's via stacks land.
-     - slice and top sign-off ir runs
+     - slice sign-off ir, fed at those points (0.52%); ``make top-bump-ir``,
+       the top fed at the bump sites of an assumed map (2.23% on VSS against
+       2%, listed as open)
    * - D1
      - Short extended matches. On a page of 8-byte words from 16 random
        values, a parser that waits for a separate extension unit spends about
