@@ -182,6 +182,88 @@ module pce_tb;
     return page_mem[page * PAGE_LINES + position / 16][8 * (position % 16) +: 8];
   endfunction
 
+  // Pages made by the bench have no expected payload. The first frame of such a page is checked by decoding and
+  // becomes the expected frame of the page, which its frames from the other slices must repeat byte for byte.
+  localparam int PART_ZEROS = 0;
+  localparam int PART_RANDOM = 1;
+  localparam int PART_COPY = 2;
+
+  bit page_made [MAX_PAGES];
+  bit page_learned [MAX_PAGES];
+  int page_teacher [MAX_PAGES];
+  int made_count = 0;
+
+  // A plan has four entries a part: kind, byte count, and for a copy its distance and a mask that is XORed onto
+  // each 4 bytes copied, byte 0 first. Bytes past the plan are 0.
+  function automatic int make_page(int seed, int plan [$]);
+    logic [7:0] bytes [PAGE_BYTES];
+    longint unsigned state;
+    int page;
+    int out;
+    page = page_count + made_count;
+    if (page >= MAX_PAGES) fail_now("no room for another page made by the bench");
+    made_count++;
+    state = 64'h9E37_79B9_7F4A_7C15 * longint'(seed + 1);
+    foreach (bytes[k]) bytes[k] = 8'h00;
+    out = 0;
+    for (int part = 0; part + 3 < plan.size(); part += 4)
+      for (int k = 0; k < plan[part + 1] && out < PAGE_BYTES; k++) begin
+        if (plan[part] == PART_RANDOM) bytes[out] = 8'(draw(state));
+        else if (plan[part] == PART_COPY) bytes[out] = bytes[out - plan[part + 2]] ^ 8'(plan[part + 3] >> (8 * (k % 4)));
+        out++;
+      end
+    for (int line = 0; line < PAGE_LINES; line++)
+      for (int k = 0; k < 16; k++) page_mem[page * PAGE_LINES + line][8 * k +: 8] = bytes[16 * line + k];
+    index_mem[page] = '0;
+    page_made[page] = 1'b1;
+    page_learned[page] = 1'b0;
+    page_teacher[page] = -1;
+    return page;
+  endfunction
+
+  // Blocks of stride bytes, each a copy of the one before with one 4-byte word changed by a mask that keeps its
+  // hash, so that a lane finds a candidate whose bytes differ from its own within the first 4.
+  function automatic void plan_collisions(ref int plan [$], input int stride, input int step, input int blocks,
+                                          input int masks [$]);
+    plan.push_back(PART_RANDOM);
+    plan.push_back(stride);
+    plan.push_back(0);
+    plan.push_back(0);
+    for (int block = 1; block < blocks; block++) begin
+      int offset;
+      offset = block * step % (stride - 4);
+      plan.push_back(PART_COPY);
+      plan.push_back(offset);
+      plan.push_back(stride);
+      plan.push_back(0);
+      plan.push_back(PART_COPY);
+      plan.push_back(4);
+      plan.push_back(stride);
+      plan.push_back(masks[block % masks.size()]);
+      plan.push_back(PART_COPY);
+      plan.push_back(stride - 4 - offset);
+      plan.push_back(stride);
+      plan.push_back(0);
+    end
+  endfunction
+
+  // bank, index and tag of a position whose 4 bytes are x
+  function automatic logic [12:0] hash_of(logic [31:0] x);
+    logic [31:0] mixed;
+    mixed = x ^ {x[16:0], x[31:17]} ^ {x[24:0], x[31:25]};
+    return mixed[12:0] ^ mixed[25:13] ^ {7'b0, mixed[31:26]};
+  endfunction
+
+  function automatic void learn_page(int page, int seq, logic [127:0] header);
+    if (!page_made[page] || page_learned[page]) return;
+    index_mem[page][12:0] = header[76:64];
+    index_mem[page][13] = header[77];
+    index_mem[page][31:16] = 16'((int'(header[76:64]) + 15) / 16);
+    index_mem[page][47:32] = 16'(page * PAGE_LINES);
+    page_learned[page] = 1'b1;
+    page_teacher[page] = seq;
+  endfunction
+
   function automatic string kind_name(int kind);
     case (kind)
       0: return "records";
@@ -428,6 +510,7 @@ module pce_tb;
   int frame_beat = 0;
   logic [31:0] frame_crc = '0;
   bit frame_checked = 1'b0;
+  bit frame_teaching = 1'b0;
   int dirty_seq [$];
   longint dirty_cycle [$];
   longint dsc_ready_low_run = 0;
@@ -551,6 +634,8 @@ module pce_tb;
       return;
     end
     if (!desc_filled[seq]) fail($sformatf("%s: page %016h ends before its 256 beats were taken", where, desc_value[seq]));
+    if (page_made[desc_page[seq]] && !page_learned[desc_page[seq]])
+      fail($sformatf("%s: page %016h, made by the bench, ends before any frame of it left", where, desc_value[seq]));
     desc_ended[seq] = 1'b1;
     desc_on_link[seq] = on_link;
     desc_h_cycle[seq] = cycle;
@@ -807,6 +892,7 @@ module pce_tb;
     frame_beats = (frame_length + 15) / 16;
     frame_crc = crc_beat(32'hFFFF_FFFF, beat);
     frame_checked = 1'b0;
+    frame_teaching = 1'b0;
     if (beat[127:78] !== '0) fail($sformatf("header beat bits 127:78 are %h, not 0", beat[127:78]));
     if (link_bytes !== 4'd0) fail($sformatf("header beat has link_bytes %0d", link_bytes));
     if (link_last !== 1'b0) fail("header beat has link_last");
@@ -816,7 +902,8 @@ module pce_tb;
     if (frame_seq >= 0) begin
       int page;
       page = desc_page[frame_seq];
-      frame_checked = 1'b1;
+      frame_checked = !page_made[page] || page_teacher[page] != frame_seq;
+      frame_teaching = page_made[page] && page_teacher[page] == frame_seq;
       if (frame_length != page_length(page) || frame_stored != page_stored(page)) begin
         fail($sformatf("frame of %016h has length %0d stored %0d, expected %0d stored %0d", desc_value[frame_seq],
                        frame_length, frame_stored, page_length(page), page_stored(page)));
@@ -837,6 +924,7 @@ module pce_tb;
       fail($sformatf("payload beat %0d of %0d has link_bytes %0d", frame_beat, frame_beats, link_bytes));
     frame_crc = crc_beat(frame_crc, masked);
     for (int k = 0; k < valid_bytes; k++) frame_bytes[16 * frame_beat + k] = masked[8 * k +: 8];
+    if (frame_teaching) payload_mem[page_first_line(desc_page[frame_seq]) + frame_beat] = masked;
     if (frame_checked) begin
       logic [127:0] expected;
       expected = payload_mem[page_first_line(desc_page[frame_seq]) + frame_beat];
@@ -878,7 +966,10 @@ module pce_tb;
         link_waiting_bytes = link_bytes;
         if (!frame_open) begin
           frame_seq = find_descriptor(link_data[63:0], "link header");
-          if (frame_seq >= 0) end_descriptor(frame_seq, 1'b1, "link");
+          if (frame_seq >= 0) begin
+            learn_page(desc_page[frame_seq], frame_seq, link_data);
+            end_descriptor(frame_seq, 1'b1, "link");
+          end
         end
       end
       if (link_ready === 1'b1) begin
@@ -2003,10 +2094,15 @@ module pce_tb;
 
   // Late-match pages are stored while matches close just after the limit, and each is followed in its slice by a
   // compressed page. Then two slots at a time get no page data, so that the other two slices fill both page buffers
-  // while descriptors wait.
+  // while descriptors wait, first with case pages and then with pages made here.
   task automatic run_edges();
     int late [$];
     int plain [$];
+    int plan [$];
+    int tail [2];
+    int fill [2];
+    int collide [2];
+    int masks [$];
     for (int page = 0; page < page_count; page++)
       if (page_kind(page) == 7) late.push_back(page);
       else if (!page_stored(page)) plain.push_back(page);
@@ -2030,6 +2126,42 @@ module pce_tb;
       foreach (data_held[s]) data_held[s] = 1'b0;
       wait_drain(20000, "edges");
     end
+
+    // A tail page is stored only by the tokens of its last group, when the next page of its slice is already full.
+    // A fill page then compresses behind the stored frame, and its first tokens fill the output FIFO to within a few
+    // bytes with a token still waiting. These plans, like the collision plans below, were tuned with the reference
+    // model for four lanes; with other lanes the pages are still checked but may miss these corners.
+    plan = '{PART_ZEROS, 240, 0, 0, PART_RANDOM, PAGE_BYTES, 0, 0};
+    tail[0] = make_page(1, plan);
+    plan = '{PART_ZEROS, 244, 0, 0, PART_RANDOM, PAGE_BYTES, 0, 0};
+    tail[1] = make_page(2, plan);
+    plan = '{PART_RANDOM, 35, 0, 0, PART_COPY, 6, 30, 0, PART_RANDOM, 15, 0, 0, PART_COPY, 4, 40, 0, PART_RANDOM, 2, 0, 0,
+             PART_COPY, 5, 21, 0};
+    fill[0] = make_page(7, plan);
+    plan = '{PART_RANDOM, 34, 0, 0, PART_COPY, 8, 17, 0, PART_RANDOM, 15, 0, 0, PART_COPY, 4, 36, 0, PART_RANDOM, 2, 0, 0,
+             PART_COPY, 4, 12, 0};
+    fill[1] = make_page(7, plan);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int s = 0; s < SLOTS; s++) data_held[s] = s % 2 == phase;
+      for (int k = 0; k < SLOTS; k++) void'(send(tail[k % 2], 0));
+      for (int k = 0; k < SLOTS; k++) void'(send(fill[k % 2], 0));
+      step(1400);
+      foreach (data_held[s]) data_held[s] = 1'b0;
+      wait_drain(20000, "edges");
+    end
+
+    // hash collisions, each page on every slice
+    masks = '{32'h0000_2001, 32'h001B_3C00, 32'h3770_0000};
+    foreach (masks[k]) if (hash_of(masks[k]) != 0) fail_now($sformatf("mask %08h changes the hash", masks[k]));
+    plan.delete();
+    plan_collisions(plan, 20, 7, PAGE_BYTES / 20 + 1, masks);
+    collide[0] = make_page(3, plan);
+    masks = '{32'h3770_0000};
+    plan.delete();
+    plan_collisions(plan, 27, 5, PAGE_BYTES / 27 + 1, masks);
+    collide[1] = make_page(3, plan);
+    for (int k = 0; k < 2 * SLOTS; k++) void'(send(collide[k / SLOTS], 0));
+    wait_drain(20000, "edges");
     check_counters();
   endtask
 
