@@ -157,8 +157,8 @@ branches run that length over the top region, whose M6 and M7 carry the
 top's own routing, and arrive at their end buffers with 85 to 90 ps of slew
 against 58 ps on the outer branches, which cross a slice.
 
-Clean-checkout run
-------------------
+First clean-checkout run
+------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit abfe063,
 with an empty build folder, took 43 minutes: synthesis to GDS at both levels,
@@ -187,9 +187,50 @@ scan shift                      9 chains flushed and loaded, 0 bits wrong
 four-state reset check          PASS
 =============================== ==================================================
 
+Third pass: the top fed at bump sites, and the testbench
+--------------------------------------------------------
+
+Drop at bump sites. The chip's bump map is not given, so the integration
+notes assume one (16 um pads, VDD and VSS alternating along three rows, each
+rail every 50 um), and ``scripts/top_power_sources.py`` puts feed points on
+the M9 straps under each pad. On the signed layout of the first clean run the
+top then read 1.32% (VDD) and 2.23% (VSS) against 2%. Every node over 0.6%
+was a slice pin: the analysis puts each of a slice's M5 pins' share of its
+current (about 1.7 mA) at the pin's middle, which lay 2.25 um along the
+0.12 um strap from the nearest VSS stack. M8 at a 6 um pitch (the least
+spacing of wide M8 is 1 um) with an offset that set the gap between a VDD
+and a VSS strap on the slices' middle row took those nodes under 0.1%,
+but left the rows along the top edge over the slices with no VDD strap, which
+read 2.75%. With the offset moved by 1.9 um, a VSS strap's edge lies on the
+middle row, a VDD strap 1 um above it, and the top edge rows get both rails:
+0.52% (VDD) and 0.23% (VSS) at the bumps, with DRC clean on the 203 windows.
+Sign-off now feeds the top at the bump sites itself.
+
+=================================== ============ ============ ====================================
+M8 mesh, fed at bump sites          VDD          VSS          worst node
+=================================== ============ ============ ====================================
+8 um pitch (first clean run)        1.32%        2.23%        slice pins' middle row
+6 um pitch, gap on the middle row   2.75%        0.25%        top edge rows over u_slice2
+6 um pitch, final offset            0.52%        0.23%        top region cells
+=================================== ============ ============ ====================================
+
+Mutant survivors. The first clean run left five survivors at the slice and
+four at the top. The edges run now also sends pages that the testbench builds
+from a plan of zero, random and copy parts, tuned with the reference model:
+tail pages that reach the stored limit only with their last tokens while the
+slice's next page is full, fill pages that bring the output FIFO to within a
+few bytes behind a stored frame, and pages of hash collisions. The first
+frame of such a page is checked by decoding and becomes the expected frame
+for the other slices. Three more mutants are caught. The other six change
+nothing at the engine's pins: the fill skid buffer (the top sends a page only
+to a slice with a free buffer), ``page_room[14]`` (no lane end reaches 13
+bytes past the group base), ``read_done`` stuck high (the SRAM model holds its
+last read word), the packer's row hand-off one byte later (timing only), and
+a page-table buffer select that the top's dispatch rules keep harmless.
+Pages built this way are checked for self-consistency and decoding, not
+against the model's exact tokens.
+
 Still open
 ----------
 
-The far slices' port budgets (above) and the top's drop at bump sites: the
-top is fed over its whole M9 straps, since the chip's bump map is not given.
-Both are rows of ``signoff/pending``.
+The far slices' port budgets (above), a row of ``signoff/pending``.
