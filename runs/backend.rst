@@ -193,26 +193,30 @@ Third pass: the top fed at bump sites, and the testbench
 Drop at bump sites. The chip's bump map is not given, so the integration
 notes assume one (16 um pads, VDD and VSS alternating along three rows, each
 rail every 50 um), and ``scripts/top_power_sources.py`` puts feed points on
-the M9 straps under each pad. On the signed layout of the first clean run the
-top then read 1.32% (VDD) and 2.23% (VSS) against 2%. Every node over 0.6%
-was a slice pin: the analysis puts each of a slice's M5 pins' share of its
-current (about 1.7 mA) at the pin's middle, which lay 2.25 um along the
-0.12 um strap from the nearest VSS stack. M8 at a 6 um pitch (the least
-spacing of wide M8 is 1 um) with an offset that set the gap between a VDD
-and a VSS strap on the slices' middle row took those nodes under 0.1%,
-but left the rows along the top edge over the slices with no VDD strap, which
-read 2.75%. With the offset moved by 1.9 um, a VSS strap's edge lies on the
-middle row, a VDD strap 1 um above it, and the top edge rows get both rails:
-0.52% (VDD) and 0.23% (VSS) at the bumps, with DRC clean on the 203 windows.
-Sign-off now feeds the top at the bump sites itself.
+the M9 straps under each pad (``make top-bump-ir``). On the signed layout of
+the first clean run the top then read 1.32% (VDD) and 2.23% (VSS) against
+2%. Every node over 0.6% was a slice pin: the analysis puts each of a slice's
+M5 pins' share of its current (about 1.7 mA) at the pin's middle, which lay
+2.25 um along the 0.12 um strap from the nearest VSS stack. M8 at a 6 um
+pitch (the least spacing of wide M8 is 1 um), with the gap between a VDD and
+a VSS strap on the slices' middle row, left the rows along the top edge over
+the slices with no VDD strap (2.75%). With the offset moved by 1.9 um, so
+that a VSS strap's edge lies on the middle row and the edge rows get both
+rails, the whole clean run of commit 84ffd94 passed sign-off at both levels
+fed at the bumps (1.53% VDD, 1.22% VSS). But its stacks' M6 pads then cover
+two thirds of the height, and the H-tree's wires on M6 and M7 over the top
+region lost their tracks: the taps spread over 42.6 ps at SS and 34.8 ps at
+FF against 20, flat skew rose to 85.8 ps and flat hold fell to -0.1 ps at FF.
+The 8 um mesh is back, sign-off feeds the top over its whole M9 straps, and
+the bump-site figure stays a listed miss.
 
-=================================== ============ ============ ====================================
-M8 mesh, fed at bump sites          VDD          VSS          worst node
-=================================== ============ ============ ====================================
-8 um pitch (first clean run)        1.32%        2.23%        slice pins' middle row
+=================================== ============ ============ ===================================
+M8 mesh, fed at bump sites          VDD          VSS          result
+=================================== ============ ============ ===================================
+8 um pitch (kept)                   1.32%        2.23%        slice pins' middle row over 2%
 6 um pitch, gap on the middle row   2.75%        0.25%        top edge rows over u_slice2
-6 um pitch, final offset            0.52%        0.23%        top region cells
-=================================== ============ ============ ====================================
+6 um pitch, VSS edge on the row     1.53%        1.22%        taps 42.6 ps, flat hold -0.1 ps
+=================================== ============ ============ ===================================
 
 Mutant survivors. The first clean run left five survivors at the slice and
 four at the top. The edges run now also sends pages that the testbench builds
@@ -233,4 +237,5 @@ against the model's exact tokens.
 Still open
 ----------
 
-The far slices' port budgets (above), a row of ``signoff/pending``.
+The far slices' port budgets and the top's drop at the assumed bump sites
+(above), rows of ``signoff/pending``.
