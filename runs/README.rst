@@ -21,12 +21,14 @@ slice final 4                  GDS, sign-off PASS       +48.4     0     +11.1   
 top final 4                    GDS, whole sign-off FAIL +105.0    0     +9.0           0        0      4,859     ``backend.rst``
 top final 5                    GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 top trial (input max delay)    GDS (flow only)          +90.4     0     +9.0 / +4.3    0        0      5,099     ``backend.rst``
-clean checkout, slice          GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
-clean checkout, top            GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
+top 6 um M8 trial (84ffd94)    GDS, PASS; taps FAIL     +79.3     0     +8.8           0        0      4,910     ``backend.rst``
+final clean run, slice         GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
+final clean run, top           GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 bench and mutants              RTL                      -         -     -              -        -      -         ``function.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for both
-levels in the clean-checkout run of commit abfe063. Slack of the sign-off rows
+levels in the final clean-checkout run of commit 726ea65, whose layout
+figures equal those of the first one (abfe063). Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.

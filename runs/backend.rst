@@ -234,6 +234,17 @@ a page-table buffer select that the top's dispatch rules keep harmless.
 Pages built this way are checked for self-consistency and decoding, not
 against the model's exact tokens.
 
+Final clean-checkout run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 726ea65
+(the 8 um mesh again, and the testbench with pages made by the bench) gave
+SIGNOFF PASS at both levels with every layout figure of the first clean run
+above: its flow and constraints are those of abfe063, and the layouts come
+out the same. The function checks took the new testbench (mutants: slice
+27/30 and 20/20, top 28/30 and 19/20). Its own checks fail on the far slices'
+port budgets and on the top's drop at the assumed bump sites, both listed.
+
 Still open
 ----------
 

@@ -1,7 +1,7 @@
 Clock taps and flat timing
 ==========================
 
-Both reports come from the clean-checkout run of commit abfe063 (``make
+Both reports come from the final clean-checkout run of commit 726ea65 (``make
 signoff SIGNOFF_FLAGS=--record``), on sign-off's final netlist and SPEF of the
 top, and for flat timing of both levels. The lines are copied from that run's
 log, unchanged.

@@ -23,8 +23,8 @@ short-match page         1,051      ``+test=r1``
 ======================== ========== ==========================================
 
 The workload and the only-incompressible run give the same figures on the
-final netlists: sign-off's gate-level runs of the clean-checkout run (commit
-abfe063) printed ``engine_mbps 14891`` and ``stored_mbps 12320`` with each
+final netlists: sign-off's gate-level runs of the final clean-checkout run
+(commit 726ea65) printed ``engine_mbps 14891`` and ``stored_mbps 12320`` with each
 level's final netlist in place, the slices' at the slice level and the top's
 at the top level.
 
@@ -53,20 +53,34 @@ run                            all (of 30)    control (of 20) verdict
 top, first                     24             18              FAIL
 top, improved testbench        28             18              PASS
 slice, first                   27             18              PASS
-slice, clean checkout          27             18              PASS
-top, clean checkout            28             18              PASS
+slice, first clean checkout    27             18              PASS
+top, first clean checkout      28             18              PASS
+slice, pages made by the bench 27             20              PASS
+top, pages made by the bench   28             19              PASS
 ============================== ============== =============== ==========
 
 The mutants are drawn from the RTL, so the assertion enable added to the
-slice (commit 663d1e4) drew a new set at both levels. Survivors of the
-clean-checkout run, slice: the fourth skid entry's write enable stuck low
-(the top never fills the skid buffer that far), ``page_room[14]`` stuck low
-in the parser, a history bank's ``read_done`` stuck high, the bucket-valid
-table's reset stuck active, and one byte enable of the packer's first row
-stuck high. Top: the packer's ``used > 16`` compare made ``used > 17``, the
-fill push taken while waiting, the page table's buffer select stuck, and one
-length constant of the rotate compare. The ones that no stimulus at the
-engine's pins can reach are named as such in ``signoff/pending``.
+slice (commit 663d1e4) drew a new set at both levels. The first clean-checkout
+run (commit abfe063) left five survivors at the slice and four at the top.
+The edges run now also sends pages that the testbench builds from a plan of
+zero, random and copy parts (tail pages that reach the stored limit only with
+their last tokens, fill pages that bring the output FIFO to within a few
+bytes behind a stored frame, and hash collisions). The first frame of such a
+page is checked by decoding and becomes the expected frame that every other
+slice must repeat. That caught the bucket-valid reset held active, a packer
+byte enable stuck high and a rotate-compare length constant.
+
+The six survivors of the final run change nothing that the engine's pins can
+show. At the slice: the fourth skid entry's write enable stuck low (the top
+sends a page only to a slice with a free buffer, so the skid buffer is never
+used), ``page_room[14]`` stuck low (no lane end reaches 13 bytes past the
+group base), and a history bank's ``read_done`` stuck high (the SRAM model
+holds its last read word, so capturing every cycle reads the same). At the
+top: the packer hands a row to the frame port one byte later (timing only),
+the fill push taken while waiting (the same unused skid path), and a
+page-table buffer select that the top's dispatch rules keep harmless. Pages
+built by the bench are checked by decoding and across slices, not against
+the reference model's exact tokens.
 
 Coverage
 --------

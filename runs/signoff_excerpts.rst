@@ -1,10 +1,10 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the sign-off command's reports from the clean-checkout run
-(``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit abfe063),
-one line a check, and the items behind the figures that the README quotes.
-The full reports stay under that run's build folder.
+Short excerpts of the sign-off command's reports from the final
+clean-checkout run (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of commit 726ea65), one line a check, and the items behind the figures that
+the README quotes. The full reports stay under that run's build folder.
 
 Slice, whole run
 ----------------
@@ -12,35 +12,35 @@ Slice, whole run
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 34 s
-   PASS  structure    7 of 7 items passed, 36 s
-   PASS  grid         7 of 7 items passed, 66 s
-   PASS  design       14 of 14 items passed, 69 s
-   PASS  placement    4 of 4 items passed, 98 s
-   PASS  equiv        6 of 6 items passed, 100 s
-   PASS  parasitics   3 of 3 items passed, 112 s
-   PASS  electrical   13 of 13 items passed, 113 s
-   PASS  corners      11 of 11 items passed, 113 s
-   PASS  slack        36 of 36 items passed, 113 s
-   PASS  crossings    6 of 6 items passed, 150 s
-   PASS  lvs          7 of 7 items passed, 151 s
-   PASS  routing      6 of 6 items passed, 326 s
-   PASS  macros       11 of 11 items passed, 368 s
-   PASS  rtl          6 of 6 items passed, 405 s
-   PASS  bench        16 of 16 items passed, 416 s
-   PASS  constrained  19 of 19 items passed, 420 s
-   PASS  exceptions   3 of 3 items passed, 420 s
-   PASS  clocks       16 of 16 items passed, 420 s
-   PASS  sdc          21 of 21 items passed, 420 s
-   PASS  coverage     3 of 3 items passed, 527 s
-   PASS  power        4 of 4 items passed, 577 s
-   PASS  drc          3 of 3 items passed, 582 s
-   PASS  gatesim      24 of 24 items passed, 613 s
-   PASS  mutants      2 of 2 items passed, 701 s
-   PASS  ir           2 of 2 items passed, 740 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  parasitics   3 of 3 items passed, 150 s
+   PASS  electrical   13 of 13 items passed, 151 s
+   PASS  placement    4 of 4 items passed, 152 s
+   PASS  slack        36 of 36 items passed, 152 s
+   PASS  corners      11 of 11 items passed, 155 s
+   PASS  grid         7 of 7 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 190 s
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  crossings    6 of 6 items passed, 201 s
+   PASS  routing      6 of 6 items passed, 400 s
+   PASS  rtl          6 of 6 items passed, 451 s
+   PASS  exceptions   3 of 3 items passed, 453 s
+   PASS  constrained  19 of 19 items passed, 453 s
+   PASS  clocks       16 of 16 items passed, 453 s
+   PASS  sdc          21 of 21 items passed, 454 s
+   PASS  coverage     3 of 3 items passed, 512 s
+   PASS  macros       11 of 11 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 694 s
+   PASS  bench        16 of 16 items passed, 696 s
+   PASS  gatesim      24 of 24 items passed, 750 s
+   PASS  power        4 of 4 items passed, 799 s
+   PASS  mutants      2 of 2 items passed, 818 s
+   PASS  ir           2 of 2 items passed, 981 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
@@ -68,7 +68,7 @@ Slice, whole run
    drc note: the deck ran on 36 of the die's 180 windows; --seed draws others
    drc note: 20575 markers lie in 9 rules that stock blocks break too, and are not judged
    mutants/all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent); see build/signoff/pce_slice/mutants/mutants.csv
-   mutants/control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent); see build/signoff/pce_slice/mutants/mutants.csv
+   mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
    mutants note: survivor 9 (all): rtl/pce_fill_control.sv:91: u_fill.push stuck at 0 in 'push & (skid_tail == 2'(e))', in the logic of u_fill.g_skid[3].u_gate.enable
    mutants note: survivor 23 (all): rtl/pce_parser.sv:109: u_parser.page_room[14] stuck at 0
    mutants note: survivor 26 (all): rtl/pce_history_banks.sv:61: u_finder.u_history_banks.read_done[0] stuck at 1
@@ -78,36 +78,36 @@ Top, whole run
 
 ::
 
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  size         2 of 2 items passed, 26 s
-   PASS  structure    7 of 7 items passed, 27 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 42 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    9 of 9 items passed, 58 s
-   PASS  equiv        6 of 6 items passed, 64 s
-   PASS  design       14 of 14 items passed, 70 s
-   PASS  placement    4 of 4 items passed, 93 s
-   PASS  parasitics   3 of 3 items passed, 150 s
-   PASS  electrical   13 of 13 items passed, 154 s
-   PASS  slack        36 of 36 items passed, 256 s
-   PASS  grid         7 of 7 items passed, 264 s
-   PASS  bench        16 of 16 items passed, 264 s
-   PASS  corners      11 of 11 items passed, 265 s
-   PASS  rtl          7 of 7 items passed, 352 s
-   PASS  coverage     3 of 3 items passed, 358 s
-   PASS  clocks       10 of 10 items passed, 370 s
-   PASS  constrained  19 of 19 items passed, 370 s
-   PASS  exceptions   3 of 3 items passed, 370 s
-   PASS  sdc          21 of 21 items passed, 370 s
-   PASS  macros       15 of 15 items passed, 395 s
-   PASS  lvs          7 of 7 items passed, 404 s
-   PASS  routing      6 of 6 items passed, 428 s
-   PASS  power        4 of 4 items passed, 466 s
-   PASS  gatesim      24 of 24 items passed, 539 s
-   PASS  ir           2 of 2 items passed, 701 s
-   PASS  mutants      2 of 2 items passed, 1302 s
-   PASS  drc          3 of 3 items passed, 1371 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   PASS  parasitics   3 of 3 items passed, 158 s
+   PASS  electrical   13 of 13 items passed, 158 s
+   PASS  slack        36 of 36 items passed, 160 s
+   PASS  placement    4 of 4 items passed, 161 s
+   PASS  corners      11 of 11 items passed, 161 s
+   PASS  crossings    9 of 9 items passed, 187 s
+   PASS  grid         7 of 7 items passed, 204 s
+   PASS  bench        16 of 16 items passed, 334 s
+   PASS  rtl          7 of 7 items passed, 424 s
+   PASS  power        4 of 4 items passed, 441 s
+   PASS  coverage     3 of 3 items passed, 465 s
+   PASS  exceptions   3 of 3 items passed, 487 s
+   PASS  constrained  19 of 19 items passed, 487 s
+   PASS  clocks       10 of 10 items passed, 487 s
+   PASS  sdc          21 of 21 items passed, 488 s
+   PASS  lvs          7 of 7 items passed, 520 s
+   PASS  routing      6 of 6 items passed, 625 s
+   PASS  macros       15 of 15 items passed, 625 s
+   PASS  gatesim      24 of 24 items passed, 637 s
+   PASS  ir           2 of 2 items passed, 672 s
+   PASS  mutants      2 of 2 items passed, 1449 s
+   PASS  drc          3 of 3 items passed, 1620 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -138,7 +138,7 @@ Top, whole run
    levels/pce_slice: build/signoff/pce_slice/report.json says PASS
    goals/bench_engine_mbps: 14891 (at least 14500)
    mutants/all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent); see build/signoff/pce_top/mutants/mutants.csv
-   mutants/control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside); see build/signoff/pce_top/mutants/mutants.csv
+   mutants/control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside); see build/signoff/pce_top/mutants/mutants.csv
    mutants note: survivor 7 (all): rtl/pce_byte_packer.sv:119: bit 0 of a constant inverted in 'used > 7'd16', in the logic of u_slice3.u_frame.head_ready (Yosys's $gt, pin B, bit 0 of 5)
    mutants note: survivor 16 (all): rtl/pce_fill_control.sv:59: 'write_now & ~waiting' stuck at 1, in the logic of u_slice3.u_fill.push
    mutants note: control: set aside by rule, without proof, and redrawn: 107. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
