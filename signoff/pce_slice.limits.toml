@@ -31,3 +31,8 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeregfile_128x64 = 2.5
+
+# Outline at RTL freeze: cells and macros at 53% of the core.
+[[goal]]
+figure = "die_area_um2"
+max = 17250

@@ -71,6 +71,15 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.5
 
+# Throughput follows MATCH_LANES: 14,500 MB/s at the planned four lanes,
+# 3,625 MB/s a lane at any legal value.
 [[goal]]
-figure = "bench_engine_mbps"
-min = 14500
+figure = "engine_mbps_per_lane"
+value = "bench_engine_mbps / bench_match_lanes"
+min = 3625
+
+# Outline at RTL freeze: four slices at 53% utilization, channels of at most
+# 12 um, and the top region as placed.
+[[goal]]
+figure = "die_area_um2"
+max = 100500
