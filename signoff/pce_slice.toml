@@ -33,15 +33,6 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
-# the top's memories, simulated with the rest of the engine in the bench
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
