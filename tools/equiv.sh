@@ -43,7 +43,7 @@ read_db $level_dir/place.odb
 write_verilog $work/in/placed.v
 TCL
 (cd "$root" && PCE_LEVEL=$( [ "$top" = pce_top ] && echo top || echo slice ) PCE_BUILD="$level_dir" \
-  laypnr -exit -no_splash -threads 4 "$work/write_netlist.tcl") > "$work/write_netlist.log" 2>&1 \
+  laypnr -exit -no_splash -threads "${PCE_THREADS:-4}" "$work/write_netlist.tcl") > "$work/write_netlist.log" 2>&1 \
   || { tail -n 20 "$work/write_netlist.log"; exit 1; }
 python3 "$root/scripts/drop_port.py" "$work/in/placed.v" "$work/in/net.v" scan_out
 
@@ -64,7 +64,7 @@ python3 "$root/scripts/drop_port.py" "$work/in/placed.v" "$work/in/net.v" scan_o
   echo "constants: {scan_en: 0}"
   echo "hints: ['$level_dir/stages']"
   echo "budget_wall_s: 900"
-  echo "threads: 4"
+  echo "threads: ${PCE_THREADS:-4}"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"

@@ -5,7 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $out
 
-set_thread_count 8
+# PCE_THREADS pins the thread count where runs share the machine; the netlist
+# is the same at any count
+set_thread_count [expr {[info exists ::env(PCE_THREADS)] ? $::env(PCE_THREADS) : 8}]
 
 # libraries: slow corner, LVT and RVT; the macros last, since the first file sets the units
 set cell_libs {}

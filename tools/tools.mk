@@ -1,10 +1,14 @@
 # Rysy-PCE tool command lines
 
-# synthesis: one script for both levels
-SYNTH := gatesyn tools/synth.tcl
+# thread count of synthesis, placement and routing: a fixed 8 so that runs
+# repeat, fewer where runs share the machine
+PCE_THREADS ?= 8
 
-# placement and routing, on a fixed 8 threads so that runs repeat
-PNR := laypnr -exit -no_splash -threads 8
+# synthesis: one script for both levels
+SYNTH := PCE_THREADS=$(PCE_THREADS) gatesyn tools/synth.tcl
+
+# placement and routing
+PNR := laypnr -exit -no_splash -threads $(PCE_THREADS)
 PNR_SETTINGS := tools/pnr_settings.tcl
 
 # layout pictures, drawn from a DEF
