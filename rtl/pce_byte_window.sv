@@ -12,7 +12,6 @@ module pce_byte_window
   localparam int unsigned CURRENT_BYTES = L + 7
 ) (
   input  logic                          clk,
-  input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic                          advance,
   input  logic [12:0]                   base,
@@ -35,16 +34,13 @@ module pce_byte_window
 
     pce_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (slot_write[s] | ~rst_n),
+      .enable      (slot_write[s]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk)
-      if (!rst_n)
-        slot <= '0;
-      else
-        slot <= bank_word[s % 4];
+      slot <= bank_word[s % 4];
 
     assign ring[s] = slot;
   end
@@ -65,20 +61,16 @@ module pce_byte_window
 
   pce_clock_gate u_advance_gate (
     .clk         (clk),
-    .enable      (advance | ~rst_n),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (advance_clk)
   );
 
   // own bytes of the groups in C1 to C7
-  always_ff @(posedge advance_clk)
-    if (!rst_n) begin
-      own <= '0;
-      out_byte <= '0;
-    end else begin
-      own <= {own[6:1], hash_bytes[L-1:0]};
-      out_byte <= own[7];
-    end
+  always_ff @(posedge advance_clk) begin
+    own <= {own[6:1], hash_bytes[L-1:0]};
+    out_byte <= own[7];
+  end
 
   // current bytes at C7
   for (genvar k = 0; k < CURRENT_BYTES; k++) begin : g_current

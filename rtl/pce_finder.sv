@@ -87,7 +87,6 @@ module pce_finder
 
   pce_byte_window u_window (
     .clk           (clk),
-    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .advance       (advance),
     .base          (base0),

@@ -114,27 +114,20 @@ module pce_finder_control
 
   pce_clock_gate u_advance_gate (
     .clk         (clk),
-    .enable      (advance | ~rst_n),
+    .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (advance_clk)
   );
 
-  // stage base positions and the out stage
-  always_ff @(posedge advance_clk)
-    if (!rst_n) begin
-      stage_base <= '0;
-      out_base <= '0;
-      out_first <= 1'b0;
-      out_last <= 1'b0;
-      out_exists <= '0;
-    end else begin
-      stage_base <= {stage_base[6:0], next_base};
-      out_base <= stage_base[7];
-      out_first <= stage_base[7] == '0;
-      out_last <= stage_base[7] + 13'(L) >= 13'(PAGE_BYTES);
-      for (int i = 0; i < L; i++)
-        out_exists[i] <= stage_base[7] + 13'(i) < 13'(PAGE_BYTES);
-    end
+  // stage base positions and the out stage, read only beside their valid bits
+  always_ff @(posedge advance_clk) begin
+    stage_base <= {stage_base[6:0], next_base};
+    out_base <= stage_base[7];
+    out_first <= stage_base[7] == '0;
+    out_last <= stage_base[7] + 13'(L) >= 13'(PAGE_BYTES);
+    for (int i = 0; i < L; i++)
+      out_exists[i] <= stage_base[7] + 13'(i) < 13'(PAGE_BYTES);
+  end
 
   assign valid1 = stage_valid[1];
   assign valid3 = stage_valid[3];

@@ -54,16 +54,11 @@ module pce_hash_banks
   logic [L-1:0][6:0] index1;
   logic [L-1:0][3:0] tag1;
 
-  always_ff @(posedge advance_clk)
-    if (!rst_n) begin
-      bank1 <= '0;
-      index1 <= '0;
-      tag1 <= '0;
-    end else begin
-      bank1 <= bank0;
-      index1 <= index0;
-      tag1 <= tag0;
-    end
+  always_ff @(posedge advance_clk) begin
+    bank1 <= bank0;
+    index1 <= index0;
+    tag1 <= tag0;
+  end
 
   // C1 bank winners
   logic [3:0]                win1;
@@ -95,17 +90,17 @@ module pce_hash_banks
   logic [3:0][3:0]           tag2;
 
   always_ff @(posedge advance_clk)
-    if (!rst_n) begin
+    if (!rst_n)
       win2 <= '0;
-      lane2 <= '0;
-      index2 <= '0;
-      tag2 <= '0;
-    end else begin
+    else
       win2 <= win1;
-      lane2 <= lane1;
-      index2 <= read_index;
-      tag2 <= win_tag1;
-    end
+
+  // lanes, indexes and tags are read only where their winner is set
+  always_ff @(posedge advance_clk) begin
+    lane2 <= lane1;
+    index2 <= read_index;
+    tag2 <= win_tag1;
+  end
 
   // C2 valid bits
   logic [3:0]                win3;
@@ -131,17 +126,17 @@ module pce_hash_banks
   always_ff @(posedge advance_clk)
     if (!rst_n) begin
       win3 <= '0;
-      lane3 <= '0;
-      index3 <= '0;
-      tag3 <= '0;
       stored_valid3 <= '0;
     end else begin
       win3 <= win2;
-      lane3 <= lane2;
-      index3 <= index2;
-      tag3 <= tag2;
       stored_valid3 <= stored_valid2;
     end
+
+  always_ff @(posedge advance_clk) begin
+    lane3 <= lane2;
+    index3 <= index2;
+    tag3 <= tag2;
+  end
 
   // bucket storage and capture
   logic [3:0]       read_done;
@@ -170,16 +165,13 @@ module pce_hash_banks
 
     pce_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (read_done[b] | ~rst_n),
+      .enable      (read_done[b]),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
 
     always_ff @(posedge capture_clk)
-      if (!rst_n)
-        captured <= '0;
-      else
-        captured <= read_data[b];
+      captured <= read_data[b];
 
     assign capture[b] = captured;
   end
@@ -203,19 +195,18 @@ module pce_hash_banks
   always_ff @(posedge first_clk)
     if (!rst_n) begin
       last_insert <= '0;
-      last_index <= '0;
-      last_word <= '0;
       second_insert <= '0;
-      second_index <= '0;
-      second_word <= '0;
     end else begin
       last_insert <= {4{valid3}} & win3;
-      last_index <= index3;
-      last_word <= insert_word;
       second_insert <= last_insert;
-      second_index <= last_index;
-      second_word <= last_word;
     end
+
+  always_ff @(posedge first_clk) begin
+    last_index <= index3;
+    last_word <= insert_word;
+    second_index <= last_index;
+    second_word <= last_word;
+  end
 
   // C3 forwarding, candidate and insert
   logic [3:0]       found;
@@ -268,13 +259,13 @@ module pce_hash_banks
   end
 
   always_ff @(posedge first_clk)
-    if (!rst_n) begin
+    if (!rst_n)
       kept <= '0;
-      kept_position <= '0;
-    end else begin
+    else
       kept <= fresh;
-      kept_position <= fresh_position;
-    end
+
+  always_ff @(posedge first_clk)
+    kept_position <= fresh_position;
 
   assign candidate = advanced ? fresh : kept;
   assign candidate_position = advanced ? fresh_position : kept_position;

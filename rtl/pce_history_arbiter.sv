@@ -67,15 +67,16 @@ module pce_history_arbiter
     end
 
   always_ff @(posedge advance_clk)
-    if (!rst_n) begin
-      stream_word4 <= '0;
+    if (!rst_n)
       candidate4 <= '0;
-      position4 <= '0;
-    end else begin
-      stream_word4 <= stream_word3[8:0];
+    else
       candidate4 <= candidate;
-      position4 <= candidate_position;
-    end
+
+  // read only beside stream4 and the candidate bits
+  always_ff @(posedge advance_clk) begin
+    stream_word4 <= stream_word3[8:0];
+    position4 <= candidate_position;
+  end
 
   // words needed by each lane
   logic [L-1:0][8:0] low_word;
@@ -174,14 +175,15 @@ module pce_history_arbiter
   always_ff @(posedge advance_clk)
     if (!rst_n) begin
       grant5 <= '0;
-      position5 <= '0;
       grant6 <= '0;
-      position6 <= '0;
     end else begin
       grant5 <= grant;
-      position5 <= position4;
       grant6 <= grant5;
-      position6 <= position5;
     end
+
+  always_ff @(posedge advance_clk) begin
+    position5 <= position4;
+    position6 <= position5;
+  end
 
 endmodule

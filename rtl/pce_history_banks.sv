@@ -66,16 +66,13 @@ module pce_history_banks (
 
       pce_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (read_done[b][m] | ~rst_n),
+        .enable      (read_done[b][m]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
       );
 
       always_ff @(posedge capture_clk)
-        if (!rst_n)
-          captured <= '0;
-        else
-          captured <= read_data;
+        captured <= read_data;
 
       assign capture[b][m] = captured;
     end
@@ -90,10 +87,7 @@ module pce_history_banks (
     assign bank_word[m] = advanced ? capture[compress_buffer][m] : hold[m];
 
     always_ff @(posedge clk)
-      if (!rst_n)
-        hold[m] <= '0;
-      else
-        hold[m] <= bank_word[m];
+      hold[m] <= bank_word[m];
   end
 
   // replay beats, two cycles after the request

@@ -53,15 +53,15 @@ module pce_rotate_compare
   logic [L-1:0][11:0]     distance7;
 
   always_ff @(posedge advance_clk)
-    if (!rst_n) begin
-      history7 <= '0;
+    if (!rst_n)
       grant7 <= '0;
-      distance7 <= '0;
-    end else begin
-      history7 <= history6;
+    else
       grant7 <= grant6;
-      distance7 <= distance6;
-    end
+
+  always_ff @(posedge advance_clk) begin
+    history7 <= history6;
+    distance7 <= distance6;
+  end
 
   // C7 compare
   logic [L-1:0][3:0] length7;
@@ -83,13 +83,10 @@ module pce_rotate_compare
     end
   end
 
-  always_ff @(posedge advance_clk)
-    if (!rst_n) begin
-      out_len <= '0;
-      out_dist <= '0;
-    end else begin
-      out_len <= length7;
-      out_dist <= distance7;
-    end
+  // read by the parser only beside the group's valid bit
+  always_ff @(posedge advance_clk) begin
+    out_len <= length7;
+    out_dist <= distance7;
+  end
 
 endmodule
