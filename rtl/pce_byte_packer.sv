@@ -128,52 +128,49 @@ module pce_byte_packer
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     for (genvar c = 0; c < 16; c++) begin : g_byte
       logic       first_here;
-      logic       take_first;
-      logic       take_second;
       logic       byte_write;
       logic       byte_clk;
       logic [7:0] byte_q;
 
-      // reset folded into the source selects
       assign first_here = (first_row[c] == 2'(r));
-      assign take_first = rst_n & first_here;
-      assign take_second = rst_n & ~first_here;
       assign byte_write = write & ((first_valid[c] & first_here) |
                                    (second_valid[c] & (first_row[c] + 2'd1 == 2'(r))));
 
       pce_clock_gate u_gate (
         .clk          (clk),
-        .enable       (byte_write | ~rst_n),
+        .enable       (byte_write),
         .test_enable  (scan_en),
         .gated_clk    (byte_clk)
       );
 
       always_ff @(posedge byte_clk)
-        byte_q <= ({8{take_first}} & first_byte[c]) | ({8{take_second}} & second_byte[c]);
+        byte_q <= first_here ? first_byte[c] : second_byte[c];
 
       assign row_q[r][c] = byte_q;
     end
   end
 
-  // pointers, flags and count
+  // pointers and flags
   always_ff @(posedge clk) begin
     if (!rst_n || limit) begin
       row_last_q <= '0;
-      row_bytes_q <= '0;
       write_q <= '0;
       read_q <= '0;
       advance_q <= rst_n;
     end else begin
       if (pop)
         row_last_q[head] <= 1'b0;
-      if (page_done) begin
+      if (page_done)
         row_last_q[last_row] <= 1'b1;
-        row_bytes_q[last_row] <= end_position[3:0];
-      end
       write_q <= next_write;
       read_q <= next_read;
       advance_q <= (next_used <= 7'(ROOM));
     end
   end
+
+  // byte count of a page's last row, read only beside its row_last_q bit
+  always_ff @(posedge clk)
+    if (page_done)
+      row_bytes_q[last_row] <= end_position[3:0];
 
 endmodule

@@ -105,17 +105,17 @@ module pce_frame_port (
   for (genvar e = 0; e < 2; e++) begin : g_skid
     pce_clock_gate u_gate (
       .clk          (clk),
-      .enable       (skid_load[e] | ~rst_n),
+      .enable       (skid_load[e]),
       .test_enable  (scan_en),
       .gated_clk    (skid_clk[e])
     );
   end
 
   always_ff @(posedge skid_clk[0])
-    skid0_q <= {128{rst_n}} & ((shift && skid_count_q == 2'd2) ? skid1_q : replay_data);
+    skid0_q <= (shift && skid_count_q == 2'd2) ? skid1_q : replay_data;
 
   always_ff @(posedge skid_clk[1])
-    skid1_q <= {128{rst_n}} & replay_data;
+    skid1_q <= replay_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,14 +163,14 @@ module pce_frame_port (
 
   pce_clock_gate u_data_gate (
     .clk          (clk),
-    .enable       (load | ~rst_n),
+    .enable       (load),
     .test_enable  (scan_en),
     .gated_clk    (data_clk)
   );
 
   // a marker carries zeros
   always_ff @(posedge data_clk)
-    frm_data <= ({128{rst_n & load_replay}} & replay_beat_data) | ({128{rst_n & load_row}} & head_data);
+    frm_data <= ({128{load_replay}} & replay_beat_data) | ({128{load_row}} & head_data);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

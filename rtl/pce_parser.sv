@@ -272,30 +272,35 @@ module pce_parser
       ev_valid <= 1'b0;
       ev_end <= 1'b0;
       ev_match <= 1'b0;
-      ev_dist <= '0;
-      ev_span <= '0;
-      ev_reach <= '0;
       ev_lit <= '0;
-      ev_byte <= '0;
     end else if (advance) begin
       ev_valid <= group | tail_q;
       ev_end <= tail_q;
-      ev_byte <= in_byte;
       if (tail_q) begin
         ev_match <= tail_match_q;
-        ev_dist <= tail_dist_q;
-        ev_span <= 12'(tail_len_q);
-        ev_reach <= '0;
         ev_lit <= '0;
       end else begin
         ev_match <= group & open_now & close;
-        ev_dist <= dist_q;
-        ev_span <= back_q;
-        ev_reach <= closed_reach;
         ev_lit <= group ? literal : '0;
       end
     end
   end
+
+  // The event's match fields are read only with ev_match, and its bytes only
+  // with their ev_lit bits, so the flush leaves them as they are.
+  always_ff @(posedge clk)
+    if (advance) begin
+      ev_byte <= in_byte;
+      if (tail_q) begin
+        ev_dist <= tail_dist_q;
+        ev_span <= 12'(tail_len_q);
+        ev_reach <= '0;
+      end else begin
+        ev_dist <= dist_q;
+        ev_span <= back_q;
+        ev_reach <= closed_reach;
+      end
+    end
 
   // the end-of-page event needs a cycle without a group
   logic checks_on;

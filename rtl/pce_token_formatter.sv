@@ -142,14 +142,14 @@ module pce_token_formatter
 
   pce_clock_gate u_out_gate (
     .clk          (clk),
-    .enable       (take | ~rst_n),
+    .enable       (take),
     .test_enable  (scan_en),
     .gated_clk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_count <= {5{rst_n}} & count;
-    out_byte <= {160{rst_n}} & string_byte;
+    out_count <= count;
+    out_byte <= string_byte;
   end
 
   always_ff @(posedge clk) begin
@@ -184,13 +184,13 @@ module pce_token_formatter
 
   pce_clock_gate u_run_gate (
     .clk          (clk),
-    .enable       (take | ~rst_n),
+    .enable       (take),
     .test_enable  (scan_en),
     .gated_clk    (run_clk)
   );
 
   always_ff @(posedge run_clk)
-    run_q <= {(RUN * 8){rst_n}} & run_next;
+    run_q <= run_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
