@@ -68,14 +68,15 @@ module pce_fill_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      in_data_q <= '0;
       ready_q <= 1'b0;
     end else begin
       in_valid_q <= fill_valid;
-      in_data_q <= fill_data;
       ready_q <= (skid_count_next == '0);
     end
   end
+
+  always_ff @(posedge clk)
+    in_data_q <= fill_data;
 
   // skid buffer, one clock gate an entry
   logic [1:0] skid_tail;
@@ -88,13 +89,13 @@ module pce_fill_control
 
     pce_clock_gate u_gate (
       .clk          (clk),
-      .enable       ((push & (skid_tail == 2'(e))) | ~rst_n),
+      .enable       (push & (skid_tail == 2'(e))),
       .test_enable  (scan_en),
       .gated_clk    (entry_clk)
     );
 
     always_ff @(posedge entry_clk)
-      entry_q <= {64{rst_n}} & in_data_q;
+      entry_q <= in_data_q;
 
     assign skid_q[e] = entry_q;
   end
@@ -115,15 +116,15 @@ module pce_fill_control
 
   pce_clock_gate u_write_gate (
     .clk          (clk),
-    .enable       (write_now | ~rst_n),
+    .enable       (write_now),
     .test_enable  (scan_en),
     .gated_clk    (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_buffer <= rst_n & buffer_q;
-    write_word <= {9{rst_n}} & word_q;
-    write_data <= {64{rst_n}} & word_data;
+    write_buffer <= buffer_q;
+    write_word <= word_q;
+    write_data <= word_data;
   end
 
   always_ff @(posedge clk) begin
