@@ -66,15 +66,24 @@ scan-shift:
 	PNR="$(CHECK_PNR)" PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS) \
 	  scripts/scan_shift_sim.sh $(SCAN_TOP) $(SCAN_SLICE) $(CHECKS_DIR)/scan
 
-# no control output unknown after reset, on the RTL in four states
-XCHECK_FILES := $(BENCH_RTL) $(sort $(wildcard tb/cells/*.v)) tb/xcheck/pce_xcheck_tb.sv
+# no control output unknown after reset, on the RTL in four states, at the top
+# and at the slice alone
+XCHECK_CELLS := $(BENCH_RTL) $(sort $(wildcard tb/cells/*.v))
+XCHECK_LEVELS := top:pce_xcheck_tb slice:pce_xcheck_slice_tb
 
 xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
-	@printf '%s\n' $(XCHECK_FILES) > $(CHECKS_DIR)/xcheck/files.f
-	@$(SIMULATOR_4STATE) -f $(CHECKS_DIR)/xcheck/files.f --timescale 1ns/1ps --threads 2 --top pce_xcheck_tb --seed 1 \
-	  > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1 || { grep -m5 'XCHECK FAIL' $(CHECKS_DIR)/xcheck/xcheck.log; tail -n 5 $(CHECKS_DIR)/xcheck/xcheck.log; exit 1; }
-	@grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck/xcheck.log && echo "xcheck: PASS"
+	@failed=0; for level in $(XCHECK_LEVELS); do \
+	  name=$${level%%:*}; bench=$${level#*:}; \
+	  log=$(CHECKS_DIR)/xcheck/$$name.log; \
+	  printf '%s\n' $(XCHECK_CELLS) tb/xcheck/$$bench.sv > $(CHECKS_DIR)/xcheck/$$name.f; \
+	  if $(SIMULATOR_4STATE) -f $(CHECKS_DIR)/xcheck/$$name.f --timescale 1ns/1ps --threads 2 --top $$bench --seed 1 \
+	      > $$log 2>&1 && grep -q '^XCHECK PASS' $$log; then \
+	    echo "xcheck $$name: PASS"; \
+	  else \
+	    echo "xcheck $$name: FAIL"; grep -m5 'XCHECK FAIL' $$log || tail -n 5 $$log; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # the slice's supply feed points under the top's via stacks, for its [power] sources
 slice-power-sources:
