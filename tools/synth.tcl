@@ -42,6 +42,11 @@ if {[llength $reset_inputs]} {
   set_reset_gates
 }
 
+# PCE_KEEP_UNITS names modules that keep their borders, for a count of cells by unit
+if {[info exists ::env(PCE_KEEP_UNITS)]} {
+  set_keep_hierarchy -in_place {*}$::env(PCE_KEEP_UNITS)
+}
+
 # design
 set files {}
 foreach line [split [read [open $file_list]] \n] {
