@@ -19,7 +19,7 @@ the top region, about 190 um in all. With the top's clock-to-output of about
 60 ps at the slow corner, some 150 ps of wire and repeaters, and up to 50 ps
 between the top's clock tree and the slice's, the outside share needs about
 260 ps; it is given 450 ps. Inside, a port's register sits near the east edge,
-so 520 ps leaves room. The reset is the exception: it reaches every register
+so 520 ps leaves room. The reset is the exception: it reaches every reset register
 of its domain through a buffer tree and the reset gate before each register,
 so it gets more time inside.
 
@@ -30,7 +30,7 @@ ports                           dir   clock    outside inside  why
 ``frm_ready``
 ``fill_ready``, ``frm_*``       out   clk      450     520     the same path in the other direction
 ``rst_n``                       in    clk      400     570     the top's reset register is alike; inside, a tree
-                                                               to some 6,000 registers and one gate
+                                                               to some 1,000 registers and one gate
 ``ring_in_*``, ``ring_rst_n``   in    ring_clk 3000    1970    the ring runs node to node with no register in
                                                                the top: 1970 ps in each node leaves 1030 ps of
                                                                wire between two nodes

@@ -23,9 +23,41 @@ level       module     copies   cells (estimate) macros
 =========== ========== ======== ================ ==========================================
 top         pce_top    1        14,000           1 x fakeram_256x64 (descriptor queue),
                                                  4 x fakeram_256x128 (frame staging)
-slice       pce_slice  4        24,000           8 x fakeram7_128x64 (history),
+slice       pce_slice  4        21,836           8 x fakeram7_128x64 (history),
                                                  4 x fakeregfile_128x64 (hash)
 =========== ========== ======== ================ ==========================================
+
+The slice's figure is its synthesized count with four lanes, at the slow
+corner. With a reset on every register the slice took 26,662 cells. Only
+registers whose value after reset matters now carry one (see `What reset
+leaves unknown`_), which brings it to 21,836, 2,164 under the first estimate
+of 24,000. The cells go to the units as follows, from a synthesis that keeps
+each unit's borders (22,357 cells in all, 2% more than the flat count):
+
+========================================= ====== ========= ===============
+unit                                      cells  registers registers reset
+========================================= ====== ========= ===============
+hash banks, bucket valid bits (C0 to C3)  5,480  1,568     540
+byte packer and output FIFO               2,758  543       15
+rotate and compare (C6, C7)               2,745  372       4
+history banks and replay (C5)             1,859  780       12
+byte window                               1,734  768       0
+token formatter                           1,597  304       19
+frame port                                1,389  423       39
+history read arbitration (C4)             1,134  184       31
+parser                                    993    153       93
+slice registers                           881    161       161
+fill control                              845    412       18
+ring node                                 426    107       19
+finder control                            408    151       28
+page control                              94     16        16
+other                                     14     0         0
+========================================= ====== ========= ===============
+
+Most of the cells are in the finder (13,360), and from two to four lanes a
+lane adds about 1,470 cells. Of the slice's 5,940 registers, 995 are reset.
+The others hold data: the window, the SRAM capture words, the packer's rows,
+the skid entries and the frame data.
 
 ``MATCH_LANES`` (written L below) is the number of byte positions a slice's
 match finder takes per cycle. It is a parameter of ``rtl/pce_pkg.sv``, legal
@@ -58,9 +90,10 @@ for ring_clk. At the top's pins both are asynchronous. The top synchronizes
 each in its own domain with two flops and passes the result through one more
 register to its own logic and to every slice, so all five parts leave reset on
 the same cycle. A slice's ``rst_n`` and ``ring_rst_n`` are synchronous inputs.
-Every register has a synchronous reset, because ASAP7's scan flops have no
-reset pin. The history and hash SRAMs are not reset, and no SRAM word is read
-before it is written (see the bucket valid bits below).
+Resets are synchronous, because ASAP7's scan flops have no reset pin, and
+only registers whose value after reset matters have one (see `What reset
+leaves unknown`_). The history and hash SRAMs are not reset, and no SRAM word
+is read before it is written (see the bucket valid bits below).
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -76,7 +109,7 @@ A reset shorter than this is outside the specification.
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` alone clears every register of the main domain: the descriptor
+``rst_n`` alone clears every control register of the main domain: the descriptor
 queue, the in-flight tables, the fill and frame paths, the staging pointers,
 the slices' compressors and the counters. Pages in flight are lost without a
 returned descriptor, which is why the host DMA block and the link pipeline
@@ -95,6 +128,69 @@ passes two synchronizer flops and a distribution register. While a domain is
 in reset, no port of that domain accepts or presents a transfer: every ready
 and valid output of the domain is low. In the first two cycles after the pin
 falls, the ports still work as before.
+
+What reset leaves unknown
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register is reset if anything reads it before it is first written: valid
+bits, pointers, counters, state machines, handshake outputs, the bucket valid
+bits and the ring-visible registers. Data registers are not. Each of them is
+written together with, or before, a valid bit, pointer or count that is reset,
+and nothing reads it while that guard says it is empty, so its reset would
+only cost a gate. In a slice the two resets set these registers and leave the
+rest unknown until first written:
+
+=========== ==================== ======================================= ======================================= ===================================
+reset       unit                 set by the reset                        left unknown                            read only while
+=========== ==================== ======================================= ======================================= ===================================
+rst_n       fill control         ``fill_ready``, port valid, skid head   registered fill word, four skid         port valid, skid count,
+                                 and count, buffer and word pointers,    entries, write word, address and        ``write_enable``
+                                 ``write_enable``                        buffer
+rst_n       page control         buffer states, page pointers, start,    none
+                                 abort, dropping, stored, replay
+rst_n       finder control       state, boot step, next base, stage      stage base positions, out base,         the stage valid bits,
+                                 valid bits, out valid, compress         first, last and lane-exists flags       out valid
+                                 buffer, advanced
+rst_n       byte window          none                                    eight stream-word slots, own bytes of   stage valid bits; the preload
+                                                                         C1 to C7, out bytes                     writes every slot at page start
+rst_n       hash banks           4 x 128 bucket valid bits, C2 and C3    C1 to C3 lanes, indexes and tags,       bank winners with C3 valid,
+                                 bank winners, stored valid, the two     SRAM capture words, forwarded insert    insert bits, read done,
+                                 insert bits, kept bits, read done       indexes and words, kept positions       kept bits
+rst_n       history arbiter      stream and preload steps, candidate     C4 stream word, C4 to C6 candidate      stream step, candidate and
+                                 and grant bits, slot masks              positions                               grant bits
+rst_n       history banks        read done, replay selects               SRAM capture words, hold words          read done, advanced
+rst_n       rotate and compare   C7 grant bits                           C7 history bytes and distances, out     grant bits (no grant gives
+                                                                         lengths and distances                   length 0), out valid
+rst_n       parser               open match and its distance, span,      event distance, span, reach and bytes   ``ev_match``, ``ev_lit``
+                                 limits and ends, uncovered position,
+                                 tail, event valid, end, match and
+                                 literal bits
+rst_n       token formatter      out valid, end and limit, page byte     output bytes and count, run buffer      out valid, run count
+                                 count, run count
+rst_n       byte packer          row last flags, write and read          four 16-byte rows, last-row byte        write and read pointers,
+                                 pointers, advance                       counts                                  row last flags
+rst_n       frame port           ``frm_valid``, ``frm_last``,            ``frm_data``, two replay skid entries   ``frm_valid``, skid count
+                                 ``frm_bytes``, ``frm_stored``,
+                                 ``frm_restart``, port ready, skid
+                                 count, reads in flight, marker, beat
+                                 counts
+rst_n       ring node, main side request synchronizer, ``reg_valid``,    read data and error for the ring        the acknowledge
+                                 capture, acknowledge
+rst_n       slice registers      page, stored and byte counters,         none
+                                 scratch, read data, error
+ring_rst_n  ring node            flit index, state, response index,      ``ring_out_data``, command, data,       ``ring_out_valid``, the state
+                                 request, ``ring_out_valid``, both       status
+                                 synchronizers
+=========== ==================== ======================================= ======================================= ===================================
+
+So after a reset every control output of the slice is known, while
+``frm_data`` is unknown until the first beat. For example, the byte window
+holds whatever its slots held before the reset, and the preload at the start
+of each page writes all eight slots before the first group's bytes are taken
+from them. The four-state reset check runs the engine and the slice alone
+from unknown registers and finds every control output known in each of the
+20 cycles it checks after reset. The top's data registers (queue, in-flight
+and return entries, fill and staging beats, link data) carry no reset either.
 
 Slice
 -----
@@ -441,5 +537,6 @@ Zero and sparse pages are common in freshly dirtied heap, records and text in
 caches, and the short-match pages are the finder's worst case for token rate.
 Incompressible pages (already compressed or encrypted data) are kept at 10%,
 because each costs a stored frame. The figure ``engine_mbps`` is page bytes
-taken per microsecond at 1 GHz over the run; the locked goal is at least
-14,500. The only-incompressible run reports its own figure.
+taken per microsecond at 1 GHz over the run. The locked goal is set per
+lane: ``engine_mbps`` divided by ``MATCH_LANES`` must be at least 3,625, which
+is 14,500 with four lanes. The only-incompressible run reports its own figure.
