@@ -24,6 +24,7 @@ top trial (input max delay)    GDS (flow only)          +90.4     0     +9.0 / +
 top 6 um M8 trial (84ffd94)    GDS, PASS; taps FAIL     +79.3     0     +8.8           0        0      4,910     ``backend.rst``
 final clean run, slice         GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
 final clean run, top           GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
+slice reset policy (e409961)   GDS (flow only)          +33.0     0     +34.4 / +16.1  0        0      4,270     ``reset_policy.rst``
 bench and mutants              RTL                      -         -     -              -        -      -         ``function.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
