@@ -37,6 +37,7 @@
     "rtl/pce_link_arbiter.sv",
     "rtl/pce_return_queue.sv",
     "rtl/pce_top_regs.sv",
+    "rtl/pce_slice_port.sv",
     "rtl/pce_top.sv"
   ],
   "inc": [],

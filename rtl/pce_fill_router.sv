@@ -1,7 +1,7 @@
 // Page data router and fill paths. Each slot keeps its open fetch, counts its 256 beats and
 // buffers two beats, which leave toward the slice as two fill words, low half first. A fill
-// word is presented only if fill_ready was high at our input register in the cycle before.
-// A beat for a slot with no open fetch is taken and dropped.
+// word is loaded into the slice's port register only while fill_permit, the registered
+// fill_ready, is high. A beat for a slot with no open fetch is taken and dropped.
 module pce_fill_router (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,14 +15,17 @@ module pce_fill_router (
   output logic [3:0]       fetch_open,
   output logic             stray_beat,
   output logic             last_error,
-  input  logic [3:0]       fill_ready,
-  output logic [3:0]       fill_valid,
-  output logic [3:0][63:0] fill_data
+  input  logic [3:0]       fill_permit,
+  output logic [3:0]       word_load,
+  output logic [3:0][63:0] word_next
 );
 
   logic [3:0] take;
   logic [3:0] accept;
   logic [3:0] mismatch;
+  logic       checks_on;
+
+  pce_check_enable u_checks (.clk(clk), .rst_n(rst_n), .checks_on(checks_on));
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic [7:0]   beat_count;
@@ -33,17 +36,13 @@ module pce_fill_router (
     logic         write_index;
     logic         read_index;
     logic         upper_half;
-    logic         ready_in;
     logic         present;
     logic         pop;
     logic         open_next;
     logic [127:0] entry [2];
     logic [1:0]   entry_clock;
-    logic         word_clock;
     logic         open;
     logic         ready_out;
-    logic         word_valid;
-    logic [63:0]  word;
 
     // beats from the host
     assign take[s] = pgd_valid && (pgd_slot == 2'(s)) && pgd_ready[s];
@@ -54,7 +53,7 @@ module pce_fill_router (
     assign open_next = dispatch[s] || (open && !close);
 
     // fill words toward the slice
-    assign present = (count != 2'd0) && ready_in;
+    assign present = (count != 2'd0) && fill_permit[s];
     assign pop = present && upper_half;
     assign remaining = count - {1'b0, pop};
 
@@ -66,8 +65,6 @@ module pce_fill_router (
         write_index <= 1'b0;
         read_index <= 1'b0;
         upper_half <= 1'b0;
-        ready_in <= 1'b0;
-        word_valid <= 1'b0;
         ready_out <= 1'b0;
       end else begin
         open <= open_next;
@@ -82,8 +79,6 @@ module pce_fill_router (
         if (present)
           upper_half <= !upper_half;
         count <= remaining + {1'b0, accept[s]};
-        ready_in <= fill_ready[s];
-        word_valid <= present;
         ready_out <= !open_next || (accept[s] ? (remaining == 2'd0) : (remaining != 2'd2));
       end
     end
@@ -105,20 +100,13 @@ module pce_fill_router (
       assign entry[i] = beat;
     end
 
-    pce_clock_gate u_word_gate (
-      .clk         (clk),
-      .enable      (present),
-      .test_enable (scan_en),
-      .gated_clk   (word_clock)
-    );
-
-    always_ff @(posedge word_clock)
-      word <= upper_half ? entry[read_index][127:64] : entry[read_index][63:0];
-
     assign fetch_open[s] = open;
     assign pgd_ready[s] = ready_out;
-    assign fill_valid[s] = word_valid;
-    assign fill_data[s] = word;
+    assign word_load[s] = present;
+    assign word_next[s] = upper_half ? entry[read_index][127:64] : entry[read_index][63:0];
+
+    beat_buffer_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+      {1'b0, remaining} + {2'd0, accept[s]} <= 3'd2);
   end
 
   // events for the counters

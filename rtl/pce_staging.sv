@@ -1,15 +1,17 @@
-// Staging controller of one slice. Frame port beats go from the slice's output registers
-// into a four-entry skid buffer and are handled in order: compressed beats are written to a
+// Staging controller of one slice. Frame port beats go from the top's port registers into
+// a five-entry skid buffer and are handled in order: compressed beats are written to a
 // circular buffer of frames in the 256 x 128 SRAM, a restart marker rewinds the write pointer
 // to the start of the page's frame, and stored beats wait until the link arbiter grants the
 // stored frame and then go straight to the link. The single SRAM port gives a write first
 // when the skid buffer holds two beats or more, otherwise the read.
-module pce_staging (
+module pce_staging #(
+  parameter int unsigned SKID_DEPTH = 5
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         frm_valid,
-  output logic         frm_ready,
+  output logic         frm_ready_next,
   input  logic [127:0] frm_data,
   input  logic         frm_last,
   input  logic [3:0]   frm_bytes,
@@ -38,12 +40,12 @@ module pce_staging (
   } frame_beat_t;
 
   frame_beat_t incoming;
-  frame_beat_t skid [4];
+  frame_beat_t skid [SKID_DEPTH];
   logic [2:0]  skid_count;
   logic [2:0]  skid_count_next;
-  logic [1:0]  skid_write_index;
-  logic [1:0]  skid_read_index;
-  logic [3:0]  skid_clock;
+  logic [2:0]  skid_write_index;
+  logic [2:0]  skid_read_index;
+  logic [SKID_DEPTH-1:0] skid_clock;
 
   frame_beat_t head;
   logic        head_valid;
@@ -89,8 +91,10 @@ module pce_staging (
   logic        grant;
 
   // skid buffer
-  // Beats come straight from the slice's output registers, so after frm_ready falls at most
-  // two more arrive. We therefore keep it high while three of the four places are free.
+  // The frame loop has four registers (frm_ready here and in the slice, frm_valid in the
+  // slice and in the port), so three beats can follow the one that drops the permission.
+  // The head beat stays in the buffer for the cycle in which it is used, so we keep the
+  // permission high while at most one place is taken, which needs five places.
   assign incoming = {frm_restart, frm_stored, frm_last, frm_bytes, frm_data};
   assign head_valid = (skid_count != 3'd0);
   assign head = skid[skid_read_index];
@@ -102,25 +106,25 @@ module pce_staging (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_count <= 3'd0;
-      skid_write_index <= 2'd0;
-      skid_read_index <= 2'd0;
+      skid_write_index <= 3'd0;
+      skid_read_index <= 3'd0;
       frame_back <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       if (frm_valid)
-        skid_write_index <= skid_write_index + 2'd1;
+        skid_write_index <= (skid_write_index == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_write_index + 3'd1;
       if (consume)
-        skid_read_index <= skid_read_index + 2'd1;
+        skid_read_index <= (skid_read_index == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_read_index + 3'd1;
       frame_back <= frm_valid && frm_last && !frm_restart;
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_skid
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     frame_beat_t entry;
 
     pce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (frm_valid && (skid_write_index == 2'(i))),
+      .enable      (frm_valid && (skid_write_index == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (skid_clock[i])
     );
@@ -137,14 +141,13 @@ module pce_staging (
   assign grant = grant_send || grant_drop;
   assign stored_hold_next = (stored_hold || (frm_valid && frm_restart)) && !(grant && frame_stored);
 
+  assign frm_ready_next = (skid_count_next <= 3'd1) && !stored_hold_next;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stored_hold <= 1'b0;
-      frm_ready <= 1'b0;
-    end else begin
+    else
       stored_hold <= stored_hold_next;
-      frm_ready <= (skid_count_next <= 3'd1) && !stored_hold_next;
-    end
   end
 
   // SRAM port
@@ -285,5 +288,12 @@ module pce_staging (
   assign beat_data = read_pending ? ram_rdata : head.data;
   assign beat_last = read_pending ? pending_last : head.last;
   assign beat_bytes = (read_pending && pending_last) ? last_bytes : 4'd0;
+
+  logic checks_on;
+
+  pce_check_enable u_checks (.clk(clk), .rst_n(rst_n), .checks_on(checks_on));
+
+  skid_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    skid_count_next <= 3'(SKID_DEPTH));
 
 endmodule

@@ -142,9 +142,9 @@ module pce_top (
   logic [3:0]        pgd_ready;
   logic              stray_beat;
   logic              last_error;
-  logic [3:0]        fill_valid;
-  logic [3:0]        fill_ready;
-  logic [3:0][63:0]  fill_data;
+  logic [3:0]        word_load;
+  logic [3:0][63:0]  word_next;
+  logic [3:0]        fill_permit;
 
   pce_fill_router u_fill_router (
     .clk        (clk),
@@ -159,19 +159,19 @@ module pce_top (
     .fetch_open (fetch_open),
     .stray_beat (stray_beat),
     .last_error (last_error),
-    .fill_ready (fill_ready),
-    .fill_valid (fill_valid),
-    .fill_data  (fill_data)
+    .fill_permit (fill_permit),
+    .word_load   (word_load),
+    .word_next   (word_next)
   );
 
   // staging
-  logic [3:0]         frm_valid;
-  logic [3:0]         frm_ready;
-  logic [3:0][127:0]  frm_data;
-  logic [3:0]         frm_last;
-  logic [3:0][3:0]    frm_bytes;
-  logic [3:0]         frm_stored;
-  logic [3:0]         frm_restart;
+  logic [3:0]         frame_valid;
+  logic [3:0]         frame_ready_next;
+  logic [3:0][127:0]  frame_data;
+  logic [3:0]         frame_last;
+  logic [3:0][3:0]    frame_bytes;
+  logic [3:0]         frame_stored_beat;
+  logic [3:0]         frame_restart;
   logic [3:0]         frame_available;
   logic [3:0]         frame_stored;
   logic [3:0][12:0]   frame_length;
@@ -187,13 +187,13 @@ module pce_top (
       .clk             (clk),
       .rst_n           (main_rst_n),
       .scan_en         (scan_en),
-      .frm_valid       (frm_valid[s]),
-      .frm_ready       (frm_ready[s]),
-      .frm_data        (frm_data[s]),
-      .frm_last        (frm_last[s]),
-      .frm_bytes       (frm_bytes[s]),
-      .frm_stored      (frm_stored[s]),
-      .frm_restart     (frm_restart[s]),
+      .frm_valid       (frame_valid[s]),
+      .frm_ready_next  (frame_ready_next[s]),
+      .frm_data        (frame_data[s]),
+      .frm_last        (frame_last[s]),
+      .frm_bytes       (frame_bytes[s]),
+      .frm_stored      (frame_stored_beat[s]),
+      .frm_restart     (frame_restart[s]),
       .frame_back      (frame_back[s]),
       .frame_available (frame_available[s]),
       .frame_stored    (frame_stored[s]),
@@ -303,6 +303,174 @@ module pce_top (
     .reg_error      (reg_error)
   );
 
+  // slice boundary
+  // Every slice pin meets a register of its own port. The layout places u_port0 and u_port1
+  // at the west side of the top region and u_port2 and u_port3 at the east side. The ring
+  // runs through the ports in node order, with the top's node between u_port1 and u_port2.
+  logic [3:0]        slice_fill_valid;
+  logic [3:0][63:0]  slice_fill_data;
+  logic [3:0]        slice_fill_ready;
+  logic [3:0]        slice_frm_valid;
+  logic [3:0]        slice_frm_ready;
+  logic [3:0][127:0] slice_frm_data;
+  logic [3:0]        slice_frm_last;
+  logic [3:0][3:0]   slice_frm_bytes;
+  logic [3:0]        slice_frm_stored;
+  logic [3:0]        slice_frm_restart;
+  logic [3:0]        slice_ring_in_valid;
+  logic [3:0][7:0]   slice_ring_in_data;
+  logic [3:0]        slice_ring_out_valid;
+  logic [3:0][7:0]   slice_ring_out_data;
+  logic [3:0]        ring_up_valid;
+  logic [3:0][7:0]   ring_up_data;
+
+  assign ring_up_valid = {ring_valid[2], top_ring_valid, ring_valid[0], ring_in_valid};
+  assign ring_up_data = {ring_data[2], top_ring_data, ring_data[0], ring_in_data};
+
+  pce_slice_port u_port0 (
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_domain_rst_n),
+    .scan_en          (scan_en),
+    .word_load        (word_load[0]),
+    .word_next        (word_next[0]),
+    .fill_permit      (fill_permit[0]),
+    .fill_valid       (slice_fill_valid[0]),
+    .fill_data        (slice_fill_data[0]),
+    .fill_ready       (slice_fill_ready[0]),
+    .frm_valid        (slice_frm_valid[0]),
+    .frm_data         (slice_frm_data[0]),
+    .frm_last         (slice_frm_last[0]),
+    .frm_bytes        (slice_frm_bytes[0]),
+    .frm_stored       (slice_frm_stored[0]),
+    .frm_restart      (slice_frm_restart[0]),
+    .frm_ready        (slice_frm_ready[0]),
+    .frame_valid      (frame_valid[0]),
+    .frame_data       (frame_data[0]),
+    .frame_last       (frame_last[0]),
+    .frame_bytes      (frame_bytes[0]),
+    .frame_stored     (frame_stored_beat[0]),
+    .frame_restart    (frame_restart[0]),
+    .frame_ready_next (frame_ready_next[0]),
+    .ring_up_valid    (ring_up_valid[0]),
+    .ring_up_data     (ring_up_data[0]),
+    .ring_in_valid    (slice_ring_in_valid[0]),
+    .ring_in_data     (slice_ring_in_data[0]),
+    .ring_out_valid   (slice_ring_out_valid[0]),
+    .ring_out_data    (slice_ring_out_data[0]),
+    .ring_down_valid  (ring_valid[0]),
+    .ring_down_data   (ring_data[0])
+  );
+
+  pce_slice_port u_port1 (
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_domain_rst_n),
+    .scan_en          (scan_en),
+    .word_load        (word_load[1]),
+    .word_next        (word_next[1]),
+    .fill_permit      (fill_permit[1]),
+    .fill_valid       (slice_fill_valid[1]),
+    .fill_data        (slice_fill_data[1]),
+    .fill_ready       (slice_fill_ready[1]),
+    .frm_valid        (slice_frm_valid[1]),
+    .frm_data         (slice_frm_data[1]),
+    .frm_last         (slice_frm_last[1]),
+    .frm_bytes        (slice_frm_bytes[1]),
+    .frm_stored       (slice_frm_stored[1]),
+    .frm_restart      (slice_frm_restart[1]),
+    .frm_ready        (slice_frm_ready[1]),
+    .frame_valid      (frame_valid[1]),
+    .frame_data       (frame_data[1]),
+    .frame_last       (frame_last[1]),
+    .frame_bytes      (frame_bytes[1]),
+    .frame_stored     (frame_stored_beat[1]),
+    .frame_restart    (frame_restart[1]),
+    .frame_ready_next (frame_ready_next[1]),
+    .ring_up_valid    (ring_up_valid[1]),
+    .ring_up_data     (ring_up_data[1]),
+    .ring_in_valid    (slice_ring_in_valid[1]),
+    .ring_in_data     (slice_ring_in_data[1]),
+    .ring_out_valid   (slice_ring_out_valid[1]),
+    .ring_out_data    (slice_ring_out_data[1]),
+    .ring_down_valid  (ring_valid[1]),
+    .ring_down_data   (ring_data[1])
+  );
+
+  pce_slice_port u_port2 (
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_domain_rst_n),
+    .scan_en          (scan_en),
+    .word_load        (word_load[2]),
+    .word_next        (word_next[2]),
+    .fill_permit      (fill_permit[2]),
+    .fill_valid       (slice_fill_valid[2]),
+    .fill_data        (slice_fill_data[2]),
+    .fill_ready       (slice_fill_ready[2]),
+    .frm_valid        (slice_frm_valid[2]),
+    .frm_data         (slice_frm_data[2]),
+    .frm_last         (slice_frm_last[2]),
+    .frm_bytes        (slice_frm_bytes[2]),
+    .frm_stored       (slice_frm_stored[2]),
+    .frm_restart      (slice_frm_restart[2]),
+    .frm_ready        (slice_frm_ready[2]),
+    .frame_valid      (frame_valid[2]),
+    .frame_data       (frame_data[2]),
+    .frame_last       (frame_last[2]),
+    .frame_bytes      (frame_bytes[2]),
+    .frame_stored     (frame_stored_beat[2]),
+    .frame_restart    (frame_restart[2]),
+    .frame_ready_next (frame_ready_next[2]),
+    .ring_up_valid    (ring_up_valid[2]),
+    .ring_up_data     (ring_up_data[2]),
+    .ring_in_valid    (slice_ring_in_valid[2]),
+    .ring_in_data     (slice_ring_in_data[2]),
+    .ring_out_valid   (slice_ring_out_valid[2]),
+    .ring_out_data    (slice_ring_out_data[2]),
+    .ring_down_valid  (ring_valid[2]),
+    .ring_down_data   (ring_data[2])
+  );
+
+  pce_slice_port u_port3 (
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_domain_rst_n),
+    .scan_en          (scan_en),
+    .word_load        (word_load[3]),
+    .word_next        (word_next[3]),
+    .fill_permit      (fill_permit[3]),
+    .fill_valid       (slice_fill_valid[3]),
+    .fill_data        (slice_fill_data[3]),
+    .fill_ready       (slice_fill_ready[3]),
+    .frm_valid        (slice_frm_valid[3]),
+    .frm_data         (slice_frm_data[3]),
+    .frm_last         (slice_frm_last[3]),
+    .frm_bytes        (slice_frm_bytes[3]),
+    .frm_stored       (slice_frm_stored[3]),
+    .frm_restart      (slice_frm_restart[3]),
+    .frm_ready        (slice_frm_ready[3]),
+    .frame_valid      (frame_valid[3]),
+    .frame_data       (frame_data[3]),
+    .frame_last       (frame_last[3]),
+    .frame_bytes      (frame_bytes[3]),
+    .frame_stored     (frame_stored_beat[3]),
+    .frame_restart    (frame_restart[3]),
+    .frame_ready_next (frame_ready_next[3]),
+    .ring_up_valid    (ring_up_valid[3]),
+    .ring_up_data     (ring_up_data[3]),
+    .ring_in_valid    (slice_ring_in_valid[3]),
+    .ring_in_data     (slice_ring_in_data[3]),
+    .ring_out_valid   (slice_ring_out_valid[3]),
+    .ring_out_data    (slice_ring_out_data[3]),
+    .ring_down_valid  (ring_valid[3]),
+    .ring_down_data   (ring_data[3])
+  );
+
   // slices
   logic [2:0][8:0] scan_chain;
 
@@ -311,20 +479,20 @@ module pce_top (
     .ring_clk       (ring_clk),
     .rst_n          (main_rst_n),
     .ring_rst_n     (ring_domain_rst_n),
-    .fill_valid     (fill_valid[0]),
-    .fill_ready     (fill_ready[0]),
-    .fill_data      (fill_data[0]),
-    .frm_valid      (frm_valid[0]),
-    .frm_ready      (frm_ready[0]),
-    .frm_data       (frm_data[0]),
-    .frm_last       (frm_last[0]),
-    .frm_bytes      (frm_bytes[0]),
-    .frm_stored     (frm_stored[0]),
-    .frm_restart    (frm_restart[0]),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_valid[0]),
-    .ring_out_data  (ring_data[0]),
+    .fill_valid     (slice_fill_valid[0]),
+    .fill_ready     (slice_fill_ready[0]),
+    .fill_data      (slice_fill_data[0]),
+    .frm_valid      (slice_frm_valid[0]),
+    .frm_ready      (slice_frm_ready[0]),
+    .frm_data       (slice_frm_data[0]),
+    .frm_last       (slice_frm_last[0]),
+    .frm_bytes      (slice_frm_bytes[0]),
+    .frm_stored     (slice_frm_stored[0]),
+    .frm_restart    (slice_frm_restart[0]),
+    .ring_in_valid  (slice_ring_in_valid[0]),
+    .ring_in_data   (slice_ring_in_data[0]),
+    .ring_out_valid (slice_ring_out_valid[0]),
+    .ring_out_data  (slice_ring_out_data[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_chain[0])
@@ -335,20 +503,20 @@ module pce_top (
     .ring_clk       (ring_clk),
     .rst_n          (main_rst_n),
     .ring_rst_n     (ring_domain_rst_n),
-    .fill_valid     (fill_valid[1]),
-    .fill_ready     (fill_ready[1]),
-    .fill_data      (fill_data[1]),
-    .frm_valid      (frm_valid[1]),
-    .frm_ready      (frm_ready[1]),
-    .frm_data       (frm_data[1]),
-    .frm_last       (frm_last[1]),
-    .frm_bytes      (frm_bytes[1]),
-    .frm_stored     (frm_stored[1]),
-    .frm_restart    (frm_restart[1]),
-    .ring_in_valid  (ring_valid[0]),
-    .ring_in_data   (ring_data[0]),
-    .ring_out_valid (ring_valid[1]),
-    .ring_out_data  (ring_data[1]),
+    .fill_valid     (slice_fill_valid[1]),
+    .fill_ready     (slice_fill_ready[1]),
+    .fill_data      (slice_fill_data[1]),
+    .frm_valid      (slice_frm_valid[1]),
+    .frm_ready      (slice_frm_ready[1]),
+    .frm_data       (slice_frm_data[1]),
+    .frm_last       (slice_frm_last[1]),
+    .frm_bytes      (slice_frm_bytes[1]),
+    .frm_stored     (slice_frm_stored[1]),
+    .frm_restart    (slice_frm_restart[1]),
+    .ring_in_valid  (slice_ring_in_valid[1]),
+    .ring_in_data   (slice_ring_in_data[1]),
+    .ring_out_valid (slice_ring_out_valid[1]),
+    .ring_out_data  (slice_ring_out_data[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[0]),
     .scan_out       (scan_chain[1])
@@ -359,20 +527,20 @@ module pce_top (
     .ring_clk       (ring_clk),
     .rst_n          (main_rst_n),
     .ring_rst_n     (ring_domain_rst_n),
-    .fill_valid     (fill_valid[2]),
-    .fill_ready     (fill_ready[2]),
-    .fill_data      (fill_data[2]),
-    .frm_valid      (frm_valid[2]),
-    .frm_ready      (frm_ready[2]),
-    .frm_data       (frm_data[2]),
-    .frm_last       (frm_last[2]),
-    .frm_bytes      (frm_bytes[2]),
-    .frm_stored     (frm_stored[2]),
-    .frm_restart    (frm_restart[2]),
-    .ring_in_valid  (top_ring_valid),
-    .ring_in_data   (top_ring_data),
-    .ring_out_valid (ring_valid[2]),
-    .ring_out_data  (ring_data[2]),
+    .fill_valid     (slice_fill_valid[2]),
+    .fill_ready     (slice_fill_ready[2]),
+    .fill_data      (slice_fill_data[2]),
+    .frm_valid      (slice_frm_valid[2]),
+    .frm_ready      (slice_frm_ready[2]),
+    .frm_data       (slice_frm_data[2]),
+    .frm_last       (slice_frm_last[2]),
+    .frm_bytes      (slice_frm_bytes[2]),
+    .frm_stored     (slice_frm_stored[2]),
+    .frm_restart    (slice_frm_restart[2]),
+    .ring_in_valid  (slice_ring_in_valid[2]),
+    .ring_in_data   (slice_ring_in_data[2]),
+    .ring_out_valid (slice_ring_out_valid[2]),
+    .ring_out_data  (slice_ring_out_data[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[1]),
     .scan_out       (scan_chain[2])
@@ -383,20 +551,20 @@ module pce_top (
     .ring_clk       (ring_clk),
     .rst_n          (main_rst_n),
     .ring_rst_n     (ring_domain_rst_n),
-    .fill_valid     (fill_valid[3]),
-    .fill_ready     (fill_ready[3]),
-    .fill_data      (fill_data[3]),
-    .frm_valid      (frm_valid[3]),
-    .frm_ready      (frm_ready[3]),
-    .frm_data       (frm_data[3]),
-    .frm_last       (frm_last[3]),
-    .frm_bytes      (frm_bytes[3]),
-    .frm_stored     (frm_stored[3]),
-    .frm_restart    (frm_restart[3]),
-    .ring_in_valid  (ring_valid[2]),
-    .ring_in_data   (ring_data[2]),
-    .ring_out_valid (ring_valid[3]),
-    .ring_out_data  (ring_data[3]),
+    .fill_valid     (slice_fill_valid[3]),
+    .fill_ready     (slice_fill_ready[3]),
+    .fill_data      (slice_fill_data[3]),
+    .frm_valid      (slice_frm_valid[3]),
+    .frm_ready      (slice_frm_ready[3]),
+    .frm_data       (slice_frm_data[3]),
+    .frm_last       (slice_frm_last[3]),
+    .frm_bytes      (slice_frm_bytes[3]),
+    .frm_stored     (slice_frm_stored[3]),
+    .frm_restart    (slice_frm_restart[3]),
+    .ring_in_valid  (slice_ring_in_valid[3]),
+    .ring_in_data   (slice_ring_in_data[3]),
+    .ring_out_valid (slice_ring_out_valid[3]),
+    .ring_out_data  (slice_ring_out_data[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_chain[2]),
     .scan_out       (scan_out)
