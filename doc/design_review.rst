@@ -107,7 +107,8 @@ shows the fix holds. Bench runs are named by their plusargs.
      - high
      - The fill and frame ports use a permission handshake: a beat moves in
        every valid cycle, ready is a registered permission, and each receiver
-       has a four-entry skid buffer.
+       has a skid buffer sized to its loop, four places in the slice and five
+       in the staging (interface, Permission handshake).
      - every bench run (frames checked beat by beat), ``+test=stalls``
    * - D4
      - Only incompressible pages: draining a stored frame from staging blocks

@@ -136,14 +136,74 @@ scan_out        out   9
 Permission handshake
 ~~~~~~~~~~~~~~~~~~~~
 
-Because both sides register every port, the fill and frame ports do not use
-valid/ready in the usual sense. A beat is transferred in every cycle in which
-valid is high; the receiver must take it. Ready is a permission that the
-sender samples: the sender may present a beat in cycle ``t`` only if it saw
-ready high at its input register in cycle ``t - 1``. A receiver lowers ready
-while it has fewer than four free places in its skid buffer, so after ready
-falls at most three more beats arrive. Each receiver keeps a four-entry skid
-buffer separate from any SRAM.
+Both sides register every port, and the top also registers every slice pin
+in the slice's port module (``u_port0`` to ``u_port3``), so the fill and
+frame ports do not use valid/ready in the usual sense. A beat is transferred
+in every cycle in which valid is high, and the receiver must take it. Ready
+is a permission that the sender samples: the sender loads a beat into its
+valid register only in a cycle in which its registered copy of ready is
+high. The receiver decides ready from its skid buffer's count after the
+current cycle, and keeps a skid buffer separate from any SRAM for the beats
+that are already under way when ready falls.
+
+How many beats those are follows from the registers around the loop. If the
+receiver decides ready in cycle ``d``, that decision governs the beat it
+sees in cycle ``d + k``, where ``k`` is the number of registers in the loop.
+The beats it sees in cycles ``d + 1`` to ``d + k - 1`` were allowed by
+earlier decisions, so ``k - 1`` beats can follow the one that drops ready.
+A receiver that keeps ready high while at most ``m`` places are used
+therefore needs ``m + k`` places.
+
+Fill port, receiver in the slice (fill control):
+
+====== ====================================== ======== ===================================
+cycle  register loaded at the end of the cycle level    what it carries
+====== ====================================== ======== ===================================
+d      ``ready_q``                            slice    ready decision, on ``fill_ready``
+d + 1  ``fill_permit``                        top port registered ``fill_ready``
+d + 2  ``fill_valid``, ``fill_data``          top port word loaded while ``fill_permit``
+d + 3  ``in_valid_q``, ``in_data_q``          slice    the word, used in cycle ``d + 4``
+====== ====================================== ======== ===================================
+
+Frame port, receiver in the top (staging):
+
+====== ====================================== ======== ===================================
+cycle  register loaded at the end of the cycle level    what it carries
+====== ====================================== ======== ===================================
+d      ``frm_ready``                          top port ready decision of the staging
+d + 1  ``ready_q``                            slice    registered ``frm_ready``
+d + 2  ``frm_valid``, ``frm_data`` and flags  slice    beat loaded while ``ready_q``
+d + 3  ``frame_valid``, ``frame_data``        top port the beat, used in cycle ``d + 4``
+====== ====================================== ======== ===================================
+
+Both loops have four registers, so three beats can follow the one that
+drops ready. The two receivers differ in how they hold a beat that they
+use at once, and so in their rule:
+
+=================== ======== ======================================= ============
+receiver            loop     ready while                             skid places
+=================== ======== ======================================= ============
+slice, fill port    4        no place is used after this cycle       4
+top, frame port     4        at most one place is used after this    5
+                             cycle, and no restart marker waits for
+                             its stored frame's grant
+=================== ======== ======================================= ============
+
+The slice writes a fill word into its page buffer in the cycle it arrives
+when the buffer is open and the skid buffer is empty. In steady state the
+skid buffer therefore stays empty, ready stays high, and the port carries a
+word every cycle. The staging first writes every beat into its skid buffer
+and uses it from the head in the next cycle, so at one beat a cycle one
+place is always taken. With ready only while empty it would lower ready
+after every beat and pass four beats in eight cycles, half the rate. With
+ready while at most one is used, one beat a cycle keeps the count at one and
+ready high.
+
+The worst case at the frame port is a beat that waits because the staging
+SRAM is full, followed by a restart marker, which lowers ready. The marker
+takes the second place, and the three beats under way take the third to
+fifth. A full staging SRAM drains as the link arbiter sends the earlier
+frame, so the waiting beat is always written in the end.
 
 A restart marker is a frame port beat with ``frm_restart`` high and no
 payload. The next beats of that port are the page's stored frame.
@@ -173,7 +233,9 @@ flit        response
 =========== ==========================================================================
 
 A node forwards every flit it does not take one cycle later, with a request's
-hop count decreased by one; responses pass unchanged. The node that takes a
+hop count decreased by one; responses pass unchanged. The top's port
+registers add one ring_clk cycle on each side of every slice, so a flit
+that no node takes passes from ``ring_in`` to ``ring_out`` in 13 cycles. The node that takes a
 request sends its response from its own output once the access is done. Node
 positions, west to east: ``u_slice0`` 0, ``u_slice1`` 1, top 2, ``u_slice2``
 3, ``u_slice3`` 4. A request whose hop count passes the last node leaves at
