@@ -21,11 +21,39 @@ Levels and sizes
 =========== ========== ======== ================ ==========================================
 level       module     copies   cells (estimate) macros
 =========== ========== ======== ================ ==========================================
-top         pce_top    1        14,000           1 x fakeram_256x64 (descriptor queue),
+top         pce_top    1        20,432           1 x fakeram_256x64 (descriptor queue),
                                                  4 x fakeram_256x128 (frame staging)
 slice       pce_slice  4        24,000           8 x fakeram7_128x64 (history),
                                                  4 x fakeregfile_128x64 (hash)
 =========== ========== ======== ================ ==========================================
+
+The top's figure is its measured synthesis count at the slow corner, not an
+estimate. It was planned at 14,000 and came to 18,666 before the port
+registers, most of it in the four staging controllers and the four in-flight
+tables. The slices' port registers and the staging's fifth skid place then
+added 1,766 cells. A port register costs about two cells, since the kit's
+usable flop has only an inverted output and the register must reach the
+slice pin through an inverter with no other logic. Data registers carry no
+reset. With each unit kept apart the top synthesizes to 21,420 cells, 5%
+more than flat, because no logic is then shared across unit borders. The
+cells go as follows:
+
+=============================== ====== ============= ===========================
+unit                            copies cells (apart) registers (flat netlist)
+=============================== ====== ============= ===========================
+staging                         4      7,301         3,204
+in-flight tables                4      4,886         1,084
+link arbiter and CRC            1      2,721         442
+fill router                     1      2,115         1,086
+slice ports                     4      1,796         884
+top registers                   1      937           193
+descriptor queue                1      592           233
+ring node                       1      426           107
+return queue                    1      339           131
+dispatch                        1      168           55
+reset synchronizers, snoop      1      139           63
+total                                  21,420        7,482
+=============================== ====== ============= ===========================
 
 ``MATCH_LANES`` (written L below) is the number of byte positions a slice's
 match finder takes per cycle. It is a parameter of ``rtl/pce_pkg.sv``, legal
@@ -399,6 +427,40 @@ grant cycle (``H - 1``) the arbiter reads the entry's dirty bit.
   beats are taken from the slice and dropped. Its descriptor is presented on
   ``host_ret`` in cycle ``H`` and the entry is freed. A dirty frame waits for
   the grant like any other, and for room in the return queue.
+
+Buffer depths
+~~~~~~~~~~~~~
+
+Each buffer of the top is as deep as the loop in front of it needs, so
+that it never overflows and a steady stream passes at full rate. The loops
+of the slice ports are derived in ``interface.rst`` (Permission handshake).
+
+=========================== ========= ==================================================
+buffer                      places    why
+=========================== ========= ==================================================
+staging skid buffer         5         the frame loop has four registers, so three beats
+                                      follow the one that drops ``frm_ready``; ready is
+                                      kept while at most one place is used, because the
+                                      head beat is used from the buffer, so 1 + 1 + 3
+fill router, per slot       2 beats   ``host_pgd_ready`` is registered and the host
+                                      sends in the cycle it sees it, so no beat follows
+                                      the one that drops it; a beat leaves as two fill
+                                      words, and the second place lets the next beat
+                                      land while the current one drains, which keeps a
+                                      slot at one word a cycle
+staging frame lengths       4         one per complete staged frame; a frame holds an
+                                      in-flight entry until its grant, so there are
+                                      never more than the table's four
+in-flight table, per slice  4         covers the two pages that a slice's page buffers
+                                      hold and two complete frames waiting for the link
+staging SRAM                256 beats one frame of 4,096 bytes; a page whose tokens
+                                      reach 4,096 bytes is sent stored instead
+return queue                2         a dirty frame is granted only while the second
+                                      place is free, so one descriptor can wait on
+                                      ``host_ret`` while the next is pushed
+descriptor queue            256       the depth of its SRAM; ``host_dsc_ready`` is low
+                                      when it is full
+=========================== ========= ==================================================
 
 Link frame format
 ~~~~~~~~~~~~~~~~~
