@@ -156,25 +156,25 @@ therefore needs ``m + k`` places.
 
 Fill port, receiver in the slice (fill control):
 
-====== ====================================== ======== ===================================
-cycle  register loaded at the end of the cycle level    what it carries
-====== ====================================== ======== ===================================
-d      ``ready_q``                            slice    ready decision, on ``fill_ready``
-d + 1  ``fill_permit``                        top port registered ``fill_ready``
-d + 2  ``fill_valid``, ``fill_data``          top port word loaded while ``fill_permit``
-d + 3  ``in_valid_q``, ``in_data_q``          slice    the word, used in cycle ``d + 4``
-====== ====================================== ======== ===================================
+====== ======================================== ======== ===================================
+cycle  register loaded at the end of the cycle  level    what it carries
+====== ======================================== ======== ===================================
+d      ``ready_q``                              slice    ready decision, on ``fill_ready``
+d + 1  ``fill_permit``                          top port registered ``fill_ready``
+d + 2  ``fill_valid``, ``fill_data``            top port word loaded while ``fill_permit``
+d + 3  ``in_valid_q``, ``in_data_q``            slice    the word, used in cycle ``d + 4``
+====== ======================================== ======== ===================================
 
 Frame port, receiver in the top (staging):
 
-====== ====================================== ======== ===================================
-cycle  register loaded at the end of the cycle level    what it carries
-====== ====================================== ======== ===================================
-d      ``frm_ready``                          top port ready decision of the staging
-d + 1  ``ready_q``                            slice    registered ``frm_ready``
-d + 2  ``frm_valid``, ``frm_data`` and flags  slice    beat loaded while ``ready_q``
-d + 3  ``frame_valid``, ``frame_data``        top port the beat, used in cycle ``d + 4``
-====== ====================================== ======== ===================================
+====== ======================================== ======== ===================================
+cycle  register loaded at the end of the cycle  level    what it carries
+====== ======================================== ======== ===================================
+d      ``frm_ready``                            top port ready decision of the staging
+d + 1  ``ready_q``                              slice    registered ``frm_ready``
+d + 2  ``frm_valid``, ``frm_data`` and flags    slice    beat loaded while ``ready_q``
+d + 3  ``frame_valid``, ``frame_data``          top port the beat, used in cycle ``d + 4``
+====== ======================================== ======== ===================================
 
 Both loops have four registers, so three beats can follow the one that
 drops ready. The two receivers differ in how they hold a beat that they
