@@ -11,9 +11,9 @@ module pce_fill_router_tb;
 
   always #0.5 clk = ~clk;
 
-  logic             pgd_valid = 1'b0;
-  logic [127:0]     pgd_data = '0;
-  logic             pgd_last = 1'b0;
+  logic             pgd_valid;
+  logic [127:0]     pgd_data;
+  logic             pgd_last;
   logic [3:0]       pgd_ready;
   logic [3:0]       dispatch = '0;
   logic [3:0]       fetch_open;
