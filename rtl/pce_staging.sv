@@ -97,7 +97,14 @@ module pce_staging #(
   // permission high while at most one place is taken, which needs five places.
   assign incoming = {frm_restart, frm_stored, frm_last, frm_bytes, frm_data};
   assign head_valid = (skid_count != 3'd0);
-  assign head = skid[skid_read_index];
+  // Indices past the last place never occur, and read place 0 so that no x is left in the logic.
+  always_comb begin
+    head = skid[0];
+    for (int i = 1; i < SKID_DEPTH; i++)
+      if (skid_read_index == 3'(i))
+        head = skid[i];
+  end
+
   assign head_restart = head_valid && head.restart;
   assign head_stored = head_valid && !head.restart && head.stored;
   assign head_compressed = head_valid && !head.restart && !head.stored;
