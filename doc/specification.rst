@@ -21,7 +21,7 @@ Levels and sizes
 =========== ========== ======== ================ ==========================================
 level       module     copies   cells (estimate) macros
 =========== ========== ======== ================ ==========================================
-top         pce_top    1        20,432           1 x fakeram_256x64 (descriptor queue),
+top         pce_top    1        20,473           1 x fakeram_256x64 (descriptor queue),
                                                  4 x fakeram_256x128 (frame staging)
 slice       pce_slice  4        24,000           8 x fakeram7_128x64 (history),
                                                  4 x fakeregfile_128x64 (hash)
@@ -31,28 +31,28 @@ The top's figure is its measured synthesis count at the slow corner, not an
 estimate. It was planned at 14,000 and came to 18,666 before the port
 registers, most of it in the four staging controllers and the four in-flight
 tables. The slices' port registers and the staging's fifth skid place then
-added 1,766 cells. A port register costs about two cells, since the kit's
+added 1,807 cells. A port register costs about two cells, since the kit's
 usable flop has only an inverted output and the register must reach the
 slice pin through an inverter with no other logic. Data registers carry no
-reset. With each unit kept apart the top synthesizes to 21,420 cells, 5%
+reset. With each unit kept apart the top synthesizes to 21,343 cells, 4%
 more than flat, because no logic is then shared across unit borders. The
 cells go as follows:
 
 =============================== ====== ============= ===========================
 unit                            copies cells (apart) registers (flat netlist)
 =============================== ====== ============= ===========================
-staging                         4      7,301         3,204
-in-flight tables                4      4,886         1,084
-link arbiter and CRC            1      2,721         442
-fill router                     1      2,115         1,086
+staging                         4      7,285         3,204
+in-flight tables                4      4,828         1,084
+link arbiter and CRC            1      2,687         442
+fill router                     1      2,107         1,086
 slice ports                     4      1,796         884
-top registers                   1      937           193
+top registers                   1      976           193
 descriptor queue                1      592           233
-ring node                       1      426           107
-return queue                    1      339           131
-dispatch                        1      168           55
-reset synchronizers, snoop      1      139           63
-total                                  21,420        7,482
+ring node                       1      420           107
+return queue                    1      338           131
+dispatch                        1      165           55
+reset synchronizers, snoop      1      149           63
+total                                  21,343        7,482
 =============================== ====== ============= ===========================
 
 ``MATCH_LANES`` (written L below) is the number of byte positions a slice's
