@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Equivalence of a level's placed netlist with its RTL:
-#   tools/equiv.sh LEVEL_DIR TOP FILE_LIST "BLACK_BOXES"
+#   tools/equiv.sh LEVEL_DIR TOP FILE_LIST "BLACK_BOXES" [NETLIST]
+# NETLIST, such as LEVEL_DIR/synth.v, is checked in place of the placed one.
+# EQUIV_THREADS sets the checker's threads (4).
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs in in/.
 set -euo pipefail
@@ -8,6 +10,8 @@ level_dir=$(realpath "$1")
 top=$2
 file_list=$(realpath "$3")
 black_boxes=$4
+netlist=${5:+$(realpath "$5")}
+threads=${EQUIV_THREADS:-4}
 root=$(pwd)
 
 work=$level_dir/equiv
@@ -36,15 +40,19 @@ mapfile -t sources < "$file_list"
   || { tail -n 20 "$work/ref.log"; exit 1; }
 
 # the placed netlist, with scan_out turned into a wire
-cat > "$work/write_netlist.tcl" <<TCL
+if [ -n "$netlist" ]; then
+  cp "$netlist" "$work/in/placed.v"
+else
+  cat > "$work/write_netlist.tcl" <<TCL
 source $root/flow/common.tcl
 read_kit_lefs
 read_db $level_dir/place.odb
 write_verilog $work/in/placed.v
 TCL
-(cd "$root" && PCE_LEVEL=$( [ "$top" = pce_top ] && echo top || echo slice ) PCE_BUILD="$level_dir" \
-  laypnr -exit -no_splash -threads 4 "$work/write_netlist.tcl") > "$work/write_netlist.log" 2>&1 \
-  || { tail -n 20 "$work/write_netlist.log"; exit 1; }
+  (cd "$root" && PCE_LEVEL=$( [ "$top" = pce_top ] && echo top || echo slice ) PCE_BUILD="$level_dir" \
+    laypnr -exit -no_splash -threads 4 "$work/write_netlist.tcl") > "$work/write_netlist.log" 2>&1 \
+    || { tail -n 20 "$work/write_netlist.log"; exit 1; }
+fi
 python3 "$root/scripts/drop_port.py" "$work/in/placed.v" "$work/in/net.v" scan_out
 
 {
@@ -64,7 +72,7 @@ python3 "$root/scripts/drop_port.py" "$work/in/placed.v" "$work/in/net.v" scan_o
   echo "constants: {scan_en: 0}"
   echo "hints: ['$level_dir/stages']"
   echo "budget_wall_s: 900"
-  echo "threads: 4"
+  echo "threads: $threads"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
@@ -77,4 +85,4 @@ if [ "$status" -ne 0 ]; then
   echo "equivalence: $top not proved equal (exit $status)"
   exit 1
 fi
-echo "equivalence: $top placed netlist equals its RTL"
+echo "equivalence: $top netlist equals its RTL"
