@@ -25,6 +25,7 @@ top 6 um M8 trial (84ffd94)    GDS, PASS; taps FAIL     +79.3     0     +8.8    
 final clean run, slice         GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
 final clean run, top           GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 bench and mutants              RTL                      -         -     -              -        -      -         ``function.rst``
+slice port boundary (5678a70)  synthesis, RTL           -         -     -              -        -      9,750     ``port_boundary.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
