@@ -18,14 +18,15 @@ page's 4,096 bytes and ``MATCH_LANES`` alone.
 Levels and sizes
 ----------------
 
-=========== ========== ======== ================ ==========================================
-level       module     copies   cells (estimate) macros
-=========== ========== ======== ================ ==========================================
-top         pce_top    1        14,000           1 x fakeram_256x64 (descriptor queue),
-                                                 4 x fakeram_256x128 (frame staging)
-slice       pce_slice  4        21,836           8 x fakeram7_128x64 (history),
-                                                 4 x fakeregfile_128x64 (hash)
-=========== ========== ======== ================ ==========================================
+=========== ========== ====== ======== ========== ==========================================
+level       module     copies first    planned    macros
+                              estimate (measured)
+=========== ========== ====== ======== ========== ==========================================
+top         pce_top    1      14,000   20,473     1 x fakeram_256x64 (descriptor queue),
+                                                  4 x fakeram_256x128 (frame staging)
+slice       pce_slice  4      24,000   21,836     8 x fakeram7_128x64 (history),
+                                                  4 x fakeregfile_128x64 (hash)
+=========== ========== ====== ======== ========== ==========================================
 
 The slice's figure is its synthesized count with four lanes, at the slow
 corner. With a reset on every register the slice took 26,662 cells. Only
@@ -34,7 +35,7 @@ leaves unknown`_), which brings it to 21,836, 2,164 under the first estimate
 of 24,000. The cells go to the units as follows, from a synthesis that keeps
 each unit's borders (22,357 cells in all, 2% more than the flat count):
 
-========================================= ====== ========= ===============
+========================================= ====== ========= ========
 unit                                      cells  registers registers reset
 ========================================= ====== ========= ===============
 hash banks, bucket valid bits (C0 to C3)  5,480  1,568     540
@@ -58,6 +59,34 @@ Most of the cells are in the finder (13,360), and from two to four lanes a
 lane adds about 1,470 cells. Of the slice's 5,940 registers, 995 are reset.
 The others hold data: the window, the SRAM capture words, the packer's rows,
 the skid entries and the frame data.
+
+The top's figure is its measured synthesis count at the slow corner, not an
+estimate. It was planned at 14,000 and came to 18,666 before the port
+registers, most of it in the four staging controllers and the four in-flight
+tables. The slices' port registers and the staging's fifth skid place then
+added 1,807 cells. A port register costs about two cells, since the kit's
+usable flop has only an inverted output and the register must reach the
+slice pin through an inverter with no other logic. Data registers carry no
+reset. With each unit kept apart the top synthesizes to 21,343 cells, 4%
+more than flat, because no logic is then shared across unit borders. The
+cells go as follows:
+
+=============================== ====== ============= ===========================
+unit                            copies cells (apart) registers (flat netlist)
+=============================== ====== ============= ===========================
+staging                         4      7,285         3,204
+in-flight tables                4      4,828         1,084
+link arbiter and CRC            1      2,687         442
+fill router                     1      2,107         1,086
+slice ports                     4      1,796         884
+top registers                   1      976           193
+descriptor queue                1      592           233
+ring node                       1      420           107
+return queue                    1      338           131
+dispatch                        1      165           55
+reset synchronizers, snoop      1      149           63
+total                                  21,343        7,482
+=============================== ====== ============= ===========================
 
 ``MATCH_LANES`` (written L below) is the number of byte positions a slice's
 match finder takes per cycle. It is a parameter of ``rtl/pce_pkg.sv``, legal
@@ -495,6 +524,40 @@ grant cycle (``H - 1``) the arbiter reads the entry's dirty bit.
   beats are taken from the slice and dropped. Its descriptor is presented on
   ``host_ret`` in cycle ``H`` and the entry is freed. A dirty frame waits for
   the grant like any other, and for room in the return queue.
+
+Buffer depths
+~~~~~~~~~~~~~
+
+Each buffer of the top is as deep as the loop in front of it needs, so
+that it never overflows and a steady stream passes at full rate. The loops
+of the slice ports are derived in ``interface.rst`` (Permission handshake).
+
+=========================== ========= ==================================================
+buffer                      places    why
+=========================== ========= ==================================================
+staging skid buffer         5         the frame loop has four registers, so three beats
+                                      follow the one that drops ``frm_ready``; ready is
+                                      kept while at most one place is used, because the
+                                      head beat is used from the buffer, so 1 + 1 + 3
+fill router, per slot       2 beats   ``host_pgd_ready`` is registered and the host
+                                      sends in the cycle it sees it, so no beat follows
+                                      the one that drops it; a beat leaves as two fill
+                                      words, and the second place lets the next beat
+                                      land while the current one drains, which keeps a
+                                      slot at one word a cycle
+staging frame lengths       4         one per complete staged frame; a frame holds an
+                                      in-flight entry until its grant, so there are
+                                      never more than the table's four
+in-flight table, per slice  4         covers the two pages that a slice's page buffers
+                                      hold and two complete frames waiting for the link
+staging SRAM                256 beats one frame of 4,096 bytes; a page whose tokens
+                                      reach 4,096 bytes is sent stored instead
+return queue                2         a dirty frame is granted only while the second
+                                      place is free, so one descriptor can wait on
+                                      ``host_ret`` while the next is pushed
+descriptor queue            256       the depth of its SRAM; ``host_dsc_ready`` is low
+                                      when it is full
+=========================== ========= ==================================================
 
 Link frame format
 ~~~~~~~~~~~~~~~~~
