@@ -35,7 +35,7 @@ leaves unknown`_), which brings it to 21,836, 2,164 under the first estimate
 of 24,000. The cells go to the units as follows, from a synthesis that keeps
 each unit's borders (22,357 cells in all, 2% more than the flat count):
 
-========================================= ====== ========= ========
+========================================= ====== ========= ===============
 unit                                      cells  registers registers reset
 ========================================= ====== ========= ===============
 hash banks, bucket valid bits (C0 to C3)  5,480  1,568     540
