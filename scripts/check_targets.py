@@ -15,6 +15,7 @@ HOLD_AREA_PCT = 10.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 SLICE = "pce_slice"
+MACRO = re.compile(r"^fake(ram|regfile)")
 
 
 def kit_lefs():
@@ -104,7 +105,7 @@ def area(sizes, master):
 
 def standard_cells(layout):
     return [(name, master) for name, (master, _) in layout.components.items()
-            if not PHYSICAL.match(master) and master != SLICE and not master.startswith("fakere")]
+            if not PHYSICAL.match(master) and master != SLICE and not MACRO.match(master)]
 
 
 def utilization(report, layout, sizes):
