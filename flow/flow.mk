@@ -100,7 +100,7 @@ $(1)/place.png: $(1)/picture.sum
 endef
 
 $(eval $(call layout_stages,$(SLICE_DIR),SLICE_ENV,floorplan.tcl,pdn.tcl,$(SLICE_SDC) constraints/pce_slice.flow.sdc constraints/pce_slice.func.sdc,,0.1))
-$(eval $(call layout_stages,$(TOP_DIR),TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS),0.25))
+$(eval $(call layout_stages,$(TOP_DIR),TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS) flow/top_ports.tcl,0.25))
 
 # clock trees, routing, fillers, GDS and picture of one level:
 # $(call final_stages,DIR,ENV,SDC,EXTRA,TREE,BLOCK_GDS,BLOCK_LEFS,RESOLUTION,DESIGN)

@@ -15,6 +15,12 @@ set_routing_layers -signal $::env(PCE_SIGNAL_LAYERS)
 
 set density $::env(PCE_PLACE_DENSITY)
 
+# the slices' port registers
+if {$level eq "top"} {
+  source [file join [file dirname [info script]] top_ports.tcl]
+  fence_port_registers
+}
+
 # first spread, for the chains
 global_placement -density $density -skip_io
 
@@ -24,9 +30,11 @@ global_connect
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $density
+if {$level eq "top"} { buffer_far_buses }
 estimate_parasitics -placement
 repair_design
 detailed_placement
+if {$level eq "top"} { hold_far_buses }
 
 # setup repair; SLVT is free from here on
 free_slvt

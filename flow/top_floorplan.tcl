@@ -108,7 +108,9 @@ $descriptor setPlacementStatus FIRM
 
 # keep-outs
 # Channels and the strips above and below the slices take repair buffers
-# only; the top's logic stays in the top region and the edge strips.
+# only; the top's logic stays in the top region and the edge strips. The
+# strips between the inner slices and the staging SRAMs hold the slices'
+# port registers (flow/top_ports.tcl).
 proc soft_blockage {x0 y0 x1 y1} {
   global dbu
   set blockage [odb::dbBlockage_create [ord::get_db_block] \
@@ -116,8 +118,8 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 set core_top [expr {$margin + $core_height}]
-soft_blockage $west $margin [expr {$region_west + $channel}] $core_top
-soft_blockage [expr {$region_east - $channel}] $margin $east $core_top
+soft_blockage $west $margin $region_west $core_top
+soft_blockage $region_east $margin $east $core_top
 foreach x [list [lindex $stage_x 0] [lindex $stage_x 2]] {
   soft_blockage [expr {$x + $stage_width}] $stage_y [expr {$x + $stage_width + $pin_channel}] \
     [expr {$stage_y + $stage_height}]

@@ -1,0 +1,157 @@
+# Rysy-PCE top: the slices' port registers at the sides of the top region, and
+# the far slices' buses across the inner slices
+
+# The fill and frame pins of each slice, with the top's cells that meet them:
+# the register (or the inverter behind a scan flop's QN) on an input, the
+# registers and gates on an output.
+proc slice_port_pins {slice} {
+  set pins {}
+  foreach iterm [[[ord::get_db_block] findInst $slice] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match fill_* $name] && ![string match frm_* $name]} { continue }
+    if {[$iterm getNet] eq "NULL"} { continue }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc is_register {inst} {
+  expr {[[$inst getMaster] isSequential] || [string match *DFF* [[$inst getMaster] getName]]}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc port_cells {slice} {
+  set cells {}
+  foreach pin [slice_port_pins $slice] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal]} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} { continue }
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        lappend cells $inst
+        continue
+      }
+      # a scan flop has only QN, so an inverter stands between it and the pin
+      set input_net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+      }
+      if {$input_net eq "NULL"} { continue }
+      set source [net_driver $input_net]
+      if {$source ne "NULL" && [is_register [$source getInst]]} {
+        lappend cells $inst [$source getInst]
+      }
+    } else {
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $pin || ![$iterm isInputSignal]} { continue }
+        if {[is_register [$iterm getInst]]} { lappend cells [$iterm getInst] }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Port registers: a fence at each side of the top region, between the inner
+# slice and the first staging SRAM, for the two slices on that side.
+proc fence_port_registers {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set west_slice [[$block findInst u_slice1] getBBox]
+  set east_slice [[$block findInst u_slice2] getBBox]
+  set staging_west [$block findInst {g_staging\[0\].u_staging.u_ram.u_macro}]
+  set staging_east [$block findInst {g_staging\[3\].u_staging.u_ram.u_macro}]
+  set core [$block getCoreArea]
+  set fences [list \
+    ports_west [$west_slice xMax] [[$staging_west getBBox] xMin] {u_slice0 u_slice1} \
+    ports_east [[$staging_east getBBox] xMax] [$east_slice xMin] {u_slice2 u_slice3}]
+  set ::pce_port_groups {}
+  foreach {name x0 x1 slices} $fences {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach slice $slices {
+      foreach inst [port_cells $slice] {
+        $group addInst $inst
+        incr count
+      }
+    }
+    dict set ::pce_port_groups $name $group
+    puts [format "%s: %d cells, x %.2f to %.2f um" $name $count [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+  }
+}
+
+# Far slices' buses. Each wire of u_slice0 and u_slice3 crosses the inner
+# slice, where no cell can stand, so it gets one strong driver and one
+# receiver, placed on the pin's row: at the region's edge in the port fence,
+# and in the channel beside the far slice's pins. Repair then leaves the
+# crossing alone, instead of threading chains of small buffers around it.
+proc buffer_far_buses {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height 0.27
+  set strong BUFx12f_ASAP7_75t_R
+  set receiver BUFx4f_ASAP7_75t_R
+  set sides [list \
+    u_slice0 [[$block findInst u_slice0] getBBox] [[$block findInst u_slice1] getBBox] ports_west west \
+    u_slice3 [[$block findInst u_slice3] getBBox] [[$block findInst u_slice2] getBBox] ports_east east]
+  set crossing_nets {}
+  set placed {}
+  foreach {slice far inner group_name side} $sides {
+    set group [dict get $::pce_port_groups $group_name]
+    if {$side eq "west"} {
+      set channel_x [expr {double([$far xMax]) / $dbu + 0.5}]
+      set edge_x [expr {double([$inner xMax]) / $dbu + 0.5}]
+    } else {
+      set channel_x [expr {double([$far xMin]) / $dbu - 2.5}]
+      set edge_x [expr {double([$inner xMin]) / $dbu - 2.5}]
+    }
+    set count 0
+    foreach pin [slice_port_pins $slice] {
+      set name [[$pin getMTerm] getName]
+      set box [$pin getBBox]
+      set y [expr {floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_height) * $row_height}]
+      set tag [string map {[ _ ] ""} $name]
+      set net [$pin getNet]
+      if {[$pin isInputSignal]} {
+        # receiver on the pin, fed from a strong driver at the region's edge
+        set rx [insert_buffer -buffer_cell $receiver -load_pins [list "$slice/$name"] \
+          -location [list $channel_x $y] -buffer_name ${slice}_${tag}_rx -net_name ${slice}_${tag}_in]
+        set tx [insert_buffer -buffer_cell $strong -load_pins [list "[get_name $rx]/A"] \
+          -location [list $edge_x $y] -buffer_name ${slice}_${tag}_tx -net_name ${slice}_${tag}_cross]
+      } else {
+        # strong driver on the pin, into a receiver at the region's edge
+        set tx [insert_buffer -buffer_cell $strong -net [$net getName] \
+          -location [list $channel_x $y] -buffer_name ${slice}_${tag}_tx -net_name ${slice}_${tag}_cross]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $tx]/Y]] -filter "direction == input"]
+        set rx [insert_buffer -buffer_cell $receiver -load_pins $loads \
+          -location [list $edge_x $y] -buffer_name ${slice}_${tag}_rx -net_name ${slice}_${tag}_out]
+      }
+      set edge_cell [expr {[$pin isInputSignal] ? $tx : $rx}]
+      $group addInst [$block findInst [get_name $edge_cell]]
+      lappend crossing_nets [get_nets -of_objects [get_pins [get_name $tx]/Y]]
+      lappend placed [get_name $tx] [get_name $rx]
+      incr count
+    }
+    puts "$slice: $count crossing wires"
+  }
+  set_dont_touch $crossing_nets
+  set_dont_touch $placed
+  set ::pce_crossing_cells $placed
+}
+
+# After legalizing: the crossing's cells stay where they are.
+proc hold_far_buses {} {
+  set block [ord::get_db_block]
+  foreach name $::pce_crossing_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
