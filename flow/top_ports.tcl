@@ -1,14 +1,18 @@
 # Rysy-PCE top: the slices' port registers at the sides of the top region, and
 # the far slices' buses across the inner slices
 
-# The fill and frame pins of each slice, with the top's cells that meet them:
-# the register (or the inverter behind a scan flop's QN) on an input, the
-# registers and gates on an output.
-proc slice_port_pins {slice} {
+# The fill, frame and ring pins of each slice, with the top's cells that meet
+# them: the register (or the inverter behind a scan flop's QN) on an input,
+# the registers and gates on an output.
+proc slice_port_pins {slice {kinds {fill_* frm_* ring_*}}} {
   set pins {}
   foreach iterm [[[ord::get_db_block] findInst $slice] getITerms] {
     set name [[$iterm getMTerm] getName]
-    if {![string match fill_* $name] && ![string match frm_* $name]} { continue }
+    set wanted 0
+    foreach kind $kinds {
+      if {[string match $kind $name]} { set wanted 1 }
+    }
+    if {!$wanted} { continue }
     if {[$iterm getNet] eq "NULL"} { continue }
     lappend pins $iterm
   }
@@ -53,6 +57,14 @@ proc port_cells {slice} {
         if {$iterm eq $pin || ![$iterm isInputSignal]} { continue }
         if {[is_register [$iterm getInst]]} { lappend cells [$iterm getInst] }
       }
+    }
+  }
+  # the rest of the slice's port module: reset gates, clock gate, inverters
+  set index [string index $slice end]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match "u_port${index}.*" $name] || [string match "u_port${index}/*" $name]} {
+      lappend cells $inst
     }
   }
   return [lsort -unique $cells]
