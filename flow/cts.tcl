@@ -45,11 +45,12 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 
 # top H-tree
-# At the top, a scripted H-tree on M6 and M7 feeds the slices and the top's
-# own tree; the builder then works below its tap nets alone.
+# At the top, a scripted H-tree drawn on M6 and M7 feeds the slices and the
+# top's own tree; the builder then works below its tap nets alone.
 set tree_args {}
 set htree [file join [file dirname [info script]] htree.tcl]
 if {$level eq "top" && [file exists $htree]} {
+  source [file join [file dirname [info script]] tracks.tcl]
   source $htree
 
   # Built in one call, the trees behind the clock gates come out 140 ps

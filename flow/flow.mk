@@ -100,7 +100,7 @@ $(1)/place.png: $(1)/picture.sum
 endef
 
 $(eval $(call layout_stages,$(SLICE_DIR),SLICE_ENV,floorplan.tcl,pdn.tcl,$(SLICE_SDC) constraints/pce_slice.flow.sdc constraints/pce_slice.func.sdc,,0.1))
-$(eval $(call layout_stages,$(TOP_DIR),TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS),0.25))
+$(eval $(call layout_stages,$(TOP_DIR),TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS) flow/tracks.tcl,0.25))
 
 # clock trees, routing, fillers, GDS and picture of one level:
 # $(call final_stages,DIR,ENV,SDC,EXTRA,TREE,BLOCK_GDS,BLOCK_LEFS,RESOLUTION,DESIGN)
@@ -145,7 +145,7 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 KIT_GDS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(eval $(call final_stages,$(SLICE_DIR),SLICE_ENV,$(SLICE_SDC) constraints/pce_slice.flow.sdc constraints/pce_slice.func.sdc,,,,,0.1,pce_slice))
-$(eval $(call final_stages,$(TOP_DIR),TOP_ENV,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS),$(wildcard flow/htree.tcl),$(SLICE_DIR)/final.gds,$(SLICE_DIR)/views/pce_slice.lef,0.25,pce_top))
+$(eval $(call final_stages,$(TOP_DIR),TOP_ENV,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS) flow/tracks.tcl,$(wildcard flow/htree.tcl),$(SLICE_DIR)/final.gds,$(SLICE_DIR)/views/pce_slice.lef,0.25,pce_top))
 
 slice-final: $(SLICE_DIR)/reports/final_figures.txt $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.png
 	@cat $(SLICE_DIR)/reports/final_figures.txt

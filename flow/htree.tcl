@@ -5,15 +5,14 @@
 # Any of these may be set before the script is sourced. htree_top_tree_ps is
 # the top's own tree at the slow corner: the mean clock arrival at the top's
 # registers less the arrival at the input of the cell that drives
-# htree_top_tree (about 240 ps with the flow's tree settings, gated branches
-# included).
+# htree_top_tree (about 260 ps with the flow's tree settings, gated branches
+# included, from a driver in the region's east channel).
 foreach {name value} {
   htree_buffer        BUFx12f_ASAP7_75t_L
   htree_root_buffer   BUFx16f_ASAP7_75t_L
   htree_pad_buffer    BUFx4_ASAP7_75t_L
-  htree_layers        M6-M7
   htree_tap_reach     4.0
-  htree_top_tree_ps   240
+  htree_top_tree_ps   260
   htree_slice_master  pce_slice
 } {
   if {![info exists ::$name]} { set ::$name $value }
@@ -28,6 +27,9 @@ namespace eval htree {
   variable obstacles {}
   variable rows {}
   variable taken {}
+  variable strap_left {}
+  variable strap_right {}
+  variable grids {}
 }
 
 # The slice's own insertion delay, as its slow view gives it on the clk pin
@@ -113,7 +115,38 @@ proc htree::read_fixed {block} {
   }
 }
 
-proc htree::fits {y x0 x1} {
+# The grid's M5 straps, whose sides a drawn via stack keeps clear of
+proc htree::read_straps {block} {
+  variable strap_left
+  variable strap_right
+  variable dbu
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box yMax] - [$box yMin] < 10 * $dbu} continue
+        lappend straps [list [um [$box xMin]] [um [$box xMax]]]
+      }
+    }
+  }
+  set straps [lsort -real -index 0 $straps]
+  set strap_left [lmap strap $straps { lindex $strap 0 }]
+  set strap_right [lmap strap $straps { lindex $strap 1 }]
+}
+
+proc htree::near_strap {x} {
+  variable strap_left
+  variable strap_right
+  set clearance 0.35
+  set index [lsearch -sorted -real -bisect $strap_left [expr {$x + $clearance}]]
+  for {set i $index} {$i >= 0 && $i > $index - 3} {incr i -1} {
+    if {[lindex $strap_right $i] > $x - $clearance} { return 1 }
+  }
+  return 0
+}
+
+proc htree::fits {y x0 x1 pins} {
   variable taken
   variable obstacles
   foreach span [lookup $taken [format %.3f $y] {}] {
@@ -123,12 +156,16 @@ proc htree::fits {y x0 x1} {
     lassign $box bx0 by0 bx1 by1
     if {$x1 > $bx0 && $x0 < $bx1 && $y + 0.27 > $by0 && $y < $by1} { return 0 }
   }
+  foreach offset $pins {
+    if {[near_strap [expr {$x0 + $offset}]]} { return 0 }
+  }
   return 1
 }
 
 # The legal site nearest to (x, y) for a cell of the given width, as
-# {x y orient}, where x and y are the cell's lower left corner
-proc htree::free_spot {x y width} {
+# {x y orient}, where x and y are the cell's lower left corner; pins are
+# offsets from the left edge that must stay clear of the M5 straps
+proc htree::free_spot {x y width {pins {}}} {
   variable rows
   set best {}
   set best_cost 1e9
@@ -146,7 +183,7 @@ proc htree::free_spot {x y width} {
           if {$candidate < $x0 || $candidate + $width > $x1} continue
           set cost [expr {abs($candidate + $width / 2.0 - $x) + abs($row_y - $y)}]
           if {$cost >= $best_cost} continue
-          if {[fits $row_y $candidate [expr {$candidate + $width}]]} {
+          if {[fits $row_y $candidate [expr {$candidate + $width}] $pins]} {
             set best [list $candidate $row_y $orient]
             set best_cost $cost
             set found 1
@@ -160,14 +197,18 @@ proc htree::free_spot {x y width} {
   return $best
 }
 
-# A tree buffer, fixed at the free site nearest to (x, y); returns the instance
-proc htree::place_buffer {block name master_name x y} {
+# A tree buffer, fixed at the free site nearest to (x, y); returns the
+# instance. A buffer with drawn wiring is turned so that its output faces
+# west or east, and its pins stay clear of the straps.
+proc htree::place_buffer {block name master_name x y {faces ""}} {
   variable dbu
   variable taken
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "no cell $master_name" }
   set width [um [$master getWidth]]
-  lassign [free_spot $x $y $width] left bottom orient
+  set pins [expr {$faces eq "" ? {} : [list 0.027 [expr {$width - 0.027}]]}]
+  lassign [free_spot $x $y $width $pins] left bottom orient
+  if {$faces eq "west"} { set orient [dict get {R0 MY MX R180} $orient] }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
@@ -217,78 +258,110 @@ proc htree::nets_below {net} {
   return $found
 }
 
-# Middle buffer of each branch: for each split of the branch length into the
-# head's hop and the middle's hop, the free point that comes closest, and the
-# split whose worst branch comes closest of all
-proc htree::solve_middles {core heads ends length} {
-  lassign $core cx0 cy0 cx1 cy1
-  set points {}
-  for {set x [expr {ceil($cx0) + 1}]} {$x < $cx1 - 1} {set x [expr {$x + 1.0}]} {
-    for {set y [expr {ceil($cy0) + 1}]} {$y < $cy1 - 1} {set y [expr {$y + 1.0}]} {
-      if {![blocked $x $y]} { lappend points $x $y }
-    }
-  }
-  set table {}
-  dict for {tap head} $heads {
-    lassign $head hx hy
-    lassign [dict get $ends $tap] ex ey
-    set best {}
-    foreach {x y} $points {
-      set first [expr {abs($x - $hx) + abs($y - $hy)}]
-      set second [expr {abs($x - $ex) + abs($y - $ey)}]
-      set split [expr {int(round($first))}]
-      set error [expr {abs($first - $split) + abs($second - ($length - $split))}]
-      if {![dict exists $best $split] || $error < [lindex [dict get $best $split] 0]} {
-        dict set best $split [list $error $x $y]
-      }
-    }
-    dict set table $tap $best
-  }
-  set chosen {}
-  set chosen_error 1e9
-  for {set split 1} {$split < $length} {incr split} {
-    set worst 0.0
-    foreach tap [dict keys $table] {
-      set entry [lookup [dict get $table $tap] $split {1e9 0 0}]
-      set worst [expr {max($worst, [lindex $entry 0])}]
-    }
-    if {$worst < $chosen_error} {
-      set chosen_error $worst
-      set chosen $split
-    }
-  }
-  set middles {}
-  foreach tap [dict keys $table] {
-    dict set middles $tap [lrange [dict get [dict get $table $tap] $chosen] 1 2]
-  }
-  return [list $chosen $middles $points]
-}
-
-# Middle and end of the top's branch: the end as near the top's own sinks as
-# the two hops allow
-proc htree::solve_top_branch {points head split second target} {
-  set ring {}
-  foreach {x y} $points {
-    if {abs([distance [list $x $y] $head] - $split) <= 0.5} { lappend ring [list $x $y] }
-  }
-  set ends {}
-  foreach {x y} $points {
-    if {int($x) % 2 || int($y) % 2} continue
-    lappend ends [list [distance [list $x $y] $target] $x $y]
-  }
-  foreach end [lsort -real -index 0 $ends] {
-    set point [lrange $end 1 2]
-    foreach middle $ring {
-      if {abs([distance $middle $point] - $second) <= 1.0} {
-        return [list $middle $point]
-      }
-    }
-  }
-  error "no place for the top's branch"
-}
-
 proc htree::arrival {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
+}
+
+# drawn wiring
+
+# Routing tracks of a layer in one direction, sorted, in database units
+proc htree::tracks {layer_name direction} {
+  variable grids
+  set key $layer_name/$direction
+  if {![dict exists $grids $key]} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    dict set grids $key [lsort -integer -unique [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]]
+  }
+  dict get $grids $key
+}
+
+# The track nearest to value whose distance from it, taken in direction
+# sign (or either way for 0), is at least least
+proc htree::track {layer_name direction value sign least} {
+  set list [tracks $layer_name $direction]
+  set index [lsearch -sorted -integer -bisect $list $value]
+  set best {}
+  for {set i [expr {max(0, $index - 12)}]} {$i < min([llength $list], $index + 13)} {incr i} {
+    set track [lindex $list $i]
+    set offset [expr {$track - $value}]
+    if {$sign != 0 && $offset * $sign < $least} continue
+    if {$sign == 0 && abs($offset) < $least} continue
+    if {$best eq {} || abs($offset) < abs($best - $value)} { set best $track }
+  }
+  if {$best eq {}} { error "no $layer_name track near $value" }
+  return $best
+}
+
+# The tallest M1 shape of a pin, as {x y_low y_high} in database units
+proc htree::pin_strip {inst pin_name} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] left bottom
+  set orient [$inst getOrient]
+  set strip {}
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$strip eq {} || [$box yMax] - [$box yMin] > [lindex $strip 3] - [lindex $strip 1]} {
+        set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lassign $strip x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  if {$orient in {MY R180}} { set x [expr {$width - $x}] }
+  if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+  list [expr {$left + $x}] [expr {$bottom + $y0}] [expr {$bottom + $y1}]
+}
+
+# Via stack from a buffer's M1 pin up to an M6 lane, each layer on its own
+# tracks and long enough for its least area; returns {items x}, where x is
+# where the stack lands on the lane
+proc htree::stack {inst pin_name lane} {
+  lassign [pin_strip $inst $pin_name] x1 low high
+  lassign [$inst getLocation] left
+  set inward [expr {$x1 < $left + [[$inst getMaster] getWidth] / 2 ? 1 : -1}]
+  set y1 {}
+  foreach track [tracks M2 y] {
+    if {$track < $low + 20 || $track > $high - 20} continue
+    if {$y1 eq {} || abs($track - $lane) < abs($y1 - $lane)} { set y1 $track }
+  }
+  if {$y1 eq {}} { error "no M2 track on [$inst getName]/$pin_name" }
+  set x3 [track M3 x $x1 $inward 36]
+  set y4 {}
+  foreach track [tracks M4 y] {
+    if {abs($track - $y1) < 36 || abs($track - $y1) > 300 || abs($lane - $track) < 96} continue
+    set cost [expr {abs($track - $y1) + abs($lane - $track)}]
+    if {$y4 eq {} || $cost < $best} {
+      set y4 $track
+      set best $cost
+    }
+  }
+  set x5 [track M5 x $x3 $inward 96]
+  set items [list \
+    [list via VIA12 $x1 $y1] [list wire M2 $x1 $y1 $x3 $y1 0] [list via VIA23 $x3 $y1] \
+    [list wire M3 $x3 $y1 $x3 $y4 0] [list via VIA34 $x3 $y4] [list wire M4 $x3 $y4 $x5 $y4 0] \
+    [list via VIA45 $x5 $y4] [list wire M5 $x5 $y4 $x5 $lane 0] [list via VIA56 $x5 $lane]]
+  list $items $x5
+}
+
+proc htree::lane {x0 x1 y} {
+  list [list wire M6 $x0 $y $x1 $y 1]
+}
+
+# A change of lane on M7 at x, which must be an M7 track
+proc htree::jog {x from to} {
+  list [list via VIA67 $x $from] [list wire M7 $x $from $x $to 1] [list via VIA67 $x $to]
+}
+
+proc htree::m6_length {route} {
+  set length 0
+  foreach item $route {
+    if {[lindex $item 0] eq "wire" && [lindex $item 1] eq "M6"} {
+      set length [expr {$length + abs([lindex $item 4] - [lindex $item 2])}]
+    }
+  }
+  return $length
 }
 
 proc htree::build {} {
@@ -297,6 +370,7 @@ proc htree::build {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   read_floor $block
   read_fixed $block
+  read_straps $block
 
   # objects
   set clk_port [$block findBTerm clk]
@@ -307,11 +381,8 @@ proc htree::build {} {
     if {![string match BUF* [[$inst getMaster] getName]]} break
     set clk_net [[$inst findITerm Y] getNet]
   }
-  set slices {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::htree_slice_master} { lappend slices [$inst getName] }
-  }
-  set slices [lsort $slices]
+  set pins [tracks::clock_pins $block]
+  set slices [lmap pin $pins { lindex $pin 0 }]
   if {[llength $slices] != 4} { error "expected 4 slices, found [llength $slices]" }
   set slice_pins {}
   foreach name $slices {
@@ -324,73 +395,114 @@ proc htree::build {} {
     if {[[[$iterm getInst] getMaster] getName] ne $::htree_slice_master} { lappend top_sinks $iterm }
   }
 
-  set core_box [$block getCoreArea]
-  set core [list [um [$core_box xMin]] [um [$core_box yMin]] [um [$core_box xMax]] [um [$core_box yMax]]]
-  set middle [centre $core_box]
+  # The four branches to the slices and the fifth to the top's own tree all
+  # take the same shape: a first hop on M6 from the head at the centre to a
+  # middle buffer at the edge of the top region, and a second hop from there
+  # on M6 over a slice, with one M7 jog of a lane pitch, to the end buffer.
+  # The far slices' second hop runs straight across the near slice; the near
+  # slices' and the top's turn back over it. Every hop of a kind then has the
+  # same length on each layer and runs over the same kind of floor.
+  set band [tracks::htree_band $block]
+  set lanes [dict get $band lanes]
+  set pitch [expr {[dict get $lanes A] - [dict get $lanes B]}]
+  lassign [lmap pin [lrange $pins 1 2] { um [lindex $pin 1] }] inner_west inner_east
+  set centre [expr {($inner_west + $inner_east) / 2.0}]
+  set branches [dict create \
+    [lindex $slices 0] {side west first A back B kind across} \
+    [lindex $slices 1] {side west first C back B kind turn} \
+    [lindex $slices 2] {side east first C back B kind turn} \
+    [lindex $slices 3] {side east first A back B kind across} \
+    top {side east first D back E kind turn}]
+  set taps [dict keys $branches]
+  # The middles stand in the channel between the region's edge and the
+  # staging SRAMs, 6.5 um in from the inner slices' clk pins.
+  set first_hop [expr {$centre - 1.5 - ($inner_west + 6.5)}]
 
-  # the top's sinks' centre, where its tree starts
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $top_sinks {
-    lassign [centre [[$iterm getInst] getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  # root, heads and middles
+  set root [place_buffer $block htree_root $::htree_root_buffer $centre [um [dict get $lanes B]]]
+  dict for {tap branch} $branches {
+    set sign [expr {[dict get $branch side] eq "west" ? -1 : 1}]
+    set y [um [dict get $lanes [dict get $branch first]]]
+    set head [place_buffer $block htree_head_$tap $::htree_buffer [expr {$centre + $sign * 1.6}] $y [dict get $branch side]]
+    dict set head_insts $tap $head
+    lassign [stack $head Y [dict get $lanes [dict get $branch first]]] items start
+    dict set routes $tap head $items
+    dict set starts $tap $start
+    set middle [place_buffer $block htree_middle_$tap $::htree_buffer [expr {[um $start] + $sign * ($first_hop + 0.45)}] $y \
+      [dict get $branch side]]
+    dict set middle_insts $tap $middle
   }
-  set top_centre [list [expr {$sum_x / [llength $top_sinks]}] [expr {$sum_y / [llength $top_sinks]}]]
 
-  # root and branch heads at the centre
-  set root [place_buffer $block htree_root $::htree_root_buffer {*}$middle]
-  set taps [concat $slices top]
-  set heads {}
-  foreach tap $taps {
-    set inst [place_buffer $block htree_head_$tap $::htree_buffer {*}$middle]
-    dict set heads $tap [location $inst]
-    dict set head_insts $tap $inst
-  }
-
-  # branch ends, beside each slice's clk pin in the channel it faces
-  set ends {}
+  # branch ends, beside each slice's clk pin in the channel it faces; the
+  # top's in the east channel, with the tap buffer east of it at the same
+  # reach as a slice's clk pin from its end
   foreach name $slices {
     lassign [centre [[dict get $slice_pins $name] getBBox]] px py
-    lassign [centre [[$block findInst $name] getBBox]] sx sy
-    set outward [expr {$px > $sx ? 1.0 : -1.0}]
-    set inst [place_buffer $block htree_end_$name $::htree_buffer [expr {$px + $outward * $::htree_tap_reach}] $py]
-    dict set ends $name [location $inst]
-    dict set end_insts $name $inst
+    set side [dict get $branches $name side]
+    set outward [expr {$side eq "west" ? 1.0 : -1.0}]
+    set faces [expr {$side eq "west" ? "west" : "east"}]
+    set y [um [dict get $lanes [dict get $branches $name back]]]
+    dict set end_insts $name [place_buffer $block htree_end_$name $::htree_buffer [expr {$px + $outward * $::htree_tap_reach}] $y $faces]
   }
+  set reach_to_pin [expr {abs([lindex [pin_strip [dict get $end_insts [lindex $slices 0]] Y] 0] - [lindex $pins 0 1])}]
+  lassign [location [dict get $middle_insts top]] mx
+  set end_top [place_buffer $block htree_end_top $::htree_buffer [expr {$mx - 1.5}] [um [dict get $lanes E]] east]
+  dict set end_insts top $end_top
+  set tap_x [expr {[um [expr {[lindex [pin_strip $end_top Y] 0] + $reach_to_pin}]] + 0.459}]
+  set tap_buffer [place_buffer $block htree_tap_top $::htree_buffer $tap_x [um [dict get $lanes E]]]
 
-  # middles: every branch as long as the longest
-  set length 0.0
-  dict for {name end} $ends {
-    set length [expr {max($length, [distance [dict get $heads $name] $end] + 1.0)}]
+  # drawn hops
+  # The second hop of a far slice sets the length that the turning hops on
+  # its side match; each turns on the M7 track that gives that length.
+  dict for {tap branch} $branches {
+    set first [dict get $lanes [dict get $branch first]]
+    set back [dict get $lanes [dict get $branch back]]
+    lassign [stack [dict get $middle_insts $tap] A $first] items arrive
+    dict set routes $tap head [concat [dict get $routes $tap head] [lane [dict get $starts $tap] $arrive $first] $items]
+    lassign [stack [dict get $middle_insts $tap] Y $first] leave_items leave
+    lassign [stack [dict get $end_insts $tap] A $back] end_items end
+    dict set hop $tap [list $leave_items $leave $end_items $end]
   }
-  set length [expr {int(ceil($length))}]
-  lassign [solve_middles $core [dict remove $heads top] $ends $length] split middles points
-  set reach_to_pin [distance [dict get $ends [lindex $slices 0]] [centre [[dict get $slice_pins [lindex $slices 0]] getBBox]]]
-  lassign [solve_top_branch $points [dict get $heads top] $split [expr {$length - $split}] $top_centre] top_middle top_end
-  dict set middles top $top_middle
-  foreach name $slices {
-    dict set middle_insts $name [place_buffer $block htree_middle_$name $::htree_buffer {*}[dict get $middles $name]]
+  foreach side {west east} {
+    set sign [expr {$side eq "west" ? -1 : 1}]
+    dict for {tap branch} $branches {
+      if {[dict get $branch side] eq $side && [dict get $branch kind] eq "across"} { set across $tap }
+    }
+    lassign [dict get $hop $across] - leave - end
+    set second [expr {abs($end - $leave)}]
+    set turn_x {}
+    dict for {tap branch} $branches {
+      if {[dict get $branch side] ne $side || [dict get $branch kind] ne "turn"} continue
+      lassign [dict get $hop $tap] leave_items leave end_items end
+      set first [dict get $lanes [dict get $branch first]]
+      set back [dict get $lanes [dict get $branch back]]
+      set turn [track M7 x [expr {($leave + $end + $sign * $second) / 2}] 0 0]
+      lappend turn_x $turn
+      dict set routes $tap middle [concat $leave_items [lane $leave $turn $first] [jog $turn $first $back] \
+        [lane $turn $end $back] $end_items]
+    }
+    # the far slice's jog, a micron beyond the turns, so that its back lane
+    # and theirs share a track end to end
+    set extreme [expr {$sign < 0 ? [tcl::mathfunc::min {*}$turn_x] : [tcl::mathfunc::max {*}$turn_x]}]
+    set jog_x [track M7 x [expr {$extreme + $sign * round($dbu)}] 0 0]
+    lassign [dict get $hop $across] leave_items leave end_items end
+    set first [dict get $lanes [dict get $branches $across first]]
+    set back [dict get $lanes [dict get $branches $across back]]
+    dict set routes $across middle [concat $leave_items [lane $leave $jog_x $first] [jog $jog_x $first $back] \
+      [lane $jog_x $end $back] $end_items]
   }
-  dict set middle_insts top [place_buffer $block htree_middle_top $::htree_buffer {*}$top_middle]
-  dict set end_insts top [place_buffer $block htree_end_top $::htree_buffer {*}$top_end]
-  dict set ends top [location [dict get $end_insts top]]
-
-  # The fifth tap is the input of the tap buffer, as far from the branch end
-  # as a slice's clk pin is from its own.
-  lassign $top_end ex ey
-  lassign $top_centre tx ty
-  set toward [expr {$tx > $ex ? 1.0 : -1.0}]
-  set tap_buffer [place_buffer $block htree_tap_top $::htree_buffer [expr {$ex + $toward * $reach_to_pin}] $ey]
 
   # wiring
   $clk_net setSigType CLOCK
   foreach iterm [$clk_net getITerms] { $iterm disconnect }
   [$root findITerm A] connect $clk_net
   set tree_nets [list $clk_net [drive $block htree_trunk $root [dict values $head_insts]]]
+  set drawn {}
   foreach tap $taps {
-    lappend tree_nets [drive $block htree_${tap}_head [dict get $head_insts $tap] [list [dict get $middle_insts $tap]]]
-    lappend tree_nets [drive $block htree_${tap}_middle [dict get $middle_insts $tap] [list [dict get $end_insts $tap]]]
+    lappend drawn [drive $block htree_${tap}_head [dict get $head_insts $tap] [list [dict get $middle_insts $tap]]] \
+      [dict get $routes $tap head]
+    lappend drawn [drive $block htree_${tap}_middle [dict get $middle_insts $tap] [list [dict get $end_insts $tap]]] \
+      [dict get $routes $tap middle]
   }
   foreach name $slices {
     lappend tree_nets [drive $block htree_${name}_tap [dict get $end_insts $name] [list [dict get $slice_pins $name]]]
@@ -398,34 +510,42 @@ proc htree::build {} {
   lappend tree_nets [drive $block htree_top_tap [dict get $end_insts top] [list $tap_buffer]]
   set top_root [drive $block htree_top_tree $tap_buffer $top_sinks]
 
-  # routing: the tree's own nets on M6 and M7 at double width and spacing
+  # The hops are wide on M6 and M7 (0.16 um, a width that the layers'
+  # width tables allow) and drawn now, ahead of every other route.
   set tech [ord::get_db_tech]
-  lassign [split $::htree_layers -] low high
-  set low_level [[$tech findLayer $low] getRoutingLevel]
-  set high_level [[$tech findLayer $high] getRoutingLevel]
-  set widths {}
-  set spacings {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    set scale [expr {[$layer getRoutingLevel] >= $low_level && [$layer getRoutingLevel] <= $high_level ? 2.0 : 1.0}]
-    lappend widths [$layer getName] [expr {$scale * [um [$layer getWidth]]}]
-    lappend spacings [$layer getName] [expr {$scale * [um [$layer getSpacing]]}]
+  if {[$block findNonDefaultRule htree_wide] eq "NULL"} {
+    set widths {}
+    set spacings {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set wide [expr {[$layer getName] in {M6 M7}}]
+      lappend widths [$layer getName] [expr {$wide ? 0.16 : [um [$layer getWidth]]}]
+      lappend spacings [$layer getName] [expr {$wide ? 0.072 : [um [$layer getSpacing]]}]
+    }
+    create_ndr -name htree_wide -width $widths -spacing $spacings
   }
-  if {[$block findNonDefaultRule htree_double] eq "NULL"} {
-    create_ndr -name htree_double -width $widths -spacing $spacings
+  set rule [$block findNonDefaultRule htree_wide]
+  foreach {net route} $drawn {
+    $net setNonDefaultRule $rule
+    tracks::set_route $net $route
+    tracks::write_wire $net
+    lappend tree_nets $net
   }
-  set rule [$block findNonDefaultRule htree_double]
-  foreach net $tree_nets { $net setNonDefaultRule $rule }
-  set_routing_layers -clock $::htree_layers
+  # The rest of the tree (trunk, taps) is routed with the signals, on M4 to
+  # M7 so that its short horizontal nets need not use the band's M6.
+  set_routing_layers -clock M4-M7
 
   # hops of each branch
-  puts "H-tree: root at [format {%.1f %.1f} {*}[location $root]], branch length $length um, split $split + [expr {$length - $split}]"
-  foreach tap $taps {
-    set head [location [dict get $head_insts $tap]]
-    set mid [location [dict get $middle_insts $tap]]
-    set end [location [dict get $end_insts $tap]]
-    puts [format "  %-9s head %6.1f %5.1f  middle %6.1f %5.1f  end %6.1f %5.1f  hops %6.1f %6.1f um" $tap {*}$head {*}$mid {*}$end \
-      [distance $head $mid] [distance $mid $end]]
+  puts [format "H-tree: root at %.1f %.1f, lanes %s" {*}[location $root] \
+    [join [lmap {name y} $lanes { format "%s %.3f" $name [um $y] }] ", "]]
+  foreach {net route} $drawn {
+    set m7 0
+    foreach item $route {
+      if {[lindex $item 0] eq "wire" && [lindex $item 1] eq "M7"} {
+        set m7 [expr {$m7 + abs([lindex $item 5] - [lindex $item 3])}]
+      }
+    }
+    puts [format "  %-22s M6 %7.3f um  M7 %5.3f um" [$net getName] [um [m6_length $route]] [um $m7]]
   }
 
   # latency of the top's branch

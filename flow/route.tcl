@@ -15,7 +15,7 @@ free_slvt
 router_settings
 set_routing_layers -signal $::env(PCE_SIGNAL_LAYERS)
 
-# Clock layers that the tree stage chose, such as the top H-tree's, stand.
+# Clock layers that the tree stage chose stand.
 if {[[ord::get_db_block] getMinLayerForClock] < 1} {
   set_routing_layers -clock $::env(PCE_SIGNAL_LAYERS)
 }
@@ -27,6 +27,15 @@ file mkdir $reports
 # corner (scan_in to its first flop), so both are kept in hand there. At the
 # top, every ps of margin costs a few hundred buffers on the scan chains.
 set hold_margin [dict get {slice 20 top 12} $level]
+
+# reserved tracks
+# The H-tree's drawn hops are held as special wiring while the rest is routed,
+# since the router would move them, and its band is closed on M6.
+if {$level eq "top"} {
+  source [file join [file dirname [info script]] tracks.tcl]
+  tracks::hold_drawn
+  tracks::block_bands
+}
 
 # global route
 set congestion_file $reports/route_congestion.rpt
@@ -65,5 +74,9 @@ check_antennas
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+if {$level eq "top"} {
+  tracks::open_bands
+  tracks::release_drawn
+}
 check_antennas
 write_stage route

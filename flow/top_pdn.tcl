@@ -2,6 +2,7 @@
 # and M9 mesh over the whole die, and via stacks from M8 down to the slices'
 # M5 straps; M6 and M7 carry no straps
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] tracks.tcl]
 stage_start pdn
 
 read_kit_lefs
@@ -113,6 +114,9 @@ add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 pdngen
 clear_supply_vias_at_sram_pins
 add_side_stacks
+
+# The H-tree's band keeps no stack: its lanes run on M6 and jog on M7 there.
+tracks::clear_supply_in_bands
 check_power_grid -net VDD
 check_power_grid -net VSS
 
