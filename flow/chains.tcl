@@ -15,14 +15,15 @@ proc output_net {inst} {
   return NULL
 }
 
-# Scan flops behind a clock port, through buffers, inverters and clock gates
+# Scan flops behind a clock port, through buffers, inverters and clock gates.
+# Each flop's last clock gate goes into ::chain_gate.
 proc clock_sinks {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set sinks {}
-  set todo [list $net]
+  set todo [list $net none]
   set seen {}
   while {[llength $todo]} {
-    set todo [lassign $todo net]
+    set todo [lassign $todo net gate]
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
@@ -31,8 +32,9 @@ proc clock_sinks {port} {
       set master [[$inst getMaster] getName]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks $inst
+        dict set ::chain_gate [$inst getName] $gate
       } elseif {[regexp {^(ICG|BUF|INV|CKINV|HB)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
-        lappend todo [output_net $inst]
+        lappend todo [output_net $inst] [expr {[string match ICG* $master] ? [$inst getName] : $gate}]
       }
     }
   }
@@ -73,6 +75,43 @@ proc serpentine {flops bands} {
     lappend keyed [list $band $key [$inst getName] $inst]
   }
   lmap entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+# The same order, with the flops behind one clock gate kept together. Each
+# gate's own tree is built apart and lands tens of picoseconds from its
+# neighbours' at the fast corner, so a chain that hops between gates takes
+# a hold buffer at nearly every hop. Groups go in the order of their middle
+# point, flops within a group by location; ungated flops stand alone.
+proc gated_serpentine {flops bands} {
+  set core [[ord::get_db_block] getCoreArea]
+  set bottom [$core yMin]
+  set band_height [expr {double([$core dy]) / $bands}]
+  set groups {}
+  foreach inst $flops {
+    set gate [dict get $::chain_gate [$inst getName]]
+    if {$gate eq "none"} { set gate [$inst getName] }
+    dict lappend groups $gate $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set band [expr {min($bands - 1, int(($y - $bottom) / $band_height))}]
+    set key [expr {$band % 2 ? $x : -$x}]
+    lappend keyed [list $band $key $gate [serpentine $members $bands]]
+  }
+  set ordered {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {
+    lappend ordered {*}[lindex $entry 3]
+  }
+  return $ordered
 }
 
 proc is_port {term} {
@@ -165,6 +204,7 @@ proc stitch_chains {blocks} {
   global chain_count
   set block [ord::get_db_block]
   set domains {}
+  set ::chain_gate {}
   foreach clock [dict keys $chain_count] {
     dict set domains $clock [clock_sinks $clock]
   }
@@ -191,7 +231,7 @@ proc stitch_chains {blocks} {
 
   set index 0
   dict for {clock count} $chain_count {
-    set flops [serpentine [dict get $domains $clock] [expr {2 * $count}]]
+    set flops [gated_serpentine [dict get $domains $clock] [expr {2 * $count}]]
     set length [expr {int(ceil(double([llength $flops]) / $count))}]
     for {set chain 0} {$chain < $count} {incr chain} {
       set part [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
