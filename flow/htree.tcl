@@ -5,14 +5,15 @@
 # Any of these may be set before the script is sourced. htree_top_tree_ps is
 # the top's own tree at the slow corner: the mean clock arrival at the top's
 # registers less the arrival at the input of the cell that drives
-# htree_top_tree (about 260 ps with the flow's tree settings, gated branches
-# included, from a driver in the region's east channel).
+# htree_top_tree (about 390 ps with the flow's tree settings, gated branches
+# included, from a driver in the region's east channel, since the port
+# registers came in; it was 260 ps before).
 foreach {name value} {
   htree_buffer        BUFx12f_ASAP7_75t_L
   htree_root_buffer   BUFx16f_ASAP7_75t_L
   htree_pad_buffer    BUFx4_ASAP7_75t_L
   htree_tap_reach     4.0
-  htree_top_tree_ps   260
+  htree_top_tree_ps   390
   htree_slice_master  pce_slice
 } {
   if {![info exists ::$name]} { set ::$name $value }
@@ -588,11 +589,40 @@ proc htree::build {} {
     set step [expr {[arrival [$driver getName]/A] - $reached}]
     set reached [arrival [$driver getName]/A]
   }
-  unset_propagated_clock $clock
-  puts [format "H-tree: slice insertion %.1f ps, top tree %.1f ps, %d pad buffers, top tree driven by %s" \
-    $slice_latency $::htree_top_tree_ps $pads [$driver getName]]
 
-  set_dont_touch [get_cells {htree_root htree_head_* htree_middle_* htree_end_*}]
+  # Where the top's tree is the slower, each slice's tap gets the same chain
+  # of pads instead, between its end buffer and its clk pin, so that the
+  # slices' registers come as late as the top's and the taps stay matched.
+  set slice_pads 0
+  set late [expr {$reached - $target}]
+  if {$pads == 0 && $late > 0} {
+    set first [lindex $slices 0]
+    set start [arrival $first/clk]
+    set added 0.0
+    set step 0.0
+    while {$added + $step / 2 < $late && $slice_pads < 40} {
+      foreach name $slices {
+        set end [dict get $end_insts $name]
+        set tap_net [[$end findITerm Y] getNet]
+        set pad [place_buffer $block htree_pad_${name}_$slice_pads $::htree_pad_buffer {*}[location $end]]
+        set link [new_net $block htree_padded_${name}_$slice_pads]
+        [$end findITerm Y] disconnect
+        [$end findITerm Y] connect $link
+        [$pad findITerm A] connect $link
+        [$pad findITerm Y] connect $tap_net
+        dict set end_insts $name $pad
+      }
+      incr slice_pads
+      estimate_parasitics -placement
+      set step [expr {[arrival $first/clk] - $start - $added}]
+      set added [expr {[arrival $first/clk] - $start}]
+    }
+  }
+  unset_propagated_clock $clock
+  puts [format "H-tree: slice insertion %.1f ps, top tree %.1f ps, %d pad buffers on the top's tap, %d on each slice's, top tree driven by %s" \
+    $slice_latency $::htree_top_tree_ps $pads $slice_pads [$driver getName]]
+
+  set_dont_touch [get_cells {htree_root htree_head_* htree_middle_* htree_end_* htree_pad_*}]
   set_dont_touch [get_nets [lmap net $tree_nets { $net getName }]]
   set ::htree_tap_nets [lsort -unique [lmap net [nets_below $top_root] { $net getName }]]
   puts "H-tree: [llength $::htree_tap_nets] nets for the top's own tree"
