@@ -101,11 +101,38 @@ proc fence_port_registers {} {
   }
 }
 
+# The port register behind an edge cell (and the inverter behind its QN), or
+# the cells that the edge cell feeds, which are the register and its reset gate
+proc port_register_cells {edge input} {
+  set cells {}
+  if {$input} {
+    set driver [net_driver [[$edge findITerm A] getNet]]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {![is_register $inst]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set source [net_driver [$iterm getNet]]
+          if {$source ne "NULL" && [is_register [$source getInst]]} { lappend cells [$source getInst] }
+        }
+      }
+    }
+  } else {
+    foreach iterm [[[$edge findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] }
+    }
+  }
+  return $cells
+}
+
 # Far slices' buses. Each wire of u_slice0 and u_slice3 crosses the inner
 # slice, where no cell can stand, so it gets one strong driver and one
 # receiver, placed on the pin's row: at the region's edge in the port fence,
 # and in the channel beside the far slice's pins. Repair then leaves the
 # crossing alone, instead of threading chains of small buffers around it.
+# The port register then moves beside its edge cell, since it was placed for
+# the far pin, and repair had filled the way to the edge with small buffers.
 proc buffer_far_buses {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -148,6 +175,10 @@ proc buffer_far_buses {} {
           -location [list $edge_x $y] -buffer_name ${slice}_${tag}_rx -net_name ${slice}_${tag}_out]
       }
       set edge_cell [expr {[$pin isInputSignal] ? $tx : $rx}]
+      set inward [expr {$side eq "west" ? 1.5 : -1.5}]
+      foreach cell [port_register_cells [$block findInst [get_name $edge_cell]] [$pin isInputSignal]] {
+        $cell setLocation [expr {round(($edge_x + $inward) * $dbu)}] [expr {round($y * $dbu)}]
+      }
       $group addInst [$block findInst [get_name $edge_cell]]
       lappend crossing_nets [get_nets -of_objects [get_pins [get_name $tx]/Y]]
       lappend placed [get_name $tx] [get_name $rx]
