@@ -126,6 +126,34 @@ proc port_register_cells {edge input} {
   return $cells
 }
 
+# Buffers that placement put on a pin's wire, back to its driver or out to
+# its loads
+proc pin_buffers {pin} {
+  set found {}
+  set todo [list [$pin getNet]]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {$net eq "NULL"} continue
+    if {[$pin isInputSignal]} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend found [$inst getName]
+      lappend todo [[$inst findITerm A] getNet]
+    } else {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $pin} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend found [$inst getName]
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # Far slices' buses. Each wire of u_slice0 and u_slice3 crosses the inner
 # slice, where no cell can stand, so it gets one strong driver and one
 # receiver, placed on the pin's row: at the region's edge in the port fence,
@@ -144,6 +172,15 @@ proc buffer_far_buses {} {
     u_slice3 [[$block findInst u_slice3] getBBox] [[$block findInst u_slice2] getBBox] ports_east east]
   set crossing_nets {}
   set placed {}
+  set ::pce_port_moved {}
+  set port_nets {}
+  set port_cells {}
+  set stripped {}
+  foreach slice {u_slice0 u_slice3} {
+    foreach pin [slice_port_pins $slice] { lappend stripped {*}[pin_buffers $pin] }
+  }
+  if {[llength $stripped]} { remove_buffers [get_cells $stripped] }
+  puts "far buses: [llength $stripped] placement buffers taken off"
   foreach {slice far inner group_name side} $sides {
     set group [dict get $::pce_port_groups $group_name]
     if {$side eq "west"} {
@@ -176,8 +213,16 @@ proc buffer_far_buses {} {
       }
       set edge_cell [expr {[$pin isInputSignal] ? $tx : $rx}]
       set inward [expr {$side eq "west" ? 1.5 : -1.5}]
-      foreach cell [port_register_cells [$block findInst [get_name $edge_cell]] [$pin isInputSignal]] {
+      set edge_inst [$block findInst [get_name $edge_cell]]
+      foreach cell [port_register_cells $edge_inst [$pin isInputSignal]] {
         $cell setLocation [expr {round(($edge_x + $inward) * $dbu)}] [expr {round($y * $dbu)}]
+        lappend ::pce_port_moved [list [$cell getName] [$edge_inst getName]]
+        if {[$pin isInputSignal]} {
+          foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend port_nets [[$iterm getNet] getName] }
+          }
+          lappend port_cells [$cell getName]
+        }
       }
       $group addInst [$block findInst [get_name $edge_cell]]
       lappend crossing_nets [get_nets -of_objects [get_pins [get_name $tx]/Y]]
@@ -188,6 +233,13 @@ proc buffer_far_buses {} {
   }
   set_dont_touch $crossing_nets
   set_dont_touch $placed
+  # An input's register and inverter, with their nets, until they are
+  # legalized beside the edge: repair would otherwise buffer them for the
+  # way they had before the move.
+  set ::pce_port_nets [lsort -unique $port_nets]
+  set ::pce_port_cells $port_cells
+  set_dont_touch [get_nets $::pce_port_nets]
+  set_dont_touch [get_cells $::pce_port_cells]
   set ::pce_crossing_cells $placed
 }
 
@@ -197,4 +249,20 @@ proc hold_far_buses {} {
   foreach name $::pce_crossing_cells {
     [$block findInst $name] setPlacementStatus FIRM
   }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set worst 0.0
+  foreach pair $::pce_port_moved {
+    lassign $pair cell_name edge_name
+    set cell [$block findInst $cell_name]
+    set edge [$block findInst $edge_name]
+    lassign [$cell getLocation] x y
+    lassign [$edge getLocation] ex ey
+    set distance [expr {double(abs($x - $ex) + abs($y - $ey)) / $dbu}]
+    if {$distance > 5} { puts [format "  far: %s %.1f um from %s" [$cell getName] $distance [$edge getName]] }
+    set worst [expr {max($worst, $distance)}]
+    $cell setPlacementStatus FIRM
+  }
+  unset_dont_touch [get_nets $::pce_port_nets]
+  unset_dont_touch [get_cells $::pce_port_cells]
+  puts [format "far port registers: %d held, at most %.1f um from their edge buffers" [llength $::pce_port_moved] $worst]
 }
