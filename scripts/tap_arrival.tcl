@@ -1,5 +1,7 @@
 # Rysy-PCE H-tree tap arrivals at one corner: each slice's clk pin and the
-# fifth tap (the input of the top's tap buffer), and their spread
+# fifth tap (the input of the top's tap buffer), and their spread. Where a
+# slice's tap has pads before its pin, the tap is the first pad's input, as
+# the top's tap is taken before its own pads.
 source [file join [file dirname [info script]] .. flow common.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set corner $::env(TAP_CORNER)
@@ -40,6 +42,11 @@ foreach cell [get_cells *] {
 set taps [lsort $taps]
 if {[llength $taps] != 4} { error "expected 4 slices, found [llength $taps]" }
 if {[llength [get_cells -quiet htree_tap_top]] == 0} { error "no tap buffer htree_tap_top: the H-tree is missing" }
+set slice_pins $taps
+set taps [lmap pin $slice_pins {
+  set pad htree_pad_[lindex [split $pin /] 0]_0
+  expr {[llength [get_cells -quiet $pad]] ? "$pad/A" : $pin}
+}]
 lappend taps htree_tap_top/A
 
 # arrivals
@@ -54,9 +61,11 @@ foreach tap $taps {
 }
 set early [tcl::mathfunc::min {*}$arrivals]
 set late [tcl::mathfunc::max {*}$arrivals]
-set slice_spread [expr {[tcl::mathfunc::max {*}[lrange $arrivals 0 3]] - [tcl::mathfunc::min {*}[lrange $arrivals 0 3]]}]
+set pin_arrivals [lmap pin $slice_pins { get_property [get_pins $pin] arrival_max_rise }]
+set slice_spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
 set spread [expr {$late - $early}]
-puts [format "slice taps spread %.1f ps" $slice_spread]
+puts [format "slice clk pins from %.1f to %.1f ps, spread %.1f ps" \
+  [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $slice_spread]
 set verdict [expr {$spread <= $spread_limit_ps ? "PASS" : "FAIL"}]
 puts [format "tap_spread_%s %.1f %.1f %s" $corner $spread $spread_limit_ps $verdict]
 if {$verdict ne "PASS"} { exit 1 }
