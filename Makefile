@@ -12,6 +12,7 @@ include tb/bench.mk
 include formal/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: help test ci model-check views signoff signoff-slice signoff-top readme-images clean
 
@@ -20,7 +21,8 @@ help:
 	@echo "                through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      every testbench run on the RTL"
 	@echo "make model      protocol models of the generation check (outside CI)"
-	@echo "make views      hand-off layouts and views: both levels' GDS and DEF, the slice's LEF and Liberty"
+	@echo "make views      hand-off views of both levels into build/views, from the layouts that"
+	@echo "                make signoff left: GDS, LEF, Liberty, netlists, SPEF and SDC, checked"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 
@@ -34,7 +36,7 @@ ci:
 model-check:
 	python3 model/test_model.py
 
-views: slice-final slice-views top-final
+views: $(VIEWS_DIR)/manifest.tsv
 
 # The slice's drop run is fed where the top's via stacks land, so the top is
 # laid out before the slice is signed off. Sign-off writes each level's final

@@ -1,0 +1,107 @@
+# Rysy-PCE hand-off views of both levels, from the final layouts and from
+# sign-off's netlists and extraction of them
+#
+# Sign-off's outputs serve only while its report lists the present final
+# layout among its inputs, so every view of a level waits for that check.
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+SIGNOFF_OUT ?= $(BUILD)/signoff
+HANDOFF_THREADS ?= 3
+HANDOFF_PNR = $(subst -threads 8,-threads $(HANDOFF_THREADS),$(PNR))
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+
+# sign-off's name of a corner
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+# every view of a level: $(call level_views,DESIGN)
+level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+SLICE_HANDOFF := $(call level_views,pce_slice)
+TOP_HANDOFF := $(call level_views,pce_top)
+
+.PHONY: views-slice views-top
+
+views-slice: $(SLICE_HANDOFF)
+views-top: $(TOP_HANDOFF)
+
+$(SIGNOFF_OUT)/%/report.json:
+	@echo "error: no sign-off report $@; run make signoff first"; exit 1
+
+# sign-off's outputs against the present layouts
+$(VIEWS_DIR)/pce_slice/signoff.match: $(SIGNOFF_OUT)/pce_slice/report.json $(SLICE_DIR)/final.def \
+  $(SLICE_DIR)/final.gds constraints/pce_slice.func.sdc constraints/pce_slice.shift.sdc scripts/signoff_inputs.py
+	@mkdir -p $(@D)
+	python3 scripts/signoff_inputs.py $< $(filter-out $< scripts/%,$^)
+	@touch $@
+
+$(VIEWS_DIR)/pce_top/signoff.match: $(SIGNOFF_OUT)/pce_top/report.json $(TOP_DIR)/final.def \
+  $(TOP_DIR)/final.gds $(SLICE_VIEWS) constraints/pce_top.func.sdc constraints/pce_top.shift.sdc scripts/signoff_inputs.py
+	@mkdir -p $(@D)
+	python3 scripts/signoff_inputs.py $< $(filter-out $< scripts/%,$^)
+	@touch $@
+
+# views taken as they are: $(call copied_views,DESIGN,LEVEL_DIR)
+define copied_views
+$(VIEWS_DIR)/$(1)/$(1).gds: $(2)/final.gds $(VIEWS_DIR)/$(1)/signoff.match
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).v: $(SIGNOFF_OUT)/$(1)/layout/final.v $(VIEWS_DIR)/$(1)/signoff.match
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/$(1).pg.v: $(SIGNOFF_OUT)/$(1)/layout/final.pg.v $(VIEWS_DIR)/$(1)/signoff.match
+	cp $$< $$@
+
+$(foreach corner,$(VIEW_CORNERS),
+$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(call corner_tag,$(corner)).spef $(VIEWS_DIR)/$(1)/signoff.match
+	cp $$< $$@
+)
+endef
+
+$(eval $(call copied_views,pce_slice,$(SLICE_DIR)))
+$(eval $(call copied_views,pce_top,$(TOP_DIR)))
+
+# The slice's abstract and timing models are the ones that the top was laid
+# out and signed off with, as the top's sign-off report shows.
+$(VIEWS_DIR)/pce_slice/pce_slice.lef: $(SLICE_DIR)/views/pce_slice.lef $(VIEWS_DIR)/pce_top/signoff.match
+	cp $< $@
+
+$(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(SLICE_DIR)/views/pce_slice_%.lib $(VIEWS_DIR)/pce_top/signoff.match
+	cp $< $@
+
+# each mode's constraints, written out whole: $(call mode_sdc,DESIGN,ENV,SDC,OUT,FOR_MODEL)
+define mode_sdc
+$(4): $(3) $($(2)_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON) $(VIEWS_DIR)/$(1)/signoff.match
+	@mkdir -p $(VIEWS_LOGS) $$(@D)
+	$$(call run_stage,$(VIEWS_LOGS)/$$(notdir $$@).log,$$($(2)_ENV) PCE_THREADS=$(HANDOFF_THREADS) \
+	  PCE_PARASITICS=$(SIGNOFF_OUT)/$(1)/parasitics PCE_SDC=$(3) PCE_SDC_OUT=$$@ PCE_FOR_MODEL=$(5) \
+	  $$(HANDOFF_PNR) flow/handoff_sdc.tcl)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,pce_slice,SLICE,constraints/pce_slice.$(mode).sdc,$(VIEWS_DIR)/pce_slice/pce_slice.$(mode).sdc,0)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,pce_top,TOP,constraints/pce_top.$(mode).sdc,$(VIEWS_DIR)/pce_top/pce_top.$(mode).sdc,0)))
+
+# The engine's timing model is written from its layout constraints, with
+# scan_en free as in the slice's, so that it has the shift paths' arcs too.
+TOP_MODEL_SDC := $(VIEWS_DIR)/model/pce_top.model.sdc
+$(eval $(call mode_sdc,pce_top,TOP,constraints/pce_top.flow.sdc,$(TOP_MODEL_SDC),1))
+
+# the engine's timing model, one corner a session, and its abstract with the
+# slow one
+$(VIEWS_DIR)/pce_top/pce_top_slow.lib $(VIEWS_DIR)/pce_top/pce_top.lef &: $(TOP_MODEL_SDC) flow/handoff_model.tcl
+	$(call run_stage,$(VIEWS_LOGS)/pce_top_slow.lib.log,$(TOP_ENV) PCE_THREADS=$(HANDOFF_THREADS) PCE_CORNER=slow \
+	  PCE_PARASITICS=$(SIGNOFF_OUT)/pce_top/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
+	  $(HANDOFF_PNR) flow/handoff_model.tcl)
+
+$(VIEWS_DIR)/pce_top/pce_top_typical.lib $(VIEWS_DIR)/pce_top/pce_top_fast.lib: $(VIEWS_DIR)/pce_top/pce_top_%.lib: \
+  $(TOP_MODEL_SDC) flow/handoff_model.tcl
+	$(call run_stage,$(VIEWS_LOGS)/$(notdir $@).log,$(TOP_ENV) PCE_THREADS=$(HANDOFF_THREADS) PCE_CORNER=$* \
+	  PCE_PARASITICS=$(SIGNOFF_OUT)/pce_top/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
+	  $(HANDOFF_PNR) flow/handoff_model.tcl)
+
+# the list of views with their sizes, digests and the commit they were made at
+$(VIEWS_DIR)/manifest.tsv: $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) $(SLICE_HANDOFF) $(TOP_HANDOFF) > $@.new
+	@mv $@.new $@
+	@column -t -s '	' $@
