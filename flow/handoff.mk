@@ -21,10 +21,11 @@ level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
 SLICE_HANDOFF := $(call level_views,pce_slice)
 TOP_HANDOFF := $(call level_views,pce_top)
 
-.PHONY: views-slice views-top
+.PHONY: views-slice views-top views-check
 
 views-slice: $(SLICE_HANDOFF)
 views-top: $(TOP_HANDOFF)
+views-check: $(VIEWS_DIR)/checks.txt
 
 $(SIGNOFF_OUT)/%/report.json:
 	@echo "error: no sign-off report $@; run make signoff first"; exit 1
@@ -100,8 +101,26 @@ $(VIEWS_DIR)/pce_top/pce_top_typical.lib $(VIEWS_DIR)/pce_top/pce_top_fast.lib: 
 	  PCE_PARASITICS=$(SIGNOFF_OUT)/pce_top/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
 	  $(HANDOFF_PNR) flow/handoff_model.tcl)
 
+# Each level's views are read back together in a fresh session a mode, the
+# engine on the slice's hand-off views, and then held against each other.
+# The read-back may fail: the check reports it.
+VIEWS_CHECKS := $(VIEWS_DIR)/checks
+
+$(VIEWS_DIR)/checks.txt: $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.tcl scripts/check_views.py $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_CHECKS)
+	@for level in slice top; do for mode in $(VIEW_MODES); do \
+	  echo "  read back pce_$$level $$mode"; \
+	  PCE_LEVEL=$$level PCE_BUILD=$(VIEWS_CHECKS) PCE_THREADS=$(HANDOFF_THREADS) PCE_VIEWS=$(VIEWS_DIR)/pce_$$level \
+	    PCE_SLICE_VIEWS=$(VIEWS_DIR)/pce_slice PCE_MODE=$$mode \
+	    $(HANDOFF_PNR) scripts/check_views.tcl > $(VIEWS_CHECKS)/readback_pce_$${level}_$$mode.log 2>&1 || true; \
+	done; done
+	@failed=0; for level in slice top; do \
+	  python3 scripts/check_views.py $$level --views $(VIEWS_DIR)/pce_$$level --logs $(VIEWS_CHECKS) || failed=1; \
+	done > $@.new; cat $@.new; \
+	if [ $$failed = 0 ]; then mv $@.new $@; else echo "hand-off views: checks failed"; exit 1; fi
+
 # the list of views with their sizes, digests and the commit they were made at
-$(VIEWS_DIR)/manifest.tsv: $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/views_manifest.py
+$(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) $(SLICE_HANDOFF) $(TOP_HANDOFF) > $@.new
 	@mv $@.new $@
 	@column -t -s '	' $@
