@@ -101,19 +101,26 @@ $(VIEWS_DIR)/pce_top/pce_top_typical.lib $(VIEWS_DIR)/pce_top/pce_top_fast.lib: 
 	  PCE_PARASITICS=$(SIGNOFF_OUT)/pce_top/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
 	  $(HANDOFF_PNR) flow/handoff_model.tcl)
 
-# Each level's views are read back together in a fresh session a mode, the
-# engine on the slice's hand-off views, and then held against each other.
-# The read-back may fail: the check reports it.
+# Each level's views are read back in a fresh session a mode and corner,
+# the engine on the slice's hand-off views, and then held against each other.
+# A session may fail: the check reports it.
 VIEWS_CHECKS := $(VIEWS_DIR)/checks
 
-$(VIEWS_DIR)/checks.txt: $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.tcl scripts/check_views.py $(FLOW_COMMON)
-	@mkdir -p $(VIEWS_CHECKS)
-	@for level in slice top; do for mode in $(VIEW_MODES); do \
-	  echo "  read back pce_$$level $$mode"; \
-	  PCE_LEVEL=$$level PCE_BUILD=$(VIEWS_CHECKS) PCE_THREADS=$(HANDOFF_THREADS) PCE_VIEWS=$(VIEWS_DIR)/pce_$$level \
-	    PCE_SLICE_VIEWS=$(VIEWS_DIR)/pce_slice PCE_MODE=$$mode \
-	    $(HANDOFF_PNR) scripts/check_views.tcl > $(VIEWS_CHECKS)/readback_pce_$${level}_$$mode.log 2>&1 || true; \
-	done; done
+# $(call readback,LEVEL,MODE,CORNER)
+define readback
+VIEWS_READBACK += $(VIEWS_CHECKS)/readback_pce_$(1)_$(2)_$(3).log
+$(VIEWS_CHECKS)/readback_pce_$(1)_$(2)_$(3).log: $$(call level_views,pce_$(1)) $(SLICE_HANDOFF) scripts/check_views.tcl $(FLOW_COMMON)
+	@mkdir -p $$(@D)
+	@echo "  read back pce_$(1) $(2) $(3)"
+	@PCE_LEVEL=$(1) PCE_BUILD=$(VIEWS_CHECKS) PCE_THREADS=$(HANDOFF_THREADS) PCE_VIEWS=$(VIEWS_DIR)/pce_$(1) \
+	  PCE_SLICE_VIEWS=$(VIEWS_DIR)/pce_slice PCE_MODE=$(2) PCE_CORNER=$(3) \
+	  $$(HANDOFF_PNR) scripts/check_views.tcl > $$@ 2>&1 || true
+endef
+
+$(foreach level,slice top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call readback,$(level),$(mode),$(corner))))))
+
+$(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.py
 	@failed=0; for level in slice top; do \
 	  python3 scripts/check_views.py $$level --views $(VIEWS_DIR)/pce_$$level --logs $(VIEWS_CHECKS) || failed=1; \
 	done > $@.new; cat $@.new; \

@@ -42,14 +42,19 @@ set written $::env(PCE_SDC_OUT).written
 write_sdc -digits 6 $written
 
 # The units go in after current_design. Derates of the SRAMs, whose one view
-# is read at every corner, come once each.
+# is read at every corner, come once each. A port driver names its cell
+# alone, as the constraints do, since the library that write_sdc names is
+# the slow corner's and would not be found at the others.
 set source [open $written]
 set lines [split [string trimright [read $source] \n] \n]
 close $source
 set kept {}
 set seen {}
 foreach line $lines {
-  if {$model && [string match {set_driving_cell *} $line]} continue
+  if {[string match {set_driving_cell *} $line]} {
+    if {$model} continue
+    regsub { -library \S+} $line {} line
+  }
   if {[string match {set_timing_derate *} $line]} {
     if {[dict exists $seen $line]} continue
     dict set seen $line 1

@@ -7,7 +7,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
-# Warnings that the read-back session may print after its marker: the kit's
+# Warnings that a read-back session may print after its marker: the kit's
 # XOR and XNOR cells lack a group in the fast Liberty, and the scan enables
 # of the slices are tied by the mode's case analysis.
 EXPECTED_WARNINGS = ("STA-1122", "STA-3793")
@@ -184,18 +184,24 @@ def check_sdc(report, views, design, logs):
             clocks = set(re.findall(r"create_clock\s+-name\s+(\S+)", text))
             report.item(f"SDC {mode} self-contained", not sourced and not paths and clocks == {"clk", "ring_clk"},
                         f"{len(sourced)} source, {len(paths)} machine paths, clocks {' '.join(sorted(clocks))}")
-        log = read_text(logs / f"readback_{design}_{mode}.log", report, f"SDC {mode} read back")
-        if log is None:
-            continue
-        start = log.find(f"== readback {design} {mode}")
-        end = log.find("== readback done")
-        body = log[start:end] if 0 <= start < end else ""
-        faults = [line for line in body.splitlines()
-                  if re.search(r"\[(WARNING|ERROR)", line) and not any(code in line for code in EXPECTED_WARNINGS)]
-        faults += [line for line in log.splitlines() if line.startswith("Error")]
-        slacks = re.findall(rf"^slack {mode} (\S+) setup (\S+) hold (\S+)$", log, re.M)
-        report.item(f"SDC {mode} read back with netlist and SPEF", bool(body) and not faults and len(slacks) == 3,
-                    "; ".join(faults[:3]) if faults or not body else
+        slacks = []
+        faults = []
+        for corner in CORNERS:
+            log = read_text(logs / f"readback_{design}_{mode}_{corner}.log", report, f"SDC {mode} read back at {corner}")
+            if log is None:
+                faults.append(f"no log at {corner}")
+                continue
+            start = log.find(f"== readback {design} {mode} {corner}")
+            end = log.find("== readback done")
+            body = log[start:end] if 0 <= start < end else ""
+            if not body:
+                faults.append(f"the session at {corner} stopped early")
+            faults += [line for line in body.splitlines()
+                       if re.search(r"\[(WARNING|ERROR)", line) and not any(code in line for code in EXPECTED_WARNINGS)]
+            faults += [line for line in log.splitlines() if line.startswith("Error")]
+            slacks += re.findall(rf"^slack {mode} ({corner}) setup (\S+) hold (\S+)$", log, re.M)
+        report.item(f"SDC {mode} read back with netlist and SPEF", not faults and len(slacks) == len(CORNERS),
+                    "; ".join(faults[:3]) if faults else
                     ", ".join(f"{corner} setup {setup} hold {hold} ps" for corner, setup, hold in slacks))
 
 

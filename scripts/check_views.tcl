@@ -1,27 +1,19 @@
-# Rysy-PCE hand-off views of one level read back in a fresh session: the
-# netlist on the kit's views and the slice's own, each corner's SPEF and one
-# mode's SDC
+# Rysy-PCE hand-off views of one level read back in a fresh session of one
+# corner: the netlist on the kit's views and the slice's own, the corner's
+# SPEF and one mode's SDC
 source [file join [file dirname [info script]] .. flow common.tcl]
 set_thread_count $::env(PCE_THREADS)
 set views $::env(PCE_VIEWS)
 set mode $::env(PCE_MODE)
+set corner $::env(PCE_CORNER)
 
-set corners {slow typical fast}
-define_corners {*}$corners
 read_kit_lefs
-foreach corner $corners {
-  read_kit_liberty $corner $corner
-}
+read_kit_liberty $corner
 
-puts "== readback $design $mode"
+puts "== readback $design $mode $corner"
 read_verilog $views/$design.v
 link_design $design
-foreach corner $corners {
-  read_spef -corner $corner $views/${design}_$corner.spef
-}
+read_spef $views/${design}_$corner.spef
 read_sdc $views/$design.$mode.sdc
-foreach corner $corners {
-  puts [format "slack %s %s setup %.1f hold %.1f" $mode $corner \
-    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-}
+puts [format "slack %s %s setup %.1f hold %.1f" $mode $corner [worst_slack -max] [worst_slack -min]]
 puts "== readback done"
