@@ -1,0 +1,207 @@
+Rysy-PCE hand-off views
+=======================
+
+The engine is handed over at two levels. The slice (``pce_slice``) is
+hardened once and placed four times, and the engine (``pce_top``) holds the
+four slices, its SRAMs and its own logic. The chip team places the engine as
+one block, so the engine's views are the ones it integrates with. The
+slice's views come along for flat timing and simulation inside the engine
+and for a repeat of the slice's own sign-off.
+
+``make views`` writes every view of both levels into ``build/views/pce_slice``
+and ``build/views/pce_top`` from the layouts that ``make signoff`` left. It
+takes the netlists and SPEF from sign-off's own outputs, and only while
+sign-off's report lists the present final DEF, GDS, slice views and mode
+constraints among its inputs, with the verdict PASS or OPEN. After a new
+layout, ``make signoff`` has to run again before ``make views`` will. The
+views are checked against each other (see Checks), and
+``build/views/manifest.tsv`` then lists each file with its size, its SHA-256,
+the commit it was made at and sign-off's verdict.
+
+Views
+-----
+
+``make views`` makes every view below and checks them; ``make views-top``
+and ``make views-slice`` make one level's without the checks. Files lie
+under ``build/``. A name with ``{slow,typical,fast}`` or ``{func,shift}``
+stands for one file of each corner or mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 18 30
+
+   * - view
+     - make target
+     - file
+     - made in
+     - used at integration for
+   * - GDS
+     - ``views-top``
+     - ``views/pce_top/pce_top.gds``
+     - development build of commit 1b8faf1
+     - merged into the chip's GDS, with the four slices inside
+   * - LEF
+     - ``views-top``
+     - ``views/pce_top/pce_top.lef``
+     - development build of commit 1b8faf1
+     - placing the engine, and routing to its edge pins and M9 supply straps
+   * - Liberty
+     - ``views-top``
+     - ``views/pce_top/pce_top_{slow,typical,fast}.lib``
+     - development build of commit 1b8faf1
+     - chip timing and the neighbours' synthesis, at each corner
+   * - netlist
+     - ``views-top``
+     - ``views/pce_top/pce_top.v``
+     - development build of commit 1b8faf1
+     - the chip netlist and gate-level simulation
+   * - netlist with supplies
+     - ``views-top``
+     - ``views/pce_top/pce_top.pg.v``
+     - development build of commit 1b8faf1
+     - the chip's LVS and supply connection
+   * - SPEF
+     - ``views-top``
+     - ``views/pce_top/pce_top_{slow,typical,fast}.spef``
+     - development build of commit 1b8faf1
+     - flat timing with the netlists of both levels
+   * - SDC
+     - ``views-top``
+     - ``views/pce_top/pce_top.{func,shift}.sdc``
+     - development build of commit 1b8faf1
+     - timing the engine alone, and the port budgets that the chip's constraints must meet
+   * - GDS
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice.gds``
+     - development build of commit 1b8faf1
+     - checking a slice alone; the engine's GDS already holds it
+   * - LEF
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice.lef``
+     - development build of commit 1b8faf1
+     - a rebuild of the engine's layout
+   * - Liberty
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice_{slow,typical,fast}.lib``
+     - development build of commit 1b8faf1
+     - the slices in the engine's netlist, at each corner
+   * - netlist
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice.v``
+     - development build of commit 1b8faf1
+     - flat simulation below ``u_slice0`` to ``u_slice3``
+   * - netlist with supplies
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice.pg.v``
+     - development build of commit 1b8faf1
+     - flat LVS of the engine
+   * - SPEF
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice_{slow,typical,fast}.spef``
+     - development build of commit 1b8faf1
+     - flat timing across both levels
+   * - SDC
+     - ``views-slice``
+     - ``views/pce_slice/pce_slice.{func,shift}.sdc``
+     - development build of commit 1b8faf1
+     - timing the slice alone
+
+The development build took the layouts and sign-off outputs of the last
+clean run and ran ``make views`` on them at commit 1b8faf1. The column will
+name the final run once it has been made.
+
+How each view is made
+---------------------
+
+GDS. The flow's ``final.gds`` of each level: its final DEF merged with the
+kit's cell layouts by KLayout, and at the engine also with the slice's GDS.
+The flow places filler cells but draws no metal fill, so the GDS holds none.
+The SRAMs are empty cells, because the kit has no layout for them. They must
+be replaced by the memory layouts of the chip's process before tape-out.
+
+LEF. The slice's abstract is the one that the engine was laid out with. Its
+pins lie on M4 at the edges, its supplies are M5 straps, and M1 to M5 are
+blocked over the whole outline. The engine's abstract is written from its
+final layout: signal pins on M4 and M5 at the edges, ``VDD`` and ``VSS`` as
+the M9 straps that sign-off fed the engine through, and M1 to M9 blocked over
+the outline. The chip connects its supply to the straps from above and routes
+nothing across the engine.
+
+Liberty. Every model is in ps and fF at the kit's corners: slow (SS, 0.63 V,
+100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Each corner
+is written in a session of that corner alone, because with several corners
+loaded the fast model took the slow clock-to-output, which hides hold misses
+at the next level. The slice's models are the ones the engine was laid out
+and signed off with. The engine's are written from its final layout and
+sign-off's SPEF, under its layout constraints (``scan_en`` free) with the
+port drivers and the func false paths of the scan ports taken out. A port
+driver would be counted into every arc, and the scan ports would lose their
+arcs.
+
+Netlists. Sign-off's export of each final layout, without filler, tap and
+decap cells. The ``.pg.v`` file adds the ``VDD`` and ``VSS`` ports and the
+cells' supply pins. The engine's netlist instantiates ``pce_slice`` and the
+SRAMs as cells; for a flat netlist, add the slice's.
+
+SPEF. Sign-off's extraction of each level, with its via resistances. The
+kit's extraction rules have a single corner, so the three files of a level
+are equal. They are given per corner so that a corner's timing run finds
+its file by name. The engine's SPEF stops at the slices' pins.
+
+SDC. Each mode's constraints (``func`` and ``shift``, as sign-off reads them
+from ``constraints/``) are loaded on the final layout and written out with
+``write_sdc``, so that no helper file or path is sourced. Every port budget
+is referenced to the clock pin of one register (``-reference_pin``), the one
+nearest the mean clock arrival at all three corners. Sign-off picks that
+register at each corner separately, so a budget can move by a few
+picoseconds between the two. Clocks are propagated, port drivers name the
+cell alone, and the file states its units (ps, fF) with ``set_units``.
+
+Checks
+------
+
+``make views`` ends with these checks, and fails if any fails. Each level's
+views are first read back in a fresh session per mode and corner: the
+netlist on the kit's LEF and Liberty (the engine also on the slice's
+hand-off views), the corner's SPEF and the mode's SDC.
+
+==================================== =================================================================
+check                                fails when
+==================================== =================================================================
+netlist                              the module is missing, ``.pg.v`` lacks ``VDD`` or ``VSS``, or the
+                                     two files differ in ports or instances
+LEF pins                             a LEF pin is not a netlist port, or the reverse, or the direction
+                                     differs
+LEF layers                           the slice uses a metal other than M1 to M5; the engine has a
+                                     signal pin off its edges, no M9 strap of a supply, or an unblocked
+                                     metal below its highest
+Liberty                              a corner's file is missing, lacks a port or arcs, or two corners
+                                     share a voltage
+SPEF                                 a file names another design
+SDC                                  a file sources another, names a path of the build machine, or
+                                     lacks a clock; or a read-back session prints an error or an
+                                     unexpected warning, or stops early
+GDS                                  the top cell is not the level's, or the layout leaves the LEF
+                                     outline
+==================================== =================================================================
+
+The read-back also gives each mode's worst slacks, which come out close to
+sign-off's. In the development build:
+
+========= ===== ======== ================ ================
+level     mode  corner   setup (ps)       hold (ps)
+========= ===== ======== ================ ================
+pce_slice func  slow     43.8 (48.4)      32.2 (32.0)
+pce_slice func  fast     316.0 (315.4)    11.2 (11.1)
+pce_top   func  slow     54.7 (54.6)      26.0 (26.0)
+pce_top   func  fast     288.1 (288.4)    10.4 (10.5)
+pce_top   shift slow     539.1 (595.2)    26.0 (26.0)
+========= ===== ======== ================ ================
+
+Sign-off's figures are in parentheses. The slice's func setup differs by
+its reference register. The engine's shift setup is set by the path from
+the lockup latch of ``u_slice3`` to ``scan_out``, whose budget counts from
+the top's reference register. Sign-off's clock path to that register is
+62 ps longer than the read-back's. Sign-off reads its own copies of the
+sequential cells' Liberty, in which the clock gates' arcs have no ``when``
+condition, and that is the likely cause. It was not traced further.
