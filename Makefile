@@ -23,6 +23,7 @@ help:
 	@echo "make model      protocol models of the generation check (outside CI)"
 	@echo "make views      hand-off views of both levels into build/views, from the layouts that"
 	@echo "                make signoff left: GDS, LEF, Liberty, netlists, SPEF and SDC, checked"
+	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 

@@ -66,6 +66,8 @@ through ``u_slice0``, ``u_slice1``, the top's own segment, ``u_slice2`` and
 clock. Scan inputs are sampled and scan outputs change on the rising edge of
 the chain's clock.
 
+.. include:: generated/integration_scan.rst
+
 Power
 -----
 
@@ -87,6 +89,11 @@ fakeram_256x128     4       3.5 mW
 fakeram7_128x64     32      1.5 mW
 fakeregfile_128x64  16      2.5 mW
 =================== ======= ============================
+
+Pins
+----
+
+.. include:: generated/integration_pins.rst
 
 Deliverables
 ------------

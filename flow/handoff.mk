@@ -131,3 +131,15 @@ $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) $(SLICE_HANDOFF) $(TOP_HANDOFF) > $@.new
 	@mv $@.new $@
 	@column -t -s '	' $@
+
+# the engine's pins by edge and its scan chains, as tables that the
+# integration notes include, from the final DEF and the hand-off netlists
+INTEGRATION_TABLES := doc/generated/integration_pins.rst doc/generated/integration_scan.rst
+
+.PHONY: integration-tables
+
+integration-tables: $(TOP_DIR)/final.def $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v
+	@mkdir -p doc/generated
+	python3 scripts/integration_tables.py --def $(TOP_DIR)/final.def \
+	  --netlists $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v \
+	  --pins-out doc/generated/integration_pins.rst --scan-out doc/generated/integration_scan.rst
