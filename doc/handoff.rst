@@ -38,77 +38,81 @@ stands for one file of each corner or mode.
    * - GDS
      - ``views-top``
      - ``views/pce_top/pce_top.gds``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - merged into the chip's GDS, with the four slices inside
    * - LEF
      - ``views-top``
      - ``views/pce_top/pce_top.lef``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - placing the engine, and routing to its edge pins and M9 supply straps
    * - Liberty
      - ``views-top``
      - ``views/pce_top/pce_top_{slow,typical,fast}.lib``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - chip timing and the neighbours' synthesis, at each corner
    * - netlist
      - ``views-top``
      - ``views/pce_top/pce_top.v``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - the chip netlist and gate-level simulation
    * - netlist with supplies
      - ``views-top``
      - ``views/pce_top/pce_top.pg.v``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - the chip's LVS and supply connection
    * - SPEF
      - ``views-top``
      - ``views/pce_top/pce_top_{slow,typical,fast}.spef``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - flat timing with the netlists of both levels
    * - SDC
      - ``views-top``
      - ``views/pce_top/pce_top.{func,shift}.sdc``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - timing the engine alone, and the port budgets that the chip's constraints must meet
    * - GDS
      - ``views-slice``
      - ``views/pce_slice/pce_slice.gds``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - checking a slice alone; the engine's GDS already holds it
    * - LEF
      - ``views-slice``
      - ``views/pce_slice/pce_slice.lef``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - a rebuild of the engine's layout
    * - Liberty
      - ``views-slice``
      - ``views/pce_slice/pce_slice_{slow,typical,fast}.lib``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - the slices in the engine's netlist, at each corner
    * - netlist
      - ``views-slice``
      - ``views/pce_slice/pce_slice.v``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - flat simulation below ``u_slice0`` to ``u_slice3``
    * - netlist with supplies
      - ``views-slice``
      - ``views/pce_slice/pce_slice.pg.v``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - flat LVS of the engine
    * - SPEF
      - ``views-slice``
      - ``views/pce_slice/pce_slice_{slow,typical,fast}.spef``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - flat timing across both levels
    * - SDC
      - ``views-slice``
      - ``views/pce_slice/pce_slice.{func,shift}.sdc``
-     - development build of commit 1b8faf1
+     - development build of commit af753fe
      - timing the slice alone
 
 The development build took the layouts and sign-off outputs of the last
-clean run and ran ``make views`` on them at commit 1b8faf1. The column will
+clean run and ran ``make views`` on them at commit af753fe. The column will
 name the final run once it has been made.
+
+The engine's pin order along each edge and its scan chains are in the
+integration notes, as tables that ``make integration-tables`` writes from
+the same final DEF and netlists.
 
 How each view is made
 ---------------------
