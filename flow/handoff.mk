@@ -102,7 +102,8 @@ $(VIEWS_DIR)/pce_top/pce_top_typical.lib $(VIEWS_DIR)/pce_top/pce_top_fast.lib: 
 	  $(HANDOFF_PNR) flow/handoff_model.tcl)
 
 # Each level's views are read back in a fresh session a mode and corner,
-# the engine on the slice's hand-off views, and then held against each other.
+# the engine on the slice's hand-off views, and its Liberty alone in one a
+# corner; then they are held against each other.
 # A session may fail: the check reports it.
 VIEWS_CHECKS := $(VIEWS_DIR)/checks
 
@@ -117,7 +118,7 @@ $(VIEWS_CHECKS)/readback_pce_$(1)_$(2)_$(3).log: $$(call level_views,pce_$(1)) $
 	  $$(HANDOFF_PNR) scripts/check_views.tcl > $$@ 2>&1 || true
 endef
 
-$(foreach level,slice top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+$(foreach level,slice top,$(foreach mode,$(VIEW_MODES) liberty,$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call readback,$(level),$(mode),$(corner))))))
 
 $(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.py

@@ -138,9 +138,15 @@ def check_lef(report, views, design, ports, level):
     return size
 
 
-def check_liberty(report, views, design, ports):
+def check_liberty(report, views, design, ports, logs):
     voltages = {}
     for corner in CORNERS:
+        log = read_text(logs / f"readback_{design}_liberty_{corner}.log", report, f"Liberty {corner} read back")
+        if log is not None:
+            faults = readback(log, design, "liberty", corner)
+            cells = re.search(rf"^liberty {corner} cells (\d+)$", log, re.M)
+            report.item(f"Liberty {corner} read back", not faults and cells is not None and cells.group(1) == "1",
+                        "; ".join(faults[:3]) if faults else f"{cells.group(1) if cells else 'no'} cell {design}")
         text = read_text(views / f"{design}_{corner}.lib", report, f"Liberty {corner}")
         if text is None:
             continue
@@ -175,6 +181,18 @@ def check_spef(report, views, design):
                     match.group(1) if match else "no *DESIGN")
 
 
+def readback(log, design, mode, corner):
+    """The faults of one read-back session's log after its marker."""
+    start = log.find(f"== readback {design} {mode} {corner}")
+    end = log.find("== readback done")
+    body = log[start:end] if 0 <= start < end else ""
+    faults = [] if body else [f"the session at {corner} stopped early"]
+    faults += [line for line in body.splitlines()
+               if re.search(r"\[(WARNING|ERROR)", line) and not any(code in line for code in EXPECTED_WARNINGS)]
+    faults += [line for line in log.splitlines() if line.startswith("Error")]
+    return faults
+
+
 def check_sdc(report, views, design, logs):
     for mode in MODES:
         text = read_text(views / f"{design}.{mode}.sdc", report, f"SDC {mode}")
@@ -191,14 +209,7 @@ def check_sdc(report, views, design, logs):
             if log is None:
                 faults.append(f"no log at {corner}")
                 continue
-            start = log.find(f"== readback {design} {mode} {corner}")
-            end = log.find("== readback done")
-            body = log[start:end] if 0 <= start < end else ""
-            if not body:
-                faults.append(f"the session at {corner} stopped early")
-            faults += [line for line in body.splitlines()
-                       if re.search(r"\[(WARNING|ERROR)", line) and not any(code in line for code in EXPECTED_WARNINGS)]
-            faults += [line for line in log.splitlines() if line.startswith("Error")]
+            faults += readback(log, design, mode, corner)
             slacks += re.findall(rf"^slack {mode} ({corner}) setup (\S+) hold (\S+)$", log, re.M)
         report.item(f"SDC {mode} read back with netlist and SPEF", not faults and len(slacks) == len(CORNERS),
                     "; ".join(faults[:3]) if faults else
@@ -238,7 +249,7 @@ views = Path(args.views)
 report = Report(design)
 ports = check_netlists(report, views, design)
 size = check_lef(report, views, design, ports, args.level)
-check_liberty(report, views, design, ports)
+check_liberty(report, views, design, ports, Path(args.logs))
 check_spef(report, views, design)
 check_sdc(report, views, design, Path(args.logs))
 if not args.no_gds:
