@@ -5,7 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $out
 
-set_thread_count 8
+# PCE_THREADS pins the thread count where runs share the machine; the netlist
+# is the same at any count
+set_thread_count [expr {[info exists ::env(PCE_THREADS)] ? $::env(PCE_THREADS) : 8}]
 
 # libraries: slow corner, LVT and RVT; the macros last, since the first file sets the units
 set cell_libs {}
@@ -38,6 +40,11 @@ set_design_rules -same_polarity
 if {[llength $reset_inputs]} {
   set_reset_inputs $reset_inputs
   set_reset_gates
+}
+
+# PCE_KEEP_UNITS names modules that keep their borders, for a count of cells by unit
+if {[info exists ::env(PCE_KEEP_UNITS)]} {
+  set_keep_hierarchy -in_place {*}$::env(PCE_KEEP_UNITS)
 }
 
 # design
