@@ -3,12 +3,14 @@
 #
 # Sign-off's outputs serve only while its report lists the present final
 # layout among its inputs, so every view of a level waits for that check.
+# The views name the layouts in their recipes, never as prerequisites: make
+# views must not lay a level out again, only find that sign-off is stale.
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff
-HANDOFF_THREADS ?= 3
-HANDOFF_PNR = $(subst -threads 8,-threads $(HANDOFF_THREADS),$(PNR))
+HANDOFF_THREADS ?= 2
+HANDOFF_PNR = $(subst -threads $(PCE_THREADS),-threads $(HANDOFF_THREADS),$(PNR))
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 
@@ -27,26 +29,24 @@ views-slice: $(SLICE_HANDOFF)
 views-top: $(TOP_HANDOFF)
 views-check: $(VIEWS_DIR)/checks.txt
 
-$(SIGNOFF_OUT)/%/report.json:
-	@echo "error: no sign-off report $@; run make signoff first"; exit 1
+$(SIGNOFF_OUT)/%:
+	@echo "error: no sign-off output $@; run make signoff first"; exit 1
 
-# sign-off's outputs against the present layouts
-$(VIEWS_DIR)/pce_slice/signoff.match: $(SIGNOFF_OUT)/pce_slice/report.json $(SLICE_DIR)/final.def \
-  $(SLICE_DIR)/final.gds constraints/pce_slice.func.sdc constraints/pce_slice.shift.sdc scripts/signoff_inputs.py
-	@mkdir -p $(@D)
-	python3 scripts/signoff_inputs.py $< $(filter-out $< scripts/%,$^)
-	@touch $@
+# sign-off's outputs against the present layouts, checked at every call; the
+# stamp changes only with sign-off's report or the files it was made from
+SLICE_SIGNED := $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds constraints/pce_slice.func.sdc constraints/pce_slice.shift.sdc
+TOP_SIGNED := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_VIEWS) constraints/pce_top.func.sdc constraints/pce_top.shift.sdc
 
-$(VIEWS_DIR)/pce_top/signoff.match: $(SIGNOFF_OUT)/pce_top/report.json $(TOP_DIR)/final.def \
-  $(TOP_DIR)/final.gds $(SLICE_VIEWS) constraints/pce_top.func.sdc constraints/pce_top.shift.sdc scripts/signoff_inputs.py
-	@mkdir -p $(@D)
-	python3 scripts/signoff_inputs.py $< $(filter-out $< scripts/%,$^)
-	@touch $@
+$(VIEWS_DIR)/pce_slice/signoff.match: $(SIGNOFF_OUT)/pce_slice/report.json scripts/signoff_inputs.py FORCE
+	@python3 scripts/signoff_inputs.py --stamp $@ $< $(SLICE_SIGNED)
+
+$(VIEWS_DIR)/pce_top/signoff.match: $(SIGNOFF_OUT)/pce_top/report.json scripts/signoff_inputs.py FORCE
+	@python3 scripts/signoff_inputs.py --stamp $@ $< $(TOP_SIGNED)
 
 # views taken as they are: $(call copied_views,DESIGN,LEVEL_DIR)
 define copied_views
-$(VIEWS_DIR)/$(1)/$(1).gds: $(2)/final.gds $(VIEWS_DIR)/$(1)/signoff.match
-	cp $$< $$@
+$(VIEWS_DIR)/$(1)/$(1).gds: $(VIEWS_DIR)/$(1)/signoff.match
+	cp $(2)/final.gds $$@
 
 $(VIEWS_DIR)/$(1)/$(1).v: $(SIGNOFF_OUT)/$(1)/layout/final.v $(VIEWS_DIR)/$(1)/signoff.match
 	cp $$< $$@
@@ -65,11 +65,11 @@ $(eval $(call copied_views,pce_top,$(TOP_DIR)))
 
 # The slice's abstract and timing models are the ones that the top was laid
 # out and signed off with, as the top's sign-off report shows.
-$(VIEWS_DIR)/pce_slice/pce_slice.lef: $(SLICE_DIR)/views/pce_slice.lef $(VIEWS_DIR)/pce_top/signoff.match
-	cp $< $@
+$(VIEWS_DIR)/pce_slice/pce_slice.lef: $(VIEWS_DIR)/pce_top/signoff.match
+	cp $(SLICE_DIR)/views/pce_slice.lef $@
 
-$(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(SLICE_DIR)/views/pce_slice_%.lib $(VIEWS_DIR)/pce_top/signoff.match
-	cp $< $@
+$(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(VIEWS_DIR)/pce_top/signoff.match
+	cp $(SLICE_DIR)/views/pce_slice_$*.lib $@
 
 # each mode's constraints, written out whole: $(call mode_sdc,DESIGN,ENV,SDC,OUT,FOR_MODEL)
 define mode_sdc
@@ -139,7 +139,7 @@ INTEGRATION_TABLES := doc/generated/integration_pins.rst doc/generated/integrati
 
 .PHONY: integration-tables
 
-integration-tables: $(TOP_DIR)/final.def $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v
+integration-tables: $(VIEWS_DIR)/pce_top/signoff.match $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v
 	@mkdir -p doc/generated
 	python3 scripts/integration_tables.py --def $(TOP_DIR)/final.def \
 	  --netlists $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v \

@@ -18,6 +18,7 @@ def digest(path):
 parser = argparse.ArgumentParser()
 parser.add_argument("report", help="sign-off's report.json")
 parser.add_argument("files", nargs="+", help="files that sign-off read, from the project's root")
+parser.add_argument("--stamp", help="file that lists the report and the files with their digests, rewritten only when that list changes")
 args = parser.parse_args()
 
 errors = []
@@ -31,16 +32,25 @@ verdict = report.get("verdict")
 if verdict not in ("PASS", "OPEN"):
     errors.append(f"verdict {verdict}, not PASS or OPEN")
 inputs = report.get("inputs", {})
+stamp = [f"{os.path.relpath(args.report)} {digest(args.report)} {verdict}"]
 for path in args.files:
     name = os.path.relpath(path)
     if name not in inputs:
         errors.append(f"{name} is not among sign-off's inputs")
     elif not os.path.isfile(path) or digest(path) != inputs[name]:
         errors.append(f"{name} differs from the file that sign-off read")
+    else:
+        stamp.append(f"{name} {inputs[name]}")
 
 for error in errors:
     print(f"error: {args.report}: {error}")
 if errors:
     print("error: sign-off's netlists and extraction don't belong to this layout; run make signoff first")
     sys.exit(1)
+if args.stamp:
+    text = "\n".join(stamp) + "\n"
+    if not os.path.isfile(args.stamp) or open(args.stamp).read() != text:
+        os.makedirs(os.path.dirname(args.stamp) or ".", exist_ok=True)
+        with open(args.stamp, "w") as file:
+            file.write(text)
 print(f"{args.report}: {verdict}, made from the present {', '.join(os.path.relpath(path) for path in args.files)}")
