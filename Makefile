@@ -14,7 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
-.PHONY: help test ci model-check views signoff signoff-slice signoff-top readme-images clean
+.PHONY: help test ci model-check views signoff signoff-slice signoff-top release release-slice release-top readme-images clean
 
 help:
 	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, slice flow"
@@ -25,6 +25,7 @@ help:
 	@echo "                make signoff left: GDS, LEF, Liberty, netlists, SPEF and SDC, checked"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
+	@echo "make release    sign-off of both levels under the release bars, into build/release"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 
 # CI entry point
@@ -54,6 +55,20 @@ signoff-slice: slice-final top-final slice-power-sources
 
 signoff-top: signoff-slice
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The release run applies the release bars, under which an item of
+# signoff/pending fails, and writes each level's reports and outputs into a
+# folder of its own, so that the last development run in build/signoff stays.
+# make views SIGNOFF_OUT=$(RELEASE_OUT) takes the views from it.
+RELEASE_OUT := $(BUILD)/release
+
+release: release-top
+
+release-slice: slice-final top-final slice-power-sources
+	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice $(SIGNOFF_FLAGS)
+
+release-top: release-slice
+	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top $(SIGNOFF_FLAGS)
 
 # The README's layout pictures: each level's final picture (flow/picture.tcl),
 # reduced to 1400 and 600 pixels wide and 256 colours by ImageMagick.
