@@ -1,6 +1,8 @@
 Rysy-PCE hand-off views
 =======================
 
+.. |final| replace:: final run, commit (to be set from the final run)
+
 The engine is handed over at two levels. The slice (``pce_slice``) is
 hardened once and placed four times, and the engine (``pce_top``) holds the
 four slices, its SRAMs and its own logic. The chip team places the engine as
@@ -9,106 +11,118 @@ slice's views come along for flat timing and simulation inside the engine
 and for a repeat of the slice's own sign-off.
 
 ``make views`` writes every view of both levels into ``build/views/pce_slice``
-and ``build/views/pce_top`` from the layouts that ``make signoff`` left. It
-takes the netlists and SPEF from sign-off's own outputs, and only while
-sign-off's report lists the present final DEF, GDS, slice views and mode
-constraints among its inputs, with the verdict PASS or OPEN. After a new
-layout, ``make signoff`` has to run again before ``make views`` will. The
-views are checked against each other (see Checks), and
-``build/views/manifest.tsv`` then lists each file with its size, its SHA-256,
-the commit it was made at and sign-off's verdict.
+and ``build/views/pce_top`` from the layouts and sign-off outputs that ``make
+signoff`` left. It never runs a layout stage itself. It first checks that
+sign-off's report has the verdict PASS or OPEN and lists the present final
+DEF, GDS, slice views and mode constraints among its inputs, with the same
+digests. After a new layout, ``make signoff`` has to run again before ``make
+views`` will. ``make views SIGNOFF_OUT=build/release`` takes the netlists and
+SPEF from the release run (``make release``) instead. The views are checked
+against each other (see Checks), and ``build/views/manifest.tsv`` then lists
+each file with its size, its SHA-256, the commit it was made at and
+sign-off's verdict. No view is committed.
 
 Views
 -----
 
-``make views`` makes every view below and checks them; ``make views-top``
-and ``make views-slice`` make one level's without the checks. Files lie
-under ``build/``. A name with ``{slow,typical,fast}`` or ``{func,shift}``
-stands for one file of each corner or mode.
+``make views`` makes every view below and checks them. ``make views-top`` and
+``make views-slice`` make one level's without the checks. Files lie under
+``build/``, and a name with ``{slow,typical,fast}`` or ``{func,shift}`` stands
+for one file of each corner or mode. The corners are the kit's SS, TT and FF.
+The handed-over set is the one made from the final clean-checkout run, whose
+commit goes into the run column once that run is made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 30 18 30
+   :widths: 10 9 27 24 30
 
    * - view
      - make target
      - file
-     - made in
+     - made by, in run
      - used at integration for
    * - GDS
      - ``views-top``
      - ``views/pce_top/pce_top.gds``
-     - development build of commit af753fe
+     - the flow's GDS merge; |final|
      - merged into the chip's GDS, with the four slices inside
    * - LEF
      - ``views-top``
      - ``views/pce_top/pce_top.lef``
-     - development build of commit af753fe
+     - ``make views``, abstract of the final layout; |final|
      - placing the engine, and routing to its edge pins and M9 supply straps
    * - Liberty
      - ``views-top``
      - ``views/pce_top/pce_top_{slow,typical,fast}.lib``
-     - development build of commit af753fe
+     - ``make views``, timing model of the ports; |final|
      - chip timing and the neighbours' synthesis, at each corner
    * - netlist
      - ``views-top``
      - ``views/pce_top/pce_top.v``
-     - development build of commit af753fe
+     - sign-off's export; |final|
      - the chip netlist and gate-level simulation
    * - netlist with supplies
      - ``views-top``
      - ``views/pce_top/pce_top.pg.v``
-     - development build of commit af753fe
+     - sign-off's export; |final|
      - the chip's LVS and supply connection
    * - SPEF
      - ``views-top``
      - ``views/pce_top/pce_top_{slow,typical,fast}.spef``
-     - development build of commit af753fe
+     - sign-off's extraction; |final|
      - flat timing with the netlists of both levels
    * - SDC
      - ``views-top``
      - ``views/pce_top/pce_top.{func,shift}.sdc``
-     - development build of commit af753fe
-     - timing the engine alone, and the port budgets that the chip's constraints must meet
+     - ``make views``, from the mode's constraints; |final|
+     - timing the engine alone, and the port budgets that the chip's
+       constraints must meet
    * - GDS
      - ``views-slice``
      - ``views/pce_slice/pce_slice.gds``
-     - development build of commit af753fe
-     - checking a slice alone; the engine's GDS already holds it
+     - the flow's GDS merge; |final|
+     - checking a slice alone (the engine's GDS already holds it)
    * - LEF
      - ``views-slice``
      - ``views/pce_slice/pce_slice.lef``
-     - development build of commit af753fe
+     - the flow's slice views stage; |final|
      - a rebuild of the engine's layout
    * - Liberty
      - ``views-slice``
      - ``views/pce_slice/pce_slice_{slow,typical,fast}.lib``
-     - development build of commit af753fe
+     - the flow's slice views stage; |final|
      - the slices in the engine's netlist, at each corner
    * - netlist
      - ``views-slice``
      - ``views/pce_slice/pce_slice.v``
-     - development build of commit af753fe
+     - sign-off's export; |final|
      - flat simulation below ``u_slice0`` to ``u_slice3``
    * - netlist with supplies
      - ``views-slice``
      - ``views/pce_slice/pce_slice.pg.v``
-     - development build of commit af753fe
+     - sign-off's export; |final|
      - flat LVS of the engine
    * - SPEF
      - ``views-slice``
      - ``views/pce_slice/pce_slice_{slow,typical,fast}.spef``
-     - development build of commit af753fe
+     - sign-off's extraction; |final|
      - flat timing across both levels
    * - SDC
      - ``views-slice``
      - ``views/pce_slice/pce_slice.{func,shift}.sdc``
-     - development build of commit af753fe
+     - ``make views``, from the mode's constraints; |final|
      - timing the slice alone
+   * - manifest
+     - ``views``
+     - ``views/manifest.tsv``
+     - ``make views``; |final|
+     - matching each received file against its size and digest
 
-The development build took the layouts and sign-off outputs of the last
-clean run and ran ``make views`` on them at commit af753fe. The column will
-name the final run once it has been made.
+The figures on this page and the integration notes come from a development
+build: ``make views`` at commit af753fe on the layouts and sign-off outputs
+of the final clean-checkout run of commit 726ea65. That run's RTL has no
+port registers at the slice pins, so every view and figure will be made
+again from the final run.
 
 The engine's pin order along each edge and its scan chains are in the
 integration notes, as tables that ``make integration-tables`` writes from
@@ -135,12 +149,13 @@ Liberty. Every model is in ps and fF at the kit's corners: slow (SS, 0.63 V,
 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). Each corner
 is written in a session of that corner alone, because with several corners
 loaded the fast model took the slow clock-to-output, which hides hold misses
-at the next level. The slice's models are the ones the engine was laid out
-and signed off with. The engine's are written from its final layout and
-sign-off's SPEF, under its layout constraints (``scan_en`` free) with the
-port drivers and the func false paths of the scan ports taken out. A port
-driver would be counted into every arc, and the scan ports would lose their
-arcs.
+at the next level. Every model is written from constraints without
+``set_driving_cell``, since a port driver would be counted into every arc
+(about 25 ps at SS). The slice's models are the ones the engine was laid out
+and signed off with, made from its final layout and the router's extraction.
+The engine's are written from its final layout and sign-off's SPEF, under its
+layout constraints (``scan_en`` free) with the func false paths of the scan
+ports taken out, so that the scan ports keep their arcs.
 
 Netlists. Sign-off's export of each final layout, without filler, tap and
 decap cells. The ``.pg.v`` file adds the ``VDD`` and ``VSS`` ports and the
@@ -154,20 +169,31 @@ its file by name. The engine's SPEF stops at the slices' pins.
 
 SDC. Each mode's constraints (``func`` and ``shift``, as sign-off reads them
 from ``constraints/``) are loaded on the final layout and written out with
-``write_sdc``, so that no helper file or path is sourced. Every port budget
-is referenced to the clock pin of one register (``-reference_pin``), the one
-nearest the mean clock arrival at all three corners. Sign-off picks that
-register at each corner separately, so a budget can move by a few
-picoseconds between the two. Clocks are propagated, port drivers name the
-cell alone, and the file states its units (ps, fF) with ``set_units``.
+``write_sdc``, so that no helper file is sourced and no path of the build
+machine appears. Every port budget is referenced to the clock pin of one
+register (``-reference_pin``), the one nearest the mean clock arrival at all
+three corners. Sign-off picks that register at each corner separately, so a
+budget can move by a few picoseconds between the two. Clocks are propagated,
+port drivers name the cell alone, and the file states its units (ps, fF)
+with ``set_units``.
+
+Release
+-------
+
+``make release`` runs sign-off on both levels with ``--release``, under which
+a row of ``signoff/pending`` fails, each level into ``build/release/pce_slice``
+and ``build/release/pce_top``. It lays both levels out first if their inputs
+changed, as ``make signoff`` does, and leaves ``build/signoff`` as the last
+development run left it.
 
 Checks
 ------
 
 ``make views`` ends with these checks, and fails if any fails. Each level's
-views are first read back in a fresh session per mode and corner: the
+views are first read back in fresh sessions, one a mode and corner: the
 netlist on the kit's LEF and Liberty (the engine also on the slice's
-hand-off views), the corner's SPEF and the mode's SDC.
+hand-off views), the corner's SPEF and the mode's SDC. Each Liberty file is
+also read alone in a session of its own.
 
 ==================================== =================================================================
 check                                fails when
@@ -179,8 +205,9 @@ LEF pins                             a LEF pin is not a netlist port, or the rev
 LEF layers                           the slice uses a metal other than M1 to M5; the engine has a
                                      signal pin off its edges, no M9 strap of a supply, or an unblocked
                                      metal below its highest
-Liberty                              a corner's file is missing, lacks a port or arcs, or two corners
-                                     share a voltage
+Liberty                              a corner's file is missing, lacks a port or arcs, two corners
+                                     share a voltage, or the file read alone gives other than one cell
+                                     of the level's name
 SPEF                                 a file names another design
 SDC                                  a file sources another, names a path of the build machine, or
                                      lacks a clock; or a read-back session prints an error or an
@@ -190,7 +217,8 @@ GDS                                  the top cell is not the level's, or the lay
 ==================================== =================================================================
 
 The read-back also gives each mode's worst slacks, which come out close to
-sign-off's. In the development build:
+sign-off's. In the development build named above, before the Liberty
+read-back was added:
 
 ========= ===== ======== ================ ================
 level     mode  corner   setup (ps)       hold (ps)
