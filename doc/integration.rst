@@ -1,10 +1,18 @@
 Rysy-PCE integration notes
 ==========================
 
-The engine is a 6:1 strip of about 750 x 125 um between the host DMA block on
-its north edge and the link transmit pipeline on its south edge. This note
-lists what the neighbours and the chip's clock, reset, scan and power plans
-must provide. The ports themselves are specified in the interface document.
+The engine is a strip of 777.9 x 127.4 um between the host DMA block on its
+north edge and the link transmit pipeline on its south edge, with the
+register ring entering at the west end and leaving at the east end. This
+note lists what the neighbours and the chip's clock, reset, scan and power
+plans must provide. The ports themselves are specified in the interface
+document, and the views that carry them in the hand-off document.
+
+The figures here come from the final clean-checkout run of commit 726ea65
+(``make signoff SIGNOFF_FLAGS=--record``). That run's RTL has no port
+registers at the slice pins, so its clock, scan and power figures will be
+replaced by those of the final run. The pin order and the protocol are not
+expected to change.
 
 Neighbours
 ----------
@@ -31,9 +39,24 @@ Link transmit pipeline (south). It takes frames on ``link``. It must reset its
 channel from the engine on ``rst_n`` as well and discard a frame whose last
 beat did not arrive, because a reset can cut a frame.
 
-Register ring. The ring enters at the west end and leaves at the east end on
-``ring_clk``. The ring master outside the engine keeps one request on the ring
-at a time and waits for the response at ``ring_out``.
+Register ring. The ring master outside the engine keeps one request on the
+ring at a time and waits for its response at ``ring_out``. Every slice pin
+meets a register of the top's port module for that slice (``u_port0`` to
+``u_port3``), and on the ring these add one ring_clk cycle on each side of a
+slice. A flit that no node takes therefore passes from ``ring_in`` to
+``ring_out`` in 13 ring_clk cycles, and the master's time-out must allow for
+that plus the access. The port registers lie inside the engine and change
+no other port's timing or protocol.
+
+Data registers carry no reset, so data outputs (``link_data`` and
+``ring_out_data``, for example) are unknown after a reset until their first
+transfer. A neighbour must read them only with their valid, and a chip-level
+simulation that checks for unknowns on them must do the same.
+
+External delays at the engine's pins are counted from the mean clock arrival
+at its registers: 400 ps on ``host_*``, 450 ps on ``link_*`` and 2 ns on the
+ring ports, as the interface document gives them. The engine's SDC of each
+mode carries them, and the chip's constraints must meet them.
 
 Clocks
 ------
@@ -42,8 +65,23 @@ Clocks
 engine, a scripted H-tree on M6 and M7 carries it from a root buffer at the
 centre to one tap per slice (the slice's ``clk`` pin) and a fifth branch to
 the top's own tree. The chip's clock tree sees one sink at the engine's
-``clk`` pin. ``ring_clk`` enters at the west edge and is asynchronous to
-``clk``.
+``clk`` pin, and should balance it with the insertion delay below. The
+engine's Liberty models hold the same latency in their arcs.
+
+=============================== ================== ==================
+clock arrival from ``clk`` pin  SS (ps)            FF (ps)
+=============================== ================== ==================
+slice taps (H-tree)             164.0 to 183.9     102.5 to 118.8
+registers, both levels          398.6 to 469.7     239.5 to 289.1
+SRAM clock pins                 422.5 to 485.4     251.5 to 290.8
+skew over both levels           71.1               49.6
+=============================== ================== ==================
+
+The figures are from flat timing and the tap arrival report of the run named
+above. The middle of the register range (434 ps at SS, 264 ps at FF) is the
+insertion delay to give the chip's tree for the engine's ``clk`` pin.
+
+``ring_clk`` enters at the west edge and is asynchronous to ``clk``.
 
 In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. The
 engine has no capture mode of its own; a capture uses ``func`` timing.
@@ -51,10 +89,21 @@ engine has no capture mode of its own; a capture uses ``func`` timing.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the engine's pins and are
-synchronized inside. Both must stay low for at least 16 ring_clk cycles and at
-least 80 clk cycles. They may be asserted alone or together, in any order.
-During a reset of a domain, every handshake output of that domain is low.
+============== ========== =========================================================
+reset          edge       effect
+============== ========== =========================================================
+``rst_n``      north      main domain: descriptors, pages in flight, fill, frames,
+                          counters; the ring keeps running
+``ring_rst_n`` west       ring side of every node and any packet on the ring; the
+                          main domain keeps running
+============== ========== =========================================================
+
+Both are asynchronous at the engine's pins and synchronized inside. Each must
+stay low for at least 16 ring_clk cycles and at least 80 clk cycles, whichever
+is longer, in either mode. They may be asserted alone or together, in any
+order. A domain is in reset from the third rising edge of its clock after
+its pin falls until the third after it rises, and during that time every
+handshake output of the domain is low.
 
 Scan
 ----
@@ -64,22 +113,43 @@ chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``. Each runs west to east
 through ``u_slice0``, ``u_slice1``, the top's own segment, ``u_slice2`` and
 ``u_slice3``, and each level ends each chain with a lockup latch on its own
 clock. Scan inputs are sampled and scan outputs change on the rising edge of
-the chain's clock.
+the chain's clock. ``scan_en`` is held low in ``func``.
+
+The table was generated from the run named above. The port modules and the
+staging's fifth skid place add 1,164 registers to the top at synthesis, so
+the top's segments of the final run will be longer.
 
 .. include:: generated/integration_scan.rst
 
 Power
 -----
 
-The top's grid uses M8 and M9, fed from bumps above the strip. M6 and M7
-carry no supply straps. A static IR drop of 3% is shared as 2% for the top's
-grid and 1% inside each slice.
+One supply, ``VDD`` and ``VSS`` at 0.70 V (TT). Sign-off's power of the
+engine on the testbench's workload, the four slices included, was 340.9 mW,
+so each rail carries about 487 mA on average. Each slice takes 76.2 mW
+(109 mA) of it, and the top's own logic and SRAMs the other 36.2 mW.
+
+The static IR drop of 3% per rail is shared as 2% for the top's grid and 1%
+inside each slice, since the two add. The top's grid uses M8 and M9 and is
+fed from bumps above the strip. M6 and M7 carry no supply straps. The
+engine's LEF gives the M9 straps as its ``VDD`` and ``VSS`` pins.
 
 The chip's bump map is not part of this block, so the drop analysis at bump
 sites assumes one: 16 um pads in three rows over the strip, VDD and VSS
 alternating along each row, each rail every 50 um. A sparser map gives more
-drop than the figures in the README. The feed points are written by ``make
+drop than the figures below. The feed points are written by ``make
 top-power-sources`` into ``signoff/pce_top.power.toml``.
+
+=============================== ========== ========== ==========
+drop, run named above           VDD        VSS        limit
+=============================== ========== ========== ==========
+slice, fed by the top's stacks  0.52%      0.31%      1%
+top, fed over the M9 straps     0.88%      1.72%      2%
+top, fed at the assumed bumps   1.32%      2.23%      2%
+=============================== ========== ========== ==========
+
+The last row misses on VSS at the slices' M5 pins and is listed as pending.
+The chip's bumps must be at least as dense as the assumed map.
 
 =================== ======= ============================
 macro               count   power for the drop analysis
@@ -93,13 +163,16 @@ fakeregfile_128x64  16      2.5 mW
 Pins
 ----
 
+The pin table was generated from the final DEF of the run named above.
+
 .. include:: generated/integration_pins.rst
 
 Deliverables
 ------------
 
-``make views`` builds the hand-off views: the slice and engine GDS, LEF,
-Liberty at the slow and fast corners, netlists, SPEF and the SDC of each mode.
-The per-slice port budgets are in the budgets document, and the H-tree's tap
-arrival report and flat timing across both levels are built by
-``make signoff``.
+The slice and engine GDS, the slice port budgets (budgets document), the
+H-tree script with its tap arrival report, and flat timing with extracted
+parasitics across both levels are handed over. ``make signoff`` writes the
+tap arrival report and flat timing along with its own reports. ``make views`` builds every hand-off view of both levels: GDS,
+LEF, Liberty at SS, TT and FF, the netlist with and without supply pins,
+SPEF per corner and the SDC of each mode.
