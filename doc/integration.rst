@@ -173,6 +173,7 @@ Deliverables
 The slice and engine GDS, the slice port budgets (budgets document), the
 H-tree script with its tap arrival report, and flat timing with extracted
 parasitics across both levels are handed over. ``make signoff`` writes the
-tap arrival report and flat timing along with its own reports. ``make views`` builds every hand-off view of both levels: GDS,
-LEF, Liberty at SS, TT and FF, the netlist with and without supply pins,
-SPEF per corner and the SDC of each mode.
+tap arrival report and flat timing along with its own reports. ``make
+views`` builds every hand-off view of both levels: GDS, LEF, Liberty at SS,
+TT and FF, the netlist with and without supply pins, SPEF per corner and the
+SDC of each mode.
