@@ -2,12 +2,13 @@
 # session: slack, clock skew over every register of both levels, insertion
 # delay, and the slices' port paths against their budgets
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set skew_limit_ps 100.0
 set insertion_limit_ps 595.0
-set budgets_doc [file join [file dirname [info script]] .. doc budgets.rst]
+set budgets_doc [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : [file join [file dirname [info script]] .. doc budgets.rst]}]
 
 # design
 # The slices come in as their netlist, so the slice's views stay unread.
@@ -36,6 +37,7 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
+require_annotation
 
 set failed 0
 proc verdict {name value limit passed} {
@@ -126,6 +128,8 @@ proc read_budgets {path} {
       lset rows end 0 [concat [lindex $rows end 0] $names]
     }
   }
+  # A table that no longer parses must not leave the ports unjudged.
+  if {![llength $rows]} { error "no rows read from the functional table of $path" }
   set budgets {}
   foreach row $rows { dict set budgets {*}$row }
   return $budgets
@@ -205,7 +209,8 @@ if {$mode eq "func" && $corner eq "slow"} {
         }
       }
       if {$timed == 0} {
-        puts [format "%-10s %-22s %-4s %9s" $slice [join $names ,] $direction "no path"]
+        set failed 1
+        puts [format "%-10s %-22s %-4s %9s %s" $slice [join $names ,] $direction "no path" FAIL]
         continue
       }
       set word [expr {$worst_outside <= $outside_budget && $worst_inside <= $inside_budget ? "PASS" : "FAIL"}]

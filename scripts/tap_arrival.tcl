@@ -1,6 +1,7 @@
 # Rysy-PCE H-tree tap arrivals at one corner: each slice's clk pin and the
 # fifth tap (the input of the top's tap buffer), and their spread
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set corner $::env(TAP_CORNER)
 set spread_limit_ps 20.0
@@ -28,6 +29,7 @@ if {[info exists ::env(TAP_DB)] && $::env(TAP_DB) ne ""} {
   read_sdc $::env(TAP_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(TAP_SPEF)
+  require_annotation
 }
 
 # taps
