@@ -39,6 +39,7 @@ def main():
     row_pitch = height / args.rows
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
+    bare = []
     for row in range(args.rows):
         centre_y = die[1] + row_pitch * (row + 0.5)
         for index in range(int(width // (args.pitch / 2)) + 1):
@@ -58,9 +59,16 @@ def main():
             if found:
                 bumps[net] += 1
                 points[net].extend(found)
+            else:
+                bare.append(f"no feed point under the {net} bump at ({centre_x:.1f}, {centre_y:.1f})")
 
     for net, found in points.items():
         print(f"{net}: {bumps[net]} bumps, {len(found)} feed points")
+    # A bump over no strap would leave its share of the current out of the
+    # drop run, which then reads too low.
+    if bare:
+        print("\n".join(bare))
+        return 1
     write_sources(args.output, [
         "Feed points of the engine's supplies: the M9 straps under each bump pad",
         f"({args.pad:g} um pads; VDD and VSS alternate along {args.rows} rows, each rail every {args.pitch:g} um).",
