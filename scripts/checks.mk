@@ -1,6 +1,7 @@
 # Rysy-PCE checks of our own on the final layouts: H-tree tap arrivals, flat
-# timing across both levels, physical targets, scan shift and the four-state
-# reset check
+# timing across both levels, physical targets, scan shift, bump-site feed
+# points, and on the RTL and synthesized top, the four-state reset check and
+# the slice boundary
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -22,11 +23,12 @@ SCAN_SLICE ?= $(BUILD)/flow/slice/final.odb
 
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-power-sources top-power-sources top-bump-ir
+.PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-power-sources \
+  top-power-sources top-bump-ir
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
-checks: tap-arrival flat-timing check-targets scan-shift xcheck top-bump-ir
+checks: tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary top-bump-ir
 
 # H-tree taps, with the slices as their views
 tap-arrival:
@@ -85,6 +87,12 @@ xcheck:
 	  fi; \
 	done; exit $$failed
 
+# every slice pin meets a port register in the top's synthesized netlist
+TOP_SYNTH_NETLIST ?= $(BUILD)/flow/top/synth.v
+
+slice-boundary:
+	python3 scripts/check_slice_boundary.py $(TOP_SYNTH_NETLIST)
+
 # the slice's supply feed points under the top's via stacks, for its [power] sources
 slice-power-sources:
 	python3 scripts/slice_power_sources.py $(TOP_FINAL_DEF) $(SLICE_VIEWS_DIR)/pce_slice.lef \
@@ -92,8 +100,10 @@ slice-power-sources:
 
 # The top's feed points at bump sites: 16 um pads, VDD and VSS alternating
 # along three rows, each rail every 50 um (doc/integration.rst)
+TOP_POWER_SOURCES ?= signoff/pce_top.power.toml
+
 top-power-sources:
-	python3 scripts/top_power_sources.py $(TOP_FINAL_DEF) -o signoff/pce_top.power.toml
+	python3 scripts/top_power_sources.py $(TOP_FINAL_DEF) -o $(TOP_POWER_SOURCES)
 
 # the top's drop fed at those bump sites
 top-bump-ir: top-power-sources
