@@ -24,7 +24,7 @@ SCAN_SLICE ?= $(BUILD)/flow/slice/final.odb
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-power-sources \
-  top-power-sources top-bump-ir
+  top-power-sources top-bump-ir checks-selftest
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
@@ -108,3 +108,17 @@ top-power-sources:
 # the top's drop fed at those bump sites
 top-bump-ir: top-power-sources
 	signoff run signoff/pce_top.bumps.toml --only power,ir -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)/pce_top.bumps
+
+# Each check above, and the placed slice's own checks, run once on a faulty
+# copy of its input (scripts/bad_inputs.py); the target fails if any check
+# passes its copy or can't run.
+SLICE_PLACED_DEF ?= $(BUILD)/flow/slice/place.def
+SLICE_PLACED_DB ?= $(BUILD)/flow/slice/place.odb
+
+checks-selftest:
+	SELFTEST_DIR=$(CHECKS_DIR)/selftest PNR="$(CHECK_PNR)" CHECK_THREADS=$(CHECK_THREADS) EQUIV_THREADS=$(CHECK_THREADS) \
+	  SLICE_FINAL_DEF=$(SLICE_FINAL_DEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) \
+	  SLICE_FINAL_NETLIST=$(SLICE_FINAL_NETLIST) TOP_FINAL_NETLIST=$(TOP_FINAL_NETLIST) \
+	  SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) TOP_SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) \
+	  SLICE_PLACED_DEF=$(SLICE_PLACED_DEF) SLICE_PLACED_DB=$(SLICE_PLACED_DB) \
+	  scripts/check_selftest.sh

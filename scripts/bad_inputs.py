@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Makes faulty copies of the final layouts, parasitics and netlists, for the checks' self-test."""
+
+import argparse
+import re
+import sys
+
+
+def lines_of(path):
+    with open(path) as file:
+        return file.readlines()
+
+
+def write(path, lines):
+    with open(path, "w") as file:
+        file.writelines(lines)
+
+
+def components_span(lines):
+    start = next(index for index, line in enumerate(lines) if line.startswith("COMPONENTS "))
+    end = next(index for index, line in enumerate(lines) if line.startswith("END COMPONENTS"))
+    return start, end
+
+
+def lef_masters(path):
+    return {line.split()[1] for line in open(path) if line.startswith("MACRO ")}
+
+
+# core
+def grow_core(args):
+    lines = lines_of(args.source)
+    grown = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["ROW"]:
+            words[7] = str(round(int(words[7]) * args.factor))
+            lines[index] = " ".join(words) + "\n"
+            grown += 1
+    if not grown:
+        sys.exit(f"bad_inputs: no rows in {args.source}")
+    write(args.target, lines)
+    print(f"{grown} rows {args.factor}x as long")
+
+
+# macro placement
+def move(args):
+    lines = lines_of(args.source)
+    pattern = re.compile(r"^(\s*- " + re.escape(args.instance) + r" \S+ .*\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \).*)$")
+    units = 1000
+    for index, line in enumerate(lines):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        match = pattern.match(line)
+        if match:
+            x = int(match[2]) + round(args.east_um * units)
+            lines[index] = f"{match[1]}{x} {match[3]}{match[4]}\n"
+            write(args.target, lines)
+            print(f"{args.instance} moved {args.east_um} um east")
+            return
+    sys.exit(f"bad_inputs: {args.instance} not placed in {args.source}")
+
+
+# supply mesh
+def thin_straps(args):
+    lines = lines_of(args.source)
+    stripe = re.compile(r"^\s*NEW " + re.escape(args.layer) + r" \d+ \+ SHAPE STRIPE ")
+    kept = []
+    seen = 0
+    section = False
+    for line in lines:
+        section = line.startswith("SPECIALNETS") or (section and not line.startswith("END SPECIALNETS"))
+        if section and stripe.match(line):
+            seen += 1
+            if seen % args.keep_every:
+                continue
+        kept.append(line)
+    if seen < args.keep_every:
+        sys.exit(f"bad_inputs: {seen} {args.layer} stripes in {args.source}")
+    write(args.target, kept)
+    print(f"{seen - seen // args.keep_every} of {seen} {args.layer} stripes removed")
+
+
+# threshold voltage
+def to_slvt(args):
+    lines = lines_of(args.source)
+    slvt = lef_masters(args.slvt_lef)
+    start, end = components_span(lines)
+    renamed = seen = 0
+    for index in range(start + 1, end):
+        words = lines[index].split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        master = words[2]
+        if re.match(r"^(TAPCELL|FILLER|DECAP)", master):
+            continue
+        faster = re.sub(r"_(R|L)$", "_SL", master)
+        if faster == master or faster not in slvt:
+            continue
+        seen += 1
+        if seen % args.every == 0:
+            lines[index] = lines[index].replace(f" {master} ", f" {faster} ", 1)
+            renamed += 1
+    write(args.target, lines)
+    print(f"{renamed} cells renamed to SLVT masters")
+
+
+# hold repair
+def add_hold(args):
+    lines = lines_of(args.source)
+    start, end = components_span(lines)
+    count = int(lines[start].split()[1])
+    x, y = args.at
+    added = [f"    - hold{args.first + number} {args.master} + SOURCE TIMING + PLACED ( {x} {y} ) N ;\n"
+             for number in range(args.count)]
+    lines[start] = f"COMPONENTS {count + args.count} ;\n"
+    lines[end:end] = added
+    write(args.target, lines)
+    print(f"{args.count} {args.master} added as hold buffers")
+
+
+# parasitics
+def nets_at_pins(netlist, instance, prefixes):
+    text = open(netlist).read()
+    match = instance_pins(text, instance)
+    nets = set()
+    for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^)]*?)\s*\)", match[1], re.S):
+        if pin.startswith(tuple(prefixes)):
+            nets.update(net.strip().lstrip("\\") for net in expression.strip("{}").split(","))
+    return nets
+
+
+def scale_spef(args):
+    names = {}
+    wanted = set(args.nets or [])
+    if args.pins:
+        wanted |= nets_at_pins(args.netlist, args.pins[0], args.pins[1:])
+    if not wanted:
+        sys.exit("bad_inputs: no nets to scale")
+    factor = args.factor
+    scaled = set()
+    current = None
+    section = None
+    with open(args.source) as source, open(args.target, "w") as target:
+        for line in source:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("*") and words[1] in wanted and current is None:
+                names[words[0]] = words[1]
+            if words[:1] == ["*D_NET"]:
+                current = names.get(words[1])
+                section = None
+                if current:
+                    scaled.add(current)
+                    line = f"*D_NET {words[1]} {float(words[2]) * factor:g}\n"
+            elif current and words[:1] in (["*CAP"], ["*RES"], ["*CONN"]):
+                section = words[0]
+            elif current and words[:1] == ["*END"]:
+                current = None
+            elif current and section in ("*CAP", "*RES") and len(words) in (3, 4):
+                words[-1] = f"{float(words[-1]) * factor:g}"
+                line = " ".join(words) + "\n"
+            target.write(line)
+    missing = wanted - scaled
+    if missing:
+        sys.exit(f"bad_inputs: no parasitics for {', '.join(sorted(missing))} in {args.source}")
+    print(f"{len(scaled)} nets with {factor}x their wire resistance and capacitance")
+
+
+# scan wiring
+def instance_pins(text, instance):
+    match = re.search(r"^\s*\S+\s+" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no instance {instance}")
+    return match
+
+
+def first_instance(text, cell_pattern, count=1):
+    found = re.findall(r"^\s*(" + cell_pattern + r")\s+(\\\S+|\w+)\s*\(", text, re.M)
+    if len(found) < count:
+        sys.exit(f"bad_inputs: fewer than {count} instances of {cell_pattern}")
+    return [name for _, name in found[:count]]
+
+
+def scan_cut(args):
+    text = open(args.source).read()
+    if not args.instance:
+        args.instance = first_instance(text, args.cell)[0]
+    match = instance_pins(text, args.instance)
+    body, count = re.subn(r"\.SI\(\s*([^)]*?)\s*\)", ".SI(scan_cut_open)", match[1], count=1)
+    if not count:
+        sys.exit(f"bad_inputs: {args.instance} has no SI pin")
+    text = text[:match.start(1)] + body + text[match.end(1):]
+    text = re.sub(r"^(\s*wire\s)", r" wire scan_cut_open;\n\1", text, count=1, flags=re.M)
+    open(args.target, "w").write(text)
+    print(f"{args.instance}/SI left on an undriven net")
+
+
+def pin_swap(args):
+    text = open(args.source).read()
+    if not args.instances:
+        args.instances = first_instance(text, args.cell, 2)
+    nets = []
+    for instance in args.instances:
+        match = instance_pins(text, instance)
+        pin = re.search(r"\." + args.pin + r"\(\s*([^)]*?)\s*\)", match[1])
+        if not pin:
+            sys.exit(f"bad_inputs: {instance} has no {args.pin} pin")
+        nets.append(pin[1])
+    for instance, net in zip(args.instances, reversed(nets)):
+        match = instance_pins(text, instance)
+        body = re.sub(r"\." + args.pin + r"\(\s*[^)]*?\s*\)", f".{args.pin}({net})", match[1], count=1)
+        text = text[:match.start(1)] + body + text[match.end(1):]
+    open(args.target, "w").write(text)
+    print(f"{args.pin} of {' and '.join(args.instances)} swapped")
+
+
+def tie_pin(args):
+    text = open(args.source).read()
+    match = instance_pins(text, args.instance)
+    body, count = re.subn(r"\." + args.pin + r"\(\s*[^)]*?\s*\)", f".{args.pin}({args.value})", match[1], count=1)
+    if not count:
+        sys.exit(f"bad_inputs: {args.instance} has no {args.pin} pin")
+    text = text[:match.start(1)] + body + text[match.end(1):]
+    open(args.target, "w").write(text)
+    print(f"{args.instance}/{args.pin} tied to {args.value}")
+
+
+# text
+def replace(args):
+    if len(args.pattern) != len(args.replacement):
+        sys.exit("bad_inputs: give each --pattern its --replacement")
+    text = open(args.source).read()
+    for pattern, replacement in zip(args.pattern, args.replacement):
+        text, count = re.subn(pattern, replacement, text, flags=re.M)
+        if count != 1:
+            sys.exit(f"bad_inputs: {pattern!r} matched {count} times in {args.source}, once expected")
+    open(args.target, "w").write(text)
+    print(f"{len(args.pattern)} lines replaced")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("grow-core", help="every row of a DEF made longer")
+    command.add_argument("--factor", type=float, default=1.15)
+    command.set_defaults(run=grow_core)
+
+    command = commands.add_parser("move", help="one component moved east")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--east-um", type=float, required=True)
+    command.set_defaults(run=move)
+
+    command = commands.add_parser("thin-straps", help="the stripes of one layer thinned out")
+    command.add_argument("--layer", required=True)
+    command.add_argument("--keep-every", type=int, required=True)
+    command.set_defaults(run=thin_straps)
+
+    command = commands.add_parser("slvt", help="one standard cell in EVERY renamed to its SLVT master")
+    command.add_argument("--slvt-lef", required=True)
+    command.add_argument("--every", type=int, default=2)
+    command.set_defaults(run=to_slvt)
+
+    command = commands.add_parser("hold", help="buffers added under hold repair's names")
+    command.add_argument("--count", type=int, required=True)
+    command.add_argument("--master", default="BUFx4_ASAP7_75t_R")
+    command.add_argument("--first", type=int, default=900000)
+    command.add_argument("--at", type=int, nargs=2, default=(1080, 1080))
+    command.set_defaults(run=add_hold)
+
+    command = commands.add_parser("scale-spef", help="nets' resistance and capacitance multiplied")
+    command.add_argument("--nets", nargs="+")
+    command.add_argument("--netlist", help="for --pins")
+    command.add_argument("--pins", nargs="+", metavar="INSTANCE PREFIX", help="nets at an instance's pins")
+    command.add_argument("--factor", type=float, required=True)
+    command.set_defaults(run=scale_spef)
+
+    command = commands.add_parser("scan-cut", help="a flop's scan input left open")
+    command.add_argument("--instance", help="else the first instance of --cell")
+    command.add_argument("--cell", default=r"SDF\w+")
+    command.set_defaults(run=scan_cut)
+
+    command = commands.add_parser("pin-swap", help="one pin's nets of two instances exchanged")
+    command.add_argument("--instances", nargs=2, help="else the first two instances of --cell")
+    command.add_argument("--cell", default=r"S?DF\w+")
+    command.add_argument("--pin", default="SI")
+    command.set_defaults(run=pin_swap)
+
+    command = commands.add_parser("tie", help="one pin tied to a constant")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--pin", required=True)
+    command.add_argument("--value", default="1'b0")
+    command.set_defaults(run=tie_pin)
+
+    command = commands.add_parser("replace", help="each pattern, matched exactly once, replaced")
+    command.add_argument("--pattern", action="append", required=True)
+    command.add_argument("--replacement", action="append", required=True)
+    command.set_defaults(run=replace)
+
+    for command in commands.choices.values():
+        command.add_argument("source")
+        command.add_argument("target")
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()

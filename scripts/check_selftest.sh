@@ -1,0 +1,162 @@
+#!/usr/bin/env bash
+# Rysy-PCE own checks, each run once on a faulty copy of its input: it must
+# exit non-zero and print the line that names the fault
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=$SELFTEST_DIR
+rm -rf "$out"
+mkdir -p "$out"
+caught=0
+missed=()
+
+# SELFTEST_CASES, where set, names the cases to run
+want() {
+  [ -z "${SELFTEST_CASES:-}" ] || [[ " $SELFTEST_CASES " == *" $1 "* ]]
+}
+
+# $(bad NAME SUBCOMMAND ARGS...): a faulty copy made into $out/NAME
+bad() {
+  local name=$1
+  shift
+  mkdir -p "$out/$name"
+  if ! python3 scripts/bad_inputs.py "$@" >> "$out/$name/bad_input.log" 2>&1; then
+    printf 'MISSED  %-16s bad input not made: %s\n' "$name" "$(tail -n 1 "$out/$name/bad_input.log")"
+    missed+=("$name")
+    return 1
+  fi
+}
+
+# $(expect_fail NAME PATTERN COMMAND...): the check must fail and print PATTERN
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$out/$name/check.log
+  local status=0
+  "$@" > "$log" 2>&1 || status=$?
+  local line
+  line=$(grep -m1 -E "$pattern" "$log" | sed 's/^ *//')
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    printf 'caught  %-16s %s\n' "$name" "$line"
+    caught=$((caught + 1))
+  else
+    printf 'MISSED  %-16s exit %d, no line matching "%s" (%s)\n' "$name" $status "$pattern" "$log"
+    missed+=("$name")
+  fi
+}
+
+checks() {
+  make --no-print-directory "$@"
+}
+
+# physical targets
+if want utilization && bad utilization grow-core --factor 1.15 "$SLICE_FINAL_DEF" "$out/utilization/slice.def"; then
+  expect_fail utilization '^slice_utilization_pct .* FAIL' \
+    checks check-targets SLICE_FINAL_DEF="$out/utilization/slice.def" CHECKS_DIR="$out/utilization"
+fi
+
+if want channels && bad channels move --instance u_slice1 --east-um 10 "$TOP_FINAL_DEF" "$out/channels/top.def"; then
+  expect_fail channels '^slice_channel_um .* FAIL' \
+    checks check-targets TOP_FINAL_DEF="$out/channels/top.def" CHECKS_DIR="$out/channels"
+fi
+
+if want slvt && bad slvt slvt --every 2 --slvt-lef "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+    "$TOP_FINAL_DEF" "$out/slvt/top.def"; then
+  expect_fail slvt '^top_slvt_pct .* FAIL' \
+    checks check-targets TOP_FINAL_DEF="$out/slvt/top.def" CHECKS_DIR="$out/slvt"
+fi
+
+if want hold && bad hold hold --count 8000 "$SLICE_FINAL_DEF" "$out/hold/slice.def"; then
+  expect_fail hold '^slice_hold_buffer_area_pct .* FAIL' \
+    checks check-targets SLICE_FINAL_DEF="$out/hold/slice.def" CHECKS_DIR="$out/hold"
+fi
+
+# clock taps: the H-tree's last wire to one slice's clk pin
+if want taps && bad taps scale-spef --nets htree_u_slice2_tap --factor 40 "$TOP_PARASITICS/SS.spef" "$out/taps/SS.spef"; then
+  mkdir -p "$out/taps/top"
+  mv "$out/taps/SS.spef" "$out/taps/top/SS.spef"
+  expect_fail taps '^tap_spread_slow .* FAIL' \
+    checks tap-arrival TOP_PARASITICS="$out/taps/top" CHECK_CORNERS=slow CHECKS_DIR="$out/taps"
+fi
+
+# flat timing, functional mode at the slow corner, with one level's SPEF faulty
+flat() {
+  local name=$1 level=$2 pattern=$3
+  mkdir -p "$out/$name/top" "$out/$name/slice"
+  mv "$out/$name/SS.spef" "$out/$name/$level/SS.spef"
+  [ -e "$out/$name/top/SS.spef" ] || ln -s "$(realpath "$TOP_PARASITICS/SS.spef")" "$out/$name/top/SS.spef"
+  [ -e "$out/$name/slice/SS.spef" ] || ln -s "$(realpath "$SLICE_PARASITICS/SS.spef")" "$out/$name/slice/SS.spef"
+  expect_fail "$name" "$pattern" checks flat-timing CHECK_MODES=func CHECK_CORNERS=slow \
+    TOP_PARASITICS="$out/$name/top" SLICE_PARASITICS="$out/$name/slice" CHECKS_DIR="$out/$name"
+}
+
+# skew: one leaf of the slice's tree, in all four slices
+if want skew && bad skew scale-spef --nets clknet_leaf_0_clk --factor 40 "$SLICE_PARASITICS/SS.spef" "$out/skew/SS.spef"; then
+  flat skew slice '^clock_skew_func_slow_ps .* FAIL'
+fi
+
+# insertion delay: the H-tree's trunk, ahead of every register
+if want insertion && bad insertion scale-spef --nets htree_trunk --factor 40 "$TOP_PARASITICS/SS.spef" "$out/insertion/SS.spef"; then
+  flat insertion top '^insertion_delay_func_slow_ps .* FAIL'
+fi
+
+# port budgets: the top's wires to one slice's fill inputs
+if want ports && bad ports scale-spef --netlist "$TOP_FINAL_NETLIST" --pins u_slice1 fill_data fill_valid --factor 20 \
+    "$TOP_PARASITICS/SS.spef" "$out/ports/SS.spef"; then
+  flat ports top '^u_slice1 +fill_valid.* FAIL'
+fi
+
+# feed points of the drop run at bump sites: one M9 strap in five left, so
+# that some pads cover none
+if want bumps && bad bumps thin-straps --layer M9 --keep-every 5 "$TOP_FINAL_DEF" "$out/bumps/top.def"; then
+  expect_fail bumps '^no feed point under the V.. bump' \
+    checks top-power-sources TOP_FINAL_DEF="$out/bumps/top.def" TOP_POWER_SOURCES="$out/bumps/power.toml"
+fi
+
+# scan shift: the first scan flop of the top with its scan input left open
+if want scan && bad scan scan-cut "$TOP_FINAL_NETLIST" "$out/scan/pce_top.v"; then
+  expect_fail scan '^chain .*FAIL|^SCAN FAIL' \
+    checks scan-shift SCAN_TOP="$out/scan/pce_top.v" SCAN_SLICE="$SLICE_FINAL_NETLIST" CHECKS_DIR="$out/scan"
+fi
+
+# four-state reset check: the frame port's valid loses its reset and is only ever set
+if want xcheck && bad xcheck replace --pattern "^ *frm_valid <= 1'b0;\n" --replacement "" \
+    --pattern "frm_valid <= load;" --replacement "if (load) frm_valid <= 1'b1;" \
+    rtl/pce_frame_port.sv "$out/xcheck/pce_frame_port.sv"; then
+  rtl=$(make -s -f Makefile -f <(echo 'bench-rtl: ; @echo $(BENCH_RTL)') bench-rtl \
+    | sed "s#rtl/pce_frame_port.sv#$out/xcheck/pce_frame_port.sv#")
+  expect_fail xcheck 'XCHECK FAIL frm_valid is' checks xcheck BENCH_RTL="$rtl" CHECKS_DIR="$out/xcheck"
+fi
+
+# slice boundary: one slice input tied off, past its port register
+if want boundary && bad boundary tie --instance u_slice1 --pin frm_ready "$TOP_SYNTH_NETLIST" "$out/boundary/synth.v"; then
+  expect_fail boundary '^FAIL u_slice1/frm_ready' checks slice-boundary TOP_SYNTH_NETLIST="$out/boundary/synth.v"
+fi
+
+# placed slice's floorplan: the last hash bank moved 30 um east
+if want floorplan && bad floorplan move --instance 'u_finder.u_hash_banks.g_bank\[3\].u_bank.u_macro' --east-um 30 \
+    "$SLICE_PLACED_DEF" "$out/floorplan/place.def"; then
+  expect_fail floorplan '^FAIL: hash bank .*g_bank.\[3.\].* is not in the west half' \
+    python3 scripts/check_floorplan.py "$out/floorplan/place.def"
+fi
+
+# CI gates of the placed slice: scan_en held in the functional mode under a wrong name
+if want gates && bad gates replace --pattern 'get_ports scan_en\]' --replacement 'get_ports scan_enable]' \
+    constraints/pce_slice.func.sdc "$out/gates/pce_slice.func.sdc"; then
+  for file in pce_clocks.sdc pce_slice.ports.sdc; do
+    ln -sf "$(realpath constraints/$file)" "$out/gates/$file"
+  done
+  ln -sf "$(realpath "$SLICE_PLACED_DB")" "$out/gates/place.odb"
+  expect_fail gates '^gate unmatched_constraints [1-9]' \
+    env PCE_LEVEL=slice PCE_BUILD="$out/gates" PCE_SIGN_SDC="$out/gates/pce_slice.func.sdc" $PNR flow/ci_checks.tcl
+fi
+
+# equivalence of the slice: two flops' data inputs swapped
+if want equiv && bad equiv pin-swap --pin D "$SLICE_FINAL_NETLIST" "$out/equiv/final.v"; then
+  python3 -c "import json; print('\n'.join(json.load(open('designs/pce_slice.json'))['files']))" > "$out/equiv/rtl.f"
+  expect_fail equiv 'not equivalent|NOT EQUIVALENT|nonequivalent|FAIL' \
+    tools/equiv.sh "$out/equiv" pce_slice "$out/equiv/rtl.f" "fakeram7_128x64 fakeregfile_128x64" "$out/equiv/final.v"
+fi
+
+echo "$caught caught, ${#missed[@]} missed${missed:+: ${missed[*]}}"
+[ ${#missed[@]} -eq 0 ]
