@@ -89,3 +89,5 @@ foreach net {VDD VSS} {
   }
 }
 puts "gate unconnected_supplies $unconnected"
+
+if {$unmatched || $unconstrained || $illegal || $unconnected} { exit 1 }
