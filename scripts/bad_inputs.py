@@ -215,6 +215,8 @@ def pin_swap(args):
 
 def tie_pin(args):
     text = open(args.source).read()
+    if not args.instance:
+        args.instance = first_instance(text, args.cell)[0]
     match = instance_pins(text, args.instance)
     body, count = re.subn(r"\." + args.pin + r"\(\s*[^)]*?\s*\)", f".{args.pin}({args.value})", match[1], count=1)
     if not count:
@@ -286,7 +288,8 @@ def main():
     command.set_defaults(run=pin_swap)
 
     command = commands.add_parser("tie", help="one pin tied to a constant")
-    command.add_argument("--instance", required=True)
+    command.add_argument("--instance", help="else the first instance of --cell")
+    command.add_argument("--cell", default=r"SDF\w+")
     command.add_argument("--pin", required=True)
     command.add_argument("--value", default="1'b0")
     command.set_defaults(run=tie_pin)

@@ -113,9 +113,9 @@ if want bumps && bad bumps thin-straps --layer M9 --keep-every 5 "$TOP_FINAL_DEF
     checks top-power-sources TOP_FINAL_DEF="$out/bumps/top.def" TOP_POWER_SOURCES="$out/bumps/power.toml"
 fi
 
-# scan shift: the first scan flop of the top with its scan input left open
-if want scan && bad scan scan-cut "$TOP_FINAL_NETLIST" "$out/scan/pce_top.v"; then
-  expect_fail scan '^chain .*FAIL|^SCAN FAIL' \
+# scan shift: the top's first scan flop with its scan enable tied low
+if want scan && bad scan tie --pin SE "$TOP_FINAL_NETLIST" "$out/scan/pce_top.v"; then
+  expect_fail scan '^SCAN FAIL chain [0-9]+:' \
     checks scan-shift SCAN_TOP="$out/scan/pce_top.v" SCAN_SLICE="$SLICE_FINAL_NETLIST" CHECKS_DIR="$out/scan"
 fi
 
@@ -151,10 +151,11 @@ if want gates && bad gates replace --pattern 'get_ports scan_en\]' --replacement
     env PCE_LEVEL=slice PCE_BUILD="$out/gates" PCE_SIGN_SDC="$out/gates/pce_slice.func.sdc" $PNR flow/ci_checks.tcl
 fi
 
-# equivalence of the slice: two flops' data inputs swapped
+# equivalence of the slice: the first two flops' data inputs swapped
 if want equiv && bad equiv pin-swap --pin D "$SLICE_FINAL_NETLIST" "$out/equiv/final.v"; then
+  cp -r "$SLICE_STAGES" "$out/equiv/stages"
   python3 -c "import json; print('\n'.join(json.load(open('designs/pce_slice.json'))['files']))" > "$out/equiv/rtl.f"
-  expect_fail equiv 'not equivalent|NOT EQUIVALENT|nonequivalent|FAIL' \
+  expect_fail equiv 'not proved equal \(exit 1\)' \
     tools/equiv.sh "$out/equiv" pce_slice "$out/equiv/rtl.f" "fakeram7_128x64 fakeregfile_128x64" "$out/equiv/final.v"
 fi
 
