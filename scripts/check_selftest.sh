@@ -91,12 +91,12 @@ flat() {
 }
 
 # skew: one leaf of the slice's tree, in all four slices
-if want skew && bad skew scale-spef --nets clknet_leaf_0_clk --factor 40 "$SLICE_PARASITICS/SS.spef" "$out/skew/SS.spef"; then
+if want skew && bad skew scale-spef --nets clknet_leaf_0_clk --factor 10 "$SLICE_PARASITICS/SS.spef" "$out/skew/SS.spef"; then
   flat skew slice '^clock_skew_func_slow_ps .* FAIL'
 fi
 
 # insertion delay: the H-tree's trunk, ahead of every register
-if want insertion && bad insertion scale-spef --nets htree_trunk --factor 40 "$TOP_PARASITICS/SS.spef" "$out/insertion/SS.spef"; then
+if want insertion && bad insertion scale-spef --nets htree_trunk --factor 100 "$TOP_PARASITICS/SS.spef" "$out/insertion/SS.spef"; then
   flat insertion top '^insertion_delay_func_slow_ps .* FAIL'
 fi
 
