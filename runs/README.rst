@@ -27,6 +27,8 @@ final clean run, top           GDS, sign-off PASS       +54.6     0     +10.5   
 slice reset policy (e409961)   GDS (flow only)          +33.0     0     +34.4 / +16.1  0        0      4,270     ``reset_policy.rst``
 bench and mutants              RTL                      -         -     -              -        -      -         ``function.rst``
 slice port boundary (5678a70)  synthesis, RTL           -         -     -              -        -      9,750     ``port_boundary.rst``
+own checks, clean run rebuilt  final (flow), own checks +51.8     0     +26.4 / +11.0  0        0      4,851     ``own_checks.rst``
+top with port boundary         final (flow), own checks +36.3     0     +10.9 / +3.3   0        0      6,202     ``own_checks.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 

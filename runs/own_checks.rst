@@ -1,0 +1,138 @@
+Own checks on faulty inputs
+===========================
+
+Each of our own checks was run once on a faulty copy of its input, to see
+that it fails and says where. ``scripts/bad_inputs.py`` makes the copy (a
+final DEF, SPEF or netlist, the slice's constraints or an RTL file with one
+fault in it), and ``make checks-selftest`` (``scripts/check_selftest.sh``)
+runs every check on its copy. A case counts as caught only when the check
+exits non-zero and prints the line that names the fault. The target fails
+when a check passes its copy, when the copy can't be made or when the check
+can't run. ``SELFTEST_CASES`` picks some of the cases. Sign-off's own checks
+are not tested here.
+
+Inputs
+------
+
+The layouts of the last clean run were not at hand, so they were built again
+from commit 7d35704 with the flow alone on two threads, and sign-off was run
+with ``--only parasitics`` on each level for the final netlists and SPEF. The
+top came out as top final 5 in ``backend.rst`` (setup +51.8 ps, 31,432 cells,
+4,851 um2), so these are the layouts that passed sign-off. The four-state
+reset check and the slice boundary check were run on this branch's RTL and
+synthesized top (main at 2bc593c), which the clean run predates. Scan shift
+and equivalence were run on this branch's own layouts, built the same way,
+because their simulation and proof take the longest.
+
+The physical, timing, bump, floorplan and gate cases were run in one call on
+the clean run's layouts:
+
+.. code-block:: console
+
+   $ make checks-selftest CHECK_THREADS=2 SIGNOFF_OUT=CLEAN/signoff \
+       SLICE_FINAL_DEF=CLEAN/flow/slice/final.def TOP_FINAL_DEF=CLEAN/flow/top/final.def \
+       SLICE_VIEWS_DIR=CLEAN/flow/slice/views SLICE_PLACED_DEF=CLEAN/flow/slice/place.def \
+       SLICE_PLACED_DB=CLEAN/flow/slice/place.odb SLICE_STAGES=CLEAN/flow/slice/stages \
+       SELFTEST_CASES="utilization channels slvt hold taps skew insertion ports bumps floorplan gates"
+   ...
+   11 caught, 0 missed
+
+The other four were run with ``SELFTEST_CASES`` set to ``xcheck boundary``,
+``scan`` and ``equiv`` on this branch's build, and each was caught.
+
+Results
+-------
+
+=================== ================================ ============================================ ============================================================ ====================================
+check               command                          bad input                                    line printed on the bad input                                good input
+=================== ================================ ============================================ ============================================================ ====================================
+slice utilization   ``make check-targets``           slice DEF, every row 15% longer              ``slice_utilization_pct 46.49 53+-2 FAIL``                   53.47%, PASS
+channels            ``make check-targets``           top DEF, ``u_slice1`` 10 um east             ``slice_channel_um 20.00 <=12 FAIL``                         10.00 um, PASS
+SLVT share          ``make check-targets``           top DEF, every second cell on its SLVT       ``top_slvt_pct 54.79 <=28 FAIL``                             9.60% top, 1.46% slice, PASS
+                                                     master
+hold buffers        ``make check-targets``           slice DEF, 8,000 ``BUFx4`` added under hold  ``slice_hold_buffer_area_pct 12.69 <10 FAIL``                3.35% slice, 2.72% top, PASS
+                                                     repair's names
+tap spread          ``make tap-arrival``             top SPEF (slow), ``htree_u_slice2_tap`` with ``tap_spread_slow 71.9 20.0 FAIL``                            19.9 ps slow, 16.3 ps fast, PASS
+                                                     40x its R and C
+skew                ``make flat-timing`` (func,      slice SPEF (slow), ``clknet_leaf_0_clk``     ``clock_skew_func_slow_ps 257.1 <=100.0 FAIL``               71.1 ps slow, 49.6 ps fast, PASS
+                    slow)                            with 10x its R and C
+insertion delay     ``make flat-timing`` (func,      top SPEF (slow), ``htree_trunk`` with 100x   ``insertion_delay_func_slow_ps 787.1 <=595.0 FAIL``          469.7 ps, PASS
+                    slow)                            its R and C                                  (skew 98.9 ps, still PASS)
+port budgets        ``make flat-timing`` (func,      top SPEF (slow), the nets at ``u_slice1``'s  ``u_slice1 fill_valid,fill_data,frm_ready in 4273.5 450      slack +43.8 / +26.0 ps, PASS, budgets
+                    slow)                            ``fill_valid`` and ``fill_data`` with 20x    2215.8 520 FAIL``, and setup -5519.2 ps                      FAIL at ``u_slice0`` and ``u_slice3``
+                                                     their R and C                                                                                             (see below)
+bump feed points    ``make top-power-sources``       top DEF, one M9 stripe in five left          ``no feed point under the VDD bump at (12.5, 21.2)``         47 VDD and 46 VSS bumps fed, PASS
+scan shift          ``make scan-shift``              top netlist, first scan flop's ``SE`` tied   ``SCAN FAIL chain 1: does not shift, scan_out held at ...1`` 9 chains, 0 bits wrong, PASS
+                                                     to 0
+four-state reset    ``make xcheck``                  ``pce_frame_port.sv`` with ``frm_valid``     ``XCHECK FAIL frm_valid is 000x in cycle 0 after reset``     top and slice PASS
+                                                     unreset and only ever set                    (slice); the top run stops on a staging assertion
+slice boundary      ``make slice-boundary``          top synthesized netlist, ``u_slice1``'s      ``FAIL u_slice1/frm_ready[0]: driven by nothing``            884 pin bits, 0 faults, PASS
+                                                     ``frm_ready`` tied to 0
+floorplan           ``python3                        placed slice DEF, hash bank 3 moved 30 um    ``FAIL: hash bank ...g_bank\[3\]... is not in the west half  51.45%, PASS
+                    scripts/check_floorplan.py``     east                                         of the middle band``
+CI gates            ``flow/ci_checks.tcl``           slice func SDC, ``scan_en`` misnamed         ``gate unmatched_constraints 1``                             four gates at 0, PASS
+                    (``make slice-ci-checks``)
+equivalence         ``tools/equiv.sh`` with the      slice final netlist, the first two flops'    ``equivalence: pce_slice not proved equal (exit 1)``         netlist equals its RTL, PASS
+                    final netlist                    ``D`` nets swapped
+=================== ================================ ============================================ ============================================================ ====================================
+
+Port budgets fail on the good input too: ``u_slice0`` and ``u_slice3`` read
+580 to 619 ps outside against 450, as ``doc/budgets.rst`` says. The bad case
+therefore faults ``u_slice1``, which passes on the good input, and the case
+looks for its row.
+
+Changes to the checks
+---------------------
+
+Several checks could pass without judging anything, and now fail instead:
+
+* Tap arrival and flat timing fail where a loaded net has no parasitics, so
+  a SPEF cut short or written for another design is no longer timed as
+  wires of zero length.
+* Flat timing fails when the budgets table yields no rows, and on a port
+  group with no timed path, which it used to print and pass.
+* The bump-site feed points fail on a pad that lies over no M9 strap, which
+  was left out of the drop run before.
+* The CI gate script exits 1 on any count above 0, so it fails outside make
+  as well.
+* ``make checks`` now runs the slice boundary check (``make
+  slice-boundary``) on the top's synthesized netlist.
+
+This branch's own layouts
+-------------------------
+
+The layouts built from this branch (main's port boundary, flow unchanged)
+pass the physical targets, scan shift, the reset check and the boundary
+check, but fail the timing checks on the good input:
+
+============================== =================== ===================
+figure                         clean run (7d35704) this branch
+============================== =================== ===================
+tap spread slow / fast, ps     19.9 / 16.3         24.6 / 20.1
+flat setup / hold, func slow   +43.8 / +26.0       -47.8 / -113.3
+skew func slow / fast, ps      71.1 / 49.6         292.7 / 204.2
+insertion delay func slow, ps  469.7               685.7
+top registers, slow, ps        435.4 to 469.7      629.5 to 685.7
+============================== =================== ===================
+
+The top's own registers now reach their clock about 230 ps after the
+slices' (7,346 of them against 6,254), so the H-tree no longer balances the
+top region against the slices. This needs a new layout of the top and is not
+part of these checks.
+
+Not run
+-------
+
+* ``make checks-selftest`` was not run whole in one call. The cases ran in
+  three calls, on the databases given above.
+* The drop at bump sites is sign-off's ``ir`` check; only our feed points
+  were tested, and the drop run was not repeated on either input.
+* The scan shift and equivalence cases were not run on the clean run's
+  layouts, and the reset and boundary checks only on this branch's RTL.
+* No case faults the new ways for tap arrival and flat timing to fail
+  (missing parasitics, an empty budgets table, a port group with no path);
+  they were only seen not to fire on the good inputs.
+* The equivalence case fails on its verdict; the report's list of suspects
+  does not name the two swapped flops.
+* ``make model-check`` and the unit benches are tests of the model and the
+  RTL rather than checks of the layouts, and were left out.
