@@ -23,6 +23,7 @@ help:
 	@echo "make views      hand-off layouts and views: both levels' GDS and DEF, the slice's LEF and Liberty"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
+	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
 
 # CI entry point
 test: ci

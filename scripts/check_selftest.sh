@@ -15,7 +15,7 @@ want() {
   [ -z "${SELFTEST_CASES:-}" ] || [[ " $SELFTEST_CASES " == *" $1 "* ]]
 }
 
-# $(bad NAME SUBCOMMAND ARGS...): a faulty copy made into $out/NAME
+# bad NAME SUBCOMMAND ARGS...: a faulty copy made into $out/NAME
 bad() {
   local name=$1
   shift
@@ -27,7 +27,7 @@ bad() {
   fi
 }
 
-# $(expect_fail NAME PATTERN COMMAND...): the check must fail and print PATTERN
+# expect_fail NAME PATTERN COMMAND...: the check must fail and print PATTERN
 expect_fail() {
   local name=$1 pattern=$2
   shift 2
