@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes faulty copies of the final layouts, parasitics and netlists, for the checks' self-test."""
+"""Makes faulty copies of the engine's layouts, parasitics, netlists, constraints and RTL, for the checks' self-test."""
 
 import argparse
 import re
@@ -165,7 +165,7 @@ def scale_spef(args):
     print(f"{len(scaled)} nets with {factor}x their wire resistance and capacitance")
 
 
-# scan wiring
+# netlist wiring
 def instance_pins(text, instance):
     match = re.search(r"^\s*\S+\s+" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S | re.M)
     if not match:
@@ -178,20 +178,6 @@ def first_instance(text, cell_pattern, count=1):
     if len(found) < count:
         sys.exit(f"bad_inputs: fewer than {count} instances of {cell_pattern}")
     return [name for _, name in found[:count]]
-
-
-def scan_cut(args):
-    text = open(args.source).read()
-    if not args.instance:
-        args.instance = first_instance(text, args.cell)[0]
-    match = instance_pins(text, args.instance)
-    body, count = re.subn(r"\.SI\(\s*([^)]*?)\s*\)", ".SI(scan_cut_open)", match[1], count=1)
-    if not count:
-        sys.exit(f"bad_inputs: {args.instance} has no SI pin")
-    text = text[:match.start(1)] + body + text[match.end(1):]
-    text = re.sub(r"^(\s*wire\s)", r" wire scan_cut_open;\n\1", text, count=1, flags=re.M)
-    open(args.target, "w").write(text)
-    print(f"{args.instance}/SI left on an undriven net")
 
 
 def pin_swap(args):
@@ -275,11 +261,6 @@ def main():
     command.add_argument("--pins", nargs="+", metavar="INSTANCE PREFIX", help="nets at an instance's pins")
     command.add_argument("--factor", type=float, required=True)
     command.set_defaults(run=scale_spef)
-
-    command = commands.add_parser("scan-cut", help="a flop's scan input left open")
-    command.add_argument("--instance", help="else the first instance of --cell")
-    command.add_argument("--cell", default=r"SDF\w+")
-    command.set_defaults(run=scan_cut)
 
     command = commands.add_parser("pin-swap", help="one pin's nets of two instances exchanged")
     command.add_argument("--instances", nargs=2, help="else the first two instances of --cell")
