@@ -19,26 +19,24 @@ from commit 7d35704 with the flow alone on two threads, and sign-off was run
 with ``--only parasitics`` on each level for the final netlists and SPEF. The
 top came out as top final 5 in ``backend.rst`` (setup +51.8 ps, 31,432 cells,
 4,851 um2), so these are the layouts that passed sign-off. The four-state
-reset check and the slice boundary check were run on this branch's RTL and
-synthesized top (main at 2bc593c), which the clean run predates. Scan shift
-and equivalence were run on this branch's own layouts, built the same way,
-because their simulation and proof take the longest.
-
-The physical, timing, bump, floorplan and gate cases were run in one call on
-the clean run's layouts:
+reset check and the slice boundary check read this branch's RTL and
+synthesized top (main at 2bc593c), which the clean run predates. The whole
+self-test ran in one call, in 7 minutes on two cores:
 
 .. code-block:: console
 
    $ make checks-selftest CHECK_THREADS=2 SIGNOFF_OUT=CLEAN/signoff \
        SLICE_FINAL_DEF=CLEAN/flow/slice/final.def TOP_FINAL_DEF=CLEAN/flow/top/final.def \
        SLICE_VIEWS_DIR=CLEAN/flow/slice/views SLICE_PLACED_DEF=CLEAN/flow/slice/place.def \
-       SLICE_PLACED_DB=CLEAN/flow/slice/place.odb SLICE_STAGES=CLEAN/flow/slice/stages \
-       SELFTEST_CASES="utilization channels slvt hold taps skew insertion ports bumps floorplan gates"
+       SLICE_PLACED_DB=CLEAN/flow/slice/place.odb SLICE_STAGES=CLEAN/flow/slice/stages
    ...
-   11 caught, 0 missed
+   15 caught, 0 missed
 
-The other four were run with ``SELFTEST_CASES`` set to ``xcheck boundary``,
-``scan`` and ``equiv`` on this branch's build, and each was caught.
+Its equivalence case compares the clean run's slice with this branch's RTL,
+which the reset policy has changed since, so that catch proves nothing by
+itself. The same case was therefore also run on this branch's own layouts,
+built the same way, where the good final netlist is proved equal to the RTL
+and the faulty one is not.
 
 Results
 -------
@@ -75,6 +73,10 @@ CI gates            ``flow/ci_checks.tcl``           slice func SDC, ``scan_en``
 equivalence         ``tools/equiv.sh`` with the      slice final netlist, the first two flops'    ``equivalence: pce_slice not proved equal (exit 1)``         netlist equals its RTL, PASS
                     final netlist                    ``D`` nets swapped
 =================== ================================ ============================================ ============================================================ ====================================
+
+Good inputs are the clean run's layouts, but for scan shift and equivalence,
+whose good runs were made on this branch's layouts, and the reset and
+boundary checks, which read this branch's RTL and synthesized top.
 
 Port budgets fail on the good input too: ``u_slice0`` and ``u_slice3`` read
 580 to 619 ps outside against 450, as ``doc/budgets.rst`` says. The bad case
@@ -115,20 +117,19 @@ insertion delay func slow, ps  469.7               685.7
 top registers, slow, ps        435.4 to 469.7      629.5 to 685.7
 ============================== =================== ===================
 
-The top's own registers now reach their clock about 230 ps after the
-slices' (7,346 of them against 6,254), so the H-tree no longer balances the
-top region against the slices. This needs a new layout of the top and is not
+The top now has 7,346 registers of its own (6,254 in the clean run), and
+they reach their clock at 630 to 686 ps at the slow corner, against 393 to
+477 ps in the slices, so the H-tree no longer balances the top region
+against the slices. This needs a new layout of the top and is not
 part of these checks.
 
 Not run
 -------
 
-* ``make checks-selftest`` was not run whole in one call. The cases ran in
-  three calls, on the databases given above.
 * The drop at bump sites is sign-off's ``ir`` check; only our feed points
   were tested, and the drop run was not repeated on either input.
-* The scan shift and equivalence cases were not run on the clean run's
-  layouts, and the reset and boundary checks only on this branch's RTL.
+* The reset and boundary checks were run on this branch's RTL alone, and
+  scan shift was not run on the clean run's good layouts.
 * No case faults the new ways for tap arrival and flat timing to fail
   (missing parasitics, an empty budgets table, a port group with no path);
   they were only seen not to fire on the good inputs.
