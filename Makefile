@@ -27,6 +27,7 @@ help:
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
 	@echo "make release    sign-off of both levels under the release bars, into build/release"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
+	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
 
 # CI entry point
 test: ci

@@ -3,6 +3,7 @@
 # slice's tap has pads before its pin, the tap is the first pad's input, as
 # the top's tap is taken before its own pads.
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 set corner $::env(TAP_CORNER)
 set spread_limit_ps 20.0
@@ -30,6 +31,7 @@ if {[info exists ::env(TAP_DB)] && $::env(TAP_DB) ne ""} {
   read_sdc $::env(TAP_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(TAP_SPEF)
+  require_annotation
 }
 
 # taps
