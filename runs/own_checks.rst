@@ -74,6 +74,11 @@ equivalence         ``tools/equiv.sh`` with the      slice final netlist, the fi
                     final netlist                    ``D`` nets swapped
 =================== ================================ ============================================ ============================================================ ====================================
 
+The hold-buffer figures above count the 256-word and history SRAMs as cell
+area, which the check's pattern missed until commit b703658. On the same
+clean-run layouts the shares are 5.6% (slice) and 6.3% (top) by the
+corrected check; the bad input fails it all the more.
+
 Good inputs are the clean run's layouts, but for scan shift and equivalence,
 whose good runs were made on this branch's layouts, and the reset and
 boundary checks, which read this branch's RTL and synthesized top.
