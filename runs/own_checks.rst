@@ -76,7 +76,7 @@ equivalence         ``tools/equiv.sh`` with the      slice final netlist, the fi
 
 The hold-buffer figures above count the 256-word and history SRAMs as cell
 area, which the check's pattern missed until commit b703658. On the same
-clean-run layouts the shares are 5.6% (slice) and 6.3% (top) by the
+clean-run layouts the shares are 5.40% (slice) and 6.26% (top) by the
 corrected check; the bad input fails it all the more.
 
 Good inputs are the clean run's layouts, but for scan shift and equivalence,
