@@ -54,6 +54,13 @@ puts [format "flat_setup_slack_%s_%s %.1f ps" $mode $corner $setup]
 puts [format "flat_hold_slack_%s_%s %.1f ps" $mode $corner $hold]
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# worst paths across a slice boundary
+set boundary [get_pins -quiet [lmap slice $slices { string cat $slice /* }]]
+puts "boundary paths ($mode, $corner): worst setup and hold through a slice pin"
+report_checks -path_delay max -through $boundary -group_path_count 2 -format full_clock_expanded -digits 1
+report_checks -path_delay min -through $boundary -group_path_count 2 -format full_clock_expanded -digits 1
+puts "end of boundary paths"
 verdict flat_setup_${mode}_${corner}_ps $setup ">=0" [expr {$setup >= 0}]
 verdict flat_hold_${mode}_${corner}_ps $hold ">=0" [expr {$hold >= 0}]
 
