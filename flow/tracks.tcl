@@ -2,6 +2,9 @@
 # given them, drawn before any signal is routed
 
 namespace eval tracks {
+  variable mesh_pitch 6.0
+  variable strap_width 2.0
+  variable strap_spacing 1.0
   variable lane_pitch 0.384
   variable keep_off 0.25
   variable lane_width 0.16
@@ -32,18 +35,52 @@ proc tracks::clock_pins {block} {
   lsort -integer -index 1 $pins
 }
 
-# The H-tree's band: five lanes a lane pitch apart (A above B, C to E
-# below it), and the band's outline with the keep-off, from the outer slices'
-# clk pins. B stands 0.95 um above the clk pins, which puts the band in the
-# gap between two of the mesh's M8 straps. Everything in database units.
+# The middle of the slices' supply pins, in database units. The drop
+# analysis feeds each of a slice's pins at this height.
+proc tracks::pin_middle {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pce_slice"} continue
+    set box [[$inst findITerm VDD] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  error "no pce_slice in the block"
+}
+
+# Offset of the M8 mesh from the core's bottom edge, in microns, as the grid
+# takes it: the centre of a VSS strap, with the VDD strap a pitch's half
+# above. A VSS strap's top edge lies on the pins' middle row and the VDD
+# strap stands a gap above it, so that both rails have a stack within 1.4 um
+# of every pin's feed node.
+proc tracks::mesh_offset {block} {
+  variable mesh_pitch
+  variable strap_width
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set middle [expr {double([pin_middle $block]) / $units}]
+  set core_bottom [expr {double([[$block getCoreArea] yMin]) / $units}]
+  set offset [expr {fmod($middle - $strap_width / 2 - $core_bottom, $mesh_pitch)}]
+  expr {$offset < 0 ? $offset + $mesh_pitch : $offset}
+}
+
+# The H-tree's band: five lanes a lane pitch apart (A above B, C to E below
+# it), and the band's outline with the keep-off. The band is centred on the
+# first gap of the M8 mesh above the slices' clk pins, other than the gap on
+# the pins' middle row, so that it takes only the side stacks next to that
+# gap and every stack near a pin's feed node stays. Everything in database
+# units.
 proc tracks::htree_band {block} {
+  variable mesh_pitch
+  variable strap_spacing
   variable lane_pitch
   variable keep_off
   variable lane_width
   set pins [clock_pins $block]
   if {[llength $pins] != 4} { error "expected 4 slice clk pins, found [llength $pins]" }
   set pitch [dbu $lane_pitch]
-  set lane_b [m6_track $block [expr {[lindex $pins 0 2] + [dbu 0.95]}]]
+  set middle [pin_middle $block]
+  set half [expr {[dbu $mesh_pitch] / 2}]
+  set gaps [expr {max(1, int(ceil(double([lindex $pins 0 2] - $middle) / $half)))}]
+  set gap_centre [expr {$middle + $gaps * $half + [dbu $strap_spacing] / 2}]
+  set lane_b [m6_track $block [expr {$gap_centre + $pitch}]]
   set lanes [dict create A [expr {$lane_b + $pitch}] B $lane_b]
   foreach name {C D E} step {1 2 3} {
     dict set lanes $name [expr {$lane_b - $step * $pitch}]
