@@ -37,7 +37,8 @@ model-check:
 views: slice-final slice-views top-final
 
 # The slice's drop run is fed where the top's via stacks land, so the top is
-# laid out before the slice is signed off. Sign-off writes each level's final
+# laid out before the slice is signed off; the top's is fed at the bump sites
+# of the assumed bump map. Sign-off writes each level's final
 # netlist and SPEF, which the flat-timing check then reads. A run that is to
 # renew runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
 SIGNOFF_JOBS ?= 8
@@ -49,7 +50,7 @@ signoff: signoff-top
 signoff-slice: slice-final top-final slice-power-sources
 	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice top-power-sources
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The README's layout pictures: each level's final picture (flow/picture.tcl),

@@ -77,7 +77,8 @@ The chip's bump map is not part of this block, so the drop analysis at bump
 sites assumes one: 16 um pads in three rows over the strip, VDD and VSS
 alternating along each row, each rail every 50 um. A sparser map gives more
 drop than the figures in the README. The feed points are written by ``make
-top-power-sources`` into ``signoff/pce_top.power.toml``.
+top-power-sources`` into ``signoff/pce_top.power.toml``, and sign-off's drop
+run of the top is fed there.
 
 =================== ======= ============================
 macro               count   power for the drop analysis

@@ -22,11 +22,11 @@ SCAN_SLICE ?= $(BUILD)/flow/slice/final.odb
 
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-power-sources top-power-sources top-bump-ir
+.PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-power-sources top-power-sources
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
-checks: tap-arrival flat-timing check-targets scan-shift xcheck top-bump-ir
+checks: tap-arrival flat-timing check-targets scan-shift xcheck
 
 # H-tree taps, with the slices as their views
 tap-arrival:
@@ -90,11 +90,8 @@ slice-power-sources:
 	python3 scripts/slice_power_sources.py $(TOP_FINAL_DEF) $(SLICE_VIEWS_DIR)/pce_slice.lef \
 	  -o signoff/pce_slice.power.toml
 
-# The top's feed points at bump sites: 16 um pads, VDD and VSS alternating
-# along three rows, each rail every 50 um (doc/integration.rst)
+# The top's feed points at the bump sites of the assumed map (integration
+# notes, Power): 16 um pads, VDD and VSS alternating along three rows, each
+# rail every 50 um
 top-power-sources:
 	python3 scripts/top_power_sources.py $(TOP_FINAL_DEF) -o signoff/pce_top.power.toml
-
-# the top's drop fed at those bump sites
-top-bump-ir: top-power-sources
-	signoff run signoff/pce_top.bumps.toml --only power,ir -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)/pce_top.bumps
