@@ -221,6 +221,65 @@ from unknown registers and finds every control output known in each of the
 20 cycles it checks after reset. The top's data registers (queue, in-flight
 and return entries, fill and staging beats, link data) carry no reset either.
 
+Clock H-tree
+~~~~~~~~~~~~
+
+``clk`` reaches the four slices and the top's own registers through an
+H-tree that the layout draws before any signal is routed. The pin is at the
+north edge in the middle of the strip, and about 57 um of M7 take it down to
+the root buffer at the centre of the top region. A short trunk feeds five
+head buffers, 1.6 um either side of the root, and each head starts one
+branch of two hops. The first hop runs on M6 to a middle buffer in the
+channel between the top region's edge and the staging SRAMs. The second runs
+on M6 over a slice, with one jog of a lane pitch on M7, to an end buffer.
+Four branches end 4 um from a slice's ``clk`` pin, which is that slice's
+tap. The fifth ends in the top region's east channel, where a tap buffer and
+a few pad buffers drive the top's own tree. The pad buffers bring the top's
+registers level with the slices' registers, which sit a slice's insertion
+delay behind their taps.
+
+The far slices' second hops (``u_slice0``, ``u_slice3``) run straight across
+the near slice. The near slices' and the top's second hops turn back over
+the near slice, on the M7 track that gives them the same length. So every
+hop of a kind has the same length on each layer and runs over the same kind
+of floor, and the five taps arrive together. The drawn hops are 0.16 um wide
+on M6 and M7. They lie in a band of five lanes 0.384 um apart (A at the top
+to E at the bottom), which the router may not use for other nets and which
+holds no supply stack. The band sits on a gap of the M8 mesh above the
+slices' ``clk`` pins. The trunk and the taps are short and are routed with
+the signals.
+
+============ ================= ======================= =========================
+part         cells             lanes                   routed length
+============ ================= ======================= =========================
+clock pin    -                 -                       57 um, mostly M7
+root         1 x BUFx16f       B                       -
+trunk        -                 -                       5 um, M3 to M5
+heads        5 x BUFx12f       A, C or D               -
+first hop    -                 A (far slices), C (near 77.1 to 77.2 um on M6
+                               slices), D (top)
+middles      5 x BUFx12f       as the first hop        -
+second hop   -                 jog from the first hop  148.6 um on M6, 0.4 um
+                               to B (slices) or E      on M7
+                               (top)
+ends         5 x BUFx12f       B or E                  -
+slice taps   -                 -                       4 to 6 um, M2 to M5
+top branch   tap buffer        E                       the top's own tree
+             BUFx12f, three
+             pad buffers
+             BUFx4
+============ ================= ======================= =========================
+
+Cell names are ASAP7's, with the ``_ASAP7_75t_L`` suffix left out. The tap
+arrival check (``make tap-arrival``) times the four ``clk`` pins and the tap
+buffer's input on the final layout at SS and FF.
+
+.. figure:: htree.png
+   :width: 100%
+
+   The H-tree over the engine's final layout of commit 49338de, drawn by
+   ``scripts/htree_figure.py``.
+
 Slice
 -----
 
