@@ -25,6 +25,10 @@ top 6 um M8 trial (84ffd94)    GDS, PASS; taps FAIL     +79.3     0     +8.8    
 final clean run, slice         GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
 final clean run, top           GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 slice reset policy (e409961)   GDS (flow only)          +33.0     0     +34.4 / +16.1  0        0      4,270     ``reset_policy.rst``
+top 8 um, merged RTL (5848da6) GDS, power and drop      +4.9      0     +25.1 / +10.4  0        20     6,180     ``backend.rst``
+top 6 um, stacks everywhere    GDS (flow only)          -3.3      -3.3  +22.4 / +8.1   -        56     6,082     ``backend.rst``
+top 6 um mesh (49338de)        GDS, power and drop      +6.2      0     +15.7 / +10.2  0        0      6,097     ``backend.rst``
+top trial, gap on middle row   GDS (flow only)          -78.5     -101  +0.9 / +6.2    -        4      6,131     ``backend.rst``
 bench and mutants              RTL                      -         -     -              -        -      -         ``function.rst``
 slice port boundary (5678a70)  synthesis, RTL           -         -     -              -        -      9,750     ``port_boundary.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``

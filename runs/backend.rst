@@ -245,8 +245,96 @@ out the same. The function checks took the new testbench (mutants: slice
 27/30 and 20/20, top 28/30 and 19/20). Its own checks fail on the far slices'
 port budgets and on the top's drop at the assumed bump sites, both listed.
 
+Fourth pass: the 6 um mesh back, fed at the bump sites
+-------------------------------------------------------
+
+The H-tree's hops are now drawn on reserved M6 lanes before any signal is
+routed (commit 5848da6), so the mesh's stacks no longer take the tree's
+tracks, and the 6 um M8 mesh could come back. It was then merged with the new
+RTL of main (port registers at every slice pin, a slice of 21,836 cells at
+synthesis). The new slice is 116.37 um tall, so its pins' middle row, where
+the drop analysis feeds each of a slice's M5 pins, moved from 63.75 um to
+62.51 um and the mesh's hand-set offset no longer fitted. The grid stage now
+takes the offset from the slices (``tracks::mesh_offset``): a VSS strap's top
+edge lies on the middle row and a VDD strap 1 um above it, so the nearest
+stacks are 0.31 um (VSS) and 1.31 um (VDD) from the feed nodes. The H-tree's
+band is centred on the first gap of the mesh above the slices' clk pins,
+other than the gap on the middle row, and clears only the side stacks beside
+that gap.
+
+With side stacks at every crossing, as on the 8 um mesh, the top routed with
+56 violations, nearly all M6 shorts between signal nets in a few columns of
+the top region (x 370 to 420 um), and missed setup by 3.3 ps. Three stacks
+of 0.614 um pads cover 1.84 um of every 2 um strap, and at a 6 um pitch two
+thirds of the height lies under a strap, so most M6 tracks of the top region
+were cut every 4.32 um. The top region's straps carry only its own cells'
+current, so side stacks are now added only over the slices (19,152 instead of
+26,832). The router then finished clean and setup came back to +6.2 ps.
+
+Sign-off's drop run of the top is now fed at the bump sites of the assumed
+map: ``signoff/pce_top.toml`` includes the feed points that ``make
+top-power-sources`` writes, 720 points a rail under 45 pads each. The own
+bump-site check and its configuration are gone. In the IR map the worst node
+of each rail is a slice's feed node on the middle row (VDD 0.6891 V at
+``u_slice1``, VSS 8.8 mV at ``u_slice2``). All four slices read within
+0.8 mV of each other. The next nodes are top cells in the channel between
+``u_slice2`` and ``u_slice3`` (VDD, 0.61%) and along the east edge (VSS,
+0.75%). VDD is the worse rail because its nearest stack is a micron further
+from the node::
+
+   ir/VDD.log:Worstcase IR drop: 1.09e-02 V
+   ir/VDD.log:Percentage drop  : 1.56 %
+   ir/VSS.log:Worstcase IR drop: 8.81e-03 V
+   ir/VSS.log:Percentage drop  : 1.26 %
+
+Note that the power check took no power for the slices from their own partial
+run (power and ir only): they read 0 mW, the top 37.7 mW, and the top's drop
+0.35% and 0.27%, with no node at the slices. The figures above were taken with
+the slice's own figure on the same layout (75.2 mW, its power check) given as
+``macro_mw`` in a local configuration, which brings the top to 338.6 mW. Taken
+the same way, the 8 um mesh of commit 5848da6 on the merged RTL reads 1.31%
+(VDD) and 2.45% (VSS), so the 6 um mesh brings VSS under 2% for 0.25% more on
+VDD. The committed configuration keeps the default, the slice's own run, which
+``make signoff`` makes first. The slice's feed points were written again from
+the new grid (3,528 a rail, common to all four copies), and its own drop is
+0.46% (VDD) and 0.25% (VSS).
+
+A trial that centred the middle row in the gap between the rails (0.81 um to
+a stack of either rail) and laid M9 at 6 um as well missed setup by 78.5 ps
+in the flow, on the reset path from ``u_main_reset_sync`` to ``u_slice3``,
+whose launch register was clocked at 625 ps, and left 4 router violations.
+It was not kept, and its drop was not measured.
+
+==================================== ============ ============= ============= ========== ============== ======
+layout                               taps SS / FF top at bumps  slice drop    setup ps   hold ps        router
+                                     ps           VDD / VSS     VDD / VSS                slow / fast    DRC
+==================================== ============ ============= ============= ========== ============== ======
+8 um mesh, final clean run (old RTL) 19.9 / 16.3  1.32 / 2.23%  0.52 / 0.31%  +54.6 (s)  +10.5 (s)      0
+6 um trial 84ffd94 (old RTL)         42.6 / 34.8  1.53 / 1.22%  -             +79.3 (s)  +8.8 (s)       0
+H-tree lanes 5848da6, 8 um (old RTL) 0.8 / 0.6    -             -             +75.1      +30.4 / +8.2   0
+8 um, 5848da6 on the merged RTL      2.5 / 1.2    1.31 / 2.45%  -             +4.9       +25.1 / +10.4  20
+6 um, side stacks everywhere         -            -             -             -3.3       +22.4 / +8.1   56
+6 um, side stacks over the slices    2.0 / 1.0    1.56 / 1.26%  0.46 / 0.25%  +6.2       +15.7 / +10.2  0
+trial: gap on middle row, M9 at 6 um -            -             -             -78.5      +0.9 / +6.2    4
+==================================== ============ ============= ============= ========== ============== ======
+
+Setup and hold are the flow's own figures after routing, except those marked
+(s), which are sign-off's. The taps are ``scripts/tap_arrival.tcl`` on the
+final database with extraction, over all five taps: at SS the slices' clk
+pins arrive at 155.0 to 157.0 ps and the top's tap at 155.6 ps.
+
+Hold buffers now take 14.5% of the top's cell area (10,438 cells) against the
+10% target, where the layouts of the old RTL had 2.7%. The 8 um mesh of
+commit 5848da6 on the merged RTL took 15.4% (11,132 cells), so the share
+comes with the RTL's port registers, which put a register on both sides of
+every slice pin, and not with the mesh. That run also left 20 router
+violations, 16 of them M6 shorts at x 370 to 390 um near the top edge, by
+the descriptor SRAM, the column that was worst on the 6 um mesh with side
+stacks everywhere. Sign-off was run only for power and drop on these
+layouts.
+
 Still open
 ----------
 
-The far slices' port budgets and the top's drop at the assumed bump sites
-(above), rows of ``signoff/pending``.
+The far slices' port budgets (a row of ``signoff/pending``), and the top's
+hold buffers above.
