@@ -79,9 +79,8 @@ shows the fix holds. Bench runs are named by their plusargs.
        neither level.
      - medium
      - The slice's drop run is fed only where the top's via stacks land.
-     - slice sign-off ir, fed at those points (0.52%); ``make top-bump-ir``,
-       the top fed at the bump sites of an assumed map (2.23% on VSS against
-       2%, listed as open)
+     - slice sign-off ir, fed at those points; the top's sign-off ir, fed
+       at the bump sites of an assumed map (figures in the README)
    * - D1
      - Short extended matches. On a page of 8-byte words from 16 random
        values, a parser that waits for a separate extension unit spends about

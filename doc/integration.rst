@@ -137,19 +137,20 @@ engine's LEF gives the M9 straps as its ``VDD`` and ``VSS`` pins.
 The chip's bump map is not part of this block, so the drop analysis at bump
 sites assumes one: 16 um pads in three rows over the strip, VDD and VSS
 alternating along each row, each rail every 50 um. A sparser map gives more
-drop than the figures below. The feed points are written by ``make
-top-power-sources`` into ``signoff/pce_top.power.toml``.
+drop than the figures in the README. The feed points are written by ``make
+top-power-sources`` into ``signoff/pce_top.power.toml``, and sign-off's drop
+run of the top is fed there.
 
 =============================== ========== ========== ==========
-drop, run named above           VDD        VSS        limit
+drop                            VDD        VSS        limit
 =============================== ========== ========== ==========
-slice, fed by the top's stacks  0.52%      0.31%      1%
-top, fed over the M9 straps     0.88%      1.72%      2%
-top, fed at the assumed bumps   1.32%      2.23%      2%
+slice, fed by the top's stacks  0.46%      0.25%      1%
+top, fed at the assumed bumps   1.56%      1.26%      2%
 =============================== ========== ========== ==========
 
-The last row misses on VSS at the slices' M5 pins and is listed as pending.
-The chip's bumps must be at least as dense as the assumed map.
+These figures are from the development run of the 6 um M8 mesh
+(``runs/backend.rst``, fourth pass). The chip's bumps must be at least as
+dense as the assumed map.
 
 =================== ======= ============================
 macro               count   power for the drop analysis
