@@ -3,7 +3,8 @@ Rysy-PCE design review
 
 The plan was reviewed against the requirements alone, by readers who had no
 part in it and worked concrete cases through it by hand. A second review of
-the plan added cases D1 to D4. Each row gives the failing case, its severity,
+the plan added cases D1 to D4, and a review of the closure changes cases C1
+to C3. Each row gives the failing case, its severity,
 the fix taken into the plan (or the reason for none) and the test or run that
 shows the fix holds. Bench runs are named by their plusargs.
 
@@ -118,3 +119,38 @@ shows the fix holds. Bench runs are named by their plusargs.
        one pass (about 1,230 cycles a page).
      - ``+test=stored`` (``stored_mbps`` 12,320 over 24 pages, against about
        11,000 with staging)
+   * - C1
+     - With ``frm_valid`` entering a top register before the staging's ready
+       logic, the frame loop has four registers and three beats follow the
+       one that drops ready. An incompressible page fills the staging SRAM
+       behind a staged frame, one beat waits in the skid buffer, and the
+       restart marker and stored beats bring the count to five: the two-bit
+       write index wraps onto the head and the frame leaves with a good CRC
+       over damaged payload.
+     - high
+     - The interface gives the loop and the ready rule of each receiver cycle
+       by cycle (Permission handshake). The staging's skid buffer has five
+       places and keeps ready while at most one is used; the slice's fill
+       skid buffer keeps four, since the fill loop still has four registers.
+     - ``+test=slice`` (fill ready and frame permission withdrawn at every
+       offset), ``+test=sequence`` (link stalls at every beat, the staging
+       filled behind a restart marker), ``make bench-depth`` (every skid
+       buffer seen at its depth), the overflow assertions, the staging unit
+       bench (``runs/port_boundary.rst``)
+   * - C2
+     - Without the data registers' reset, five lanes come nearest 24,000
+       cells, but need 18,125 MB/s under the per-lane goal, which the
+       128-bit host port cannot carry, and compress the workload at 1.35
+       against 1.85.
+     - medium
+     - The nearest-count rule runs over two to four lanes. Five and six are
+       synthesized and recorded with the reason, and four is kept.
+     - ``make lanes-sweep`` (``runs/lanes_sweep.rst``)
+   * - C3
+     - The boundary registers and the larger skid buffers take the top from
+       18,657 cells to about 19,700 against the estimate of 14,000.
+     - low
+     - The specification's planned sizes of both levels are the measured
+       counts, by unit, with each buffer's depth derived.
+     - synthesis counts in ``runs/port_boundary.rst`` and
+       ``runs/reset_policy.rst``; specification, Levels and sizes
