@@ -66,6 +66,7 @@
       "rtl/pce_link_arbiter.sv",
       "rtl/pce_return_queue.sv",
       "rtl/pce_top_regs.sv",
+      "rtl/pce_slice_port.sv",
       "rtl/pce_top.sv",
       "tb/pce_tb.sv"
     ],
