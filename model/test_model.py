@@ -159,7 +159,8 @@ def test_crc():
 # generated case files
 
 def read_hex(path):
-    return [int(line, 16) for line in path.read_text().split()]
+    lines = path.read_text().splitlines()
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
 
 
 def test_case_files():
