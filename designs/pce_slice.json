@@ -81,14 +81,14 @@
       "+test=stored +seed=1",
       "+test=r1 +seed=1",
       "+test=reset +seed=3",
-      "+test=ring_reset +seed=4",
       "+test=min_reset +seed=5",
       "+test=stalls +seed=6",
       "+test=snoop +seed=7",
       "+test=queue_full +seed=8",
       "+test=sequence +seed=9",
       "+test=ring +seed=10",
-      "+test=edges +seed=11"
+      "+test=edges +seed=11",
+      "+test=slice +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

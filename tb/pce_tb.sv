@@ -58,8 +58,13 @@ module pce_tb;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
+  // The engine's clock stops while a slice run drives the standalone slice alone.
+  logic engine_clock_on = 1'b1;
+  logic engine_clk;
+  assign engine_clk = clk & engine_clock_on;
+
   pce_top dut (
-    .clk(clk),
+    .clk(engine_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .host_dsc_valid(host_dsc_valid),
@@ -93,6 +98,52 @@ module pce_tb;
     .ring_out_data(ring_out_data),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  // standalone slice, driven at its own pins by the slice runs
+  logic solo_clock_on = 1'b0;
+  logic solo_clk;
+  logic solo_rst_n = 1'b1;
+  logic solo_ring_rst_n = 1'b0;
+  logic solo_fill_valid = 1'b0;
+  logic solo_fill_ready;
+  logic [63:0] solo_fill_data = '0;
+  logic solo_frm_valid;
+  logic solo_frm_ready = 1'b0;
+  logic [127:0] solo_frm_data;
+  logic solo_frm_last;
+  logic [3:0] solo_frm_bytes;
+  logic solo_frm_stored;
+  logic solo_frm_restart;
+  logic solo_ring_out_valid;
+  logic [7:0] solo_ring_out_data;
+  logic [8:0] solo_scan_out;
+
+  // The clock is stopped outside the slice runs; the enable changes while clk is low.
+  assign solo_clk = clk & solo_clock_on;
+
+  pce_slice solo (
+    .clk(solo_clk),
+    .ring_clk(ring_clk),
+    .rst_n(solo_rst_n),
+    .ring_rst_n(solo_ring_rst_n),
+    .fill_valid(solo_fill_valid),
+    .fill_ready(solo_fill_ready),
+    .fill_data(solo_fill_data),
+    .frm_valid(solo_frm_valid),
+    .frm_ready(solo_frm_ready),
+    .frm_data(solo_frm_data),
+    .frm_last(solo_frm_last),
+    .frm_bytes(solo_frm_bytes),
+    .frm_stored(solo_frm_stored),
+    .frm_restart(solo_frm_restart),
+    .ring_in_valid(1'b0),
+    .ring_in_data(8'h00),
+    .ring_out_valid(solo_ring_out_valid),
+    .ring_out_data(solo_ring_out_data),
+    .scan_en(1'b0),
+    .scan_in(9'h000),
+    .scan_out(solo_scan_out)
   );
 
   // run settings
@@ -182,16 +233,19 @@ module pce_tb;
     return page_mem[page * PAGE_LINES + position / 16][8 * (position % 16) +: 8];
   endfunction
 
-  // Pages made by the bench have no expected payload. The first frame of such a page is checked by decoding and
-  // becomes the expected frame of the page, which its frames from the other slices must repeat byte for byte.
+  // Pages made by the bench are written by the reference model too, from the same plans, into the made case set,
+  // which gives their exact frames.
   localparam int PART_ZEROS = 0;
   localparam int PART_RANDOM = 1;
   localparam int PART_COPY = 2;
+  localparam int MADE_PAGES = 8;
 
-  bit page_made [MAX_PAGES];
-  bit page_learned [MAX_PAGES];
-  int page_teacher [MAX_PAGES];
+  logic [127:0] made_pages [MADE_PAGES * PAGE_LINES];
+  logic [127:0] made_payload [MADE_PAGES * PAGE_LINES];
+  logic [63:0] made_index [MADE_PAGES];
+  int made_available = 0;
   int made_count = 0;
+  int payload_used = 0;
 
   // A plan has four entries a part: kind, byte count, and for a copy its distance and a mask that is XORed onto
   // each 4 bytes copied, byte 0 first. Bytes past the plan are 0.
@@ -202,7 +256,7 @@ module pce_tb;
     int out;
     page = page_count + made_count;
     if (page >= MAX_PAGES) fail_now("no room for another page made by the bench");
-    made_count++;
+    if (made_count >= made_available) fail_now("the made case set has no page for another page made by the bench");
     state = 64'h9E37_79B9_7F4A_7C15 * longint'(seed + 1);
     foreach (bytes[k]) bytes[k] = 8'h00;
     out = 0;
@@ -214,10 +268,17 @@ module pce_tb;
       end
     for (int line = 0; line < PAGE_LINES; line++)
       for (int k = 0; k < 16; k++) page_mem[page * PAGE_LINES + line][8 * k +: 8] = bytes[16 * line + k];
-    index_mem[page] = '0;
-    page_made[page] = 1'b1;
-    page_learned[page] = 1'b0;
-    page_teacher[page] = -1;
+
+    // the model's page must be this one, and its frame becomes the expected one
+    for (int line = 0; line < PAGE_LINES; line++)
+      if (page_mem[page * PAGE_LINES + line] !== made_pages[made_count * PAGE_LINES + line])
+        fail_now($sformatf("page %0d made by the bench differs from made case %0d at line %0d", page, made_count, line));
+    index_mem[page] = made_index[made_count];
+    index_mem[page][47:32] = 16'(payload_used);
+    for (int line = 0; line < page_payload_lines(page); line++)
+      payload_mem[payload_used + line] = made_payload[int'(made_index[made_count][47:32]) + line];
+    payload_used += page_payload_lines(page);
+    made_count++;
     return page;
   endfunction
 
@@ -252,16 +313,6 @@ module pce_tb;
     logic [31:0] mixed;
     mixed = x ^ {x[16:0], x[31:17]} ^ {x[24:0], x[31:25]};
     return mixed[12:0] ^ mixed[25:13] ^ {7'b0, mixed[31:26]};
-  endfunction
-
-  function automatic void learn_page(int page, int seq, logic [127:0] header);
-    if (!page_made[page] || page_learned[page]) return;
-    index_mem[page][12:0] = header[76:64];
-    index_mem[page][13] = header[77];
-    index_mem[page][31:16] = 16'((int'(header[76:64]) + 15) / 16);
-    index_mem[page][47:32] = 16'(page * PAGE_LINES);
-    page_learned[page] = 1'b1;
-    page_teacher[page] = seq;
   endfunction
 
   function automatic string kind_name(int kind);
@@ -368,8 +419,26 @@ module pce_tb;
         frame_bytes[k] = payload_mem[page_first_line(page) + k / 16][8 * (k % 16) +: 8];
       problem = decode_check(page, length, page_stored(page));
       if (problem != "") fail_now($sformatf("case %s page %0d: expected payload does not give the page: %s", set, page, problem));
+      if (page_first_line(page) + lines > payload_used) payload_used = page_first_line(page) + lines;
     end
     $display("cases %s: %0d pages", set, page_count);
+  endtask
+
+  task automatic load_made();
+    string folder;
+    int handle;
+    folder = "tests/cases/made/";
+    handle = $fopen({folder, "count.hex"}, "r");
+    if (handle == 0) fail_now($sformatf("case file %scount.hex is missing", folder));
+    $fclose(handle);
+    count_mem[0] = '0;
+    $readmemh({folder, "count.hex"}, count_mem);
+    made_available = int'(count_mem[0]);
+    if (made_available < 1 || made_available > MADE_PAGES)
+      fail_now($sformatf("%scount.hex gives %0d pages", folder, made_available));
+    $readmemh({folder, "index.hex"}, made_index, 0, made_available - 1);
+    $readmemh({folder, "pages.hex"}, made_pages, 0, made_available * PAGE_LINES - 1);
+    $readmemh({folder, "payload.hex"}, made_payload);
   endtask
 
   // CRC-32 of IEEE 802.3, reflected
@@ -458,6 +527,9 @@ module pce_tb;
   int link_stall_permille = 0;
   int link_stall_max = 0;
   longint link_open_from = 0;
+  int link_period = 0;
+  int link_phase = 0;
+  longint link_anchor = 0;
   longint ret_open_from = 0;
   int snoop_pct = 0;
   int snoop_dirty_pct = 0;
@@ -510,7 +582,6 @@ module pce_tb;
   int frame_beat = 0;
   logic [31:0] frame_crc = '0;
   bit frame_checked = 1'b0;
-  bit frame_teaching = 1'b0;
   int dirty_seq [$];
   longint dirty_cycle [$];
   longint dsc_ready_low_run = 0;
@@ -531,6 +602,12 @@ module pce_tb;
   longint end_cycle_log [$];
   longint end_beats_log [$];
   int end_seq_log [$];
+
+  // link_ready withdrawn while a frame's beat waits, by its index in the frame (header 0), and on the CRC beats
+  localparam int LINK_BEATS = PAGE_LINES + 1;
+  bit link_cover [LINK_BEATS];
+  bit link_cover_crc [2];
+  int link_beat_index = 0;
 
   // snoop edge coverage, offsets of counted-or-not snoops from P and H
   int cover_p [2 * COVER_SPAN + 1];
@@ -634,8 +711,6 @@ module pce_tb;
       return;
     end
     if (!desc_filled[seq]) fail($sformatf("%s: page %016h ends before its 256 beats were taken", where, desc_value[seq]));
-    if (page_made[desc_page[seq]] && !page_learned[desc_page[seq]])
-      fail($sformatf("%s: page %016h, made by the bench, ends before any frame of it left", where, desc_value[seq]));
     desc_ended[seq] = 1'b1;
     desc_on_link[seq] = on_link;
     desc_h_cycle[seq] = cycle;
@@ -892,7 +967,6 @@ module pce_tb;
     frame_beats = (frame_length + 15) / 16;
     frame_crc = crc_beat(32'hFFFF_FFFF, beat);
     frame_checked = 1'b0;
-    frame_teaching = 1'b0;
     if (beat[127:78] !== '0) fail($sformatf("header beat bits 127:78 are %h, not 0", beat[127:78]));
     if (link_bytes !== 4'd0) fail($sformatf("header beat has link_bytes %0d", link_bytes));
     if (link_last !== 1'b0) fail("header beat has link_last");
@@ -902,8 +976,7 @@ module pce_tb;
     if (frame_seq >= 0) begin
       int page;
       page = desc_page[frame_seq];
-      frame_checked = !page_made[page] || page_teacher[page] != frame_seq;
-      frame_teaching = page_made[page] && page_teacher[page] == frame_seq;
+      frame_checked = 1'b1;
       if (frame_length != page_length(page) || frame_stored != page_stored(page)) begin
         fail($sformatf("frame of %016h has length %0d stored %0d, expected %0d stored %0d", desc_value[frame_seq],
                        frame_length, frame_stored, page_length(page), page_stored(page)));
@@ -924,7 +997,6 @@ module pce_tb;
       fail($sformatf("payload beat %0d of %0d has link_bytes %0d", frame_beat, frame_beats, link_bytes));
     frame_crc = crc_beat(frame_crc, masked);
     for (int k = 0; k < valid_bytes; k++) frame_bytes[16 * frame_beat + k] = masked[8 * k +: 8];
-    if (frame_teaching) payload_mem[page_first_line(desc_page[frame_seq]) + frame_beat] = masked;
     if (frame_checked) begin
       logic [127:0] expected;
       expected = payload_mem[page_first_line(desc_page[frame_seq]) + frame_beat];
@@ -965,16 +1037,22 @@ module pce_tb;
         link_waiting_last = link_last;
         link_waiting_bytes = link_bytes;
         if (!frame_open) begin
-          frame_seq = find_descriptor(link_data[63:0], "link header");
-          if (frame_seq >= 0) begin
-            learn_page(desc_page[frame_seq], frame_seq, link_data);
-            end_descriptor(frame_seq, 1'b1, "link");
-          end
+          link_anchor = cycle;
+          link_beat_index = 0;
         end
+        if (!frame_open) begin
+          frame_seq = find_descriptor(link_data[63:0], "link header");
+          if (frame_seq >= 0) end_descriptor(frame_seq, 1'b1, "link");
+        end
+      end
+      if (link_ready !== 1'b1 && cycle >= link_open_from) begin
+        if (frame_open && frame_beat >= frame_beats) link_cover_crc[frame_stored] = 1'b1;
+        else if (link_beat_index < LINK_BEATS) link_cover[link_beat_index] = 1'b1;
       end
       if (link_ready === 1'b1) begin
         link_waiting = 1'b0;
         last_progress = cycle;
+        link_beat_index++;
         if (!frame_open) begin
           take_header(link_data);
         end else if (frame_beat < frame_beats) begin
@@ -1114,9 +1192,13 @@ module pce_tb;
     end
   endfunction
 
+  // With a period set, link_ready is withdrawn once a period, counted from the frame's first presented beat, at
+  // a phase that moves on with every frame.
   function automatic void drive_link_ready(longint next);
     if (next < link_open_from) begin
       link_ready <= 1'b0;
+    end else if (link_period > 0) begin
+      link_ready <= (next - link_anchor) % link_period != longint'((link_phase + frames_done) % link_period);
     end else if (link_stall_left > 0) begin
       link_stall_left--;
       link_ready <= 1'b0;
@@ -1530,8 +1612,8 @@ module pce_tb;
     mbps = rate_of(7, 39);
     $display("FIGURE engine_mbps %0d", mbps);
     if (mbps > 0) $display("FIGURE page_cycles %0d", longint'(SLOTS) * PAGE_BYTES * 1000 / mbps);
+    $display("FIGURE match_lanes %0d", MATCH_LANES);
     ring_expect(TOP_NODE, 1'b0, 0, '0, 0, 1'b1, node_id(TOP_NODE), value);
-    $display("FIGURE match_lanes %0d", value[7:0]);
     check_ids();
     check_counters();
   endtask
@@ -2024,6 +2106,46 @@ module pce_tb;
     check_counters();
   endtask
 
+  // link_ready withdrawn at every beat of a frame, and restart markers behind beats that wait because the staging
+  // SRAM is full
+  task automatic run_link();
+    int compressed [$];
+    int stored [$];
+    $display("sequence: pages done by cycle %0d", cycle);
+    for (int page = 0; page < page_count; page++)
+      if (page_stored(page)) stored.push_back(page);
+      else compressed.push_back(page);
+    if (stored.size() < 2 || compressed.size() < SLOTS) fail_now("link cases need two stored and four compressed pages");
+
+    // one withdrawn cycle in every four, then in every three
+    foreach (link_cover[k]) link_cover[k] = 1'b0;
+    link_cover_crc = '{1'b0, 1'b0};
+    for (int round = 0; round < 2; round++) begin
+      link_period = 4 - round;
+      link_phase = round;
+      for (int k = 0; k < 3 * SLOTS; k++)
+        void'(send(k % SLOTS < 2 ? stored[(k / SLOTS + k) % stored.size()] : compressed[(k + round) % compressed.size()], 0));
+      wait_drain(40000, "link");
+    end
+    link_period = 0;
+    $display("link: every beat withdrawn by cycle %0d", cycle);
+    foreach (link_cover[k]) if (!link_cover[k]) fail($sformatf("link_ready was never withdrawn while beat %0d of a frame waited", k));
+    if (!link_cover_crc[0] || !link_cover_crc[1])
+      fail($sformatf("link_ready was withdrawn on the CRC beat of a compressed frame %0d and of a stored frame %0d",
+                     link_cover_crc[0], link_cover_crc[1]));
+
+    // Each slice gets a compressed page and then a stored one while the link is shut, so that the stored page's token
+    // beats fill the staging SRAM behind the first frame and its restart marker waits behind them.
+    for (int round = 0; round < 2; round++) begin
+      link_open_from = cycle + 1600 + 700 * round;
+      for (int k = 0; k < SLOTS; k++) void'(send(compressed[(k + round) % compressed.size()], 0));
+      for (int k = 0; k < SLOTS; k++) void'(send(stored[(k + round) % stored.size()], 0));
+      wait_drain(40000, "link");
+    end
+    link_open_from = 0;
+    check_counters();
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     int slice_read_only [4];
@@ -2165,6 +2287,310 @@ module pce_tb;
     check_counters();
   endtask
 
+  // slice runs: the standalone slice at its own pins
+  localparam int SOLO_SKID = 4;
+  localparam int SOLO_OFFSETS = 64;
+  localparam int SOLO_AROUND = 6;
+
+  bit solo_checking = 1'b0;
+  longint solo_cycle = 0;
+
+  // fill sender, which keeps the permission in its own input register
+  int solo_fill_queue [$];
+  int solo_fill_count = 0;
+  int solo_fill_word = 0;
+  int solo_fill_gap_pct = 0;
+  bit solo_fill_seen = 1'b0;
+  bit solo_ready_1 = 1'b0;
+  bit solo_ready_2 = 1'b0;
+  bit solo_valid_1 = 1'b0;
+  bit solo_valid_2 = 1'b0;
+  int solo_fall_left = 0;
+  int solo_fall_words = 0;
+  int solo_fall_parity = 0;
+  int solo_skid_full [2];
+  longint solo_words_total = 0;
+
+  // frame receiver
+  int solo_expect [$];
+  int solo_frame_count = 0;
+  int solo_beat = 0;
+  int solo_early_beats = 0;
+  bit solo_marker_seen = 1'b0;
+  bit solo_frm_ready_1 = 1'b0;
+  bit solo_frm_ready_2 = 1'b0;
+  longint solo_anchor = 0;
+  longint solo_frame_start = -1;
+  longint solo_marker_cycle = -1;
+  int solo_period = 0;
+  int solo_phase = 0;
+  int solo_width = 0;
+  int solo_hold = 0;
+  bit solo_ready_log [$];
+  bit solo_cover_frame [SOLO_OFFSETS];
+  bit solo_cover_marker [2 * SOLO_AROUND + 1];
+  int solo_stored_frames [2];
+  int solo_frames_done = 0;
+  int solo_markers = 0;
+  longint solo_marker_last = -1;
+
+  function automatic void solo_fail(string message);
+    fail($sformatf("slice: %s", message));
+  endfunction
+
+  // sender side of the fill port, and the fill skid buffer as the pins show it
+  function automatic void solo_fill_side();
+    if (solo_fill_valid && !solo_ready_2)
+      solo_fail($sformatf("fill word presented with fill_ready low two cycles before (word %0d)", solo_fill_word));
+    if (solo_fill_valid) solo_words_total++;
+
+    // Permission fell: the word two cycles back went into the skid buffer, and at most the next two follow it.
+    if (solo_ready_1 && !solo_fill_ready) begin
+      solo_fall_left = 9;
+      solo_fall_words = int'(solo_valid_2) + int'(solo_valid_1) + int'(solo_fill_valid);
+      solo_fall_parity = solo_fill_count % 2;
+    end else if (solo_fall_left > 0) begin
+      if (solo_fill_ready) solo_fall_left = 0;
+      else begin
+        if (solo_fill_valid) solo_fall_words++;
+        if (solo_fall_words > SOLO_SKID) solo_fail($sformatf("%0d fill words arrived after the permission fell", solo_fall_words));
+        solo_fall_left--;
+        if (solo_fall_left == 0 && solo_fall_words == SOLO_SKID) solo_skid_full[solo_fall_parity]++;
+      end
+    end
+    solo_valid_2 = solo_valid_1;
+    solo_valid_1 = solo_fill_valid;
+    solo_ready_2 = solo_ready_1;
+    solo_ready_1 = solo_fill_ready;
+
+    // next word
+    if (solo_fill_queue.size() > 0 && solo_fill_seen && !chance(rng_host, solo_fill_gap_pct)) begin
+      int page;
+      page = solo_fill_queue[0];
+      solo_fill_valid <= 1'b1;
+      solo_fill_data <= page_mem[page * PAGE_LINES + solo_fill_word / 2][64 * (solo_fill_word % 2) +: 64];
+      if (solo_fill_word == 0) solo_expect.push_back(page);
+      solo_fill_word++;
+      if (solo_fill_word == 2 * PAGE_LINES) begin
+        solo_fill_word = 0;
+        solo_fill_count++;
+        void'(solo_fill_queue.pop_front());
+      end
+    end else begin
+      solo_fill_valid <= 1'b0;
+    end
+    solo_fill_seen = solo_fill_ready;
+  endfunction
+
+  function automatic void solo_frame_done();
+    void'(solo_expect.pop_front());
+    solo_frame_count++;
+    solo_frames_done++;
+    solo_beat = 0;
+    solo_early_beats = 0;
+    solo_marker_seen = 1'b0;
+    solo_frame_start = -1;
+  endfunction
+
+  function automatic void solo_frame_side();
+    int page;
+    logic [127:0] expected;
+    if (!solo_frm_valid) begin
+      if (solo_frm_last || solo_frm_restart || solo_frm_stored) solo_fail("frame flags high without frm_valid");
+      return;
+    end
+    if (!solo_frm_ready_2) solo_fail("frame beat presented with frm_ready low two cycles before");
+    if (solo_expect.size() == 0) begin
+      solo_fail($sformatf("frame beat %032h with no page filled", solo_frm_data));
+      return;
+    end
+    page = solo_expect[0];
+    if (solo_frame_start < 0) begin
+      solo_frame_start = solo_cycle;
+      solo_anchor = solo_cycle;
+    end
+    if (solo_frm_restart) begin
+      if (!page_stored(page)) solo_fail($sformatf("restart marker in the frame of compressed page %0d", page));
+      if (solo_marker_seen) solo_fail($sformatf("second restart marker in the frame of page %0d", page));
+      if (solo_frm_last || solo_frm_stored) solo_fail("restart marker with frm_last or frm_stored");
+      solo_marker_seen = 1'b1;
+      solo_marker_cycle = solo_cycle;
+      solo_marker_last = solo_cycle;
+      solo_markers++;
+      solo_anchor = solo_cycle;
+      solo_beat = 0;
+      return;
+    end
+    if (page_stored(page) && !solo_marker_seen) begin
+      // token beats of a page that will be stored, discarded behind the marker
+      if (solo_frm_stored || solo_frm_last)
+        solo_fail($sformatf("beat %0d of page %0d before its restart marker has stored %b last %b", solo_early_beats, page,
+                            solo_frm_stored, solo_frm_last));
+      solo_early_beats++;
+      if (solo_early_beats > PAGE_LINES) solo_fail($sformatf("page %0d sent %0d token beats before its restart marker", page, solo_early_beats));
+      return;
+    end
+    if (page_stored(page)) begin
+      expected = page_mem[page * PAGE_LINES + solo_beat];
+      if (solo_frm_data !== expected || solo_frm_stored !== 1'b1 || solo_frm_last !== (solo_beat == PAGE_LINES - 1))
+        solo_fail($sformatf("stored page %0d beat %0d is %032h stored %b last %b, expected %032h", page, solo_beat,
+                            solo_frm_data, solo_frm_stored, solo_frm_last, expected));
+      solo_beat++;
+      if (solo_beat == PAGE_LINES) begin
+        solo_stored_frames[solo_frame_count % 2]++;
+        solo_frame_done();
+      end
+    end else begin
+      int valid_bytes;
+      bit last_beat;
+      logic [127:0] masked;
+      last_beat = solo_beat == page_payload_lines(page) - 1;
+      valid_bytes = last_beat && page_length(page) % 16 != 0 ? page_length(page) % 16 : 16;
+      masked = solo_frm_data;
+      for (int k = valid_bytes; k < 16; k++) masked[8 * k +: 8] = 8'h00;
+      expected = payload_mem[page_first_line(page) + solo_beat];
+      if (masked !== expected || solo_frm_stored !== 1'b0 || solo_frm_last !== last_beat
+          || (last_beat && solo_frm_bytes !== 4'(page_length(page) % 16)))
+        solo_fail($sformatf("page %0d beat %0d of %0d is %032h stored %b last %b bytes %0d, expected %032h", page, solo_beat,
+                            page_payload_lines(page), masked, solo_frm_stored, solo_frm_last, solo_frm_bytes, expected));
+      solo_beat++;
+      if (last_beat) solo_frame_done();
+    end
+  endfunction
+
+  // Frame permission: withdrawn for width cycles of every period, counted from the frame's first beat and again
+  // from its restart marker, with the phase moved on every frame. After the n-th marker it is withdrawn for two
+  // cycles from 1 + 2 * (n % 3) + n / 3 % 2 cycles on.
+  function automatic void solo_frame_permission();
+    bit ready;
+    longint offset;
+    longint start;
+    ready = 1'b1;
+    start = 1 + 2 * ((solo_markers - 1) % 3) + (solo_markers - 1) / 3 % 2;
+    if (solo_hold > 0) begin
+      solo_hold--;
+      ready = 1'b0;
+    end else if (solo_period > 0 && solo_marker_last >= 0 && solo_cycle + 1 - solo_marker_last >= start
+                 && solo_cycle + 1 - solo_marker_last < start + 2) begin
+      ready = 1'b0;
+    end else if (solo_period > 0) begin
+      offset = (solo_cycle + 1 - solo_anchor) % solo_period;
+      if (offset >= (solo_phase + solo_frame_count) % solo_period
+          && offset < (solo_phase + solo_frame_count) % solo_period + solo_width + solo_frame_count % 3)
+        ready = 1'b0;
+    end
+    solo_frm_ready <= ready;
+    solo_ready_log.push_back(ready);
+    if (solo_ready_log.size() > 2 * SOLO_AROUND + 2) void'(solo_ready_log.pop_front());
+  endfunction
+
+  // withdrawn permission, by offset from a frame's first beat and from a restart marker
+  function automatic void solo_cover();
+    if (solo_frame_start >= 0 && solo_cycle - solo_frame_start < SOLO_OFFSETS && !solo_frm_ready)
+      solo_cover_frame[solo_cycle - solo_frame_start] = 1'b1;
+    if (solo_marker_cycle >= 0 && solo_cycle - solo_marker_cycle == SOLO_AROUND) begin
+      for (int k = 0; k <= 2 * SOLO_AROUND; k++)
+        if (solo_ready_log.size() > k && !solo_ready_log[solo_ready_log.size() - 1 - k])
+          solo_cover_marker[2 * SOLO_AROUND - k] = 1'b1;
+      solo_marker_cycle = -1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (solo_clock_on && solo_checking) begin
+      if ($isunknown({solo_fill_ready, solo_frm_valid}))
+        solo_fail($sformatf("unknown handshake output: fill_ready %b frm_valid %b", solo_fill_ready, solo_frm_valid));
+      if (solo_fill_valid || solo_frm_valid) last_progress = cycle;
+      solo_frame_side();
+      solo_cover();
+      solo_fill_side();
+      solo_frame_permission();
+      solo_frm_ready_2 = solo_frm_ready_1;
+      solo_frm_ready_1 = solo_frm_ready;
+      solo_cycle++;
+    end
+  end
+
+  task automatic solo_wait(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (solo_fill_queue.size() > 0 || solo_expect.size() > 0) begin
+      if (waited > limit) fail_now($sformatf("slice %s: %0d pages to fill and %0d frames open after %0d cycles", what,
+                                             solo_fill_queue.size(), solo_expect.size(), limit));
+      step();
+      waited++;
+    end
+  endtask
+
+  // The slice's own resets are synchronous. Its clock runs for a few cycles before the first reset, which is a
+  // pulse of two cycles ahead of the full one, so the slice's assertions must stay off until a whole reset.
+  task automatic solo_start();
+    solo_rst_n = 1'b1;
+    solo_ring_rst_n = 1'b0;
+    step(1);
+    solo_clock_on = 1'b1;
+    step(3);
+    solo_rst_n = 1'b0;
+    step(2);
+    solo_rst_n = 1'b1;
+    step(3);
+    solo_rst_n = 1'b0;
+    step(int'(min_reset_ns() / period_ns) + 4);
+    solo_rst_n = 1'b1;
+    solo_ring_rst_n = 1'b1;
+    step(4);
+    solo_checking = 1'b1;
+  endtask
+
+  task automatic run_slice();
+    int order [$];
+    foreach (solo_skid_full[k]) begin
+      solo_skid_full[k] = 0;
+      solo_stored_frames[k] = 0;
+    end
+    foreach (solo_cover_frame[k]) solo_cover_frame[k] = 1'b0;
+    foreach (solo_cover_marker[k]) solo_cover_marker[k] = 1'b0;
+    step(1);
+    engine_clock_on = 1'b0;
+    solo_start();
+
+    // pages back to back, so that each third page waits in the fill skid buffer
+    for (int page = 0; page < 4; page++) solo_fill_queue.push_back(page);
+    solo_wait(20000, "fill");
+    for (int k = 0; k < 2; k++)
+      if (solo_skid_full[k] == 0) fail($sformatf("slice: the fill skid buffer never held %0d words of a page for buffer %0d", SOLO_SKID, k));
+    $display("slice fill: 4 pages, skid buffer full %0d and %0d times", solo_skid_full[0], solo_skid_full[1]);
+
+    // frame permission withdrawn at every offset, stored pages on both buffers, a long stall in a stored frame
+    order = '{1, 5, 0, 2, 1, 3, 4, 5, 6, 1};
+    foreach (order[k]) if (!page_stored(order[k]) != !(k inside {0, 1, 4, 7, 9})) fail_now("slice cases: pages 1 and 5 must be stored, the others not");
+    solo_period = 5;
+    solo_phase = 0;
+    solo_width = 1;
+    solo_fill_gap_pct = 5;
+    foreach (order[k]) solo_fill_queue.push_back(order[k]);
+    solo_markers = 0;
+    solo_marker_last = -1;
+    while (solo_frames_done < 8) step();
+    solo_hold = 300;
+    solo_wait(40000, "stalls");
+    solo_period = 0;
+    solo_fill_gap_pct = 0;
+
+    foreach (solo_cover_frame[k]) if (!solo_cover_frame[k]) fail($sformatf("slice: frm_ready never withdrawn %0d cycles into a frame", k));
+    // A marker, like any beat, needs the permission at the pin two cycles before it, so that offset is left out.
+    foreach (solo_cover_marker[k])
+      if (!solo_cover_marker[k] && k != SOLO_AROUND - 2) fail($sformatf("slice: frm_ready never withdrawn %0d cycles from a restart marker", k - SOLO_AROUND));
+    for (int k = 0; k < 2; k++)
+      if (solo_stored_frames[k] == 0) fail($sformatf("slice: no stored frame from buffer %0d", k));
+    $display("slice: %0d frames, %0d stored from buffer 0 and %0d from buffer 1, %0d fill words", solo_frames_done,
+             solo_stored_frames[0], solo_stored_frames[1], solo_words_total);
+    solo_checking = 1'b0;
+    step(1);
+    solo_clock_on = 1'b0;
+    engine_clock_on = 1'b1;
+  endtask
+
   // run sequence
   initial begin
     string set;
@@ -2191,10 +2617,12 @@ module pce_tb;
       default: set = "mixed";
     endcase
     load_cases(set);
+    if (test_name == "edges") load_made();
 
     case (test_name)
       "min_reset", "stalls", "queue_full": limit_us = 300;
-      "reset", "ring_reset", "snoop", "ring", "edges": limit_us = 150;
+      "reset", "snoop", "edges", "sequence": limit_us = 150;
+      "ring": limit_us = 300;
       default: limit_us = 100;
     endcase
     fork
@@ -2217,14 +2645,20 @@ module pce_tb;
       "stored": run_stored();
       "r1": run_r1();
       "reset": run_reset();
-      "ring_reset": run_ring_reset();
       "min_reset": run_min_reset();
       "stalls": run_stalls();
       "snoop": run_snoop();
       "queue_full": run_queue_full();
-      "sequence": run_sequence();
-      "ring": run_ring();
+      "sequence": begin
+        run_sequence();
+        run_link();
+      end
+      "ring": begin
+        run_ring();
+        run_ring_reset();
+      end
       "edges": run_edges();
+      "slice": run_slice();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 
