@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/simulator.mk
 include tb/bench.mk
 include formal/model.mk
+include formal/proofs.mk
 include flow/flow.mk
 include scripts/checks.mk
 
@@ -20,6 +21,7 @@ help:
 	@echo "                through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      every testbench run on the RTL"
 	@echo "make model      protocol models of the generation check (outside CI)"
+	@echo "make proofs     equivalence proofs of the mutants that no bench run can show"
 	@echo "make views      hand-off layouts and views: both levels' GDS and DEF, the slice's LEF and Liberty"
 	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
 	@echo "make readme-images  the README's layout pictures from the final layouts"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI: sign-off function checks at both levels, the slice through placement,
+# CI: sign-off function checks at both levels, the mutant proofs, the slice through placement,
 # its equivalence with the RTL, early sign-off of both levels and the
 # floorplan check. Every step runs; the last line counts them.
 set -uo pipefail
@@ -32,6 +32,7 @@ flow() {
 }
 
 step model-self-test flow model-check
+step mutant-proofs flow proofs
 step signoff-top-function signoff run signoff/pce_top.toml --only lock,design,bench,mutants,coverage --out $ci/signoff_top -j 8
 step signoff-slice-function signoff run signoff/pce_slice.toml --only lock,design,bench,mutants,coverage --out $ci/signoff_slice -j 8
 step slice-placement flow slice-place
