@@ -33,6 +33,7 @@ flow() {
 
 step model-self-test flow model-check
 step mutant-proofs flow proofs
+step bench-depth flow bench-depth
 step signoff-top-function signoff run signoff/pce_top.toml --only lock,design,bench,mutants,coverage --out $ci/signoff_top -j 8
 step signoff-slice-function signoff run signoff/pce_slice.toml --only lock,design,bench,mutants,coverage --out $ci/signoff_slice -j 8
 step slice-placement flow slice-place

@@ -57,3 +57,29 @@ $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES)
 # The run's own seed also seeds the simulator.
 bench-4state: $(BENCH_DIR)/files.f
 	@$(call bench_runs,$(SIMULATOR_4STATE) -f $(BENCH_DIR)/files.f --timescale 1ns/1ps --threads $(BENCH_JOBS) --top $(BENCH_TOP) --seed $$(echo "$$plusargs" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p') $$plusargs $(BENCH_CLOCK),4state.)
+
+# Skid buffer depths, with a probe bound into the staging and the fill control. The
+# sequence run must fill a staging skid buffer to its five places and bring a restart
+# marker in behind a beat that waits for the full SRAM; the slice run must fill the
+# standalone slice's fill skid buffer to its four.
+DEPTH_DIR := $(BENCH_DIR)/depth
+DEPTH_PROBE := tb/depth/pce_depth_probe.sv
+
+.PHONY: bench-depth
+
+bench-depth: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(DEPTH_PROBE)
+	@mkdir -p $(DEPTH_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) $(DEPTH_PROBE) > $(DEPTH_DIR)/files.f
+	@failed=0; \
+	for run in "sequence 9" "slice 12"; do \
+	  set -- $$run; \
+	  log=$(DEPTH_DIR)/$$1.log; \
+	  $(SIMULATOR_4STATE) -f $(DEPTH_DIR)/files.f --timescale 1ns/1ps --threads $(BENCH_JOBS) --top $(BENCH_TOP) --seed $$2 \
+	    +test=$$1 +seed=$$2 $(BENCH_CLOCK) > $$log 2>&1 || failed=1; \
+	  grep -q '^BENCH PASS' $$log || { echo "depth: $$1 run failed ($$log)"; failed=1; }; \
+	  grep '^DEPTH .*\(u_staging\|solo\)' $$log | sed 's/^DEPTH pce_tb\./depth: /'; \
+	done; \
+	grep -q '^DEPTH .*u_staging.* 5 of 5' $(DEPTH_DIR)/sequence.log || { echo "depth: no staging skid buffer filled to 5"; failed=1; }; \
+	grep -q '^DEPTH .*u_staging.* [1-9][0-9]* markers behind' $(DEPTH_DIR)/sequence.log || { echo "depth: no restart marker behind a held beat"; failed=1; }; \
+	grep -q '^DEPTH pce_tb.solo.u_fill.* 4 of 4' $(DEPTH_DIR)/slice.log || { echo "depth: the slice's fill skid buffer not filled to 4"; failed=1; }; \
+	exit $$failed

@@ -528,6 +528,8 @@ module pce_tb;
   int link_stall_max = 0;
   longint link_open_from = 0;
   int link_period = 0;
+  int link_sparse = 0;
+  bit link_sparse_compressed = 1'b0;
   int link_phase = 0;
   longint link_anchor = 0;
   longint ret_open_from = 0;
@@ -1197,6 +1199,8 @@ module pce_tb;
   function automatic void drive_link_ready(longint next);
     if (next < link_open_from) begin
       link_ready <= 1'b0;
+    end else if (link_sparse > 0 && frame_open && (frame_stored ? frame_beat < 16 : link_sparse_compressed)) begin
+      link_ready <= next % link_sparse == 0;
     end else if (link_period > 0) begin
       link_ready <= (next - link_anchor) % link_period != longint'((link_phase + frames_done) % link_period);
     end else if (link_stall_left > 0) begin
@@ -2135,14 +2139,21 @@ module pce_tb;
                      link_cover_crc[0], link_cover_crc[1]));
 
     // Each slice gets a compressed page and then a stored one while the link is shut, so that the stored page's token
-    // beats fill the staging SRAM behind the first frame and its restart marker waits behind them.
+    // beats fill the staging SRAM behind the first frame. The link then takes one beat in eight at the start of
+    // every stored frame, so once the permission rises the slice's replayed beats, which come every cycle, fill the
+    // staging skid buffer to its five places. In the first round it takes compressed frames at that rate too, which
+    // keeps the SRAM full until the restart marker arrives behind a token beat that waits for a place.
+    link_sparse = 8;
     for (int round = 0; round < 2; round++) begin
       link_open_from = cycle + 1600 + 700 * round;
+      link_sparse_compressed = round == 0;
       for (int k = 0; k < SLOTS; k++) void'(send(compressed[(k + round) % compressed.size()], 0));
       for (int k = 0; k < SLOTS; k++) void'(send(stored[(k + round) % stored.size()], 0));
       wait_drain(40000, "link");
     end
     link_open_from = 0;
+    link_sparse = 0;
+    link_sparse_compressed = 1'b0;
     check_counters();
   endtask
 
