@@ -1,26 +1,26 @@
 # Proofs that a surviving mutant changes nothing at the slice's pins. Each proof
-# compares a copy of the RTL with the mutant's change against the RTL as written,
-# and fails unless every partition is proved.
+# compares a copy of the RTL with the mutant's change (formal/make_mutant.py)
+# against the RTL as written, and fails unless every partition is proved.
 
 PROOF_DIR := $(BUILD)/formal
-PROOFS := parser_room
+PROOFS := parser_room hash_tag
 
 .PHONY: proofs
 
-# page_room[14] held low
-$(PROOF_DIR)/parser_room.sv: rtl/pce_parser.sv
-	mkdir -p $(PROOF_DIR)
-	sed 's/page_room\[k\] = (/page_room[k] = (k != 14) \&\& (/' $< > $@
-	grep -q 'page_room\[k\] = (k != 14) &&' $@
+$(PROOF_DIR)/parser_room.sv: rtl/pce_parser.sv formal/make_mutant.py
+$(PROOF_DIR)/hash_tag.sv: rtl/pce_hash_banks.sv formal/make_mutant.py
+
+$(foreach proof,$(PROOFS),$(PROOF_DIR)/$(proof).sv):
+	python3 formal/make_mutant.py $(basename $(notdir $@)) $@
 
 proofs: $(foreach proof,$(PROOFS),$(PROOF_DIR)/$(proof).sv)
 	@failed=0; for proof in $(PROOFS); do \
 	  sed 's#@MUTANT@#$(PROOF_DIR)/'$$proof'.sv#' formal/$$proof.eqy > $(PROOF_DIR)/$$proof.eqy; \
 	  log=$(PROOF_DIR)/$$proof.log; \
 	  status=0; \
-	  timeout 600 eqy -f -j 1 -d $(PROOF_DIR)/$$proof $(PROOF_DIR)/$$proof.eqy > $$log 2>&1 || status=$$?; \
+	  timeout 900 eqy -f -j 1 -d $(PROOF_DIR)/$$proof $(PROOF_DIR)/$$proof.eqy > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $$log; then \
-	    echo "proof $$proof: PASS"; \
+	    echo "proof $$proof: PASS, $$(grep -c 'Proved equivalence of partition' $$log) partitions"; \
 	  else \
 	    echo "proof $$proof: FAIL"; grep -m5 'Failed to prove\|ERROR\|DONE' $$log || tail -n 5 $$log; failed=1; \
 	  fi; \

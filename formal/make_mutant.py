@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Writes a copy of an RTL file with a surviving mutant's change, for make proofs."""
+
+import argparse
+import pathlib
+import sys
+
+# Each proof: the RTL file and the edits that make its gate, as (old text, new text).
+# Every old text must occur exactly once.
+EDITS = {
+    # page_room[14] held low
+    "parser_room": (
+        "rtl/pce_parser.sv",
+        [
+            ("page_room[k] = ({1'b0, in_base} <= 14'(PAGE_BYTES - k));",
+             "page_room[k] = (k != 14) && ({1'b0, in_base} <= 14'(PAGE_BYTES - k));"),
+        ],
+    ),
+    # Bank 3's tag register read inverted in bit 3 (tag3[15]), and bank 3's bucket
+    # words XORed with that bit of each slot's tag on their way into the SRAM and the
+    # forwarding registers and again on their way out. The XOR on both sides is a
+    # one-to-one recoding of what storage holds, so this gate behaves as the mutant
+    # does, while its registers and SRAM words hold what the RTL's hold.
+    "hash_tag": (
+        "rtl/pce_hash_banks.sv",
+        [
+            ("  logic [3:0][63:0]          insert_word;\n",
+             "  logic [3:0][63:0]          insert_word;\n"
+             "  localparam logic [3:0][63:0] CODE = {64'h8000_8000_8000_8000, 64'd0, 64'd0, 64'd0};\n"),
+            ("      .wdata (insert_word[b])", "      .wdata (insert_word[b] ^ CODE[b])"),
+            ("    last_word <= insert_word;", "    last_word <= insert_word ^ CODE;"),
+            ("    assign bucket = hit_last ? last_word[b] : hit_second ? second_word[b] : capture[b];",
+             "    assign bucket = (hit_last ? last_word[b] : hit_second ? second_word[b] : capture[b]) ^ CODE[b];"),
+            ("if (bucket_valid && bucket[16*k+12 +: 4] == tag3[b]) begin",
+             "if (bucket_valid && bucket[16*k+12 +: 4] == (tag3[b] ^ 4'(b == 3 ? 8 : 0))) begin"),
+            ("{bucket[47:0], tag3[b], position} : {4{tag3[b], position}};",
+             "{bucket[47:0], tag3[b] ^ 4'(b == 3 ? 8 : 0), position} : {4{tag3[b] ^ 4'(b == 3 ? 8 : 0), position}};"),
+        ],
+    ),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("proof", choices=sorted(EDITS))
+    parser.add_argument("out", type=pathlib.Path)
+    args = parser.parse_args()
+    source, edits = EDITS[args.proof]
+    text = pathlib.Path(source).read_text()
+    for old, new in edits:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"{args.proof}: {source} holds {count} copies of {old!r}")
+        text = text.replace(old, new)
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text(f"// {args.proof}: written by formal/make_mutant.py from {source}\n" + text)
+
+
+if __name__ == "__main__":
+    main()
