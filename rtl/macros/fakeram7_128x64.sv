@@ -14,9 +14,13 @@ module fakeram7_128x64 (
     if (ce_in && we_in)
       memory[addr_in] <= wd_in;
 
-  // the model keeps the last read word, the real macro does not
+  // The macro does not keep its read word past the read cycle, so the model
+  // scrambles it at every edge without a read, and logic that reads the word
+  // later fails in simulation.
   always_ff @(posedge clk)
     if (ce_in && !we_in)
       rd_out <= memory[addr_in];
+    else
+      rd_out <= {rd_out[62:0], rd_out[63]} ^ 64'h9E37_79B9_7F4A_7C15;
 
 endmodule
