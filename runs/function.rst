@@ -4,8 +4,41 @@ Testbench, mutants and coverage
 The engine testbench runs twelve times (``tb/runs.txt``) on the RTL in the
 two-state simulator and in the four-state one (``make bench``,
 ``make bench-4state``), and sign-off runs it again with mutants and coverage.
-All figures below are from the RTL of commit b7996e4 with the testbench of
-the commit that records this file.
+Beside the engine (``dut``) it holds a standalone slice (``solo``), which
+only the ``slice`` run clocks and drives, at the slice's own pins. Sign-off
+counts it as a fifth copy of the slice at the slice level. The figures
+below are from sign-off's runs of design, bench, coverage and mutants on the
+RTL of commit 2bc593c (port registers at every slice pin), whose commits
+the tables name.
+
+============== ===========================================================
+run            what it covers
+============== ===========================================================
+``workload``   48 pages of the workload mix, ``engine_mbps``
+``stored``     incompressible pages, ``stored_mbps``
+``r1``         cycles per page for each kind
+``reset``      main resets in the middle of a fill and of traffic
+``min_reset``  resets of the minimum length, swept across ring accesses
+``stalls``     host, link and return stalls, with dirty pages
+``snoop``      snoops at the edges of the generation window
+``queue_full`` the descriptor queue full behind a held link
+``sequence``   page sequences; then ``link_ready`` withdrawn while each
+               beat of a frame waits (header, 256 payload places and the
+               CRC beat of both kinds of frame); then each staging SRAM
+               filled with the link shut, so that a restart marker arrives
+               behind a beat that waits for a place, and a link that takes
+               one beat in eight at the start of a stored frame, which
+               fills the staging skid buffer to its five places
+``ring``       register accesses over the ring, then resets of one
+               domain raced against ring accesses
+``edges``      late matches after a stored limit, and pages that the
+               testbench builds, checked against the model's frames
+``slice``      the standalone slice, below
+============== ===========================================================
+
+The ring reset cases were a run of their own (``ring_reset``). They now run
+whole, after the ring accesses, in the ``ring`` run, because sign-off takes
+at most twelve runs and the slice needed one. Nothing of them was left out.
 
 Figures
 -------
@@ -13,14 +46,18 @@ Figures
 ======================== ========== ==========================================
 figure                   value      run
 ======================== ========== ==========================================
-engine_mbps              14,891     ``+test=workload`` (locked goal: 14,500)
-page_cycles              1,100      ``+test=workload``, mean over 48 pages
-stored_mbps              12,320     ``+test=stored``, 24 incompressible pages
-zero page                1,051      ``+test=r1``, cycles per page
+engine_mbps              14,879     ``+test=workload`` (locked goal: 14,500)
+page_cycles              1,101      ``+test=workload``, mean over 48 pages
+stored_mbps              12,313     ``+test=stored``, 24 incompressible pages
+zero page                1,052      ``+test=r1``, cycles per page
 record page              1,052      ``+test=r1``
-short-match page         1,051      ``+test=r1``
-20-byte-match page       1,052      ``+test=r1``
+short-match page         1,052      ``+test=r1``
+20-byte-match page       1,053      ``+test=r1``
 ======================== ========== ==========================================
+
+These are the figures of both levels' sign-off runs of commit 761966f.
+Before the port registers, on the RTL of commit b7996e4, the first three
+were 14,891, 1,100 and 12,320.
 
 The workload and the only-incompressible run give the same figures on the
 final netlists: sign-off's gate-level runs of the final clean-checkout run
@@ -29,10 +66,74 @@ level's final netlist in place, the slices' at the slice level and the top's
 at the top level.
 
 The short-match pages (8-byte words drawn from 16 values) take the same
-1,051 cycles as a zero page, because matches are extended by the lanes of
+1,052 cycles as a zero page, because matches are extended by the lanes of
 later groups and the parser never waits for a read. The stored rate is lower
 than the specification's estimate of 13.3 GB/s because the run holds only six
 pages a slice, so the first fill and the last drain weigh in.
+
+The slice at its own pins
+-------------------------
+
+The slice is handed over alone, so the ``slice`` run drives the standalone
+copy at its own pins, as ``interface.rst`` gives them, with the engine's
+clock stopped. The run's fill sender keeps the permission in an input
+register of its own and sends a word only if it saw ``fill_ready`` high two
+cycles before, every frame beat is checked against the same rule, and every
+beat is compared with the model's payload or, in a stored frame, with the
+page itself.
+
+- Fill. Four pages go back to back, so the third waits for a free page
+  buffer and its first words go into the fill skid buffer. The testbench
+  counts the words that arrive after the permission falls and fails above
+  four, and the RTL asserts that the skid buffer never overflows. It held
+  four words once for each page buffer.
+- Frame stalls. ``frm_ready`` is withdrawn for one to three cycles in every
+  five, at a phase that moves on with each frame, and for two cycles from
+  one to six cycles after each restart marker. The run fails unless it saw
+  the permission withdrawn at every offset from 0 to 63 cycles into a frame
+  and from 6 cycles before a marker to 6 after it. Two cycles before a
+  marker is left out, because the marker, like any beat, needs the
+  permission at the pin then. One stored frame also waits through a stall
+  of 300 cycles.
+- Page buffers. Ten pages of the mixed set in the order 1, 5, 0, 2, 1, 3,
+  4, 5, 6, 1, of which 1 and 5 are stored, follow the fill pages. Over the
+  run the slice sends 14 frames, six of them stored, two from page buffer 0
+  and four from buffer 1.
+- Reset. The clock runs with ``rst_n`` high, and a reset pulse of two cycles
+  comes before the full reset. This reaches the short-reset branch of the
+  assertion enable (``pce_check_enable.sv`` line 17), which keeps the
+  slice's assertions off until a whole reset.
+
+``make bench-depth`` runs the ``sequence`` and ``slice`` runs again in the
+four-state simulator, with a probe bound into every staging and fill
+control, and fails unless a staging skid buffer was filled to five, a
+restart marker arrived behind a beat held by a full staging SRAM, and the
+slice's fill skid buffer was filled to four. The probe is not in the
+sign-off testbench, which may not reach inside the design. For commit
+761966f it printed:
+
+::
+
+    depth: dut.g_staging[0].u_staging.u_depth_probe 5 of 5, 0 markers behind a held beat
+    depth: dut.g_staging[1].u_staging.u_depth_probe 5 of 5, 1 markers behind a held beat
+    depth: dut.g_staging[2].u_staging.u_depth_probe 5 of 5, 1 markers behind a held beat
+    depth: dut.g_staging[3].u_staging.u_depth_probe 5 of 5, 0 markers behind a held beat
+    depth: solo.u_fill.u_depth_probe 4 of 4, 0 markers behind a held beat
+
+In commit 761966f all twelve runs pass in both simulators: ``make bench``
+took 35.4 s for the twelve runs together (``sequence`` 6.4 s, the longest),
+under sign-off's 40 s, and ``make bench-4state`` passed as well.
+
+Pages made by the testbench
+---------------------------
+
+The six pages that the ``edges`` run builds from its plans (two tail pages,
+two fill pages and two hash-collision pages) are also written by the model,
+from the same plans and random stream, as the case set ``made``
+(``python3 model/make_cases.py``, whose command heads every case file). The
+testbench checks that each page it builds equals the model's byte for byte
+and then compares every frame of it with the model's exact frame, where it
+used to decode the first frame and make the other slices repeat it.
 
 Mutants
 -------
@@ -82,13 +183,125 @@ page-table buffer select that the top's dispatch rules keep harmless. Pages
 built by the bench are checked by decoding and across slices, not against
 the reference model's exact tokens.
 
+Slice at its own pins and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port registers of commit 2bc593c changed the RTL, so both levels drew
+new mutants. The last record's six survivors went as follows.
+
+================================== ===========================================
+survivor                           outcome
+================================== ===========================================
+fill skid entry 3 write enable     caught at the slice by the ``slice`` run
+stuck low
+fill push taken while waiting      caught at the slice by the ``slice`` run;
+                                   at the top it is drawn in one slice of the
+                                   engine, whose skid buffer no engine run can
+                                   fill (below)
+``page_room[14]`` stuck low        proved equivalent (``make proofs``)
+``read_done`` stuck high           caught at the slice by ``queue_full`` once
+                                   the SRAM model stopped keeping its read word
+packer row hand-off one byte later still survives at the top
+page-table buffer select           still survives at the top
+================================== ===========================================
+
+``page_room[14]`` is read only with lane ends 13 or more bytes past the
+group base, and a lane ends at most 11 past it, because the compare reports
+at most 8 equal bytes. ``formal/parser_room.eqy`` proves the parser with the
+bit held low equal to the parser as written, with every register matched
+and the lane lengths limited to 8 by ``formal/parser_lanes.sv``. The
+compare's length register takes a new count at every advance and in every
+cycle of reset, so that limit holds after any reset. Without the limit the
+same proof fails, on ``ev_reach``.
+
+``read_done`` gates the capture of a history bank's read word. The model of
+the history SRAM kept its read word until the next read, so capturing in
+every cycle captured the same word again. The macro does not keep it, so
+the model now scrambles the word at every edge without a read
+(``rtl/macros/fakeram7_128x64.sv``). Every run passes with it in both
+simulators, and the stuck enable is caught.
+
+The new draw at the slice left one more survivor, the tag register of hash
+bank 3 read with bit 3 inverted (``tag3[15]``). Every lookup compares and
+every insert writes that same register, so bank 3's buckets hold the tag
+with that bit inverted and every compare gives the same answer. Buckets
+that were never written are not read, because of the bucket valid bits.
+``formal/hash_tag.eqy`` proves it: its gate is the mutant with bank 3's
+bucket words XORed with the inverted bit of each slot's tag on their way
+into the SRAM and the forwarding registers and again on their way out, which
+recodes what storage holds one to one and changes nothing else, so the gate
+behaves as the mutant does and all its registers and SRAM words match the
+RTL's. All 2,863 partitions are proved in about three minutes, and leaving
+out the recoding of the forwarding register makes the proof fail.
+
+Sign-off still counts both proved survivors, because its own proof, with
+the SRAMs cut out, does not decide them. ``make proofs`` runs in CI, and an
+undecided or failed partition fails it. In commit 761966f it printed:
+
+::
+
+    proof parser_room: PASS, 78 partitions
+    proof hash_tag: PASS, 2863 partitions
+
+At the top every mutant is drawn in one place, here in one of the engine's
+four slices, and the standalone slice does not carry it. Six survive there,
+26 of 30 and 18 of 20 against bars of 26 and 14, the same in the first run
+on the new RTL and in the last:
+
+- the fill push with ``write_now & ~waiting`` stuck high, in ``u_slice3``.
+  The engine sends a page only to a slice with a free page buffer, so no
+  engine run fills a slice's fill skid buffer. The slice level catches it
+  with the ``slice`` run.
+- the packer hands a row to the frame port one byte later (``used > 17``,
+  in ``u_slice3``). Frames are the same, only later, and the specification
+  gives no cycle-exact latency.
+- ``fill_claim_buffer`` compared as always equal in ``u_slice3``'s page
+  control, so a claim also marks the other page buffer as filling. Pages
+  alternate between the buffers, and by the time a buffer is claimed the
+  other one is compressing, held or free, whose next steps do not read
+  that state.
+- ``out_base[1]`` stuck low in ``u_slice1``'s finder. With four lanes every
+  group base is a multiple of four, so that bit is low in every valid group.
+- the bucket valid rows' reset lost in ``u_slice1``. Every page start clears
+  them before any lookup.
+- the formatter's output register loaded at every advance in ``u_slice1``
+  (``ev_valid`` stuck high in ``take``). The packer reads that register only
+  beside its valid bit.
+
+The last three change nothing at the pins, but none has a proof yet.
+
+
+============================== ============== =============== ==========
+run                            all (of 30)    control (of 20) verdict
+============================== ============== =============== ==========
+slice, before (726ea65)        27             20              PASS
+top, before (726ea65)          28             19              PASS
+slice, port registers (b931788) 27            20              PASS
+top, port registers (b931788)  26             18              PASS
+slice, 761966f                 28             20              PASS
+top, 761966f                   26             18              PASS
+============================== ============== =============== ==========
+
+The rows of commit b931788 are the first runs on the new RTL, with the slice
+run and the made pages but before the SRAM model was corrected. Both
+survivors left at the slice in commit 761966f are proved equivalent.
+
 Coverage
 --------
 
-Lines 99.8% (1,244 of 1,246) and branches 99.2% (505 of 509) at the top,
-against 90%, in the clean-checkout run. Not reached: the fill skid buffer
-(its read, two lines and two branches, since the top sends a page only to a
-slice with a free buffer, so fill beats never wait), the finder's boot step
-that waits for the packer (the packer is always ready then), and the
-assertion enable's branch for a reset that ends before four edges (every
-reset in the testbench is longer).
+=========================== ======================= =======================
+run                         lines                   branches
+=========================== ======================= =======================
+top, before (726ea65)       99.8% (1,244 of 1,246)  99.2% (505 of 509)
+top, 761966f                100% (1,235 of 1,235)   99.8% (514 of 515)
+slice, 761966f              100% (829 of 829)       99.7% (324 of 325)
+=========================== ======================= =======================
+
+The bar is 90% at both levels. Before, the fill skid buffer (two lines and
+two branches) and the assertion enable's branch for a reset that ends
+before four edges were not reached, because the engine sends a page only to
+a slice with a free buffer and every reset in the testbench was longer. The
+``slice`` run reaches both. The one branch left at both levels is the
+finder's boot step that waits for the packer
+(``pce_finder_control.sv`` line 74), because the packer is always ready
+then.
