@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/simulator.mk
 include tb/bench.mk
 include formal/model.mk
+include formal/proofs.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
@@ -21,6 +22,7 @@ help:
 	@echo "                through global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      every testbench run on the RTL"
 	@echo "make model      protocol models of the generation check (outside CI)"
+	@echo "make proofs     equivalence proofs of the mutants that no bench run can show"
 	@echo "make views      hand-off views of both levels into build/views, from the layouts that"
 	@echo "                make signoff left: GDS, LEF, Liberty, netlists, SPEF and SDC, checked"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
