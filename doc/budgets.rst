@@ -31,9 +31,10 @@ ports                           dir   clock    outside inside  why
 ``fill_ready``, ``frm_*``       out   clk      450     520     the same path in the other direction
 ``rst_n``                       in    clk      400     570     the top's reset register is alike; inside, a tree
                                                                to some 1,000 registers and one gate
-``ring_in_*``, ``ring_rst_n``   in    ring_clk 3000    1970    the ring runs node to node with no register in
-                                                               the top: 1970 ps in each node leaves 1030 ps of
-                                                               wire between two nodes
+``ring_in_*``, ``ring_rst_n``   in    ring_clk 3000    1970    each slice's ring pins meet a top port register,
+                                                               so a path runs from that register to the node;
+                                                               the shares were set when nodes met directly and
+                                                               are kept
 ``ring_out_*``                  out   ring_clk 3000    1970    as above
 ``scan_in[7:0]``                in    clk      400     570     shift data only; held to the engine's budget
 ``scan_in[8]``                  in    ring_clk 3000    1970    as the ring

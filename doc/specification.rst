@@ -233,10 +233,11 @@ branch of two hops. The first hop runs on M6 to a middle buffer in the
 channel between the top region's edge and the staging SRAMs. The second runs
 on M6 over a slice, with one jog of a lane pitch on M7, to an end buffer.
 Four branches end 4 um from a slice's ``clk`` pin, which is that slice's
-tap. The fifth ends in the top region's east channel, where a tap buffer and
-a few pad buffers drive the top's own tree. The pad buffers bring the top's
-registers level with the slices' registers, which sit a slice's insertion
-delay behind their taps.
+tap. The fifth ends in the top region's east channel, where a tap buffer
+drives the top's own tree. That tree, with the subtrees behind the clock
+gates, takes about 390 ps at SS, against 261 ps inside a slice, so each slice
+tap gets the same chain of four pad buffers between its end buffer and its
+``clk`` pin. The pads bring the slices' registers level with the top's.
 
 The far slices' second hops (``u_slice0``, ``u_slice3``) run straight across
 the near slice. The near slices' and the top's second hops turn back over
@@ -263,22 +264,24 @@ second hop   -                 jog from the first hop  148.6 um on M6, 0.4 um
                                to B (slices) or E      on M7
                                (top)
 ends         5 x BUFx12f       B or E                  -
-slice taps   -                 -                       4 to 6 um, M2 to M5
+slice taps   4 x BUFx4 pads    -                       4 to 6 um, M2 to M5
+             each
 top branch   tap buffer        E                       the top's own tree
-             BUFx12f, three
-             pad buffers
-             BUFx4
+             BUFx12f
 ============ ================= ======================= =========================
 
 Cell names are ASAP7's, with the ``_ASAP7_75t_L`` suffix left out. The tap
-arrival check (``make tap-arrival``) times the four ``clk`` pins and the tap
-buffer's input on the final layout at SS and FF.
+arrival check (``make tap-arrival``) times the input of each slice's first
+pad and the tap buffer's input on the final layout at SS and FF, and reports
+the four ``clk`` pins beside them.
 
-.. figure:: htree.png
+.. figure:: images/htree.png
    :width: 100%
 
-   The H-tree over the engine's final layout of commit 49338de, drawn by
-   ``scripts/htree_figure.py``.
+   The H-tree's routed wires over the engine's floorplan (M6 blue, M7 red),
+   drawn from the final layout by ``scripts/htree_figure.py`` (``make
+   readme-images``). The five lanes lie within 2 um, so they merge at this
+   scale.
 
 Slice
 -----
