@@ -24,6 +24,15 @@ EDITS = {
             ("    out_base <= stage_base[7];", "    out_base <= stage_base[7] & ~13'd2;"),
         ],
     )],
+    # the formatter's take with ev_valid held high, so that its output and run registers
+    # load at every advance, in a copy of its own name
+    "formatter_take": [(
+        "rtl/pce_token_formatter.sv",
+        [
+            ("module pce_token_formatter\n", "module pce_token_formatter_take\n"),
+            ("  assign take = advance & ev_valid;", "  assign take = advance;"),
+        ],
+    )],
     # Bank 3's tag register read inverted in bit 3 (tag3[15]), and bank 3's bucket
     # words XORed with that bit of each slot's tag on their way into the SRAM and the
     # forwarding registers and again on their way out. The XOR on both sides is a
