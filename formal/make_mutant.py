@@ -33,6 +33,24 @@ EDITS = {
             ("  assign take = advance & ev_valid;", "  assign take = advance;"),
         ],
     )],
+    # The reset of bank 2's bucket valid row 1 lost, in copies of the valid bits and of
+    # the hash banks under names of their own
+    "bucket_reset": [
+        (
+            "rtl/pce_bucket_valid.sv",
+            [
+                ("module pce_bucket_valid (", "module pce_bucket_valid_reset ("),
+                ("        if (!rst_n || clear)", "        if ((!rst_n && !(b == 2 && r == 1)) || clear)"),
+            ],
+        ),
+        (
+            "rtl/pce_hash_banks.sv",
+            [
+                ("module pce_hash_banks\n", "module pce_hash_banks_reset\n"),
+                ("  pce_bucket_valid u_valid (", "  pce_bucket_valid_reset u_valid ("),
+            ],
+        ),
+    ],
     # Bank 3's tag register read inverted in bit 3 (tag3[15]), and bank 3's bucket
     # words XORed with that bit of each slot's tag on their way into the SRAM and the
     # forwarding registers and again on their way out. The XOR on both sides is a

@@ -5,7 +5,7 @@
 
 PROOF_DIR := $(BUILD)/formal
 EQY_PROOFS := parser_room hash_tag
-SBY_PROOFS := finder_base formatter_take
+SBY_PROOFS := finder_base formatter_take bucket_reset
 PROOFS := $(EQY_PROOFS) $(SBY_PROOFS)
 
 .PHONY: proofs
@@ -14,6 +14,7 @@ $(PROOF_DIR)/parser_room.sv: rtl/pce_parser.sv formal/make_mutant.py
 $(PROOF_DIR)/hash_tag.sv: rtl/pce_hash_banks.sv formal/make_mutant.py
 $(PROOF_DIR)/finder_base.sv: rtl/pce_finder_control.sv formal/make_mutant.py
 $(PROOF_DIR)/formatter_take.sv: rtl/pce_token_formatter.sv formal/make_mutant.py
+$(PROOF_DIR)/bucket_reset.sv: rtl/pce_bucket_valid.sv rtl/pce_hash_banks.sv formal/make_mutant.py
 
 $(foreach proof,$(PROOFS),$(PROOF_DIR)/$(proof).sv):
 	python3 formal/make_mutant.py $(basename $(notdir $@)) $@
