@@ -268,23 +268,139 @@ on the new RTL and in the last:
   (``ev_valid`` stuck high in ``take``). The packer reads that register only
   beside its valid bit.
 
-The last three change nothing at the pins, but none has a proof yet.
+The last three change nothing at the pins and are now proved (below).
 
 
-============================== ============== =============== ==========
-run                            all (of 30)    control (of 20) verdict
-============================== ============== =============== ==========
-slice, before (726ea65)        27             20              PASS
-top, before (726ea65)          28             19              PASS
-slice, port registers (b931788) 27            20              PASS
-top, port registers (b931788)  26             18              PASS
-slice, 761966f                 28             20              PASS
-top, 761966f                   26             18              PASS
-============================== ============== =============== ==========
+=============================== ============== =============== ==========
+run                             all (of 30)    control (of 20) verdict
+=============================== ============== =============== ==========
+slice, before (726ea65)         27             20              PASS
+top, before (726ea65)           28             19              PASS
+slice, port registers (b931788) 27             20              PASS
+top, port registers (b931788)   26             18              PASS
+slice, 761966f                  28             20              PASS
+top, 761966f                    26             18              PASS
+=============================== ============== =============== ==========
 
 The rows of commit b931788 are the first runs on the new RTL, with the slice
 run and the made pages but before the SRAM model was corrected. Both
 survivors left at the slice in commit 761966f are proved equivalent.
+
+Proofs of the top's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sign-off run of the top's mutants alone on commit 2c3bda3, whose RTL and
+testbench are those of commit 761966f, drew the same mutants and left the
+same six survivors:
+
+::
+
+    survivor 7 (all): rtl/pce_byte_packer.sv:119: bit 0 of a constant inverted in 'used > 7'd16' (u_slice3)
+    survivor 15 (all): rtl/pce_finder_control.sv:123: u_slice1.u_finder.u_control.out_base[1] stuck at 0
+    survivor 16 (all): rtl/pce_fill_control.sv:59: 'write_now & ~waiting' stuck at 1 (u_slice3.u_fill.push)
+    survivor 27 (all): rtl/pce_bucket_valid.sv:29: '!rst_n' stuck at 0 (u_slice1, g_bank[2].g_row[1].row)
+    survivor 100 (control): rtl/pce_page_control.sv:132: 'fill_claim_buffer == 1'(b)' stuck at 1 (u_slice3)
+    survivor 109 (control): rtl/pce_token_formatter.sv:141: ev_valid stuck at 1 in 'advance & ev_valid' (u_slice1)
+
+We looked for an engine stimulus for each before writing a proof. None of
+them shows at the engine's pins, so the three in ``u_slice1`` now have
+proofs in ``make proofs`` and the three in ``u_slice3`` stay as listed
+misses.
+
+==== ========================================== ===================================
+no.  cause                                      outcome
+==== ========================================== ===================================
+15   every group base is a multiple of four     proved, ``formal/finder_base.sby``
+27   every page start clears the row before     proved, ``formal/bucket_reset.sby``
+     any lookup
+109  an event without ``ev_valid`` carries no   proved, ``formal/formatter_take.sby``
+     literal, match or end
+16   the fill skid buffer is never used in      listed miss
+     the engine
+100  a third page never reaches a slice         listed miss
+7    frames are the same, only later            listed miss
+==== ========================================== ===================================
+
+These three proofs are miters rather than partition proofs, because each
+mutant leaves registers that differ from the RTL's in states that nothing
+reads. Each miter holds the RTL's module and a copy with the mutant's change,
+written by ``formal/make_mutant.py`` under a name of its own, on the same
+inputs, from a start of zeros as in sign-off's own proof, and the engine must
+prove every assertion.
+
+- ``finder_base`` compares the finder's page control with the copy whose
+  ``out_base[1]`` is held low, on free inputs. PDR finds the invariant
+  (``next_base`` and every stage base are multiples of four) in a few seconds.
+  Holding ``out_base[2]`` low instead fails in 27 steps.
+- ``bucket_reset`` drives both copies of the hash banks from one finder
+  control on free inputs. The register files are cut out, both copies get
+  the same free read word, and every register file pin must match, so a real
+  register file would give both the same word. Its lemmas say that the rows
+  differ only while the control is idle with no valid stage, and that a
+  bucket valid bit or forwarded word read in that time reaches only
+  registers that no valid group reads. k-induction proves them at depth 4 in
+  about 45 s. With the row's clear taken away as well, the first lemma fails
+  in the base case.
+- ``formatter_take`` feeds one parser's events into both copies of the
+  formatter, each followed by its own byte packer, and the parser advances
+  on the packer's enable as in the slice. The packers' results must match.
+  Its lemmas: an event without ``ev_valid`` has no literal, match or end,
+  so the extra loads write an empty string, which the packer reads only
+  beside its valid bit, and move no run byte that is read. k-induction
+  proves them at depth 6 in about 2 minutes.
+
+Sign-off still counts these three, because its own proof does not decide
+them. The three in ``u_slice3`` are not equivalent at the slice's pins, only
+at the engine's:
+
+- Survivor 16 takes away the push into the fill skid buffer. The slice
+  pushes only a word that arrives while its fill buffer is taken, that is,
+  a page sent to a slice that holds two. The dispatcher counts a slice's
+  pages against the frames whose last beat reached the staging, and the
+  slice frees the buffer in the cycle after it loads that beat into its
+  frame port register, before the beat has left the slice. The next page's
+  first word then still has the dispatch, the fetch and the fill path
+  ahead of it. Host and link stalls only delay both sides. The ``slice``
+  run, which drives the slice's pins directly, fills the skid buffer to
+  four.
+- Survivor 100 marks both page buffers as filling on a claim. The other
+  buffer is then compressing or held, and the mutant would only matter if a
+  fill then wrote into it, which again needs a third page in the slice. A
+  claim meets the other buffer full only in the cycle of its full flag or
+  of its launch, and both come later in the same process and win.
+- Survivor 7 hands a packer row to the frame port once 18 bytes are in the
+  ring instead of 17. The last row of a page is flagged and the write
+  pointer jumps to the next row, so nothing waits for good. Frames and
+  tokens are the same, and only some beats, and behind a stalled link the
+  compressor's enable, come later. The specification gives the page time
+  as about 20 cycles over one cycle a group and fixes no latency at the
+  frame port, so we wrote no test for it.
+
+================================ ============== =============== ==========
+run                              all (of 30)    control (of 20) verdict
+================================ ============== =============== ==========
+top, 761966f                     26             18              PASS
+top, mutants alone (2c3bda3)     26             18              PASS
+top, with the proofs (fc35a90)   26             18              PASS
+slice, with the proofs (fc35a90) 28             20              PASS
+================================ ============== =============== ==========
+
+These are sign-off's own counts, which leave out ``make proofs``. With its
+proofs the top has 28 of 30 and 19 of 20 caught or proved, and the slice 30
+of 30 and 20 of 20, whose two survivors (``tag3[15]`` and
+``page_room[14]``) are those proved before. For commit fc35a90
+``make proofs`` printed:
+
+::
+
+    proof parser_room: PASS, 78 partitions
+    proof hash_tag: PASS, 2863 partitions
+    proof finder_base: PASS, 4 s
+    proof formatter_take: PASS, 129 s
+    proof bucket_reset: PASS, 39 s
+
+The testbench is unchanged. ``make bench`` passed all twelve runs in 28.2 s
+together on the same commit.
 
 Coverage
 --------
@@ -295,6 +411,8 @@ run                         lines                   branches
 top, before (726ea65)       99.8% (1,244 of 1,246)  99.2% (505 of 509)
 top, 761966f                100% (1,235 of 1,235)   99.8% (514 of 515)
 slice, 761966f              100% (829 of 829)       99.7% (324 of 325)
+top, fc35a90                100% (1,235 of 1,235)   99.8% (514 of 515)
+slice, fc35a90              100% (829 of 829)       99.7% (324 of 325)
 =========================== ======================= =======================
 
 The bar is 90% at both levels. Before, the fill skid buffer (two lines and
