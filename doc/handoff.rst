@@ -1,7 +1,7 @@
 Rysy-PCE hand-off views
 =======================
 
-.. |final| replace:: final run, commit (to be set from the final run)
+.. |final| replace:: clean run of commit 2c3bda3
 
 The engine is handed over at two levels. The slice (``pce_slice``) is
 hardened once and placed four times, and the engine (``pce_top``) holds the
@@ -29,8 +29,7 @@ Views
 ``make views-slice`` make one level's without the checks. Files lie under
 ``build/``, and a name with ``{slow,typical,fast}`` or ``{func,shift}`` stands
 for one file of each corner or mode. The corners are the kit's SS, TT and FF.
-The handed-over set is the one made from the final clean-checkout run, whose
-commit goes into the run column once that run is made.
+The handed-over set is the one made from the final clean-checkout run.
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +117,11 @@ commit goes into the run column once that run is made.
      - ``make views``; |final|
      - matching each received file against its size and digest
 
-The figures on this page and the integration notes come from a development
-build: ``make views`` at commit af753fe on the layouts and sign-off outputs
-of the final clean-checkout run of commit 726ea65. That run's RTL has no
-port registers at the slice pins, so every view and figure will be made
-again from the final run.
+The handed-over set was made by ``make views`` at commit 97a34df, in the
+clone of the final clean-checkout run of commit 2c3bda3, on that run's
+layouts and sign-off outputs. The commits between the two change documents,
+proofs and ``signoff/pending`` alone, so no layout stage ran again. Every
+view passed the checks below (``runs/release.rst`` lists the manifest).
 
 The engine's pin order along each edge and its scan chains are in the
 integration notes, as tables that ``make integration-tables`` writes from

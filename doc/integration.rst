@@ -1,18 +1,16 @@
 Rysy-PCE integration notes
 ==========================
 
-The engine is a strip of 777.9 x 127.4 um between the host DMA block on its
+The engine is a strip of 762.4 x 125.0 um between the host DMA block on its
 north edge and the link transmit pipeline on its south edge, with the
 register ring entering at the west end and leaving at the east end. This
 note lists what the neighbours and the chip's clock, reset, scan and power
 plans must provide. The ports themselves are specified in the interface
 document, and the views that carry them in the hand-off document.
 
-The figures here come from the final clean-checkout run of commit 726ea65
-(``make signoff SIGNOFF_FLAGS=--record``). That run's RTL has no port
-registers at the slice pins, so its clock, scan and power figures will be
-replaced by those of the final run. The pin order and the protocol are not
-expected to change.
+The figures here come from the final clean-checkout run of commit 2c3bda3
+(``make signoff SIGNOFF_FLAGS=--record``), and the pin and scan tables from
+``make integration-tables`` on that run's final layout.
 
 Neighbours
 ----------
@@ -63,22 +61,23 @@ Clocks
 
 ``clk`` enters at the north edge at the centre of the strip. Inside the
 engine, a scripted H-tree on M6 and M7 carries it from a root buffer at the
-centre to one tap per slice (the slice's ``clk`` pin) and a fifth branch to
-the top's own tree. The chip's clock tree sees one sink at the engine's
+centre to one tap per slice, where four pad buffers lead to the slice's
+``clk`` pin, and a fifth branch to the top's own tree. The chip's clock tree sees one sink at the engine's
 ``clk`` pin, and should balance it with the insertion delay below. The
 engine's Liberty models hold the same latency in their arcs.
 
 =============================== ================== ==================
 clock arrival from ``clk`` pin  SS (ps)            FF (ps)
 =============================== ================== ==================
-slice taps (H-tree)             164.0 to 183.9     102.5 to 118.8
-registers, both levels          398.6 to 469.7     239.5 to 289.1
-SRAM clock pins                 422.5 to 485.4     251.5 to 290.8
-skew over both levels           71.1               49.6
+H-tree taps                     147.1 to 154.1     90.8 to 96.1
+slice ``clk`` pins              251.9 to 258.7     151.9 to 157.1
+registers, both levels          459.6 to 513.3     276.7 to 342.7
+SRAM clock pins                 485.4 to 533.0     287.1 to 311.4
+skew over both levels           53.7               66.0
 =============================== ================== ==================
 
 The figures are from flat timing and the tap arrival report of the run named
-above. The middle of the register range (434 ps at SS, 264 ps at FF) is the
+above. The middle of the register range (486 ps at SS, 310 ps at FF) is the
 insertion delay to give the chip's tree for the engine's ``clk`` pin.
 
 ``ring_clk`` enters at the west edge and is asynchronous to ``clk``.
@@ -115,9 +114,7 @@ through ``u_slice0``, ``u_slice1``, the top's own segment, ``u_slice2`` and
 clock. Scan inputs are sampled and scan outputs change on the rising edge of
 the chain's clock. ``scan_en`` is held low in ``func``.
 
-The table was generated from the run named above. The port modules and the
-staging's fifth skid place add 1,164 registers to the top at synthesis, so
-the top's segments of the final run will be longer.
+The table was generated from the run named above.
 
 .. include:: generated/integration_scan.rst
 
@@ -126,8 +123,8 @@ Power
 
 One supply, ``VDD`` and ``VSS`` at 0.70 V (TT). Sign-off's power of the
 engine on the testbench's workload, the four slices included, was 340.9 mW,
-so each rail carries about 487 mA on average. Each slice takes 76.2 mW
-(109 mA) of it, and the top's own logic and SRAMs the other 36.2 mW.
+so each rail carries about 487 mA on average. Each slice takes 75.9 mW
+(108 mA) of it, and the top's own logic and SRAMs the other 37.4 mW.
 
 The static IR drop of 3% per rail is shared as 2% for the top's grid and 1%
 inside each slice, since the two add. The top's grid uses M8 and M9 and is
@@ -144,12 +141,11 @@ run of the top is fed there.
 =============================== ========== ========== ==========
 drop                            VDD        VSS        limit
 =============================== ========== ========== ==========
-slice, fed by the top's stacks  0.46%      0.25%      1%
-top, fed at the assumed bumps   1.56%      1.26%      2%
+slice, fed by the top's stacks  0.42%      0.28%      1%
+top, fed at the assumed bumps   1.57%      1.27%      2%
 =============================== ========== ========== ==========
 
-These figures are from the development run of the 6 um M8 mesh
-(``runs/backend.rst``, fourth pass). The chip's bumps must be at least as
+These figures are sign-off's drop runs of the run named above. The chip's bumps must be at least as
 dense as the assumed map.
 
 =================== ======= ============================
