@@ -51,18 +51,36 @@ Measured
 
 Flat timing of the final layouts (``make flat-timing``, on sign-off's
 netlists and SPEF of both levels) measures each share from the slice's mean
-clock arrival. ``u_slice1`` and ``u_slice2``, whose pins face the top region,
-keep within every budget, with at most 432 ps outside. ``u_slice0`` and
-``u_slice3`` do not. Into the slice, the top's share reads 594 to 619 ps,
-because the wires cross the neighbouring slice, where no repeater can stand,
-and the layout drives them through chains of small buffers in the top region
-and the channel. Out of the slice it reads 580 to 617 ps, because
-``frm_valid`` also passes through the staging's ready logic before the top's
-register, which the estimate above did not count. The inside shares stay
-between 164 and 231 ps against 520, so each path still meets timing, with
-+43.8 ps of setup slack flat, but a slice that used its whole inside budget
-would not meet timing at the far positions. The miss is listed in
-``signoff/pending``.
+clock arrival. In the clean-checkout run of commit 2c3bda3 every position
+keeps within every budget at SS:
+
+========== ======================= ===== ========= ======== ======== ========
+slice      ports                   dir   outside   budget   inside   budget
+========== ======================= ===== ========= ======== ======== ========
+u_slice0   fill, ``frm_ready``     in    317.2     450      211.1    520
+u_slice0   ``fill_ready``, frame   out   341.1     450      176.1    520
+u_slice0   ``rst_n``               in    335.3     400      108.3    570
+u_slice1   fill, ``frm_ready``     in    209.8     450      226.1    520
+u_slice1   ``fill_ready``, frame   out   281.5     450      176.3    520
+u_slice1   ``rst_n``               in    212.9     400      114.5    570
+u_slice2   fill, ``frm_ready``     in    196.2     450      224.9    520
+u_slice2   ``fill_ready``, frame   out   258.8     450      177.5    520
+u_slice2   ``rst_n``               in    260.7     400      118.3    570
+u_slice3   fill, ``frm_ready``     in    314.1     450      212.4    520
+u_slice3   ``fill_ready``, frame   out   352.9     450      178.5    520
+u_slice3   ``rst_n``               in    353.5     400      115.5    570
+========== ======================= ===== ========= ======== ======== ========
+
+The ring ports read at most 684 ps outside and 522 ps inside against 3,000
+and 1,970. The far slices, ``u_slice0`` and ``u_slice3``, take about 100 ps
+more outside than the near ones, which is the crossing of the near slice: a
+strong driver beside the port register at the top region's edge, about
+150 um of M6 over the near slice, and a receiver in the channel beside the
+far slice's pins (``runs/port_layout.rst``). Before that layout, and before
+every slice pin met a port register, the far slices read 594 to 619 ps in
+and 580 to 617 ps out, through chains of small buffers and, on the way out,
+the staging's ready logic. The derivation above holds, so the slice is
+signed off against the same split.
 
 Shift mode
 ----------
