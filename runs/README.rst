@@ -22,8 +22,8 @@ top final 4                    GDS, whole sign-off FAIL +105.0    0     +9.0    
 top final 5                    GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 top trial (input max delay)    GDS (flow only)          +90.4     0     +9.0 / +4.3    0        0      5,099     ``backend.rst``
 top 6 um M8 trial (84ffd94)    GDS, PASS; taps FAIL     +79.3     0     +8.8           0        0      4,910     ``backend.rst``
-final clean run, slice         GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
-final clean run, top           GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
+clean run 726ea65, slice       GDS, sign-off PASS       +48.4     0     +11.1          0        0      4,745     ``backend.rst``
+clean run 726ea65, top         GDS, sign-off PASS       +54.6     0     +10.5          0        0      4,851     ``backend.rst``
 slice reset policy (e409961)   GDS (flow only)          +33.0     0     +34.4 / +16.1  0        0      4,270     ``reset_policy.rst``
 top 8 um, merged RTL (5848da6) GDS, power and drop      +4.9      0     +25.1 / +10.4  0        20     6,180     ``backend.rst``
 top 6 um, stacks everywhere    GDS (flow only)          -3.3      -3.3  +22.4 / +8.1   -        56     6,082     ``backend.rst``
@@ -33,10 +33,15 @@ bench and mutants              RTL                      -         -     -       
 slice port boundary (5678a70)  synthesis, RTL           -         -     -              -        -      9,750     ``port_boundary.rst``
 own checks, clean run rebuilt  final (flow), own checks +51.8     0     +26.4 / +11.0  0        0      4,851     ``own_checks.rst``
 top with port boundary         final (flow), own checks +36.3     0     +10.9 / +3.3   0        0      6,202     ``own_checks.rst``
+top fences, chains (194cbdd)   GDS, flat timing         +38.0     0     +29.5 / +10.4  0        0      5,682     ``port_layout.rst``
+top slice-tap pads (ce8dddb)   GDS, flat timing         +70.5     0     +32.8 / +10.5  0        0      5,495     ``port_layout.rst``
+top far ports (ecb9ae0)        GDS, flat timing         +72.2     0     +27.4 / +11.9  0        0      5,427     ``port_layout.rst``
+final clean run, slice         GDS, sign-off PASS       +54.2     0     +8.3           0        0      4,155     ``closure.rst``
+final clean run, top           GDS, sign-off PASS       +43.0     0     +5.7           0        0      5,526     ``closure.rst``
+release run (97a34df)          sign-off --release       -         -     -              -        -      -         ``release.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for both
-levels in the final clean-checkout run of commit 726ea65, whose layout
-figures equal those of the first one (abfe063). Slack of the sign-off rows
+levels in the final clean-checkout run of commit 2c3bda3 (``closure.rst``). Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.
