@@ -142,3 +142,43 @@ Not run
   does not name the two swapped flops.
 * ``make model-check`` and the unit benches are tests of the model and the
   RTL rather than checks of the layouts, and were left out.
+
+On the final layouts
+--------------------
+
+``make checks-selftest`` ran again on the layouts, netlists and SPEF of the
+clean-checkout run of commit 2c3bda3 (at commit 2802f4f in the same clone,
+eight threads, 5 minutes). Two cases missed there, both through their bad
+inputs rather than their checks. The tap case scaled the net from a slice's
+last pad to its ``clk`` pin, which the tap check no longer times since the
+taps moved to the first pad's input; it now scales the second hop of that
+slice's branch. The skew case scaled ``clknet_leaf_0_clk``, which in the
+new slice layout carries 0.4 fF, so ten times its wire moved nothing; it
+now scales the leaf net of most capacitance (``bad_inputs.py scale-spef
+--largest``). Run again for those two cases on the same layouts:
+
+.. code-block:: text
+
+   caught  utilization      slice_utilization_pct 45.77 53+-2 FAIL
+   caught  channels         slice_channel_um 20.00 <=12 FAIL
+   caught  slvt             top_slvt_pct 53.17 <=28 FAIL
+   caught  hold             slice_hold_buffer_area_pct 18.76 <10 FAIL
+   MISSED  taps             exit 0, no line matching "^tap_spread_slow .* FAIL"
+   MISSED  skew             exit 0, no line matching "^clock_skew_func_slow_ps .* FAIL"
+   caught  insertion        insertion_delay_func_slow_ps 1034.6 <=595.0 FAIL
+   caught  ports            u_slice1   fill_valid,fill_data,frm_ready in      1792.0       450     936.8       520 FAIL
+   caught  bumps            no feed point under the VDD bump at (62.5, 20.8)
+   caught  scan             SCAN FAIL chain 5: does not shift, scan_out held at 00000000000000000000000000000000
+   caught  xcheck           ERROR: tb/xcheck/pce_xcheck_slice_tb.sv:62: XCHECK FAIL frm_valid is 000x in cycle 0 after reset
+   caught  boundary         FAIL u_slice1/frm_ready[0]: driven by nothing
+   caught  floorplan        FAIL: hash bank u_finder.u_hash_banks.g_bank\[3\].u_bank.u_macro is not in the west half of the middle band
+   caught  gates            gate unmatched_constraints 1
+   caught  equiv            equivalence: pce_slice not proved equal (exit 1)
+   13 caught, 2 missed: taps skew
+
+   $ SELFTEST_CASES="taps skew" make checks-selftest CHECK_THREADS=8
+   caught  taps             tap_spread_slow 14578.2 20.0 FAIL
+   caught  skew             clock_skew_func_slow_ps 435.5 <=100.0 FAIL
+   2 caught, 0 missed
+
+Every check passed its good input in that run (``closure.rst``).

@@ -129,9 +129,27 @@ def nets_at_pins(netlist, instance, prefixes):
     return nets
 
 
+def largest_net(path, pattern):
+    names = {}
+    best = None
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if len(words) == 2 and words[0].startswith("*") and re.fullmatch(pattern, words[1]):
+                names[words[0]] = words[1]
+            elif words[:1] == ["*D_NET"] and words[1] in names:
+                if best is None or float(words[2]) > best[0]:
+                    best = (float(words[2]), names[words[1]])
+    if best is None:
+        sys.exit(f"bad_inputs: no net matches {pattern} in {path}")
+    return best[1]
+
+
 def scale_spef(args):
     names = {}
     wanted = set(args.nets or [])
+    if args.largest:
+        wanted.add(largest_net(args.source, args.largest))
     if args.pins:
         wanted |= nets_at_pins(args.netlist, args.pins[0], args.pins[1:])
     if not wanted:
@@ -162,7 +180,7 @@ def scale_spef(args):
     missing = wanted - scaled
     if missing:
         sys.exit(f"bad_inputs: no parasitics for {', '.join(sorted(missing))} in {args.source}")
-    print(f"{len(scaled)} nets with {factor}x their wire resistance and capacitance")
+    print(f"{len(scaled)} nets with {factor}x their wire resistance and capacitance: {', '.join(sorted(scaled)[:3])}")
 
 
 # netlist wiring
@@ -257,6 +275,7 @@ def main():
 
     command = commands.add_parser("scale-spef", help="nets' resistance and capacitance multiplied")
     command.add_argument("--nets", nargs="+")
+    command.add_argument("--largest", metavar="PATTERN", help="the net of most capacitance whose name matches")
     command.add_argument("--netlist", help="for --pins")
     command.add_argument("--pins", nargs="+", metavar="INSTANCE PREFIX", help="nets at an instance's pins")
     command.add_argument("--factor", type=float, required=True)

@@ -71,8 +71,8 @@ if want hold && bad hold hold --count 8000 "$SLICE_FINAL_DEF" "$out/hold/slice.d
     checks check-targets SLICE_FINAL_DEF="$out/hold/slice.def" CHECKS_DIR="$out/hold"
 fi
 
-# clock taps: the H-tree's last wire to one slice's clk pin
-if want taps && bad taps scale-spef --nets htree_u_slice2_tap --factor 40 "$TOP_PARASITICS/SS.spef" "$out/taps/SS.spef"; then
+# clock taps: the H-tree's second hop to one slice's tap
+if want taps && bad taps scale-spef --nets htree_u_slice2_middle --factor 40 "$TOP_PARASITICS/SS.spef" "$out/taps/SS.spef"; then
   mkdir -p "$out/taps/top"
   mv "$out/taps/SS.spef" "$out/taps/top/SS.spef"
   expect_fail taps '^tap_spread_slow .* FAIL' \
@@ -90,8 +90,8 @@ flat() {
     TOP_PARASITICS="$out/$name/top" SLICE_PARASITICS="$out/$name/slice" CHECKS_DIR="$out/$name"
 }
 
-# skew: one leaf of the slice's tree, in all four slices
-if want skew && bad skew scale-spef --nets clknet_leaf_0_clk --factor 10 "$SLICE_PARASITICS/SS.spef" "$out/skew/SS.spef"; then
+# skew: the most loaded leaf of the slice's tree, in all four slices
+if want skew && bad skew scale-spef --largest 'clknet_leaf_[0-9]+_clk' --factor 10 "$SLICE_PARASITICS/SS.spef" "$out/skew/SS.spef"; then
   flat skew slice '^clock_skew_func_slow_ps .* FAIL'
 fi
 
