@@ -18,8 +18,9 @@ release run                  ``make release`` at commit 97a34df in the same clon
                              matching ``runs/signoff.csv`` at both levels
 views                        ``make views`` at commit 97a34df on the clean run's
                              outputs, every read-back and cross-check passed
-CI                           ``.ci/run`` on a fresh clone of commit 9bbeed5 with an
-                             empty ``HOME``: 12 passed, 0 failed, 18.6 minutes
+CI                           ``.ci/run`` on fresh clones with an empty ``HOME``: 12
+                             passed, 0 failed at commit 9bbeed5 (18.6 minutes, beside
+                             the release run) and at fbb44a4 (17.9 minutes)
 ============================ ==========================================================
 
 The commits after 2c3bda3 change documents, ``runs/``, ``signoff/pending``
