@@ -61,20 +61,26 @@ proc sources_behind {net depth {plain 1}} {
   return {}
 }
 
-# Order flops along bands of the core, alternately east to west and back,
-# so that each chain starts and ends near the east edge.
-proc serpentine {flops bands} {
+# Items at points {x y name item} in order along bands of the core,
+# alternately east to west and back, ties broken by name
+proc band_order {points bands} {
   set core [[ord::get_db_block] getCoreArea]
   set bottom [$core yMin]
   set band_height [expr {double([$core dy]) / $bands}]
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  foreach point $points {
+    lassign $point x y name item
     set band [expr {min($bands - 1, int(($y - $bottom) / $band_height))}]
     set key [expr {$band % 2 ? $x : -$x}]
-    lappend keyed [list $band $key [$inst getName] $inst]
+    lappend keyed [list $band $key $name $item]
   }
   lmap entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+# Order flops along the bands, so that each chain starts and ends near the
+# east edge.
+proc serpentine {flops bands} {
+  band_order [lmap inst $flops { list {*}[$inst getLocation] [$inst getName] $inst }] $bands
 }
 
 # The same order, with the flops behind one clock gate kept together. Each
@@ -83,16 +89,13 @@ proc serpentine {flops bands} {
 # a hold buffer at nearly every hop. Groups go in the order of their middle
 # point, flops within a group by location; ungated flops stand alone.
 proc gated_serpentine {flops bands} {
-  set core [[ord::get_db_block] getCoreArea]
-  set bottom [$core yMin]
-  set band_height [expr {double([$core dy]) / $bands}]
   set groups {}
   foreach inst $flops {
     set gate [dict get $::chain_gate [$inst getName]]
     if {$gate eq "none"} { set gate [$inst getName] }
     dict lappend groups $gate $inst
   }
-  set keyed {}
+  set points {}
   dict for {gate members} $groups {
     set sum_x 0.0
     set sum_y 0.0
@@ -101,17 +104,10 @@ proc gated_serpentine {flops bands} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    set band [expr {min($bands - 1, int(($y - $bottom) / $band_height))}]
-    set key [expr {$band % 2 ? $x : -$x}]
-    lappend keyed [list $band $key $gate [serpentine $members $bands]]
+    lappend points [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
+      $gate [serpentine $members $bands]]
   }
-  set ordered {}
-  foreach entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {
-    lappend ordered {*}[lindex $entry 3]
-  }
-  return $ordered
+  concat {*}[band_order $points $bands]
 }
 
 proc is_port {term} {

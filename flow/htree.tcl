@@ -241,6 +241,18 @@ proc htree::drive {block name driver loads} {
   return $net
 }
 
+# A pad buffer beside a driver, between it and the net it drove
+proc htree::pad_after {block driver suffix} {
+  set net [[$driver findITerm Y] getNet]
+  set pad [place_buffer $block htree_pad_$suffix $::htree_pad_buffer {*}[location $driver]]
+  set link [new_net $block htree_padded_$suffix]
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $link
+  [$pad findITerm A] connect $link
+  [$pad findITerm Y] connect $net
+  return $pad
+}
+
 # Nets of the top's tree: the tap net and those behind clock gates, buffers
 # and inverters below it
 proc htree::nets_below {net} {
@@ -577,13 +589,7 @@ proc htree::build {} {
   set step 0.0
   set reached [arrival htree_tap_top/A]
   while {$reached + $step / 2 < $target && $pads < 40} {
-    set pad [place_buffer $block htree_pad_$pads $::htree_pad_buffer {*}[location $driver]]
-    set link [new_net $block htree_padded_$pads]
-    [$driver findITerm Y] disconnect
-    [$driver findITerm Y] connect $link
-    [$pad findITerm A] connect $link
-    [$pad findITerm Y] connect $top_root
-    set driver $pad
+    set driver [pad_after $block $driver $pads]
     incr pads
     estimate_parasitics -placement
     set step [expr {[arrival [$driver getName]/A] - $reached}]
@@ -602,15 +608,7 @@ proc htree::build {} {
     set step 0.0
     while {$added + $step / 2 < $late && $slice_pads < 40} {
       foreach name $slices {
-        set end [dict get $end_insts $name]
-        set tap_net [[$end findITerm Y] getNet]
-        set pad [place_buffer $block htree_pad_${name}_$slice_pads $::htree_pad_buffer {*}[location $end]]
-        set link [new_net $block htree_padded_${name}_$slice_pads]
-        [$end findITerm Y] disconnect
-        [$end findITerm Y] connect $link
-        [$pad findITerm A] connect $link
-        [$pad findITerm Y] connect $tap_net
-        dict set end_insts $name $pad
+        dict set end_insts $name [pad_after $block [dict get $end_insts $name] ${name}_$slice_pads]
       }
       incr slice_pads
       estimate_parasitics -placement

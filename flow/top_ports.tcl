@@ -30,28 +30,31 @@ proc net_driver {net} {
   return NULL
 }
 
+# The cell that drives a net and, where that is not a register, the register
+# behind it: a scan flop has only QN, so an inverter stands between it and a
+# pin it drives.
+proc register_behind {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  set cells [list $inst]
+  if {![is_register $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [net_driver [$iterm getNet]]
+        if {$source ne "NULL" && [is_register [$source getInst]]} { lappend cells [$source getInst] }
+      }
+    }
+  }
+  return $cells
+}
+
 proc port_cells {slice} {
   set cells {}
   foreach pin [slice_port_pins $slice] {
     set net [$pin getNet]
     if {[$pin isInputSignal]} {
-      set driver [net_driver $net]
-      if {$driver eq "NULL"} { continue }
-      set inst [$driver getInst]
-      if {[is_register $inst]} {
-        lappend cells $inst
-        continue
-      }
-      # a scan flop has only QN, so an inverter stands between it and the pin
-      set input_net NULL
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
-      }
-      if {$input_net eq "NULL"} { continue }
-      set source [net_driver $input_net]
-      if {$source ne "NULL" && [is_register [$source getInst]]} {
-        lappend cells $inst [$source getInst]
-      }
+      lappend cells {*}[register_behind $net]
     } else {
       foreach iterm [$net getITerms] {
         if {$iterm eq $pin || ![$iterm isInputSignal]} { continue }
@@ -104,24 +107,10 @@ proc fence_port_registers {} {
 # The port register behind an edge cell (and the inverter behind its QN), or
 # the cells that the edge cell feeds, which are the register and its reset gate
 proc port_register_cells {edge input} {
+  if {$input} { return [register_behind [[$edge findITerm A] getNet]] }
   set cells {}
-  if {$input} {
-    set driver [net_driver [[$edge findITerm A] getNet]]
-    if {$driver eq "NULL"} { return {} }
-    set inst [$driver getInst]
-    lappend cells $inst
-    if {![is_register $inst]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set source [net_driver [$iterm getNet]]
-          if {$source ne "NULL" && [is_register [$source getInst]]} { lappend cells [$source getInst] }
-        }
-      }
-    }
-  } else {
-    foreach iterm [[[$edge findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] }
-    }
+  foreach iterm [[[$edge findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] }
   }
   return $cells
 }
@@ -224,7 +213,7 @@ proc buffer_far_buses {} {
           lappend port_cells [$cell getName]
         }
       }
-      $group addInst [$block findInst [get_name $edge_cell]]
+      $group addInst $edge_inst
       lappend crossing_nets [get_nets -of_objects [get_pins [get_name $tx]/Y]]
       lappend placed [get_name $tx] [get_name $rx]
       incr count
