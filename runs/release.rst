@@ -20,12 +20,17 @@ views                        ``make views`` at commit 97a34df on the clean run's
                              outputs, every read-back and cross-check passed
 CI                           ``.ci/run`` on fresh clones with an empty ``HOME``: 12
                              passed, 0 failed at commit 9bbeed5 (18.6 minutes, beside
-                             the release run) and at fbb44a4 (17.9 minutes)
+                             the release run), at fbb44a4 (17.9 minutes) and at
+                             1edbe1f (17.1 minutes)
 ============================ ==========================================================
 
 The commits after 2c3bda3 change documents, ``runs/``, ``signoff/pending``
 and the mutant proofs (``formal/``), none of them an input of a layout stage
-or of sign-off's checks of the design.
+or of sign-off's checks of the design, and, at 1edbe1f, the layout scripts'
+shared procedures. Rebuilt at eight threads after that commit, the slice's
+placement and the top's stages to the clock tree gave the same databases,
+so routing was not redone, and both final figure reports equal those of
+the clean run.
 
 Release verdicts, from the release run's log:
 
