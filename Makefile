@@ -14,6 +14,7 @@ include formal/proofs.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: help test ci model-check views signoff signoff-slice signoff-top release release-slice release-top readme-images clean
 
