@@ -96,8 +96,21 @@ index c75e375..231ff52 100644
          if decode(result.tokens) != page:
              print(f"{path}: decoded tokens differ from the page", file=sys.stderr)
              return 1
+diff --git a/rtl/pce_byte_packer.sv b/rtl/pce_byte_packer.sv
+index b4c8191..f490ec4 100644
+--- a/rtl/pce_byte_packer.sv
++++ b/rtl/pce_byte_packer.sv
+@@ -4,7 +4,7 @@
+ // been written or once it holds the page's last byte; a full row therefore
+ // waits for the next byte, which is how a page that ends on a row boundary
+ // still gets its last flag. When the formatter flags that the page's tokens
+-// reach 4,096 bytes, the packer drops the page and empties the ring.
++// reach the page's stored limit, the packer drops the page and empties the ring.
+ module pce_byte_packer
+   import pce_pkg::*;
+ (
 diff --git a/rtl/pce_page_control.sv b/rtl/pce_page_control.sv
-index a2b486f..1fce100 100644
+index a2b486f..a0571a5 100644
 --- a/rtl/pce_page_control.sv
 +++ b/rtl/pce_page_control.sv
 @@ -5,8 +5,10 @@
@@ -140,24 +153,27 @@ index a2b486f..1fce100 100644
  
    always_comb begin
      for (int b = 0; b < 2; b++)
-@@ -75,9 +83,15 @@ module pce_page_control (
+@@ -75,9 +83,18 @@ module pce_page_control (
    // page sequence
    logic launch;
    logic last_out;
 +  logic low_limit;
++  logic previous_leaving;
  
-+  // A page with a limit the packer and formatter can hold without sending a
-+  // row could reach it while the last stored page still waits for the link,
-+  // and that page's last beat would clear the new page's stored flag. Such a
-+  // page waits for the replay to end.
++  // A page whose limit the packer and formatter can hold without sending a row
++  // could reach it while the previous page is still leaving: a stored page's
++  // last beat would then clear the new page's stored flag, and the packer's
++  // drop would discard a compressed page's unsent rows. Such a page waits
++  // until the previous page's frame is done.
    always_comb begin
 -    launch = ~start_q & ~busy_q & finder_idle & (state_q[compress_q] == FULL);
 +    low_limit = stored_limit <= 13'(HELD_TOKEN_BYTES);
-+    launch = ~start_q & ~busy_q & finder_idle & (state_q[compress_q] == FULL) & ~(stored_q & low_limit);
++    previous_leaving = (state_q[~compress_q] == COMPRESSING) | (state_q[~compress_q] == HELD);
++    launch = ~start_q & ~busy_q & finder_idle & (state_q[compress_q] == FULL) & ~(low_limit & previous_leaving);
      last_out = advance & out_valid & out_last;
    end
  
-@@ -93,8 +107,11 @@ module pce_page_control (
+@@ -93,8 +110,11 @@ module pce_page_control (
        dropping_q <= 1'b0;
        stored_q <= 1'b0;
        replay_go_q <= 1'b0;
@@ -287,7 +303,7 @@ index cb9c10c..59c3ce7 100644
            reg_error <= 1'b1;
            reg_rdata <= '0;
 diff --git a/rtl/pce_token_formatter.sv b/rtl/pce_token_formatter.sv
-index 6ad6f44..b3e94ea 100644
+index 6ad6f44..b309a7b 100644
 --- a/rtl/pce_token_formatter.sv
 +++ b/rtl/pce_token_formatter.sv
 @@ -4,7 +4,7 @@
@@ -307,12 +323,30 @@ index 6ad6f44..b3e94ea 100644
  
    // event from the parser
    input  logic                 ev_valid,
-@@ -161,7 +162,7 @@ module pce_token_formatter
+@@ -134,6 +135,17 @@ module pce_token_formatter
+ 
+   assign page_sum = 13'(page_count_q) + 13'(count);
+ 
++  // The limit is reached when this group's bytes cover the room left below it.
++  // The room comes from registers alone, so the late count meets only a
++  // five-bit compare, as it met only the adder's top carry before.
++  logic [13:0] limit_room;
++  logic        limit_reached;
++
++  always_comb begin
++    limit_room = {1'b0, page_limit} - {2'b0, page_count_q};
++    limit_reached = limit_room[13] | ((limit_room[12:5] == '0) & (count >= limit_room[4:0]));
++  end
++
+   // output register
+   logic take;
+   logic out_clk;
+@@ -161,7 +173,7 @@ module pce_token_formatter
      end else if (advance) begin
        out_valid <= ev_valid;
        out_end <= ev_end;
 -      out_limit <= ev_valid & page_sum[12];
-+      out_limit <= ev_valid & (page_sum >= page_limit);
++      out_limit <= ev_valid & limit_reached;
        if (ev_valid)
          page_count_q <= ev_end ? 12'd0 : page_sum[11:0];
      end
