@@ -154,3 +154,68 @@ shows the fix holds. Bench runs are named by their plusargs.
        counts, by unit, with each buffer's depth derived.
      - synthesis counts in ``runs/port_boundary.rst`` and
        ``runs/reset_policy.rst``; specification, Levels and sizes
+
+Release 1.1
+-----------
+
+The release 1.1 change (specification, Release 1.1) was reviewed in cases E1
+to E5, in the same form as above. The runs named here are those planned for the patched testbench, and sign-off
+runs are named by their configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A lost page at low limits. With a limit of 0 in every slice and the
+       link busy for over 512 cycles, page N reaches its limit and its
+       restart marker waits for the link. Page N+1 launches in the other
+       buffer, since launch does not look at the stored flag, and reaches
+       its limit at once while the flag is still set. N's last beat then
+       clears the flag, so N+1 is never replayed, and a later compressed
+       frame can leave under N+1's descriptor. In release 1.0 a page reaches
+       4,096 only through sent rows, and no row is sent while a stored frame
+       waits.
+     - high
+     - A page does not launch while the previous page waits to be replayed
+       stored if its limit would be at or below what the packer and
+       formatter can hold with no row sent. That is 84 bytes, derived in the
+       specification (Stored pages). The hold never applies at 4,096.
+     - ``+test=ring``, four slices at limit 0 with the link held off for
+       1,000 cycles, every page accounted for against the model's frames;
+       the same case in ``+test=slice``
+   * - E2
+     - The ring run probes 0x05 as an unlisted address and expects status 2,
+       so not every existing run passes unchanged.
+     - medium
+     - The answer at 0x05 is named as the one visible difference from
+       release 1.0, and the patched testbench probes 0x06 instead.
+     - ``+test=ring`` in the patched testbench
+   * - E3
+     - With only the 13 flops of ``stored_limit``, a write during a page
+       changes that page's limit at once.
+     - medium
+     - Page control keeps a per-page copy loaded when compression starts,
+       26 flops a slice in all.
+     - ``+test=ring``, a write during a page whose frame keeps the old
+       limit; ``+test=slice`` at the slice's pins
+   * - E4
+     - The top's frozen-layout check cannot run when the top's final layout
+       is its own start, so the top's ECO configuration could never pass.
+     - medium
+     - The top's start is its release 1.0 netlist, and the check keeps its
+       ports, logic, netlist and clock tree.
+     - sign-off of ``pce_top_eco1``
+   * - E5
+     - New flops outside the scan chains would break full scan, while the
+       scan shift check still passed on the old chains.
+     - medium
+     - The new flops are scan flops, joined to the nearest chain by the ECO,
+       and the chain lengths in the integration notes are renewed.
+     - floorplan and scan checks and the scan shift run on the ECO'd slice
+       (sign-off of ``pce_slice_eco1``)

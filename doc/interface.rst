@@ -258,7 +258,17 @@ address name            kind  content
 0x02    stored_pages    RO    of those, pages sent stored
 0x03    token_bytes     RO    token bytes of compressed frames
 0x04    scratch         RW    no function beyond a read-back test
+0x05    stored_limit    RW    token bytes at which a page is sent stored, in
+                              bits 12:0 (0 to 4,096, reset 4,096), the rest read 0
 ======= =============== ===== ===================================================
+
+A write to ``stored_limit`` of a value above 4,096 is refused. It returns
+status 2 with the value kept as its data, and the register does not change.
+An accepted write returns status 0 and the data written, and a read returns
+the value. Each page takes the limit that the register holds when its
+compression starts and keeps it to its end, so a write while a page is
+compressed takes effect from the next page. Release 1.0 had no register at
+0x05 and answered it with status 2, as an unlisted address.
 
 Top registers:
 

@@ -13,7 +13,9 @@ the way the engine fits into the NIC in ``integration.rst``.
 This document is normative for the RTL, the reference model
 (``model/pce_model.py``) and the testbench. Where it gives a rule, the RTL and
 the model both follow it exactly, so that every frame is predictable from the
-page's 4,096 bytes and ``MATCH_LANES`` alone.
+page's 4,096 bytes, ``MATCH_LANES`` and the stored limit the page started
+with. It describes release 1.1, which adds a programmable stored limit to
+release 1.0 (see `Release 1.1`_).
 
 Levels and sizes
 ----------------
@@ -28,9 +30,9 @@ slice       pce_slice  4      24,000   21,836     8 x fakeram7_128x64 (history),
                                                   4 x fakeregfile_128x64 (hash)
 =========== ========== ====== ======== ========== ==========================================
 
-The slice's figure is its synthesized count with four lanes, at the slow
-corner. With a reset on every register the slice took 26,662 cells. Only
-registers whose value after reset matters now carry one (see `What reset
+The counts in this section are release 1.0's. The slice's figure is its
+synthesized count with four lanes, at the slow corner. With a reset on every
+register the slice took 26,662 cells. Only registers whose value after reset matters now carry one (see `What reset
 leaves unknown`_), which brings it to 21,836, 2,164 under the first estimate
 of 24,000. The cells go to the units as follows, from a synthesis that keeps
 each unit's borders (22,357 cells in all, 2% more than the flat count):
@@ -176,7 +178,8 @@ rst_n       fill control         ``fill_ready``, port valid, skid head   registe
                                  and count, buffer and word pointers,    entries, write word, address and        ``write_enable``
                                  ``write_enable``                        buffer
 rst_n       page control         buffer states, page pointers, start,    none
-                                 abort, dropping, stored, replay
+                                 abort, dropping, stored, replay, page
+                                 limit (4,096)
 rst_n       finder control       state, boot step, next base, stage      stage base positions, out base,         the stage valid bits,
                                  valid bits, out valid, compress         first, last and lane-exists flags       out valid
                                  buffer, advanced
@@ -206,7 +209,8 @@ rst_n       frame port           ``frm_valid``, ``frm_last``,            ``frm_d
 rst_n       ring node, main side request synchronizer, ``reg_valid``,    read data and error for the ring        the acknowledge
                                  capture, acknowledge
 rst_n       slice registers      page, stored and byte counters,         none
-                                 scratch, read data, error
+                                 scratch, stored limit (4,096), read
+                                 data, error
 ring_rst_n  ring node            flit index, state, response index,      ``ring_out_data``, command, data,       ``ring_out_valid``, the state
                                  request, ``ring_out_valid``, both       status
                                  synchronizers
@@ -466,20 +470,44 @@ bytes in all.
 Stored pages
 ~~~~~~~~~~~~
 
-The packer counts token bytes. When the count reaches 4,096, compression of
-the page stops, the slice sends a restart marker (``frm_restart``) so that the
-top discards what it has staged for this page, and the page is replayed raw as
-a stored frame of 256 beats of 16 bytes, read from its history buffer. A page
-whose tokens come to fewer than 4,096 bytes is never stored, so a frame
-payload is at most 4,096 bytes.
+Each slice has a stored limit, the register ``stored_limit`` (0 to 4,096,
+and 4,096 after reset). Page control copies it into the page's own limit
+(``page_limit_q``) in the cycle the page launches, that is when its
+compression starts, and the page keeps that limit to its end. A write during
+a page therefore takes effect from the next page.
+
+The token formatter counts the page's token bytes. When the count reaches the
+page's limit (``page_sum >= page_limit``, registered as ``out_limit``),
+compression of the page stops, the slice sends a restart marker
+(``frm_restart``) so that the top discards what it has staged for this page,
+and the page is replayed raw as a stored frame of 256 beats of 16 bytes, read
+from its history buffer. A page whose tokens come to fewer bytes than its
+limit is never stored. The limit is at most 4,096, so a frame payload is at
+most 4,096 bytes. With a limit of 0 every page is sent stored.
 
 The stored frame bypasses the top's staging SRAM. The page stays in its
 buffer, and its beats wait on the frame port until the top's link arbiter
 grants the slice; the top then forwards them straight to the link. Meanwhile
 the slice compresses its next page into its output FIFO, and holds once that
-FIFO is full. A stream of incompressible pages therefore costs about 964
-cycles to reach the limit plus 256 for the raw stream, about 1,230 cycles a
-page, or 13.3 GB/s for the engine.
+FIFO is full. At the reset limit, a stream of incompressible pages therefore
+costs about 964 cycles to reach the limit plus 256 for the raw stream, about
+1,230 cycles a page, or 13.3 GB/s for the engine.
+
+While a stored frame waits for the link, the frame port sends no row of the
+packer, so the next page compresses only as far as the packer and the
+formatter can hold it. The packer takes a group only while its ring of four
+16-byte rows has at most 64 - 20 = 44 bytes used (``advance``), because the
+formatter writes up to 20 bytes a group. The formatter counts a group's bytes
+when it takes the group, before they reach the ring. At a take the count
+covers the ring (at most 44 bytes), the output register, which moves into the
+ring in that cycle (up to 20), and the group being taken (up to 20), so with
+no row sent a page's count is at most 44 + 20 + 20 = 84 bytes
+(``HELD_TOKEN_BYTES``). A page with a higher limit cannot reach it before the
+stored frame has left. A page with a limit of 84 or less could, and the
+stored frame's last beat would then clear the new page's stored flag, so the
+new page would never be replayed. Such a page is therefore not launched while
+the previous page waits to be replayed stored. At 4,096 this hold never
+applies, and the slice runs cycle for cycle as in release 1.0.
 
 Frame port
 ~~~~~~~~~~
@@ -613,7 +641,8 @@ staging frame lengths       4         one per complete staged frame; a frame hol
 in-flight table, per slice  4         covers the two pages that a slice's page buffers
                                       hold and two complete frames waiting for the link
 staging SRAM                256 beats one frame of 4,096 bytes; a page whose tokens
-                                      reach 4,096 bytes is sent stored instead
+                                      reach its stored limit, at most 4,096
+                                      bytes, is sent stored instead
 return queue                2         a dirty frame is granted only while the second
                                       place is free, so one descriptor can wait on
                                       ``host_ret`` while the next is pushed
@@ -665,3 +694,37 @@ because each costs a stored frame. The figure ``engine_mbps`` is page bytes
 taken per microsecond at 1 GHz over the run. The locked goal is set per
 lane: ``engine_mbps`` divided by ``MATCH_LANES`` must be at least 3,625, which
 is 14,500 with four lanes. The only-incompressible run reports its own figure.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the programmable stored limit to the slice and changes
+nothing else. Against release 1.0 it differs in these points:
+
+- ``stored_limit`` answers at slice address 0x05 (interface, Registers).
+  Release 1.0 answered 0x05 with status 2, as an unlisted address.
+- Page control keeps the page's own limit, loaded at launch, and the token
+  formatter compares the page's count with it in place of the fixed 4,096.
+- A page whose limit would be 84 or less does not launch while the previous
+  page waits to be replayed stored (see `Stored pages`_).
+
+Each slice gains 26 flops, 13 for ``stored_limit`` and 13 for the page's
+copy, both reset to 4,096. At the reset value the answer at 0x05 is the one
+difference from release 1.0 seen at the ports. The top's RTL is unchanged.
+
+The release is made as a functional ECO on the routed release 1.0 layouts
+rather than by a new layout. The patched RTL is synthesized as the reference
+that the ECO'd netlists are checked against. In the slice the new cells
+(named ``eco_*``) are placed in free space, and every cell of release 1.0
+keeps its place, except the few whose function the change replaces, which
+are removed. The new flops are scan flops on existing clock leaf nets, each
+joined to the nearest scan chain, so the chain lengths in the integration
+notes (Scan) are those of the ECO'd slice. Only the nets that changed are
+rerouted. The top's layout is release 1.0's, unchanged, and takes the ECO'd
+slice's views and GDS.
+
+Sign-off runs the configurations ``pce_slice_eco1`` and ``pce_top_eco1``.
+The slice's configuration starts from the release 1.0 layout and checks that
+its ports, pins, outline, placement and clock tree are kept, apart from the
+ECO's cells. The top's starts from the release 1.0 routed netlist and checks
+that its ports, logic, netlist and clock tree are kept.
