@@ -159,8 +159,8 @@ Release 1.1
 -----------
 
 The release 1.1 change (specification, Release 1.1) was reviewed in cases E1
-to E5, in the same form as above. The runs named here are those planned for the patched testbench, and sign-off
-runs are named by their configuration.
+to E5, in the same form as above. The runs named here are those planned for
+the patched testbench, and sign-off runs are named by their configuration.
 
 .. list-table::
    :header-rows: 1
