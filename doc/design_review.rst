@@ -159,7 +159,8 @@ Release 1.1
 -----------
 
 The release 1.1 change (specification, Release 1.1) was reviewed in cases E1
-to E5, in the same form as above. The runs named here are those planned for
+to E5, in the same form as above. E6 was found later, while the bound of E1
+was derived from the packer's RTL. The runs named here are those planned for
 the patched testbench, and sign-off runs are named by their configuration.
 
 .. list-table::
@@ -182,10 +183,10 @@ the patched testbench, and sign-off runs are named by their configuration.
        4,096 only through sent rows, and no row is sent while a stored frame
        waits.
      - high
-     - A page does not launch while the previous page waits to be replayed
-       stored if its limit would be at or below what the packer and
-       formatter can hold with no row sent. That is 84 bytes, derived in the
-       specification (Stored pages). The hold never applies at 4,096.
+     - A page does not launch until the previous page's frame is done if
+       its limit would be at or below what the packer and formatter can hold
+       with no row sent. That is 84 bytes, derived in the specification
+       (Stored pages). The hold never applies at 4,096.
      - ``+test=ring``, four slices at limit 0 with the link held off for
        1,000 cycles, every page accounted for against the model's frames;
        the same case in ``+test=slice``
@@ -219,3 +220,14 @@ the patched testbench, and sign-off runs are named by their configuration.
        and the chain lengths in the integration notes are renewed.
      - floorplan and scan checks and the scan shift run on the ECO'd slice
        (sign-off of ``pce_slice_eco1``)
+   * - E6
+     - The hold of E1 looked only at a waiting stored page. A compressed page
+       whose last rows still wait in the packer, because the link holds the
+       frame port off, lets the next page launch. With a limit of 68 or less
+       that page can reach it at once, and the packer's drop then discards
+       the earlier page's unsent rows, whose frame never ends.
+     - high
+     - The hold lasts until the previous page's frame is done, whichever way
+       that page is sent.
+     - a limit lowered from 4,096 to 0 while pages flow and the link is held
+       off, every page accounted for against the model's frames

@@ -502,12 +502,17 @@ when it takes the group, before they reach the ring. At a take the count
 covers the ring (at most 44 bytes), the output register, which moves into the
 ring in that cycle (up to 20), and the group being taken (up to 20), so with
 no row sent a page's count is at most 44 + 20 + 20 = 84 bytes
-(``HELD_TOKEN_BYTES``). A page with a higher limit cannot reach it before the
-stored frame has left. A page with a limit of 84 or less could, and the
-stored frame's last beat would then clear the new page's stored flag, so the
-new page would never be replayed. Such a page is therefore not launched while
-the previous page waits to be replayed stored. At 4,096 this hold never
-applies, and the slice runs cycle for cycle as in release 1.0.
+(``HELD_TOKEN_BYTES``). The same bound holds while rows of an earlier
+compressed page still wait in the ring, because they are ahead of the new
+page's rows. A page with a higher limit cannot reach it before the earlier
+page's rows have left. A page with a limit of 84 or less could, in two ways.
+If the earlier page waits to be replayed stored, its last beat would clear
+the new page's stored flag, so the new page would never be replayed. If the
+earlier page is compressed, the packer's drop at the new page's limit would
+discard the rows that it has not yet sent. Such a page is therefore not
+launched until the previous page's frame is done, which page control sees as
+the other buffer leaving the compressing or held state. At 4,096 this hold
+never applies, and the slice runs cycle for cycle as in release 1.0.
 
 Frame port
 ~~~~~~~~~~
@@ -705,8 +710,8 @@ nothing else. Against release 1.0 it differs in these points:
   Release 1.0 answered 0x05 with status 2, as an unlisted address.
 - Page control keeps the page's own limit, loaded at launch, and the token
   formatter compares the page's count with it in place of the fixed 4,096.
-- A page whose limit would be 84 or less does not launch while the previous
-  page waits to be replayed stored (see `Stored pages`_).
+- A page whose limit would be 84 or less does not launch until the previous
+  page's frame is done (see `Stored pages`_).
 
 Each slice gains 26 flops, 13 for ``stored_limit`` and 13 for the page's
 copy, both reset to 4,096. At the reset value the answer at 0x05 is the one
