@@ -51,9 +51,15 @@ ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz)) \
   $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) \
   $(ECO_LIB_DIR)/fakeram7_128x64.lib $(ECO_LIB_DIR)/fakeregfile_128x64.lib
-ECO_PATCH_FILES := $(addprefix $(ECO_SLICE)/,edits.tcl nets.txt endpoints.txt patch.json)
+ECO_PATCH_FILES := $(addprefix $(ECO_SLICE)/,edits.tcl nets.txt endpoints.txt patch.json frozen.toml)
 
-.PHONY: eco-slice-final eco-slice-views eco-top-final
+.PHONY: eco-slice-final eco-slice-views eco-top-final eco-frozen
+
+# The slice's [frozen] table lists the cells that the patch removes, so it is
+# generated with the patch; sign-off's frozen check fails if the committed
+# copy and the layout disagree.
+eco-frozen: $(ECO_SLICE)/frozen.toml
+	cp $(ECO_SLICE)/frozen.toml signoff/pce_slice_eco1.frozen.toml
 
 $(ECO_SLICE)/patch.sum: $(SLICE_DIR)/final.def $(ECO_SLICE)/synth.v scripts/eco_patch.py FORCE
 	$(call inputs_sum,$(filter-out FORCE,$^),$(notdir $(ECO_LIBERTY)))
@@ -61,7 +67,8 @@ $(ECO_SLICE)/patch.sum: $(SLICE_DIR)/final.def $(ECO_SLICE)/synth.v scripts/eco_
 $(ECO_PATCH_FILES) &: $(ECO_SLICE)/patch.sum
 	$(call run_stage,$(ECO_SLICE)/patch.log,python3 scripts/eco_patch.py --routed $(SLICE_DIR)/final.def \
 	  --synth $(ECO_SLICE)/synth.v --liberty $(ECO_LIBERTY) --tcl $(ECO_SLICE)/edits.tcl \
-	  --report $(ECO_SLICE)/patch.json --nets $(ECO_SLICE)/nets.txt --endpoints $(ECO_SLICE)/endpoints.txt)
+	  --report $(ECO_SLICE)/patch.json --nets $(ECO_SLICE)/nets.txt --endpoints $(ECO_SLICE)/endpoints.txt \
+	  --frozen $(ECO_SLICE)/frozen.toml --start $(SLICE_DIR)/final.def)
 
 # the ECO on the routed 1.0 slice, written as this folder's routed stage
 ECO_SLICE_ENV = $(subst PCE_BUILD=$(SLICE_DIR),PCE_BUILD=$(ECO_SLICE),$(SLICE_ENV)) PCE_ECO_START=$(SLICE_DIR)/final.odb \

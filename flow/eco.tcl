@@ -49,6 +49,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 20 -skip_last_gasp -remap -verbose
 detailed_placement
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 estimate_parasitics -placement
 report_worst_slack -max
 report_checks -path_delay max -group_path_count 3 -format end
@@ -91,7 +92,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $routed_status $name]} {
     $inst setPlacementStatus [dict get $routed_status $name]
-    $inst setDoNotTouch 0
   }
 }
 check_placement -verbose

@@ -14,7 +14,9 @@ import sys
 
 import numpy
 
-WORDS = 128
+WORDS = 512
+TRUSTED_COUNT = 16
+BUS_MODES = numpy.array([0.5, 1 / 16, 15 / 16])
 RANDOM_SEED = 1
 
 
@@ -302,7 +304,8 @@ def escaped(name):
 class Signatures:
     """Random simulation of the combinational gates between registers, ports and macros."""
 
-    def __init__(self, netlist, cells, sources, hold):
+    def __init__(self, netlist, cells, sources, hold, seed=RANDOM_SEED):
+        self.seed = seed
         self.netlist = netlist
         self.cells = cells
         self.sources = sources
@@ -313,9 +316,16 @@ class Signatures:
         self.compiled = {}
 
     def source(self, key):
+        """Random bits for one register, port or macro output. Each pattern
+        draws the bits of a bus alike sparse, dense or even, so that a wide
+        compare or decode also meets its rare side."""
         if key not in self.sources:
-            generator = numpy.random.default_rng(abs(hash_key(key)))
-            self.sources[key] = generator.integers(0, 2 ** 64, WORDS, dtype=numpy.uint64)
+            bus = tuple(re.sub(r"\[\d+\]$", "", str(part)) for part in key)
+            modes = numpy.random.default_rng(hash_key(("bus",) + bus, self.seed)).choice(
+                len(BUS_MODES), WORDS * 64, p=[0.5, 0.25, 0.25])
+            chance = BUS_MODES[modes]
+            bits = numpy.random.default_rng(hash_key(key, self.seed)).random(WORDS * 64) < chance
+            self.sources[key] = numpy.packbits(bits, bitorder="little").view(numpy.uint64)
         return self.sources[key]
 
     def run(self):
@@ -378,12 +388,12 @@ class Signatures:
         return self.source(("output", register_base(instance), pin))
 
 
-def hash_key(key):
+def hash_key(key, seed=RANDOM_SEED):
     text = "|".join(str(part) for part in key)
     value = 1469598103934665603
     for character in text.encode():
         value = ((value ^ character) * 1099511628211) % (1 << 63)
-    return value ^ RANDOM_SEED
+    return value ^ seed
 
 
 def digest(value):
@@ -407,6 +417,8 @@ def main(argv=None):
     parser.add_argument("--report", required=True, help="what was added, rewired and removed, as JSON")
     parser.add_argument("--nets", required=True, help="nets whose pins change, one a line, to write")
     parser.add_argument("--endpoints", required=True, help="register pins that end the new paths, to write")
+    parser.add_argument("--frozen", help="sign-off's [frozen] table of the patched layout, to write")
+    parser.add_argument("--start", default="build/flow/slice/final.def", help="the [frozen] table's start")
     args = parser.parse_args(argv)
 
     cells = read_liberty(args.liberty)
@@ -420,6 +432,33 @@ def main(argv=None):
     old.run()
     new = Signatures(synth, cells, sources, set(args.hold))
     new.run()
+
+    # A match found on these patterns is confirmed on two more sets, since
+    # functions that differ on few inputs can agree on all of one set.
+    confirm = []
+    for seed in (RANDOM_SEED + 10, RANDOM_SEED + 20):
+        confirm_sources = {}
+        confirm_old = Signatures(routed, cells, confirm_sources, set(args.hold), seed)
+        confirm_old.run()
+        confirm_new = Signatures(synth, cells, confirm_sources, set(args.hold), seed)
+        confirm_new.run()
+        confirm.append((confirm_old, confirm_new))
+    rejected = collections.Counter()
+
+    origin = {}
+
+    def confirmed(new_net, old_net, inverted):
+        for confirm_old, confirm_new in confirm:
+            # a net that the patch made stands for the new netlist's net it copies
+            if old_net in origin:
+                actual = confirm_new.values[origin[old_net]]
+            else:
+                actual = confirm_old.values[old_net]
+            expected = confirm_new.values[new_net]
+            if digest(actual) != digest(~expected if inverted else expected):
+                rejected["match"] += 1
+                return False
+        return True
 
     # registers on both sides, by the name that synthesis gave them
     def registers(netlist):
@@ -508,6 +547,7 @@ def main(argv=None):
         net = new_net()
         new_register_nets[base] = net
         by_function[digest(new.values[synth.instances[name][1]["QN"]])] = (net, 0)
+        origin[net] = synth.instances[name][1]["QN"]
         if synth.instances[name][1].get("CLK") != args.clock:
             raise SystemExit(f"new register {name} is not on the clock port {args.clock}")
 
@@ -518,18 +558,37 @@ def main(argv=None):
         if net in resolved:
             return resolved[net]
         value = new.values[net]
-        reusable = net not in tainted or net in new_outputs
+        # a function that the patterns hardly ever turn over is not trusted
+        # to match: the gate is copied instead
+        ones = int(numpy.unpackbits(value.view(numpy.uint8)).sum())
+        trusted = TRUSTED_COUNT <= ones <= WORDS * 64 - TRUSTED_COUNT
+        reusable = (net not in tainted and trusted) or net in new_outputs
         found = by_function.get(digest(value)) if reusable else None
+        if found and not confirmed(net, found[0], False):
+            found = None
         if found:
             resolved[net] = found[0]
             return found[0]
         inverse = by_function.get(digest(~value)) if reusable else None
+        if inverse and not confirmed(net, inverse[0], True):
+            inverse = None
         if inverse:
             counter["cell"] += 1
             gate = f"{args.prefix}g{counter['cell']}"
             output = new_net()
             created_cells.append((gate, args.inverter, {"A": inverse[0], "Y": output}))
+            origin[output] = net
             by_function[digest(value)] = (output, 0)
+            resolved[net] = output
+            return output
+        if net in synth.constants:
+            level = synth.constants[net]
+            counter["cell"] += 1
+            gate = f"{args.prefix}g{counter['cell']}"
+            output = new_net()
+            master, pin = ("TIEHIx1_ASAP7_75t_R", "H") if level else ("TIELOx1_ASAP7_75t_R", "L")
+            created_cells.append((gate, master, {pin: output}))
+            origin[output] = net
             resolved[net] = output
             return output
         driver = synth.driver.get(net)
@@ -549,13 +608,16 @@ def main(argv=None):
                 output = new_net()
                 outputs[pins[output_pin]] = output
                 connections[output_pin] = output
-        for other, output in outputs.items():
-            by_function[digest(new.values[other])] = (output, 0)
-            resolved[other] = output
         created_cells.append((gate, master, connections))
         for input_pin in cell.inputs:
             if input_pin in pins:
                 connections[input_pin] = resolve(pins[input_pin])
+        # offered for reuse only now: an input with the same function as an
+        # output would otherwise close a loop through the gate
+        for other, output in outputs.items():
+            origin[output] = other
+            by_function.setdefault(digest(new.values[other]), (output, 0))
+            resolved[other] = output
         return resolved[net]
 
     for base in changed:
@@ -691,6 +753,61 @@ def main(argv=None):
         for instance, pin in successors:
             chain_edits.append((instance, pin, previous))
 
+    # The patched netlist, simulated again on patterns of another seed: every
+    # register's next state must equal the new netlist's.
+    patched = Netlist()
+    patched.ports = dict(routed.ports)
+    patched.constants = dict(routed.constants)
+    for name, (master, pins) in routed.instances.items():
+        if name not in seen_removed:
+            patched.instances[name] = (master, dict(pins))
+    for gate, master, connections in created_cells:
+        patched.instances[gate] = (master, dict(connections))
+    for name, d_net, q_net, clock_net, enable_net, nearest in flop_edits:
+        patched.instances[name] = (args.scan_flop, {"D": d_net, "QN": q_net, "CLK": clock_net, "SE": enable_net})
+    for instance, pin, old_net, net in rewired:
+        patched.instances[instance][1][pin] = net
+    for instance, pin, net in chain_edits:
+        patched.instances[instance][1][pin] = net
+    patched.drivers_and_loads(cells)
+    for seed in (RANDOM_SEED + 100, RANDOM_SEED + 200):
+        check_sources = {}
+        check_old = Signatures(patched, cells, check_sources, set(args.hold), seed)
+        check_old.run()
+        check_new = Signatures(synth, cells, check_sources, set(args.hold), seed)
+        check_new.run()
+        differing = []
+        for base, name in new_registers.items():
+            patched_name = old_registers.get(base) or escaped(name)
+            if digest(check_new.values[synth.instances[name][1]["D"]]) != \
+               digest(check_old.values[patched.instances[patched_name][1]["D"]]):
+                differing.append(base)
+        if differing:
+            # the nets where the difference starts: they differ, their inputs do not
+            name = new_registers[differing[0]]
+            stack = [synth.instances[name][1]["D"]]
+            seen = set()
+            causes = []
+            while stack:
+                net = stack.pop()
+                if net in seen or net not in resolved:
+                    continue
+                seen.add(net)
+                if digest(check_new.values[net]) == digest(check_old.values.get(resolved[net], check_old.zero)):
+                    continue
+                driver = synth.driver.get(net)
+                inputs = []
+                if driver and driver[0] != "port":
+                    master, pins = synth.instances[driver[0]]
+                    inputs = [pins[pin] for pin in cells[master].inputs if pin in pins]
+                bad_inputs = [n for n in inputs if n in resolved and
+                              digest(check_new.values[n]) != digest(check_old.values.get(resolved[n], check_old.zero))]
+                if not bad_inputs:
+                    causes.append((net, resolved[net], driver, patched.driver.get(resolved[net])))
+                stack += inputs
+            raise SystemExit(f"patched netlist differs on patterns of seed {seed}: {differing[:8]}; first differing nets: {causes[:6]}")
+    print("patched netlist: every register's next state equals the new netlist's on two more pattern sets")
+
     # odb edits
     tcl.append("# Generated by scripts/eco_patch.py from the routed DEF and the resynthesized netlist: do not edit.")
     tcl.append("set block [ord::get_db_block]")
@@ -748,8 +865,25 @@ def main(argv=None):
     endpoints += [f"{name}/D" for name, _, _ in new_flops]
     endpoints += [f"{instance}/{pin}" for instance, pin, _ in chain_edits]
     pathlib.Path(args.endpoints).write_text("".join(pin + "\n" for pin in endpoints))
+    if args.frozen:
+        lines = [f"# Generated by scripts/eco_patch.py (make eco-frozen) from the patch it derives: do not edit.",
+                 "# The ECO keeps the routed slice's ports, pins, outline, placement and clock tree",
+                 "# apart from the new flops, which hang on existing clock leaf nets, and the",
+                 "# start cells that the patch leaves without loads and removes.",
+                 "[frozen]",
+                 f'start = "{args.start}"',
+                 'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
+                 "except = ["]
+        for name in sorted({register_base(name).split("[")[0] + "*" for name, _, _ in new_flops}):
+            lines.append(f'  "{name}",')
+        for instance in sorted(removed, key=lambda name: (len(name), name)):
+            lines.append(f'  "{unescape(instance)}",')
+        lines.append("]")
+        lines.append('reason = "release 1.1 is a functional ECO: the new flops (stored limit and page limit) are scan flops on existing clock leaf nets, and the routed gates whose function the patch replaces are removed; everything else keeps its place"')
+        pathlib.Path(args.frozen).write_text("\n".join(lines) + "\n")
     print(f"registers added {len(added)}, changed {len(changed)}: {', '.join(changed)}")
     print(f"cells added {len(created_cells)} (and {len(new_flops)} flops), removed {len(removed)}, nets touched {len(touched)}")
+    print(f"matches refused on the confirming patterns: {rejected['match']}")
     return 0
 
 

@@ -1,4 +1,4 @@
-include = ["signoff/pce_slice.limits.toml", "signoff/pce_slice.power.toml"]
+include = ["signoff/pce_slice.limits.toml", "signoff/pce_slice.power.toml", "signoff/pce_slice_eco1.frozen.toml"]
 design = "designs/pce_slice_eco1.json"
 
 [files]
@@ -111,10 +111,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-# release 1.1 is an ECO on the routed release 1.0 slice
-[frozen]
-start = "build/flow/slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*"]
-reason = "the ECO's own cells (eco_*: the stored limit's flops, decode, read data select, compare, launch hold and their hold buffers) are placed in free space and hang on existing clock leaf nets; the start cells whose function the change replaces are removed"
