@@ -104,7 +104,15 @@ $(ECO_SLICE)/final.png: $(ECO_SLICE)/final_picture.sum
 	  PCE_IMAGE=$(abspath $(ECO_SLICE))/final.png PCE_CONGESTION_IMAGE=$(abspath $(ECO_SLICE))/final_congestion.png \
 	  PCE_IMAGE_RESOLUTION=0.1 $(DRAW) flow/picture.tcl)
 
-eco-slice-final: $(ECO_SLICE)/reports/final_figures.txt $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.png
+# the worst routed paths into the ECO's endpoints
+$(ECO_SLICE)/eco_report.sum: $(ECO_SLICE)/final.odb $(ECO_SLICE)/endpoints.txt flow/eco_report.tcl $(FLOW_COMMON) constraints/pce_slice.func.sdc FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^),$(PNR))
+
+$(ECO_SLICE)/reports/eco_paths.rpt: $(ECO_SLICE)/eco_report.sum
+	$(call run_stage,$(ECO_SLICE)/eco_report.log,$(ECO_SLICE_ENV) $(PNR) flow/eco_report.tcl)
+
+eco-slice-final: $(ECO_SLICE)/reports/final_figures.txt $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.png \
+  $(ECO_SLICE)/reports/eco_paths.rpt
 	@cat $(ECO_SLICE)/reports/final_figures.txt
 
 # the ECO'd slice's views for the top, each corner in a session of its own

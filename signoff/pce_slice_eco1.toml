@@ -111,3 +111,25 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The ECO's own targets. Synthesis of the patched RTL has 231 more cells than
+# release 1.0's; the patch rebuilds the changed registers' cones and adds hold
+# cells, so it may add half as many again. The touched nets, their neighbours
+# that the router moves and the clock and scan leaves that the new flops join
+# stay under 4% of the slice's 26,000 nets, and no routed cell moves or
+# changes size.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
