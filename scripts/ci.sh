@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# CI: sign-off function checks at both levels, the mutant proofs, the slice through placement,
-# its equivalence with the RTL, early sign-off of both levels and the
-# floorplan check. Every step runs; the last line counts them.
+# CI: sign-off function checks of release 1.0 and of the patched release 1.1 at both levels, the
+# mutant proofs, the slice through placement, its equivalence with the RTL, early sign-off of
+# both levels and the floorplan check. Every step runs; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,31 +11,83 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  local log=$ci/logs/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+# The four function runs share the machine, a quarter of it each.
+FUNCTION_JOBS=${FUNCTION_JOBS:-4}
+
+report() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    printf 'pass  %-28s %5d s\n' "$name" $((SECONDS - start))
+    printf 'pass  %-28s %5d s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    printf 'FAIL  %-28s %5d s\n' "$name" $((SECONDS - start))
-    tail -n 25 "$log" | sed 's/^/      /'
+    printf 'FAIL  %-28s %5d s\n' "$name" "$seconds"
+    tail -n 25 "$ci/logs/$name.log" | sed 's/^/      /'
   fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS status=0
+  "$@" > "$ci/logs/$name.log" 2>&1 || status=$?
+  report "$name" "$status" $((SECONDS - start))
+}
+
+# steps side by side: start each, then collect them in the order started
+started=()
+
+start() {
+  local name=$1
+  shift
+  (
+    begin=$SECONDS
+    status=0
+    "$@" > "$ci/logs/$name.log" 2>&1 || status=$?
+    echo "$status $((SECONDS - begin))" > "$ci/logs/$name.status"
+  ) &
+  started+=("$name")
+}
+
+collect() {
+  local name status seconds
+  wait
+  for name in "${started[@]}"; do
+    if read -r status seconds < "$ci/logs/$name.status"; then
+      report "$name" "$status" "$seconds"
+    else
+      report "$name" 1 0
+    fi
+  done
+  started=()
 }
 
 flow() {
   make --no-print-directory BUILD=$ci "$@"
 }
 
+function_checks() {
+  local config=$1 out=$2
+  signoff run "signoff/$config.toml" --only lock,design,bench,mutants,coverage --out "$ci/$out" -j "$FUNCTION_JOBS"
+}
+
 step model-self-test flow model-check
 step mutant-proofs flow proofs
 step bench-depth flow bench-depth
-step signoff-top-function signoff run signoff/pce_top.toml --only lock,design,bench,mutants,coverage --out $ci/signoff_top -j 8
-step signoff-slice-function signoff run signoff/pce_slice.toml --only lock,design,bench,mutants,coverage --out $ci/signoff_slice -j 8
+
+# The patched configurations name the copy under build/eco/src, so it is made there.
+step eco-source make --no-print-directory eco-src
+
+rm -f "$ci"/logs/*.status
+start_time=$SECONDS
+start signoff-top-function function_checks pce_top signoff_top
+start signoff-slice-function function_checks pce_slice signoff_slice
+start signoff-top-eco1-function function_checks pce_top_eco1 signoff_top_eco1
+start signoff-slice-eco1-function function_checks pce_slice_eco1 signoff_slice_eco1
+collect
+printf '      function checks together: %d s\n' $((SECONDS - start_time))
+
 step slice-placement flow slice-place
 step slice-gates flow slice-ci-checks
 step slice-floorplan flow slice-check
