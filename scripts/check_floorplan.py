@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed slice (its DEF) to the floorplan and scan plan."""
+"""Holds a placed slice (its DEF) to the floorplan and scan plan, or with --final a routed one."""
 
 import argparse
 import os
@@ -9,7 +9,10 @@ from collections import defaultdict
 
 # The target is 53% on the final layout. The clock tree and hold repair add
 # about 2 points after placement, so the placed slice is held to 52 +/- 2.
+# A routed slice is held to 53 +/- 2 without its fillers and decaps.
 UTILIZATION = (50.0, 54.0)
+FINAL_UTILIZATION = (51.0, 55.0)
+NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
 HALO_UM = 1.0
 CHANNEL_UM = (6.0, 10.0)
 UPRIGHT = {"N", "S", "FN", "FS"}
@@ -103,6 +106,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--final", action="store_true", help="the DEF is routed, with its clock tree and fillers")
     args = parser.parse_args()
 
     sizes, directions = read_lef(kit_lefs() + args.lef)
@@ -126,10 +130,12 @@ def main():
     cells = [name for name in layout.components if name not in macros]
 
     # utilization
-    used = sum(sizes[layout.components[name][0]][0] * sizes[layout.components[name][0]][1] for name in layout.components)
+    window = FINAL_UTILIZATION if args.final else UTILIZATION
+    counted = [name for name in layout.components if not (args.final and NOT_COUNTED.match(layout.components[name][0]))]
+    used = sum(sizes[layout.components[name][0]][0] * sizes[layout.components[name][0]][1] for name in counted)
     utilization = 100.0 * used / core_area
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        fail(f"utilization {utilization:.2f}% is outside {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%")
+    if not window[0] <= utilization <= window[1]:
+        fail(f"utilization {utilization:.2f}% is outside {window[0]:.0f} to {window[1]:.0f}%")
     if layout.unplaced:
         fail(f"{len(layout.unplaced)} instances are not placed")
 
@@ -247,6 +253,17 @@ def main():
 
     domains = {clock: clock_domain(clock) for clock in set(CHAINS.values())}
 
+    def clock_source(net):
+        """The net that a clock net is buffered from, and the inverters on the way."""
+        inversions = 0
+        for _ in range(len(layout.nets)):
+            driver = drivers.get(net)
+            if not driver or driver[0] == "PIN" or driver[1] != "Y" or not PASS_THROUGH.match(master_of(driver[0])):
+                break
+            inversions += master_of(driver[0]).startswith(("INV", "CKINV"))
+            net = net_of.get((driver[0], "A"))
+        return net, inversions
+
     def next_in_chain(inst, pin):
         """The scan input that a cell's output reaches, through buffers and inverters."""
         todo = [net_of.get((inst, pin))]
@@ -285,7 +302,12 @@ def main():
             fail(f"chain {index} does not end in a lockup latch")
             continue
         latch = step[0]
-        if net_of.get((latch, "CLK")) != layout.pins[clock]["net"]:
+        # Routed, the latch hangs on a leaf of the clock tree: its buffers
+        # lead back to the port, with an even number of inversions.
+        latch_clock, inversions = net_of.get((latch, "CLK")), 0
+        if args.final:
+            latch_clock, inversions = clock_source(latch_clock)
+        if latch_clock != layout.pins[clock]["net"] or inversions % 2:
             fail(f"chain {index}'s lockup latch {latch} is not on {clock}")
         if next_in_chain(latch, "Q") != ("PIN", f"scan_out[{index}]"):
             fail(f"chain {index}'s lockup latch does not drive scan_out[{index}]")

@@ -140,6 +140,13 @@ if want floorplan && bad floorplan move --instance 'u_finder.u_hash_banks.g_bank
     python3 scripts/check_floorplan.py "$out/floorplan/place.def"
 fi
 
+# routed slice's floorplan and chains: the same bank moved on the final layout
+if want floorplan-final && bad floorplan-final move --instance 'u_finder.u_hash_banks.g_bank\[3\].u_bank.u_macro' \
+    --east-um 30 "$SLICE_FINAL_DEF" "$out/floorplan-final/final.def"; then
+  expect_fail floorplan-final '^FAIL: hash bank .*g_bank.\[3.\].* is not in the west half' \
+    checks slice-final-check SLICE_FINAL_DEF="$out/floorplan-final/final.def"
+fi
+
 # CI gates of the placed slice: scan_en held in the functional mode under a wrong name
 if want gates && bad gates replace --pattern 'get_ports scan_en\]' --replacement 'get_ports scan_enable]' \
     constraints/pce_slice.func.sdc "$out/gates/pce_slice.func.sdc"; then

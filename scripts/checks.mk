@@ -1,9 +1,9 @@
 # Rysy-PCE checks of our own on the final layouts: H-tree tap arrivals, flat
-# timing across both levels, physical targets, scan shift, bump-site feed
-# points, and on the RTL and synthesized top, the four-state reset check and
-# the slice boundary
+# timing across both levels, physical targets, scan shift, the routed slice's
+# floorplan and chains, bump-site feed points, and on the RTL and synthesized
+# top, the four-state reset check and the slice boundary
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_PNR = $(subst -threads 8,-threads $(CHECK_THREADS),$(PNR))
 CHECK_CORNERS := slow fast
@@ -20,15 +20,16 @@ SLICE_FINAL_DEF ?= $(BUILD)/flow/slice/final.def
 SLICE_VIEWS_DIR ?= $(BUILD)/flow/slice/views
 SCAN_TOP ?= $(BUILD)/flow/top/final.odb
 SCAN_SLICE ?= $(BUILD)/flow/slice/final.odb
+SCAN_SOURCES ?= .
 
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-power-sources \
-  top-power-sources checks-selftest
+.PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-final-check \
+  slice-power-sources top-power-sources checks-selftest
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
-checks: tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary
+checks: tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-final-check
 
 # H-tree taps, with the slices as their views
 tap-arrival:
@@ -42,9 +43,12 @@ tap-arrival:
 	  grep -q '^tap_spread_.* PASS$$' $$log || { failed=1; grep -m3 -i 'error' $$log || true; }; \
 	done; exit $$failed
 
-# both levels flat, each mode and corner in a session of its own
+# Both levels flat, each mode and corner in a session of its own. The slew
+# reports of an earlier run are removed first, so that check-targets never
+# reads one that this run did not write.
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
+	@rm -f $(CHECKS_DIR)/flat/clock_slew_*.txt
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
@@ -58,19 +62,22 @@ flat-timing:
 
 # utilization, channels, SLVT, hold buffers and clock slew; the slew item
 # reads the flat timing run's reports where an SDC limits clock slew
+HOLD_PATTERN ?= ^hold[0-9]+$$
+
 check-targets:
 	python3 scripts/check_targets.py --slice-def $(SLICE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --slice-lef $(SLICE_VIEWS_DIR)/pce_slice.lef \
+	  --slice-lef $(SLICE_VIEWS_DIR)/pce_slice.lef --hold-pattern '$(HOLD_PATTERN)' \
 	  --slew-report $(wildcard $(CHECKS_DIR)/flat/clock_slew_*.txt)
 
 # every chain flushed and loaded with a random pattern, holding scan_en high
 scan-shift:
-	PNR="$(CHECK_PNR)" PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS) \
+	PNR="$(CHECK_PNR)" PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS) SCAN_SOURCES=$(SCAN_SOURCES) \
 	  scripts/scan_shift_sim.sh $(SCAN_TOP) $(SCAN_SLICE) $(CHECKS_DIR)/scan
 
 # no control output unknown after reset, on the RTL in four states, at the top
-# and at the slice alone
-XCHECK_CELLS := $(BENCH_RTL) $(sort $(wildcard tb/cells/*.v))
+# and at the slice alone; XCHECK_TB is the testbench tree that goes with BENCH_RTL
+XCHECK_TB ?= tb
+XCHECK_CELLS = $(BENCH_RTL) $(sort $(wildcard $(XCHECK_TB)/cells/*.v))
 XCHECK_LEVELS := top:pce_xcheck_tb slice:pce_xcheck_slice_tb
 
 xcheck:
@@ -78,7 +85,7 @@ xcheck:
 	@failed=0; for level in $(XCHECK_LEVELS); do \
 	  name=$${level%%:*}; bench=$${level#*:}; \
 	  log=$(CHECKS_DIR)/xcheck/$$name.log; \
-	  printf '%s\n' $(XCHECK_CELLS) tb/xcheck/$$bench.sv > $(CHECKS_DIR)/xcheck/$$name.f; \
+	  printf '%s\n' $(XCHECK_CELLS) $(XCHECK_TB)/xcheck/$$bench.sv > $(CHECKS_DIR)/xcheck/$$name.f; \
 	  if $(SIMULATOR_4STATE) -f $(CHECKS_DIR)/xcheck/$$name.f --timescale 1ns/1ps --threads 2 --top $$bench --seed 1 \
 	      > $$log 2>&1 && grep -q '^XCHECK PASS' $$log; then \
 	    echo "xcheck $$name: PASS"; \
@@ -92,6 +99,10 @@ TOP_SYNTH_NETLIST ?= $(BUILD)/flow/top/synth.v
 
 slice-boundary:
 	python3 scripts/check_slice_boundary.py $(TOP_SYNTH_NETLIST)
+
+# the routed slice held to its floorplan and scan plan
+slice-final-check:
+	python3 scripts/check_floorplan.py --final $(SLICE_FINAL_DEF)
 
 # the slice's supply feed points under the top's via stacks, for its [power] sources
 slice-power-sources:

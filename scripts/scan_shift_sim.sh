@@ -4,7 +4,9 @@
 # usage: scan_shift_sim.sh TOP SLICE OUT
 #   TOP, SLICE  each level's netlist (.v) or layout database (.odb, written out by the router)
 #   OUT         work folder
-# PNR (the router's command line) is needed for a database, FLOW_HOME for the kit.
+# PNR (the router's command line) and PCE_SLICE_VIEWS (the slice's LEF) are needed for a
+# database, FLOW_HOME for the kit. SCAN_SOURCES, the tree that holds the bench and the cell and
+# SRAM models (tb/, rtl/macros/), is the project's unless set.
 set -euo pipefail
 
 top=$1
@@ -12,6 +14,7 @@ slice=$2
 out=$3
 threads=${CHECK_THREADS:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
+sources=$(cd "${SCAN_SOURCES:-$root}" && pwd)
 mkdir -p "$out/netlists"
 
 # netlists
@@ -20,7 +23,7 @@ netlist_of() {
   case $source in
     *.odb)
       NETLIST_DB=$source NETLIST_OUT=$out/netlists/pce_$level.v PCE_LEVEL=$level PCE_BUILD=$out \
-        PCE_SLICE_VIEWS=${PCE_SLICE_VIEWS:-build/flow/slice/views} \
+        PCE_SLICE_VIEWS=${PCE_SLICE_VIEWS:?the slice views folder is not set} \
         $PNR "$root/scripts/write_netlist.tcl" > "$out/netlists/pce_$level.log" 2>&1 \
         || { tail -n 20 "$out/netlists/pce_$level.log"; exit 1; }
       echo "$out/netlists/pce_$level.v" ;;
@@ -48,10 +51,10 @@ done
 TMPDIR=/tmp yosys -q -p "$reads write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1 \
   || { tail -n 20 "$out/cells.log"; exit 1; }
 
-model=$root/tb/cells/ICGx1_ASAP7_75t_R.v
+model=$sources/tb/cells/ICGx1_ASAP7_75t_R.v
 : > "$out/clock_gates.v"
 for cell in $(grep -ohE '^\s*ICG\w+' "$top_netlist" "$slice_netlist" | sort -u); do
-  [ -f "$root/tb/cells/$cell.v" ] && continue
+  [ -f "$sources/tb/cells/$cell.v" ] && continue
   sed "s/\bICGx1_ASAP7_75t_R\b/$cell/" "$model" >> "$out/clock_gates.v"
 done
 
@@ -61,8 +64,8 @@ python3 "$root/scripts/scan_chains.py" "$top_netlist" "$slice_netlist" --plusarg
 # shift
 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --top-module pce_scan_tb -Mdir "$out/obj" -o Vpce_scan_tb \
-  "$out/cells.v" "$out/clock_gates.v" "$root"/tb/cells/*.v "$root"/rtl/macros/*.sv "$slice_netlist" "$top_netlist" \
-  "$root/tb/scan/pce_scan_tb.sv" > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; exit 1; }
+  "$out/cells.v" "$out/clock_gates.v" "$sources"/tb/cells/*.v "$sources"/rtl/macros/*.sv "$slice_netlist" "$top_netlist" \
+  "$sources/tb/scan/pce_scan_tb.sv" > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; exit 1; }
 status=0
 "$out/obj/Vpce_scan_tb" +verilator+rand+reset+2 +verilator+seed+1 $(cat "$out/chains.args") > "$out/shift.log" 2>&1 \
   || status=$?
