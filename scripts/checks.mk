@@ -131,3 +131,22 @@ checks-selftest:
 	  SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) TOP_SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) \
 	  SLICE_PLACED_DEF=$(SLICE_PLACED_DEF) SLICE_PLACED_DB=$(SLICE_PLACED_DB) SLICE_STAGES=$(SLICE_STAGES) \
 	  scripts/check_selftest.sh
+
+# Release 1.1: every check above on the ECO'd slice and the patched sources.
+# The top keeps its release 1.0 layout; its final netlist and extraction are
+# those of the pce_top_eco1 sign-off, made with the ECO'd slice's views. The
+# ECO's own hold buffers are counted with hold repair's.
+ECO1_SOURCES := $(BUILD)/eco/src
+ECO1_SLICE := $(BUILD)/eco/slice
+ECO1_RTL = $(ECO1_SOURCES)/rtl/pce_pkg.sv $(filter-out $(ECO1_SOURCES)/rtl/pce_pkg.sv,$(sort $(wildcard $(ECO1_SOURCES)/rtl/*.sv))) \
+  $(sort $(wildcard $(ECO1_SOURCES)/rtl/macros/*.sv))
+
+.PHONY: checks-eco1
+
+checks-eco1: eco-src
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(CHECKS_DIR)/eco1 \
+	  TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_top_eco1/layout/final.v TOP_PARASITICS=$(SIGNOFF_OUT)/pce_top_eco1/parasitics \
+	  SLICE_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_slice_eco1/layout/final.v SLICE_PARASITICS=$(SIGNOFF_OUT)/pce_slice_eco1/parasitics \
+	  SLICE_FINAL_DEF=$(ECO1_SLICE)/final.def SLICE_VIEWS_DIR=$(ECO1_SLICE)/views SCAN_SLICE=$(ECO1_SLICE)/final.odb \
+	  SCAN_SOURCES=$(ECO1_SOURCES) BENCH_RTL="$(ECO1_RTL)" XCHECK_TB=$(ECO1_SOURCES)/tb \
+	  TOP_SYNTH_NETLIST=$(BUILD)/eco/top/synth.v HOLD_PATTERN='^(eco_)?hold[0-9]+$$$$'
