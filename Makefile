@@ -16,19 +16,25 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 
-.PHONY: help test ci model-check views signoff signoff-slice signoff-top release release-slice release-top readme-images clean
+.PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
+  release release-1.0 release-slice release-top release-slice-eco1 release-top-eco1 readme-images clean
 
 help:
-	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, slice flow"
-	@echo "                through global placement, equivalence, early sign-off, floorplan check"
+	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, of release 1.0"
+	@echo "                and of the patched 1.1, slice flow through global placement, equivalence,"
+	@echo "                early sign-off, floorplan check"
 	@echo "make bench      every testbench run on the RTL"
 	@echo "make model      protocol models of the generation check (outside CI)"
 	@echo "make proofs     equivalence proofs of the mutants that no bench run can show"
-	@echo "make views      hand-off views of both levels into build/views, from the layouts that"
+	@echo "make views      hand-off views of release 1.1 into build/views, from the layouts that"
 	@echo "                make signoff left: GDS, LEF, Liberty, netlists, SPEF and SDC, checked"
+	@echo "make views-1.0  the same of release 1.0, into build/views-1.0"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
-	@echo "make signoff    both levels from a clean checkout to GDS, then sign-off"
-	@echo "make release    sign-off of both levels under the release bars, into build/release"
+	@echo "make signoff    both levels of release 1.0 from a clean checkout to GDS, then the 1.1 ECO,"
+	@echo "                sign-off of all four configurations and the own checks on both releases"
+	@echo "make checks-eco1  the own checks on the 1.1 layouts alone (make checks: on 1.0)"
+	@echo "make release    sign-off of release 1.1 under the release bars, into build/release"
+	@echo "make release-1.0  the same of release 1.0"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
 
@@ -44,16 +50,21 @@ model-check:
 
 views: $(VIEWS_DIR)/manifest.tsv
 
+views-1.0:
+	$(MAKE) views HANDOFF_RELEASE=1.0
+
 # The slice's drop run is fed where the top's via stacks land, so the top is
 # laid out before the slice is signed off; the top's is fed at the bump sites
 # of the assumed bump map. Sign-off writes each level's final
 # netlist and SPEF, which the flat-timing check then reads. A run that is to
-# renew runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
+# renew runs/signoff.csv is made with SIGNOFF_FLAGS=--record. The file keeps
+# the figures of each configuration under its own name, so such a run renews
+# the rows of all four.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-top
-	$(MAKE) -k checks
+signoff: signoff-top signoff-top-eco1
+	$(MAKE) -k checks checks-eco1
 
 signoff-slice: slice-final top-final slice-power-sources
 	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -61,13 +72,30 @@ signoff-slice: slice-final top-final slice-power-sources
 signoff-top: signoff-slice top-power-sources
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Release 1.1 is laid out as an ECO on the routed 1.0 slice, and the top's
+# 1.0 layout takes the ECO'd slice. The slice's feed points are unchanged.
+signoff-slice-eco1: signoff-top eco-slice-final eco-slice-views eco-top-final slice-power-sources
+	signoff run signoff/pce_slice_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco1: signoff-slice-eco1 top-power-sources
+	signoff run signoff/pce_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The release run applies the release bars, under which an item of
 # signoff/pending fails, and writes each level's reports and outputs into a
 # folder of its own, so that the last development run in build/signoff stays.
-# make views SIGNOFF_OUT=$(RELEASE_OUT) takes the views from it.
+# make views SIGNOFF_OUT=$(RELEASE_OUT) takes the views from it, and make
+# checks-eco1 SIGNOFF_OUT=$(RELEASE_OUT) runs the own checks on it.
 RELEASE_OUT := $(BUILD)/release
 
-release: release-top
+release: release-top-eco1
+
+release-1.0: release-top
+
+release-slice-eco1: eco-slice-final eco-slice-views eco-top-final slice-power-sources
+	signoff run signoff/pce_slice_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_eco1 $(SIGNOFF_FLAGS)
+
+release-top-eco1: release-slice-eco1 top-power-sources
+	signoff run signoff/pce_top_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_eco1 $(SIGNOFF_FLAGS)
 
 release-slice: slice-final top-final slice-power-sources
 	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice $(SIGNOFF_FLAGS)
