@@ -19,8 +19,15 @@ digests. After a new layout, ``make signoff`` has to run again before ``make
 views`` will. ``make views SIGNOFF_OUT=build/release`` takes the netlists and
 SPEF from the release run (``make release``) instead. The views are checked
 against each other (see Checks), and ``build/views/manifest.tsv`` then lists
-each file with its size, its SHA-256, the commit it was made at and
-sign-off's verdict. No view is committed.
+each file with its size, its SHA-256, the release, the commit it was made at
+and sign-off's verdict. No view is committed.
+
+Release 1.1 is the default hand-off. Its slice is the ECO'd 1.0 slice
+(``build/eco/slice``), and the engine keeps its 1.0 layout with the new slice
+merged into its GDS, so its views come from the ``pce_slice_eco1`` and
+``pce_top_eco1`` sign-off runs. ``make views-1.0`` writes release 1.0's views
+into ``build/views-1.0`` in the same way, from the ``pce_slice`` and
+``pce_top`` runs.
 
 Views
 -----

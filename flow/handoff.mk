@@ -6,7 +6,23 @@
 # The views name the layouts in their recipes, never as prerequisites: make
 # views must not lay a level out again, only find that sign-off is stale.
 
+# Release 1.1, the ECO'd slice in the top's 1.0 layout, is the default
+# hand-off; HANDOFF_RELEASE=1.0 (make views-1.0) writes release 1.0's into a
+# folder of its own. Both releases share the top's layout.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
 VIEWS_DIR := $(BUILD)/views
+HANDOFF_SLICE := $(BUILD)/eco/slice
+HANDOFF_TOP_GDS := $(BUILD)/eco/top/final.gds
+HANDOFF_CONFIG := _eco1
+else ifeq ($(HANDOFF_RELEASE),1.0)
+VIEWS_DIR := $(BUILD)/views-1.0
+HANDOFF_SLICE := $(SLICE_DIR)
+HANDOFF_TOP_GDS := $(TOP_DIR)/final.gds
+HANDOFF_CONFIG :=
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
+endif
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff
 HANDOFF_THREADS ?= 2
@@ -16,6 +32,14 @@ VIEW_MODES := func shift
 
 # sign-off's name of a corner
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+# each level's sign-off outputs, and the layout sessions' settings
+SLICE_SIGNOFF := $(SIGNOFF_OUT)/pce_slice$(HANDOFF_CONFIG)
+TOP_SIGNOFF := $(SIGNOFF_OUT)/pce_top$(HANDOFF_CONFIG)
+HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE)/views/pce_slice.lef \
+  $(foreach corner,slow typical fast,$(HANDOFF_SLICE)/views/pce_slice_$(corner).lib)
+HANDOFF_SLICE_ENV = $(subst PCE_BUILD=$(SLICE_DIR),PCE_BUILD=$(HANDOFF_SLICE),$(SLICE_ENV))
+HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(SLICE_DIR)/views,PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(TOP_ENV))
 
 # every view of a level: $(call level_views,DESIGN)
 level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
@@ -34,49 +58,49 @@ $(SIGNOFF_OUT)/%:
 
 # sign-off's outputs against the present layouts, checked at every call; the
 # stamp changes only with sign-off's report or the files it was made from
-SLICE_SIGNED := $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds constraints/pce_slice.func.sdc constraints/pce_slice.shift.sdc
-TOP_SIGNED := $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SLICE_VIEWS) constraints/pce_top.func.sdc constraints/pce_top.shift.sdc
+SLICE_SIGNED := $(HANDOFF_SLICE)/final.def $(HANDOFF_SLICE)/final.gds constraints/pce_slice.func.sdc constraints/pce_slice.shift.sdc
+TOP_SIGNED := $(TOP_DIR)/final.def $(HANDOFF_TOP_GDS) $(HANDOFF_SLICE_VIEWS) constraints/pce_top.func.sdc constraints/pce_top.shift.sdc
 
-$(VIEWS_DIR)/pce_slice/signoff.match: $(SIGNOFF_OUT)/pce_slice/report.json scripts/signoff_inputs.py FORCE
+$(VIEWS_DIR)/pce_slice/signoff.match: $(SLICE_SIGNOFF)/report.json scripts/signoff_inputs.py FORCE
 	@python3 scripts/signoff_inputs.py --stamp $@ $< $(SLICE_SIGNED)
 
-$(VIEWS_DIR)/pce_top/signoff.match: $(SIGNOFF_OUT)/pce_top/report.json scripts/signoff_inputs.py FORCE
+$(VIEWS_DIR)/pce_top/signoff.match: $(TOP_SIGNOFF)/report.json scripts/signoff_inputs.py FORCE
 	@python3 scripts/signoff_inputs.py --stamp $@ $< $(TOP_SIGNED)
 
-# views taken as they are: $(call copied_views,DESIGN,LEVEL_DIR)
+# views taken as they are: $(call copied_views,DESIGN,GDS,SIGNOFF)
 define copied_views
 $(VIEWS_DIR)/$(1)/$(1).gds: $(VIEWS_DIR)/$(1)/signoff.match
-	cp $(2)/final.gds $$@
+	cp $(2) $$@
 
-$(VIEWS_DIR)/$(1)/$(1).v: $(SIGNOFF_OUT)/$(1)/layout/final.v $(VIEWS_DIR)/$(1)/signoff.match
+$(VIEWS_DIR)/$(1)/$(1).v: $(3)/layout/final.v $(VIEWS_DIR)/$(1)/signoff.match
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/$(1).pg.v: $(SIGNOFF_OUT)/$(1)/layout/final.pg.v $(VIEWS_DIR)/$(1)/signoff.match
+$(VIEWS_DIR)/$(1)/$(1).pg.v: $(3)/layout/final.pg.v $(VIEWS_DIR)/$(1)/signoff.match
 	cp $$< $$@
 
 $(foreach corner,$(VIEW_CORNERS),
-$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(call corner_tag,$(corner)).spef $(VIEWS_DIR)/$(1)/signoff.match
+$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef: $(3)/parasitics/$(call corner_tag,$(corner)).spef $(VIEWS_DIR)/$(1)/signoff.match
 	cp $$< $$@
 )
 endef
 
-$(eval $(call copied_views,pce_slice,$(SLICE_DIR)))
-$(eval $(call copied_views,pce_top,$(TOP_DIR)))
+$(eval $(call copied_views,pce_slice,$(HANDOFF_SLICE)/final.gds,$(SLICE_SIGNOFF)))
+$(eval $(call copied_views,pce_top,$(HANDOFF_TOP_GDS),$(TOP_SIGNOFF)))
 
 # The slice's abstract and timing models are the ones that the top was laid
 # out and signed off with, as the top's sign-off report shows.
 $(VIEWS_DIR)/pce_slice/pce_slice.lef: $(VIEWS_DIR)/pce_top/signoff.match
-	cp $(SLICE_DIR)/views/pce_slice.lef $@
+	cp $(HANDOFF_SLICE)/views/pce_slice.lef $@
 
 $(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(VIEWS_DIR)/pce_top/signoff.match
-	cp $(SLICE_DIR)/views/pce_slice_$*.lib $@
+	cp $(HANDOFF_SLICE)/views/pce_slice_$*.lib $@
 
-# each mode's constraints, written out whole: $(call mode_sdc,DESIGN,ENV,SDC,OUT,FOR_MODEL)
+# each mode's constraints, written out whole: $(call mode_sdc,DESIGN,LEVEL,SDC,OUT,FOR_MODEL)
 define mode_sdc
 $(4): $(3) $($(2)_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON) $(VIEWS_DIR)/$(1)/signoff.match
 	@mkdir -p $(VIEWS_LOGS) $$(@D)
-	$$(call run_stage,$(VIEWS_LOGS)/$$(notdir $$@).log,$$($(2)_ENV) PCE_THREADS=$(HANDOFF_THREADS) \
-	  PCE_PARASITICS=$(SIGNOFF_OUT)/$(1)/parasitics PCE_SDC=$(3) PCE_SDC_OUT=$$@ PCE_FOR_MODEL=$(5) \
+	$$(call run_stage,$(VIEWS_LOGS)/$$(notdir $$@).log,$$(HANDOFF_$(2)_ENV) PCE_THREADS=$(HANDOFF_THREADS) \
+	  PCE_PARASITICS=$($(2)_SIGNOFF)/parasitics PCE_SDC=$(3) PCE_SDC_OUT=$$@ PCE_FOR_MODEL=$(5) \
 	  $$(HANDOFF_PNR) flow/handoff_sdc.tcl)
 endef
 
@@ -91,14 +115,14 @@ $(eval $(call mode_sdc,pce_top,TOP,constraints/pce_top.flow.sdc,$(TOP_MODEL_SDC)
 # the engine's timing model, one corner a session, and its abstract with the
 # slow one
 $(VIEWS_DIR)/pce_top/pce_top_slow.lib $(VIEWS_DIR)/pce_top/pce_top.lef &: $(TOP_MODEL_SDC) flow/handoff_model.tcl
-	$(call run_stage,$(VIEWS_LOGS)/pce_top_slow.lib.log,$(TOP_ENV) PCE_THREADS=$(HANDOFF_THREADS) PCE_CORNER=slow \
-	  PCE_PARASITICS=$(SIGNOFF_OUT)/pce_top/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
+	$(call run_stage,$(VIEWS_LOGS)/pce_top_slow.lib.log,$(HANDOFF_TOP_ENV) PCE_THREADS=$(HANDOFF_THREADS) PCE_CORNER=slow \
+	  PCE_PARASITICS=$(TOP_SIGNOFF)/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
 	  $(HANDOFF_PNR) flow/handoff_model.tcl)
 
 $(VIEWS_DIR)/pce_top/pce_top_typical.lib $(VIEWS_DIR)/pce_top/pce_top_fast.lib: $(VIEWS_DIR)/pce_top/pce_top_%.lib: \
   $(TOP_MODEL_SDC) flow/handoff_model.tcl
-	$(call run_stage,$(VIEWS_LOGS)/$(notdir $@).log,$(TOP_ENV) PCE_THREADS=$(HANDOFF_THREADS) PCE_CORNER=$* \
-	  PCE_PARASITICS=$(SIGNOFF_OUT)/pce_top/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
+	$(call run_stage,$(VIEWS_LOGS)/$(notdir $@).log,$(HANDOFF_TOP_ENV) PCE_THREADS=$(HANDOFF_THREADS) PCE_CORNER=$* \
+	  PCE_PARASITICS=$(TOP_SIGNOFF)/parasitics PCE_MODEL_SDC=$(TOP_MODEL_SDC) PCE_VIEWS=$(VIEWS_DIR)/pce_top \
 	  $(HANDOFF_PNR) flow/handoff_model.tcl)
 
 # Each level's views are read back in a fresh session a mode and corner,
@@ -129,7 +153,8 @@ $(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scrip
 
 # the list of views with their sizes, digests and the commit they were made at
 $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
-	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_OUT) $(SLICE_HANDOFF) $(TOP_HANDOFF) > $@.new
+	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --release $(HANDOFF_RELEASE) \
+	  --reports $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json $(SLICE_HANDOFF) $(TOP_HANDOFF) > $@.new
 	@mv $@.new $@
 	@column -t -s '	' $@
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rysy-PCE: the hand-off views with their sizes, digests, commit and sign-off verdict."""
+"""Rysy-PCE: the hand-off views with their sizes, digests, release, commit and sign-off verdict."""
 import argparse
 import hashlib
 import json
@@ -25,7 +25,9 @@ def git(*words):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
-parser.add_argument("--signoff", required=True, help="sign-off's output folder")
+parser.add_argument("--release", required=True)
+parser.add_argument("--reports", nargs=2, required=True, metavar=("SLICE", "TOP"),
+                    help="each level's sign-off report.json")
 parser.add_argument("files", nargs="+")
 args = parser.parse_args()
 
@@ -34,18 +36,18 @@ changed = [line for line in git("status", "--porcelain", "--untracked-files=no")
 if changed:
     commit += "+changes"
 verdicts = {}
-for design in ("pce_slice", "pce_top"):
+for design, report in zip(("pce_slice", "pce_top"), args.reports):
     try:
-        with open(os.path.join(args.signoff, design, "report.json")) as file:
+        with open(report) as file:
             verdicts[design] = json.load(file).get("verdict", "none")
     except (OSError, ValueError):
-        sys.exit(f"error: no sign-off report of {design}")
+        sys.exit(f"error: no sign-off report of {design} ({report})")
 
-print("\t".join(("level", "view", "file", "bytes", "sha256", "commit", "sign-off")))
+print("\t".join(("level", "view", "file", "bytes", "sha256", "release", "commit", "sign-off")))
 for path in args.files:
     design = os.path.basename(os.path.dirname(path))
     kind = next(kind for suffix, kind in KINDS.items() if path.endswith(suffix))
     if kind in ("Liberty", "SPEF", "SDC"):
         kind += " " + os.path.basename(path).split(".")[-2].split("_")[-1]
     print("\t".join((design, kind, os.path.relpath(path, args.views), str(os.path.getsize(path)), digest(path),
-                     commit, verdicts[design])))
+                     args.release, commit, verdicts[design])))
