@@ -11,8 +11,11 @@ passed=0
 failed=0
 failures=()
 
-# The four function runs share the machine, a quarter of it each.
-FUNCTION_JOBS=${FUNCTION_JOBS:-4}
+# The four function runs go side by side at eight jobs each, more than the
+# machine has: the slices' runs end after a third of the time, and the tops'
+# mutants then have it to themselves (598 s for all four, against 648 s at
+# four jobs each with only release 1.0's passing).
+FUNCTION_JOBS=${FUNCTION_JOBS:-8}
 
 report() {
   local name=$1 status=$2 seconds=$3
