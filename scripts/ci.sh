@@ -13,8 +13,8 @@ failures=()
 
 # The four function runs go side by side at eight jobs each, more than the
 # machine has: the slices' runs end after a third of the time, and the tops'
-# mutants then have it to themselves (598 s for all four, against 648 s at
-# four jobs each with only release 1.0's passing).
+# mutants then have it to themselves. Two copies of release 1.0's runs took
+# 598 s so, against 648 s at four jobs each with only 1.0's getting past the bench.
 FUNCTION_JOBS=${FUNCTION_JOBS:-8}
 
 report() {
