@@ -42,14 +42,22 @@ detailed_placement
 
 # setup of the new paths: the synthesized cones are mapped for ideal wires,
 # so they are repaired here with every routed cell left as it is
+set routed_nets {}
+foreach net [$block getNets] {
+  if {![string match eco_* [$net getName]]} { lappend routed_nets $net }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $routed_status [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+# Nets of release 1.0 stay too: the repair's own hold pass would otherwise
+# pad old paths that the placement estimate reads worse than their routes.
+foreach net $routed_nets { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 20 -skip_last_gasp -remap -verbose
 detailed_placement
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net $routed_nets { $net setDoNotTouch 0 }
 estimate_parasitics -placement
 report_worst_slack -max
 report_checks -path_delay max -group_path_count 3 -format end
