@@ -514,19 +514,41 @@ def main(argv=None):
             if digest(new.values[port]) != digest(old.values.get(port, old.zero)):
                 raise SystemExit(f"output {port} changed its function, which this patch does not handle")
 
-    # nets of the routed netlist by function, logic ahead of buffers
-    by_function = {}
+    # Nets of the routed netlist by function: logic ahead of buffers, and an
+    # input port last, since a port meets only its own input buffer. Among
+    # equals the one driven nearest the register being patched is taken.
+    candidates = collections.defaultdict(list)
     for net, value in old.values.items():
         if net in routed.constants:
             continue
         driver = routed.driver.get(net)
         if driver is None:
             continue
-        key = digest(value)
-        current = by_function.get(key)
-        rank = 1 if driver[0] != "port" and routed.instances[driver[0]][0].startswith(("BUF", "HB")) else 0
-        if current is None or rank < current[1]:
-            by_function[key] = (net, rank)
+        if driver[0] == "port":
+            rank = 2
+        elif routed.instances[driver[0]][0].startswith(("BUF", "HB")):
+            rank = 1
+        else:
+            rank = 0
+        candidates[digest(value)].append((rank, net))
+    made = {}
+    anchor = [None]
+
+    def distance(net):
+        driver = routed.driver.get(net)
+        if anchor[0] is None or driver is None or driver[0] not in routed.places:
+            return 0
+        x, y = routed.places[driver[0]]
+        return abs(x - anchor[0][0]) + abs(y - anchor[0][1])
+
+    def lookup(key, new_net, inverted):
+        """A confirmed net of the patched layout with this function, or None."""
+        if key in made and confirmed(new_net, made[key], inverted):
+            return made[key]
+        for rank, net in sorted(candidates.get(key, []), key=lambda item: (item[0], distance(item[1]))):
+            if confirmed(new_net, net, inverted):
+                return net
+        return None
 
     tcl = []
     created_nets = []
@@ -546,7 +568,7 @@ def main(argv=None):
         name = new_registers[base]
         net = new_net()
         new_register_nets[base] = net
-        by_function[digest(new.values[synth.instances[name][1]["QN"]])] = (net, 0)
+        made[digest(new.values[synth.instances[name][1]["QN"]])] = net
         origin[net] = synth.instances[name][1]["QN"]
         if synth.instances[name][1].get("CLK") != args.clock:
             raise SystemExit(f"new register {name} is not on the clock port {args.clock}")
@@ -563,22 +585,18 @@ def main(argv=None):
         ones = int(numpy.unpackbits(value.view(numpy.uint8)).sum())
         trusted = TRUSTED_COUNT <= ones <= WORDS * 64 - TRUSTED_COUNT
         reusable = (net not in tainted and trusted) or net in new_outputs
-        found = by_function.get(digest(value)) if reusable else None
-        if found and not confirmed(net, found[0], False):
-            found = None
+        found = lookup(digest(value), net, False) if reusable else None
         if found:
-            resolved[net] = found[0]
-            return found[0]
-        inverse = by_function.get(digest(~value)) if reusable else None
-        if inverse and not confirmed(net, inverse[0], True):
-            inverse = None
+            resolved[net] = found
+            return found
+        inverse = lookup(digest(~value), net, True) if reusable else None
         if inverse:
             counter["cell"] += 1
             gate = f"{args.prefix}g{counter['cell']}"
             output = new_net()
-            created_cells.append((gate, args.inverter, {"A": inverse[0], "Y": output}))
+            created_cells.append((gate, args.inverter, {"A": inverse, "Y": output}))
             origin[output] = net
-            by_function[digest(value)] = (output, 0)
+            made[digest(value)] = output
             resolved[net] = output
             return output
         if net in synth.constants:
@@ -616,15 +634,19 @@ def main(argv=None):
         # output would otherwise close a loop through the gate
         for other, output in outputs.items():
             origin[output] = other
-            by_function.setdefault(digest(new.values[other]), (output, 0))
+            made.setdefault(digest(new.values[other]), output)
             resolved[other] = output
         return resolved[net]
 
     for base in changed:
         name = new_registers[base]
+        anchor[0] = routed.places.get(old_registers[base])
         target = resolve(synth.instances[name][1]["D"])
         rewired.append((old_registers[base], "D", routed.instances[old_registers[base]][1]["D"], target))
 
+    # new flops: the patched registers' middle
+    points = [routed.places[old_registers[base]] for base in changed if old_registers[base] in routed.places]
+    anchor[0] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) if points else None
     new_flops = []
     for base in added:
         name = escaped(new_registers[base])
