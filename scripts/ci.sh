@@ -11,11 +11,10 @@ passed=0
 failed=0
 failures=()
 
-# The four function runs go side by side at eight jobs each, more than the
-# machine has: the slices' runs end after a third of the time, and the tops'
-# mutants then have it to themselves. Two copies of release 1.0's runs took
-# 598 s so, against 648 s at four jobs each with only 1.0's getting past the bench.
-FUNCTION_JOBS=${FUNCTION_JOBS:-8}
+# The four function runs go side by side at four jobs each, which fills the
+# machine's cores without oversubscribing them; eight each saved under a
+# minute of about ten.
+FUNCTION_JOBS=${FUNCTION_JOBS:-4}
 
 report() {
   local name=$1 status=$2 seconds=$3
