@@ -146,3 +146,13 @@ $(ECO_TOP)/start.v: $(ECO_TOP)/start.sum
 	$(call run_stage,$(ECO_TOP)/start.log,$(TOP_ENV) NETLIST_DB=$(TOP_DIR)/final.odb NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl)
 
 eco-top-final: $(ECO_TOP)/final.gds $(ECO_TOP)/start.v
+
+# the ECO's figure for its run record: the cells that it added over the
+# release 1.0 slice
+.PHONY: eco-figure
+
+eco-figure: $(ECO_SLICE)/final.def
+	python3 scripts/eco_figure.py $(ECO_SLICE)/final.def --start $(SLICE_DIR)/final.def \
+	  --lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef -o $(BUILD)/eco_1_1.svg
+	convert -font DejaVu-Sans $(BUILD)/eco_1_1.svg -resize 900x -colors 256 PNG8:doc/images/eco_1_1.png
