@@ -160,8 +160,8 @@ Release 1.1
 
 The release 1.1 change (specification, Release 1.1) was reviewed in cases E1
 to E5, in the same form as above. E6 was found later, while the bound of E1
-was derived from the packer's RTL. The runs named here are those planned for
-the patched testbench, and sign-off runs are named by their configuration.
+was derived from the packer's RTL. The runs are those of the patched
+testbench, and sign-off runs are named by their configuration.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +185,12 @@ the patched testbench, and sign-off runs are named by their configuration.
      - high
      - A page does not launch until the previous page's frame is done if
        its limit would be at or below what the packer and formatter can hold
-       with no row sent. That is 84 bytes, derived in the specification
-       (Stored pages). The hold never applies at 4,096.
-     - ``+test=ring``, four slices at limit 0 with the link held off for
-       1,000 cycles, every page accounted for against the model's frames;
-       the same case in ``+test=slice``
+       with no row sent. That is at most 63 bytes, derived in the
+       specification (Stored pages); the hold uses 84 as a margin. It never
+       applies at 4,096.
+     - ``+test=queue_full``, four slices at limit 0 with the link held off
+       for 1,000 cycles, every page accounted for against the model's
+       frames; the same case in ``+test=slice`` at the slice's pins
    * - E2
      - The ring run probes 0x05 as an unlisted address and expects status 2,
        so not every existing run passes unchanged.
@@ -203,7 +204,7 @@ the patched testbench, and sign-off runs are named by their configuration.
      - medium
      - Page control keeps a per-page copy loaded when compression starts,
        26 flops a slice in all.
-     - ``+test=ring``, a write during a page whose frame keeps the old
+     - ``+test=sequence``, a write during a page whose frame keeps the old
        limit; ``+test=slice`` at the slice's pins
    * - E4
      - The top's frozen-layout check cannot run when the top's final layout
@@ -218,16 +219,20 @@ the patched testbench, and sign-off runs are named by their configuration.
      - medium
      - The new flops are scan flops, joined to the nearest chain by the ECO,
        and the chain lengths in the integration notes are renewed.
-     - floorplan and scan checks and the scan shift run on the ECO'd slice
+     - ``make checks-eco1``: the floorplan and scan check and the scan shift
+       run on the ECO'd slice
        (sign-off of ``pce_slice_eco1``)
    * - E6
      - The hold of E1 looked only at a waiting stored page. A compressed page
        whose last rows still wait in the packer, because the link holds the
-       frame port off, lets the next page launch. With a limit of 68 or less
-       that page can reach it at once, and the packer's drop then discards
-       the earlier page's unsent rows, whose frame never ends.
+       frame port off, lets the next page launch. With a limit of 47 or less
+       (at least one padded row of the earlier page is in the ring) that
+       page can reach it at once, and the packer's drop then discards the
+       earlier page's unsent rows, whose frame never ends.
      - high
      - The hold lasts until the previous page's frame is done, whichever way
        that page is sent.
-     - a limit lowered from 4,096 to 0 while pages flow and the link is held
-       off, every page accounted for against the model's frames
+     - ``+test=queue_full`` and ``+test=slice``: limits of 0, 17 and 60
+       written while a compressed page's rows wait at the frame port, every
+       page accounted for against the model's frames; with the earlier hold
+       the runs at 0 and 17 fail

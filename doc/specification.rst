@@ -495,24 +495,25 @@ costs about 964 cycles to reach the limit plus 256 for the raw stream, about
 
 While a stored frame waits for the link, the frame port sends no row of the
 packer, so the next page compresses only as far as the packer and the
-formatter can hold it. The packer takes a group only while its ring of four
-16-byte rows has at most 64 - 20 = 44 bytes used (``advance``), because the
-formatter writes up to 20 bytes a group. The formatter counts a group's bytes
-when it takes the group, before they reach the ring. At a take the count
-covers the ring (at most 44 bytes), the output register, which moves into the
-ring in that cycle (up to 20), and the group being taken (up to 20), so with
-no row sent a page's count is at most 44 + 20 + 20 = 84 bytes
-(``HELD_TOKEN_BYTES``). The same bound holds while rows of an earlier
-compressed page still wait in the ring, because they are ahead of the new
-page's rows. A page with a higher limit cannot reach it before the earlier
-page's rows have left. A page with a limit of 84 or less could, in two ways.
-If the earlier page waits to be replayed stored, its last beat would clear
-the new page's stored flag, so the new page would never be replayed. If the
-earlier page is compressed, the packer's drop at the new page's limit would
-discard the rows that it has not yet sent. Such a page is therefore not
-launched until the previous page's frame is done, which page control sees as
-the other buffer leaving the compressing or held state. At 4,096 this hold
-never applies, and the slice runs cycle for cycle as in release 1.0.
+formatter can hold it. The formatter writes at most 19 bytes a group and
+counts them when it takes the group. The packer takes a group only while its
+ring of four 16-byte rows has at most 64 - 20 = 44 bytes used (``advance``),
+and by the time it takes the group that carries the limit flag, every earlier
+group of the page is in the ring. With no row of the page sent, its count
+when the limit can take effect is therefore at most 44 + 19 = 63 bytes. The
+hold below uses ``HELD_TOKEN_BYTES`` = 84, which adds the formatter's
+20-byte output register to the ring and the group as a margin; limits from
+64 to 84 are held without need, which costs only throughput. The same bound
+holds while rows of an earlier compressed page still wait in the ring,
+because they are ahead of the new page's rows. A page with a higher limit
+cannot reach it before the earlier page's rows have left. A page with a
+lower limit could, in two ways. If the earlier page waits to be replayed
+stored, its last beat would clear the new page's stored flag, so the new page
+would never be replayed. If the earlier page is compressed, the packer's drop
+at the new page's limit would discard the rows that it has not yet sent. Such
+a page is therefore not launched until the previous page's frame is done,
+which page control sees as the other buffer leaving the compressing or held
+state. At 4,096 this hold never applies, and the slice runs cycle for cycle as in release 1.0.
 
 Frame port
 ~~~~~~~~~~
