@@ -221,7 +221,6 @@ testbench, and sign-off runs are named by their configuration.
        and the chain lengths in the integration notes are renewed.
      - ``make checks-eco1``: the floorplan and scan check and the scan shift
        run on the ECO'd slice
-       (sign-off of ``pce_slice_eco1``)
    * - E6
      - The hold of E1 looked only at a waiting stored page. A compressed page
        whose last rows still wait in the packer, because the link holds the
