@@ -77,7 +77,7 @@ signoff-top: signoff-slice top-power-sources
 signoff-slice-eco1: signoff-top eco-slice-final eco-slice-views eco-top-final slice-power-sources
 	signoff run signoff/pce_slice_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco1: signoff-slice-eco1 top-power-sources
+signoff-top-eco1: signoff-slice-eco1 top-power-sources $(ECO_TOP)/synth.v
 	signoff run signoff/pce_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The release run applies the release bars, under which an item of
@@ -94,7 +94,7 @@ release-1.0: release-top
 release-slice-eco1: eco-slice-final eco-slice-views eco-top-final slice-power-sources
 	signoff run signoff/pce_slice_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_eco1 $(SIGNOFF_FLAGS)
 
-release-top-eco1: release-slice-eco1 top-power-sources
+release-top-eco1: release-slice-eco1 top-power-sources $(ECO_TOP)/synth.v
 	signoff run signoff/pce_top_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_eco1 $(SIGNOFF_FLAGS)
 
 release-slice: slice-final top-final slice-power-sources

@@ -143,7 +143,7 @@ ECO1_RTL = $(ECO1_SOURCES)/rtl/pce_pkg.sv $(filter-out $(ECO1_SOURCES)/rtl/pce_p
 
 .PHONY: checks-eco1
 
-checks-eco1: eco-src
+checks-eco1: eco-src $(BUILD)/eco/top/synth.v
 	$(MAKE) --no-print-directory checks CHECKS_DIR=$(CHECKS_DIR)/eco1 \
 	  TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_top_eco1/layout/final.v TOP_PARASITICS=$(SIGNOFF_OUT)/pce_top_eco1/parasitics \
 	  SLICE_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_slice_eco1/layout/final.v SLICE_PARASITICS=$(SIGNOFF_OUT)/pce_slice_eco1/parasitics \
