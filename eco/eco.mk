@@ -111,8 +111,14 @@ $(ECO_SLICE)/eco_report.sum: $(ECO_SLICE)/final.odb $(ECO_SLICE)/endpoints.txt f
 $(ECO_SLICE)/reports/eco_paths.rpt: $(ECO_SLICE)/eco_report.sum
 	$(call run_stage,$(ECO_SLICE)/eco_report.log,$(ECO_SLICE_ENV) $(PNR) flow/eco_report.tcl)
 
+# The ECO'd slice held to the floorplan and scan plan before anything reads
+# it: every scan flop on a chain that ends in its lockup latch.
+$(ECO_SLICE)/reports/floorplan_check.txt: $(ECO_SLICE)/final.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --final $(ECO_SLICE)/final.def > $@.part || { tail -n 5 $@.part; exit 1; }
+	mv $@.part $@
+
 eco-slice-final: $(ECO_SLICE)/reports/final_figures.txt $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.png \
-  $(ECO_SLICE)/reports/eco_paths.rpt
+  $(ECO_SLICE)/reports/eco_paths.rpt $(ECO_SLICE)/reports/floorplan_check.txt
 	@cat $(ECO_SLICE)/reports/final_figures.txt
 
 # the ECO'd slice's views for the top, each corner in a session of its own

@@ -741,10 +741,18 @@ def main(argv=None):
             return None, False
         return clock_root(source, depth + 1)
 
+    # A flop whose scan successor hangs on its output through a hold buffer is
+    # passed over, since the new flop would have to go behind that buffer.
+    def scan_successors(net):
+        return [load for load in routed.loads.get(net, []) if load[1] == "SI" or
+                (load[0] != "port" and routed.instances[load[0]][0].startswith("DLL"))]
+
     candidates = []
     for base, name in old_registers.items():
         master, pins = routed.instances[name]
         if not master.startswith("SDFH") or "SI" not in pins or name not in routed.places:
+            continue
+        if len(scan_successors(pins["QN"])) != 1:
             continue
         root, gated = clock_root(pins["CLK"])
         if root == args.clock and not gated:
@@ -764,8 +772,7 @@ def main(argv=None):
     output_of = {name: q_net for name, _, q_net in new_flops}
     for nearest, names in behind.items():
         source_net = routed.instances[nearest][1]["QN"]
-        successors = [load for load in routed.loads.get(source_net, []) if load[1] == "SI" or
-                      (load[0] != "port" and routed.instances[load[0]][0].startswith("DLL"))]
+        successors = scan_successors(source_net)
         if any(load[0] == "port" for load in routed.loads.get(source_net, [])):
             raise SystemExit(f"{nearest} drives a port directly, which this patch does not handle")
         previous = source_net
