@@ -21,6 +21,28 @@ pce_slice,setup_slack_ns,0.054184
 pce_slice,synth_cells,21824
 pce_slice,timed_endpoints,26103
 pce_slice,wire_length_um,216712
+pce_slice_eco1,bench_cycles,19153
+pce_slice_eco1,bench_engine_mbps,14879
+pce_slice_eco1,bench_many_short_page_cycles,1053
+pce_slice_eco1,bench_match_lanes,4
+pce_slice_eco1,bench_page_cycles,1101
+pce_slice_eco1,bench_records_page_cycles,1052
+pce_slice_eco1,bench_short_page_cycles,1052
+pce_slice_eco1,bench_stored_mbps,12313
+pce_slice_eco1,bench_zero_page_cycles,1052
+pce_slice_eco1,cell_area_um2,4180.36
+pce_slice_eco1,core_area_um2,15634.2
+pce_slice_eco1,die_area_um2,16181.2
+pce_slice_eco1,excepted_endpoints,465
+pce_slice_eco1,exceptions,7
+pce_slice_eco1,hold_slack_ns,0.007844
+pce_slice_eco1,max_delays_ns,11
+pce_slice_eco1,period_ns,1
+pce_slice_eco1,power_mw,75.8252
+pce_slice_eco1,setup_slack_ns,0.04938
+pce_slice_eco1,synth_cells,22128
+pce_slice_eco1,timed_endpoints,26207
+pce_slice_eco1,wire_length_um,220560
 pce_top,bench_cycles,18553
 pce_top,bench_engine_mbps,14879
 pce_top,bench_many_short_page_cycles,1053
@@ -44,3 +66,26 @@ pce_top,setup_slack_ns,0.043037
 pce_top,synth_cells,20464
 pce_top,timed_endpoints,32474
 pce_top,wire_length_um,468820
+pce_top_eco1,bench_cycles,19153
+pce_top_eco1,bench_engine_mbps,14879
+pce_top_eco1,bench_many_short_page_cycles,1053
+pce_top_eco1,bench_match_lanes,4
+pce_top_eco1,bench_page_cycles,1101
+pce_top_eco1,bench_records_page_cycles,1052
+pce_top_eco1,bench_short_page_cycles,1052
+pce_top_eco1,bench_stored_mbps,12313
+pce_top_eco1,bench_zero_page_cycles,1052
+pce_top_eco1,cell_area_um2,5526.17
+pce_top_eco1,core_area_um2,93392
+pce_top_eco1,die_area_um2,95304.1
+pce_top_eco1,engine_mbps_per_lane,3719.75
+pce_top_eco1,excepted_endpoints,509
+pce_top_eco1,exceptions,12
+pce_top_eco1,hold_slack_ns,0.005746
+pce_top_eco1,max_delays_ns,16
+pce_top_eco1,period_ns,1
+pce_top_eco1,power_mw,340.589
+pce_top_eco1,setup_slack_ns,0.043037
+pce_top_eco1,synth_cells,20464
+pce_top_eco1,timed_endpoints,32474
+pce_top_eco1,wire_length_um,468820
