@@ -51,27 +51,32 @@ Measured
 
 Flat timing of the final layouts (``make flat-timing``, on sign-off's
 netlists and SPEF of both levels) measures each share from the slice's mean
-clock arrival. In the clean-checkout run of commit 2c3bda3 every position
-keeps within every budget at SS:
+clock arrival. In the clean-checkout run of commit 7e10956 every position
+of release 1.1 (``make checks-eco1``, the ECO'd slice in the 1.0 top) keeps
+within every budget at SS:
 
 ========== ======================= ===== ========= ======== ======== ========
 slice      ports                   dir   outside   budget   inside   budget
 ========== ======================= ===== ========= ======== ======== ========
-u_slice0   fill, ``frm_ready``     in    317.2     450      211.1    520
-u_slice0   ``fill_ready``, frame   out   341.1     450      176.1    520
-u_slice0   ``rst_n``               in    335.3     400      108.3    570
-u_slice1   fill, ``frm_ready``     in    209.8     450      226.1    520
-u_slice1   ``fill_ready``, frame   out   281.5     450      176.3    520
-u_slice1   ``rst_n``               in    212.9     400      114.5    570
-u_slice2   fill, ``frm_ready``     in    196.2     450      224.9    520
-u_slice2   ``fill_ready``, frame   out   258.8     450      177.5    520
-u_slice2   ``rst_n``               in    260.7     400      118.3    570
-u_slice3   fill, ``frm_ready``     in    314.1     450      212.4    520
-u_slice3   ``fill_ready``, frame   out   352.9     450      178.5    520
-u_slice3   ``rst_n``               in    353.5     400      115.5    570
+u_slice0   fill, ``frm_ready``     in    316.8     450      211.4    520
+u_slice0   ``fill_ready``, frame   out   341.4     450      175.7    520
+u_slice0   ``rst_n``               in    335.0     400      111.3    570
+u_slice1   fill, ``frm_ready``     in    209.5     450      225.3    520
+u_slice1   ``fill_ready``, frame   out   281.9     450      176.0    520
+u_slice1   ``rst_n``               in    212.5     400      117.8    570
+u_slice2   fill, ``frm_ready``     in    195.8     450      225.3    520
+u_slice2   ``fill_ready``, frame   out   259.1     450      177.2    520
+u_slice2   ``rst_n``               in    260.3     400      121.6    570
+u_slice3   fill, ``frm_ready``     in    313.7     450      212.8    520
+u_slice3   ``fill_ready``, frame   out   353.3     450      178.2    520
+u_slice3   ``rst_n``               in    353.1     400      118.8    570
 ========== ======================= ===== ========= ======== ======== ========
 
-The ring ports read at most 684 ps outside and 522 ps inside against 3,000
+Release 1.0's shares in the same run (``make checks``) differ from these by
+under 1 ps outside and at most 4 ps inside, since the ECO left the slice's ports
+and their paths in place.
+
+The ring ports read at most 684 ps outside and 525 ps inside against 3,000
 and 1,970. The far slices, ``u_slice0`` and ``u_slice3``, take about 100 ps
 more outside than the near ones, which is the crossing of the near slice: a
 strong driver beside the port register at the top region's edge, about

@@ -1,7 +1,7 @@
 Rysy-PCE hand-off views
 =======================
 
-.. |final| replace:: clean run of commit 2c3bda3
+.. |final| replace:: clean run of commit 7e10956
 
 The engine is handed over at two levels. The slice (``pce_slice``) is
 hardened once and placed four times, and the engine (``pce_top``) holds the
@@ -124,11 +124,12 @@ The handed-over set is the one made from the final clean-checkout run.
      - ``make views``; |final|
      - matching each received file against its size and digest
 
-The handed-over set was made by ``make views`` at commit 97a34df, in the
-clone of the final clean-checkout run of commit 2c3bda3, on that run's
-layouts and sign-off outputs. The commits between the two change documents,
-proofs and ``signoff/pending`` alone, so no layout stage ran again. Every
-view passed the checks below (``runs/release.rst`` lists the manifest).
+The handed-over set of release 1.1 was made by ``make views`` at commit
+561d0df, in the clone of the final clean-checkout run of commit 7e10956, on
+that run's layouts and sign-off outputs of ``pce_slice_eco1`` and
+``pce_top_eco1``. The commit between the two adds only the sign-off record
+and ``signoff/pending``, so no layout stage ran again. Every view passed the
+checks below (``runs/release_1_1.rst``).
 
 The engine's pin order along each edge and its scan chains are in the
 integration notes, as tables that ``make integration-tables`` writes from

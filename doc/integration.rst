@@ -8,9 +8,11 @@ note lists what the neighbours and the chip's clock, reset, scan and power
 plans must provide. The ports themselves are specified in the interface
 document, and the views that carry them in the hand-off document.
 
-The figures here come from the final clean-checkout run of commit 2c3bda3
-(``make signoff SIGNOFF_FLAGS=--record``), and the pin and scan tables from
-``make integration-tables`` on that run's final layout.
+The figures here are release 1.1's and come from the final clean-checkout
+run of commit 7e10956 (``make signoff SIGNOFF_FLAGS=--record``), and the pin
+and scan tables from ``make integration-tables`` on that run's final
+layouts. The ECO joined the slice's 26 new flops to chain 2, which is
+therefore 104 flops longer than the others over the engine.
 
 Neighbours
 ----------
@@ -46,6 +48,15 @@ slice. A flit that no node takes therefore passes from ``ring_in`` to
 that plus the access. The port registers lie inside the engine and change
 no other port's timing or protocol.
 
+Stored limit. From release 1.1 each slice answers at address 0x05 with its
+``stored_limit`` (interface document, Registers). After reset it is 4,096 and
+the engine behaves as release 1.0, except that software which probed 0x05 as
+an unlisted address now gets status 0. Software that lowers the limit should
+write every slice it uses, and may write at any time: a page keeps the limit
+that it started with. A limit of 84 or less makes each slice wait for its
+previous frame before it starts a page, so the engine's throughput then
+follows the link. A limit of 0 sends every page stored.
+
 Data registers carry no reset, so data outputs (``link_data`` and
 ``ring_out_data``, for example) are unknown after a reset until their first
 transfer. A neighbour must read them only with their valid, and a chip-level
@@ -71,7 +82,7 @@ clock arrival from ``clk`` pin  SS (ps)            FF (ps)
 =============================== ================== ==================
 H-tree taps                     147.1 to 154.1     90.8 to 96.1
 slice ``clk`` pins              251.9 to 258.7     151.9 to 157.1
-registers, both levels          459.6 to 513.3     276.7 to 342.7
+registers, both levels          459.6 to 513.3     277.4 to 342.7
 SRAM clock pins                 485.4 to 533.0     287.1 to 311.4
 skew over both levels           53.7               66.0
 =============================== ================== ==================

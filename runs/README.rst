@@ -40,8 +40,17 @@ final clean run, slice         GDS, sign-off PASS       +54.2     0     +8.3    
 final clean run, top           GDS, sign-off PASS       +43.0     0     +5.7           0        0      5,526     ``closure.rst``
 release run (97a34df)          sign-off --release       -         -     -              -        -      -         ``release.rst``
 protocol models                Murphi                   -         -     -              -        -      -         ``protocol_models.rst``
+ECO, compare after the sum      ECO, GDS (flow only)     -143.7    -302  +18.0 / +8.1   0        0      4,182     ``eco_1_1.rst``
+ECO, room compare              ECO, GDS (flow only)     -165.0    -226  +18.0 / +8.1   0        0      4,183     ``eco_1_1.rst``
+ECO, new paths repaired        ECO, sign-off subset     +53.9     0     +7.8           0        0      4,180     ``eco_1_1.rst``
+clean run 7e10956, slice 1.0   GDS, sign-off PASS       +54.2     0     +8.3           0        0      4,155     ``eco_1_1.rst``
+clean run 7e10956, top 1.0     GDS, sign-off PASS       +43.0     0     +5.7           0        0      5,526     ``eco_1_1.rst``
+clean run 7e10956, slice 1.1   ECO, GDS, sign-off PASS  +49.4     0     +7.8           0        0      4,180     ``eco_1_1.rst``
+clean run 7e10956, top 1.1     GDS merge, sign-off PASS +43.0     0     +5.7           0        0      5,526     ``eco_1_1.rst``
+release 1.1 run (561d0df)      sign-off --release       -         -     -              -        -      -         ``release_1_1.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
-``signoff.csv`` holds the figures that ``signoff --record`` wrote for both
-levels in the final clean-checkout run of commit 2c3bda3 (``closure.rst``). Slack of the sign-off rows
+``signoff.csv`` holds the figures that ``signoff --record`` wrote for all
+four configurations in the final clean-checkout run of commit 7e10956
+(``eco_1_1.rst``). Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.
