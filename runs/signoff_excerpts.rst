@@ -168,3 +168,60 @@ Top, whole run
    power note: each pce_slice counts with the 75.89 mW of its own run
    power note: the power of fakeram_256x128, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
+
+Release 1.1 (ECO)
+-----------------
+
+From the clean-checkout run of commit 7e10956, the items of the ECO's own
+checks and the two levels' worst paths, as the reports give them (long lines
+cut).
+
+.. code-block:: text
+
+   pce_slice_eco1: PASS
+   frozen/ports: 0 changes
+   frozen/pins: 0 changes
+   frozen/pin_order: 0 changes
+   frozen/outline: 0 changes
+   frozen/placement: 0 changes
+   frozen/clock_tree: 0 changes
+   frozen/listed: 0 frozen.except names that match no change
+   frozen note: placement: frozen.except allows 109 changes
+   frozen note: clock_tree: frozen.except allows 26 changes
+   goals/die_area_um2: 16181 (at most 17250)
+   goals/cells_added: 307 (at most 400)
+   goals/nets_rerouted: 794 (at most 1000)
+   goals/cells_moved: 0 (at most 0)
+   goals/cells_resized: 0 (at most 0)
+   equiv/ports: the same port bits as the synthesised netlist
+   equiv/outputs: 146 of 146 outputs proved equal to the synthesised netlist
+   equiv/registers: 5966 of 5966 registers' next states proved equal to the synthesised netlist
+   equiv/clocks: 5966 of 5966 registers' clocks and edges proved equal to the synthesised netlist
+   equiv/resets: 5966 of 5966 registers' resets and sets proved equal to the synthesised netlist
+   equiv/macros: 1176 of 1176 macro inputs proved equal to the synthesised netlist
+   rtl/ports: the same port bits as the RTL
+   rtl/outputs: 146 of 146 outputs proved equal to the RTL
+   rtl/registers: 5966 of 5966 registers' next states proved equal to the RTL
+   rtl/clocks: 5966 of 5966 registers' clocks and edges proved equal to the RTL
+   rtl/resets: 5966 of 5966 registers' resets and sets proved equal to the RTL
+   rtl/macros: 1176 of 1176 macro inputs proved equal to the RTL
+   slack/setup/func/SS: 0.04938 ns (at least 0), u_parser.ev_lit[2]$_SDFFE_PN0P_/QN to u_formatter.page_count_q[11]$_SDFFE_PN0P_/D
+   slack/hold/func/FF: 0.007844 ns (at least 0), scan_in[3] to u_finder.u_control.stage_base[47]$_DFF_P_/SI
+   mutants/all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent); see build/signoff/pce_slice_eco1/mutants/mutants
+   mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   mutants note: survivor 23 (all): build/eco/src/rtl/pce_hash_banks.sv:135: u_finder.u_hash_banks.tag3[15] inverted (Yosys's $dff, pin Q, bit 3 of 4)
+   mutants note: survivor 25 (all): build/eco/src/rtl/pce_parser.sv:109: u_parser.page_room[14] stuck at 0
+   pce_top_eco1: PASS
+   frozen/ports: 0 changes
+   frozen/logic: 0 changes
+   frozen/netlist: 0 changes
+   frozen/clock_tree: 0 changes
+   levels/pce_slice: build/signoff/pce_slice_eco1/report.json says PASS
+   slack/setup/func/SS: 0.043037 ns (at least 0), g_staging[1].u_staging.skid_read_index[2]$_DFFE_PP_/QN to u_link_arbiter.link_data[79]$_DFF_P_/D
+   slack/hold/func/FF: 0.005746 ns (at least 0), g_staging[2].u_staging.skip_beats[0]$_DFFE_PP_/QN to g_staging[2].u_staging.info_length[1][8]$_DFFE_PP_/SI
+   mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent); see build/signoff/pce_top_eco1/mutants/mutants.c
+   mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   mutants note: survivor 7 (all): build/eco/src/rtl/pce_byte_packer.sv:119: bit 0 of a constant inverted in 'used > 7'd16', in the logic of u_slice3.u_frame.head
+   mutants note: survivor 15 (all): build/eco/src/rtl/pce_finder_control.sv:123: u_slice1.u_finder.u_control.out_base[1] stuck at 0 (Yosys's $dff, pin Q, bit 1 of
+   mutants note: survivor 16 (all): build/eco/src/rtl/pce_fill_control.sv:59: 'write_now & ~waiting' stuck at 1, in the logic of u_slice3.u_fill.push
+   mutants note: survivor 27 (all): build/eco/src/rtl/pce_bucket_valid.sv:29: '!rst_n' stuck at 0, in the logic of u_slice1.u_finder.u_hash_banks.u_valid.g_bank[2
