@@ -62,7 +62,19 @@ bus modes, rare functions copied, confirmation  +41.7 (flow) equiv, rtl     sign
 routed nets held during the setup repair        +18.7 (flow) pass           the repair's own hold pass had padded ten
                                                                             old paths that the placement estimate read
                                                                             short; now only new paths get hold cells
+a port last among equal nets                    +41.7 (flow) pass           sign-off's port buffer check had found
+                                                                            ``rst_n`` on a new reset gate
+scan joins behind a direct successor only       +41.7 (flow) pass           ``checks-eco1`` found chain 2 forked: a new
+                                                                            flop had been joined behind a flop whose
+                                                                            successor hung on a hold buffer
 =============================================== ============ ============== ================================================
+
+The patch's own re-simulation (step 5) was seen to fail on a bad patch: with
+a copied gate's output matched on one pattern set only, it reported three
+``stored_limit_q`` bits different on the patterns of another seed, and named
+the first differing net, which led to the confirmation of matches on further
+sets. The ECO stage also runs the floorplan and scan check on its result
+since the chain fork above, and stops if a chain is broken.
 
 The first two rows came from the formatter's compare. In release 1.0 the
 formatter's limit was the carry out of the 13-bit page sum. Comparing the
