@@ -6,25 +6,13 @@ import argparse
 import re
 import sys
 
+from htree_figure import macro_sizes
+
 KINDS = [
     ("new flops", re.compile(r"^u_(registers\.stored_limit_q|page\.page_limit_q)"), "#d61f1f"),
     ("patch gates", re.compile(r"^eco_g"), "#1f5fd6"),
     ("hold and repair cells", None, "#e0a000"),
 ]
-
-
-def macro_sizes(lef_paths):
-    sizes = {}
-    for path in lef_paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def components(path):

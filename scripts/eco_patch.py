@@ -747,7 +747,7 @@ def main(argv=None):
         return [load for load in routed.loads.get(net, []) if load[1] == "SI" or
                 (load[0] != "port" and routed.instances[load[0]][0].startswith("DLL"))]
 
-    candidates = []
+    join_candidates = []
     for base, name in old_registers.items():
         master, pins = routed.instances[name]
         if not master.startswith("SDFH") or "SI" not in pins or name not in routed.places:
@@ -756,12 +756,12 @@ def main(argv=None):
             continue
         root, gated = clock_root(pins["CLK"])
         if root == args.clock and not gated:
-            candidates.append(name)
+            join_candidates.append(name)
     flop_edits = []
     behind = collections.defaultdict(list)
     for name, d_net, q_net in new_flops:
         x, y = place[name]
-        nearest = min(candidates, key=lambda other: math.hypot(routed.places[other][0] - x, routed.places[other][1] - y))
+        nearest = min(join_candidates, key=lambda other: math.hypot(routed.places[other][0] - x, routed.places[other][1] - y))
         pins = routed.instances[nearest][1]
         behind[nearest].append(name)
         flop_edits.append((name, d_net, q_net, pins["CLK"], pins["SE"], nearest))
