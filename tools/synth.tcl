@@ -9,9 +9,11 @@ file mkdir $out
 # is the same at any count
 set_thread_count [expr {[info exists ::env(PCE_THREADS)] ? $::env(PCE_THREADS) : 8}]
 
-# libraries: slow corner, LVT and RVT; the macros last, since the first file sets the units
+# libraries: slow corner, LVT and RVT (PCE_SYNTH_VT may name others, in the
+# same tags); the macros last, since the first file sets the units
+set synth_vts [expr {[info exists ::env(PCE_SYNTH_VT)] ? $::env(PCE_SYNTH_VT) : {L R}}]
 set cell_libs {}
-foreach vt {L R} {
+foreach vt $synth_vts {
   foreach group {AO INVBUF OA SIMPLE} {
     lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
   }
@@ -23,7 +25,9 @@ foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeram_256x64 fakeram_256x128
 }
 read_liberty {*}$cell_libs {*}$macro_libs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt $synth_vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 
 # Flops get their scan twins in layout. DFFHQx4 has none and the negative-edge,
 # set/reset and scan flops have no place in the netlist; latches come only as
@@ -57,7 +61,9 @@ foreach box $black_boxes {
 }
 read_rtl -top $top {*}$files
 link_design $top
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/$top.flow.sdc
+# PCE_SYNTH_SDC names another layout SDC of the level, such as a speed grade's
+set synth_sdc [expr {[info exists ::env(PCE_SYNTH_SDC)] ? $::env(PCE_SYNTH_SDC) : "constraints/$top.flow.sdc"}]
+read_sdc -read_dir constraints -read_dir /opt/signoff $synth_sdc
 
 synthesize -effort medium -stages $out/stages
 report_results
