@@ -15,6 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/grade.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
   release release-1.0 release-slice release-top release-slice-eco1 release-top-eco1 readme-images clean

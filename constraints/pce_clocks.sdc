@@ -1,9 +1,11 @@
 # Rysy-PCE clocks, shared by the slice and the top
-# Units are ps and fF. The caller sets pce_mode to func or shift.
+# Units are ps and fF. The caller sets pce_mode to func or shift. The main
+# period is release 1.0's 1000 ps unless the caller sets ::pce_clk_period
+# first, as the 1.1 GHz grade's constraints do (909 ps).
 
 # clocks
 if {$pce_mode eq "func"} {
-  set clk_period 1000
+  set clk_period [expr {[info exists ::pce_clk_period] ? $::pce_clk_period : 1000}]
   set ring_period 5000
 } else {
   set clk_period 10000

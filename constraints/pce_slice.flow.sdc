@@ -4,8 +4,9 @@ set pce_mode func
 source [file join [file dirname [info script]] pce_clocks.sdc]
 source [file join [file dirname [info script]] pce_slice.ports.sdc]
 
-# scan_en only switches between shift cycles, which are ten clk periods long,
-# so its paths get that long for setup and keep the hold check of the edge
-# before.
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_multicycle_path 9 -hold -from [get_ports scan_en]
+# scan_en only switches between shift cycles of 10 ns, which hold as many
+# whole clk periods as fit in them (ten at 1000 ps, eleven at 909 ps), so its
+# paths get that many for setup and keep the hold check of the edge before.
+set scan_en_cycles [expr {int(10000 / $clk_period)}]
+set_multicycle_path $scan_en_cycles -setup -from [get_ports scan_en]
+set_multicycle_path [expr {$scan_en_cycles - 1}] -hold -from [get_ports scan_en]

@@ -47,15 +47,23 @@ set cell_area [expr {$cell_area * $layout_growth}]
 set aspect 1.2
 set tap_distance 25.0
 set tap_area [master_area [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area * $aspect)}]
-  set core_height [expr {$core_area / $core_width}]
-  set taps [expr {round($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+if {[info exists ::env(PCE_CORE_SIZE)]} {
+  # A speed grade keeps release 1.0's outline, whatever its own cell area:
+  # PCE_CORE_SIZE gives the core's width and height in um.
+  lassign $::env(PCE_CORE_SIZE) core_width core_height
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set core_width [expr {sqrt($core_area * $aspect)}]
+    set core_height [expr {$core_area / $core_width}]
+    set taps [expr {round($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2)}]
+    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+  }
+  set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 }
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
