@@ -18,7 +18,8 @@ include eco/eco.mk
 include flow/grade.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
-  release release-1.0 release-slice release-top release-slice-eco1 release-top-eco1 readme-images clean
+  signoff-slice-1100 signoff-top-1100 release release-1.0 release-1100 release-slice release-top release-slice-eco1 \
+  release-top-eco1 release-slice-1100 release-top-1100 readme-images clean
 
 help:
 	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, of release 1.0"
@@ -32,10 +33,12 @@ help:
 	@echo "make views-1.0  the same of release 1.0, into build/views-1.0"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
 	@echo "make signoff    both levels of release 1.0 from a clean checkout to GDS, then the 1.1 ECO,"
-	@echo "                sign-off of all four configurations and the own checks on both releases"
+	@echo "                both levels of the 1.1 GHz grade (release 1.2), sign-off of all six"
+	@echo "                configurations and the own checks on the three releases"
 	@echo "make checks-eco1  the own checks on the 1.1 layouts alone (make checks: on 1.0)"
 	@echo "make release    sign-off of release 1.1 under the release bars, into build/release"
 	@echo "make release-1.0  the same of release 1.0"
+	@echo "make release-1100  the same of release 1.2, the 1.1 GHz grade"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
 
@@ -64,8 +67,8 @@ views-1.0:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-top signoff-top-eco1
-	$(MAKE) -k checks checks-eco1
+signoff: signoff-top signoff-top-eco1 signoff-top-1100
+	$(MAKE) -k checks checks-eco1 checks-1100
 
 signoff-slice: slice-final top-final slice-power-sources
 	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -81,6 +84,14 @@ signoff-slice-eco1: signoff-top eco-slice-final eco-slice-views eco-top-final sl
 signoff-top-eco1: signoff-slice-eco1 top-power-sources $(ECO_TOP)/synth.v
 	signoff run signoff/pce_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Release 1.2, the 1.1 GHz grade, is laid out anew from release 1.1's
+# patched sources; its slice is fed where the grade's own top lands its vias.
+signoff-slice-1100: signoff-top-eco1 grade-slice-final grade-top-final grade-slice-power-sources
+	signoff run signoff/pce_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-1100: signoff-slice-1100 grade-top-power-sources
+	signoff run signoff/pce_top_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The release run applies the release bars, under which an item of
 # signoff/pending fails, and writes each level's reports and outputs into a
 # folder of its own, so that the last development run in build/signoff stays.
@@ -91,6 +102,14 @@ RELEASE_OUT := $(BUILD)/release
 release: release-top-eco1
 
 release-1.0: release-top
+
+release-1100: release-top-1100
+
+release-slice-1100: grade-slice-final grade-top-final grade-slice-power-sources
+	signoff run signoff/pce_slice_1100.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_1100 $(SIGNOFF_FLAGS)
+
+release-top-1100: release-slice-1100 grade-top-power-sources
+	signoff run signoff/pce_top_1100.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_1100 $(SIGNOFF_FLAGS)
 
 release-slice-eco1: eco-slice-final eco-slice-views eco-top-final slice-power-sources
 	signoff run signoff/pce_slice_eco1.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_eco1 $(SIGNOFF_FLAGS)

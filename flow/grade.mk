@@ -85,3 +85,28 @@ $(GRADE_SLICE_VIEWS) &: $(GRADE_SLICE)/views.sum
 	$(call run_stage,$(GRADE_SLICE)/views_fast.log,$(GRADE_SLICE_ENV) PCE_CORNER=fast $(PNR) flow/views.tcl)
 
 grade-slice-views: $(GRADE_SLICE_VIEWS)
+
+# the grade's supply feed points, from its own top layout
+.PHONY: grade-slice-power-sources grade-top-power-sources
+
+grade-slice-power-sources: $(GRADE_TOP)/final.def $(GRADE_SLICE)/views/pce_slice.lef
+	python3 scripts/slice_power_sources.py $(GRADE_TOP)/final.def $(GRADE_SLICE)/views/pce_slice.lef \
+	  -o signoff/pce_slice_1100.power.toml
+
+grade-top-power-sources: $(GRADE_TOP)/final.def
+	python3 scripts/top_power_sources.py $(GRADE_TOP)/final.def -o signoff/pce_top_1100.power.toml
+
+# the worst setup paths of a placed or routed level, grouped by unit, for the
+# grade's run record: make grade-paths PATHS_LEVEL=slice PATHS_STAGE=place
+PATHS_LEVEL ?= slice
+PATHS_STAGE ?= place
+PATHS_COUNT ?= 400
+PATHS_DIR = $(if $(filter slice,$(PATHS_LEVEL)),$(GRADE_SLICE),$(GRADE_TOP))
+
+.PHONY: grade-paths
+
+grade-paths: $(PATHS_DIR)/$(PATHS_STAGE).odb
+	$(call run_stage,$(PATHS_DIR)/paths_$(PATHS_STAGE).log,$(if $(filter slice,$(PATHS_LEVEL)),$(GRADE_SLICE_ENV),$(GRADE_TOP_ENV)) \
+	  PATHS_DB=$< PATHS_COUNT=$(PATHS_COUNT) PATHS_OUT=$(PATHS_DIR)/reports/$(PATHS_STAGE)_paths.tsv \
+	  $(if $(filter place,$(PATHS_STAGE)),,PATHS_TREE_BUILT=1) $(PNR) flow/path_classes.tcl)
+	python3 scripts/path_classes.py $(PATHS_DIR)/reports/$(PATHS_STAGE)_paths.tsv
