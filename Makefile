@@ -16,6 +16,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/grade.mk
+include scripts/power.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
   signoff-slice-1100 signoff-top-1100 release release-1.0 release-1100 release-slice release-top release-slice-eco1 \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes faulty copies of the engine's layouts, parasitics, netlists, constraints and RTL, for the checks' self-test."""
+"""Makes faulty copies of the engine's layouts, parasitics, netlists, constraints, RTL and power reports, for the checks' self-test."""
 
 import argparse
 import re
@@ -243,6 +243,19 @@ def replace(args):
     print(f"{len(args.pattern)} lines replaced")
 
 
+# report cut short
+def truncate(args):
+    with open(args.source, "rb") as file:
+        data = file.read()
+    tab = data.find(b"\t", int(len(data) * args.keep))
+    if tab < 0:
+        sys.exit(f"bad_inputs: no tab after {args.keep:.0%} of {args.source}")
+    with open(args.target, "wb") as file:
+        file.write(data[:tab + 1])
+    line = data.count(b"\n", 0, tab) + 1
+    print(f"cut after {tab + 1} of {len(data)} bytes, in line {line}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -298,6 +311,10 @@ def main():
     command.add_argument("--pattern", action="append", required=True)
     command.add_argument("--replacement", action="append", required=True)
     command.set_defaults(run=replace)
+
+    command = commands.add_parser("truncate", help="a tab-separated file cut short after a tab")
+    command.add_argument("--keep", type=float, default=0.5, help="fraction of the bytes kept, roughly")
+    command.set_defaults(run=truncate)
 
     for command in commands.choices.values():
         command.add_argument("source")

@@ -166,5 +166,19 @@ if want equiv && bad equiv pin-swap --pin D "$SLICE_FINAL_NETLIST" "$out/equiv/f
     tools/equiv.sh "$out/equiv" pce_slice "$out/equiv/rtl.f" "fakeram7_128x64 fakeregfile_128x64" "$out/equiv/final.v"
 fi
 
+# power table: release 1.0 beside itself, the slice's instances.tsv cut in
+# the middle of a line; the runs are those whose final netlists the checks read
+slice_run=$(dirname "$(dirname "$SLICE_FINAL_NETLIST")")
+top_run=$(dirname "$(dirname "$TOP_FINAL_NETLIST")")
+if want power && bad power truncate "$slice_run/power/instances.tsv" "$out/power/instances.tsv"; then
+  mkdir -p "$out/power/slice/power"
+  mv "$out/power/instances.tsv" "$out/power/slice/power/instances.tsv"
+  ln -s "$(realpath "$slice_run/report.json")" "$out/power/slice/report.json"
+  expect_fail power 'instances.tsv line [0-9]+: unfinished' \
+    checks power-table POWER_SLICE_RUNS="$out/power/slice $slice_run" POWER_TOP_RUNS="$top_run $top_run" \
+    POWER_SLICE_DEFS="$SLICE_FINAL_DEF $SLICE_FINAL_DEF" POWER_TOP_DEFS="$TOP_FINAL_DEF $TOP_FINAL_DEF" \
+    POWER_TABLE="$out/power/power.rst"
+fi
+
 echo "$caught caught, ${#missed[@]} missed${missed:+: ${missed[*]}}"
 [ ${#missed[@]} -eq 0 ]
