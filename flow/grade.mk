@@ -56,10 +56,10 @@ GRADE_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(GRADE_TOP) PCE_NETLIST=$(GRADE_TOP)/sy
   PCE_SDC=constraints/pce_top_1100.flow.sdc PCE_SIGN_SDC=constraints/pce_top_1100.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
-  PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS)
+  PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl
 
 $(eval $(call layout_stages,$(GRADE_SLICE),GRADE_SLICE_ENV,floorplan.tcl,pdn.tcl,$(GRADE_SLICE_SDC),,0.1))
-$(eval $(call layout_stages,$(GRADE_TOP),GRADE_TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(GRADE_TOP_SDC),$(GRADE_TOP_VIEW_FILES) flow/top_ports.tcl flow/tracks.tcl,0.25))
+$(eval $(call layout_stages,$(GRADE_TOP),GRADE_TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(GRADE_TOP_SDC),$(GRADE_TOP_VIEW_FILES) flow/top_ports.tcl flow/tracks.tcl flow/pce_top_pins.tcl,0.25))
 $(eval $(call final_stages,$(GRADE_SLICE),GRADE_SLICE_ENV,$(GRADE_SLICE_SDC),,,,,0.1,pce_slice))
 $(eval $(call final_stages,$(GRADE_TOP),GRADE_TOP_ENV,$(GRADE_TOP_SDC),$(GRADE_SLICE_VIEWS) flow/tracks.tcl,$(wildcard flow/htree.tcl),$(GRADE_SLICE)/final.gds,$(GRADE_SLICE)/views/pce_slice.lef,0.25,pce_top))
 
@@ -85,6 +85,13 @@ $(GRADE_SLICE_VIEWS) &: $(GRADE_SLICE)/views.sum
 	$(call run_stage,$(GRADE_SLICE)/views_fast.log,$(GRADE_SLICE_ENV) PCE_CORNER=fast $(PNR) flow/views.tcl)
 
 grade-slice-views: $(GRADE_SLICE_VIEWS)
+
+# The engine's pins as release 1.0 placed them, which the grade's top takes
+# exactly; generated from release 1.0's routed top and committed.
+.PHONY: top-pin-placement
+
+top-pin-placement: $(TOP_DIR)/final.def
+	python3 scripts/def_pin_tcl.py $(TOP_DIR)/final.def -o flow/pce_top_pins.tcl
 
 # the grade's supply feed points, from its own top layout
 .PHONY: grade-slice-power-sources grade-top-power-sources

@@ -148,6 +148,17 @@ set_io_pin_constraint -pin_names [ports_like {host_*}] -region top:$region
 set_io_pin_constraint -pin_names [ports_like {link_*}] -region bottom:$region
 set_io_pin_constraint -pin_names [ports_like {ring_in_* ring_rst_n ring_clk scan_in*}] -region left:*
 set_io_pin_constraint -pin_names [ports_like {ring_out_* scan_out*}] -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(PCE_PIN_PLACEMENT)]} {
+  # A speed grade takes release 1.0's pins exactly, so that a chip can take
+  # either grade in the same place; the pin placer would slide them along
+  # their regions with the grade's own netlist.
+  source $::env(PCE_PIN_PLACEMENT)
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[llength [$term getBPins]] == 0} { error "pin [$term getName] has no place in $::env(PCE_PIN_PLACEMENT)" }
+  }
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
 
 write_stage floorplan
