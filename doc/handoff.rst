@@ -22,21 +22,37 @@ against each other (see Checks), and ``build/views/manifest.tsv`` then lists
 each file with its size, its SHA-256, the release, the commit it was made at
 and sign-off's verdict. No view is committed.
 
-Release 1.1 is the default hand-off. Its slice is the ECO'd 1.0 slice
-(``build/eco/slice``), and the engine keeps its 1.0 layout with the new slice
-merged into its GDS, so its views come from the ``pce_slice_eco1`` and
-``pce_top_eco1`` sign-off runs. ``make views-1.0`` writes release 1.0's views
-into ``build/views-1.0`` in the same way, from the ``pce_slice`` and
-``pce_top`` runs.
+Each release has a folder of its own, made by its own target in the same
+way. The views carry the same names in every folder.
+
+======= ===================== ============== ========================================== ==================================== ===============================
+release folder                make target    layouts                                    sign-off runs                        mode constraints
+======= ===================== ============== ========================================== ==================================== ===============================
+1.0     ``build/views-1.0``   ``views-1.0``  ``build/flow/slice``, ``build/flow/top``   ``pce_slice``, ``pce_top``           ``pce_*.{func,shift}.sdc``
+1.1     ``build/views``       ``views``      ``build/eco/slice``, ``build/flow/top``    ``pce_slice_eco1``, ``pce_top_eco1`` ``pce_*.{func,shift}.sdc``
+1.2     ``build/views-1.2``   ``views-1.2``  ``build/grade/slice``, ``build/grade/top`` ``pce_slice_1100``, ``pce_top_1100`` ``pce_*_1100.{func,shift}.sdc``
+======= ===================== ============== ========================================== ==================================== ===============================
+
+Release 1.1 is the default hand-off. Its slice is the ECO'd 1.0 slice, and
+the engine keeps its 1.0 layout with the new slice merged into its GDS
+(``build/eco/top/final.gds``). Release 1.2 is the 1.1 GHz grade, release
+1.1's function laid out anew with the main clock at 909 ps on release 1.0's
+outlines. Both of its levels have layouts and GDS of their own, and its SDC
+views are written from the grade's own constraints, so they carry the 909 ps
+clock. Its engine is also held pin by pin to release 1.1's (see Checks), so
+``make views`` has to run before ``make views-1.2``. A target of one level,
+such as ``make views-top``, takes ``HANDOFF_RELEASE=1.0`` or ``1.2`` for the
+other releases.
 
 Views
 -----
 
 ``make views`` makes every view below and checks them. ``make views-top`` and
 ``make views-slice`` make one level's without the checks. Files lie under
-``build/``, and a name with ``{slow,typical,fast}`` or ``{func,shift}`` stands
-for one file of each corner or mode. The corners are the kit's SS, TT and FF.
-The handed-over set is the one made from the final clean-checkout run.
+``build/``, in release 1.1's folder here, and a name with
+``{slow,typical,fast}`` or ``{func,shift}`` stands for one file of each
+corner or mode. The corners are the kit's SS, TT and FF. The handed-over set
+is the one made from the final clean-checkout run.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +191,9 @@ are equal. They are given per corner so that a corner's timing run finds
 its file by name. The engine's SPEF stops at the slices' pins.
 
 SDC. Each mode's constraints (``func`` and ``shift``, as sign-off reads them
-from ``constraints/``) are loaded on the final layout and written out with
-``write_sdc``, so that no helper file is sourced and no path of the build
-machine appears. Every port budget is referenced to the clock pin of one
+from ``constraints/``, the ``_1100`` files for release 1.2) are loaded on the
+final layout and written out with ``write_sdc``, so that no helper file is
+sourced and no path of the build machine appears. Every port budget is referenced to the clock pin of one
 register (``-reference_pin``), the one nearest the mean clock arrival at all
 three corners. Sign-off picks that register at each corner separately, so a
 budget can move by a few picoseconds between the two. Clocks are propagated,
@@ -221,7 +237,20 @@ SDC                                  a file sources another, names a path of the
                                      unexpected warning, or stops early
 GDS                                  the top cell is not the level's, or the layout leaves the LEF
                                      outline
+pins as release 1.1's (1.2 only)     the engine's LEF and release 1.1's differ in the macro's name or
+                                     outline (size, origin, foreign offset, class), in the pin names
+                                     or their order, in a pin's direction or use, or in a pin's layers
+                                     and shapes, taken in order (obstructions are not compared)
 ==================================== =================================================================
+
+The last check holds the grade to the place of release 1.1's engine in the
+chip, so a chip can take either grade without a change to its floorplan or
+routing. The grade keeps release 1.0's outlines and supply grid, and its
+pins must also lie where release 1.0's top has them. ``make
+views-selftest`` runs this comparison on two faulty copies of release 1.1's
+abstract, one with the pins of ``host_dsc_data[0]`` and ``host_dsc_data[1]``
+swapped and one with ``clk`` moved 1.44 um along its edge. It fails unless
+both copies fail the shapes item and the abstract itself passes.
 
 The read-back also gives each mode's worst slacks, which come out close to
 sign-off's. In the development build named above, before the Liberty

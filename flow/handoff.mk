@@ -8,20 +8,33 @@
 
 # Release 1.1, the ECO'd slice in the top's 1.0 layout, is the default
 # hand-off; HANDOFF_RELEASE=1.0 (make views-1.0) writes release 1.0's into a
-# folder of its own. Both releases share the top's layout.
+# folder of its own. The two share the top's layout. HANDOFF_RELEASE=1.2
+# (make views-1.2) is the 1.1 GHz grade, with layouts of its own at both
+# levels and its own constraints.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.1)
 VIEWS_DIR := $(BUILD)/views
 HANDOFF_SLICE := $(BUILD)/eco/slice
+HANDOFF_TOP := $(TOP_DIR)
 HANDOFF_TOP_GDS := $(BUILD)/eco/top/final.gds
 HANDOFF_CONFIG := _eco1
+HANDOFF_SDC_TAG :=
 else ifeq ($(HANDOFF_RELEASE),1.0)
 VIEWS_DIR := $(BUILD)/views-1.0
 HANDOFF_SLICE := $(SLICE_DIR)
+HANDOFF_TOP := $(TOP_DIR)
 HANDOFF_TOP_GDS := $(TOP_DIR)/final.gds
 HANDOFF_CONFIG :=
+HANDOFF_SDC_TAG :=
+else ifeq ($(HANDOFF_RELEASE),1.2)
+VIEWS_DIR := $(BUILD)/views-1.2
+HANDOFF_SLICE := $(BUILD)/grade/slice
+HANDOFF_TOP := $(BUILD)/grade/top
+HANDOFF_TOP_GDS := $(HANDOFF_TOP)/final.gds
+HANDOFF_CONFIG := _1100
+HANDOFF_SDC_TAG := _1100
 else
-$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.1, 1.0 or 1.2, not $(HANDOFF_RELEASE))
 endif
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -38,8 +51,20 @@ SLICE_SIGNOFF := $(SIGNOFF_OUT)/pce_slice$(HANDOFF_CONFIG)
 TOP_SIGNOFF := $(SIGNOFF_OUT)/pce_top$(HANDOFF_CONFIG)
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE)/views/pce_slice.lef \
   $(foreach corner,slow typical fast,$(HANDOFF_SLICE)/views/pce_slice_$(corner).lib)
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_SLICE_ENV = $(GRADE_SLICE_ENV)
+HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(GRADE_TOP_ENV))
+else
 HANDOFF_SLICE_ENV = $(subst PCE_BUILD=$(SLICE_DIR),PCE_BUILD=$(HANDOFF_SLICE),$(SLICE_ENV))
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(SLICE_DIR)/views,PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(TOP_ENV))
+endif
+
+# a level's constraints of the release: $(call handoff_sdc,DESIGN,MODE). The
+# grade's files set the main period and source release 1.0's, so those are
+# prerequisites of its SDC views too.
+handoff_sdc = constraints/$(1)$(HANDOFF_SDC_TAG).$(2).sdc
+HANDOFF_SDC_SOURCES := $(if $(HANDOFF_SDC_TAG),$(foreach design,pce_slice pce_top,\
+  $(foreach mode,flow func shift,constraints/$(design).$(mode).sdc)))
 
 # every view of a level: $(call level_views,DESIGN)
 level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
@@ -47,19 +72,22 @@ level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
 SLICE_HANDOFF := $(call level_views,pce_slice)
 TOP_HANDOFF := $(call level_views,pce_top)
 
-.PHONY: views-slice views-top views-check
+.PHONY: views-slice views-top views-check views-1.2
 
 views-slice: $(SLICE_HANDOFF)
 views-top: $(TOP_HANDOFF)
 views-check: $(VIEWS_DIR)/checks.txt
+
+views-1.2:
+	$(MAKE) views HANDOFF_RELEASE=1.2
 
 $(SIGNOFF_OUT)/%:
 	@echo "error: no sign-off output $@; run make signoff first"; exit 1
 
 # sign-off's outputs against the present layouts, checked at every call; the
 # stamp changes only with sign-off's report or the files it was made from
-SLICE_SIGNED := $(HANDOFF_SLICE)/final.def $(HANDOFF_SLICE)/final.gds constraints/pce_slice.func.sdc constraints/pce_slice.shift.sdc
-TOP_SIGNED := $(TOP_DIR)/final.def $(HANDOFF_TOP_GDS) $(HANDOFF_SLICE_VIEWS) constraints/pce_top.func.sdc constraints/pce_top.shift.sdc
+SLICE_SIGNED := $(HANDOFF_SLICE)/final.def $(HANDOFF_SLICE)/final.gds $(foreach mode,$(VIEW_MODES),$(call handoff_sdc,pce_slice,$(mode)))
+TOP_SIGNED := $(HANDOFF_TOP)/final.def $(HANDOFF_TOP_GDS) $(HANDOFF_SLICE_VIEWS) $(foreach mode,$(VIEW_MODES),$(call handoff_sdc,pce_top,$(mode)))
 
 $(VIEWS_DIR)/pce_slice/signoff.match: $(SLICE_SIGNOFF)/report.json scripts/signoff_inputs.py FORCE
 	@python3 scripts/signoff_inputs.py --stamp $@ $< $(SLICE_SIGNED)
@@ -97,20 +125,20 @@ $(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(VIEWS_DIR)/pce_top/signoff.match
 
 # each mode's constraints, written out whole: $(call mode_sdc,DESIGN,LEVEL,SDC,OUT,FOR_MODEL)
 define mode_sdc
-$(4): $(3) $($(2)_SDC) flow/handoff_sdc.tcl $(FLOW_COMMON) $(VIEWS_DIR)/$(1)/signoff.match
+$(4): $(3) $($(2)_SDC) $(HANDOFF_SDC_SOURCES) flow/handoff_sdc.tcl $(FLOW_COMMON) $(VIEWS_DIR)/$(1)/signoff.match
 	@mkdir -p $(VIEWS_LOGS) $$(@D)
 	$$(call run_stage,$(VIEWS_LOGS)/$$(notdir $$@).log,$$(HANDOFF_$(2)_ENV) PCE_THREADS=$(HANDOFF_THREADS) \
 	  PCE_PARASITICS=$($(2)_SIGNOFF)/parasitics PCE_SDC=$(3) PCE_SDC_OUT=$$@ PCE_FOR_MODEL=$(5) \
 	  $$(HANDOFF_PNR) flow/handoff_sdc.tcl)
 endef
 
-$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,pce_slice,SLICE,constraints/pce_slice.$(mode).sdc,$(VIEWS_DIR)/pce_slice/pce_slice.$(mode).sdc,0)))
-$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,pce_top,TOP,constraints/pce_top.$(mode).sdc,$(VIEWS_DIR)/pce_top/pce_top.$(mode).sdc,0)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,pce_slice,SLICE,$(call handoff_sdc,pce_slice,$(mode)),$(VIEWS_DIR)/pce_slice/pce_slice.$(mode).sdc,0)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc,pce_top,TOP,$(call handoff_sdc,pce_top,$(mode)),$(VIEWS_DIR)/pce_top/pce_top.$(mode).sdc,0)))
 
 # The engine's timing model is written from its layout constraints, with
 # scan_en free as in the slice's, so that it has the shift paths' arcs too.
 TOP_MODEL_SDC := $(VIEWS_DIR)/model/pce_top.model.sdc
-$(eval $(call mode_sdc,pce_top,TOP,constraints/pce_top.flow.sdc,$(TOP_MODEL_SDC),1))
+$(eval $(call mode_sdc,pce_top,TOP,$(call handoff_sdc,pce_top,flow),$(TOP_MODEL_SDC),1))
 
 # the engine's timing model, one corner a session, and its abstract with the
 # slow one
@@ -145,11 +173,51 @@ endef
 $(foreach level,slice top,$(foreach mode,$(VIEW_MODES) liberty,$(foreach corner,$(VIEW_CORNERS),\
   $(eval $(call readback,$(level),$(mode),$(corner))))))
 
-$(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.py
+# The grade's engine must fit in the place of release 1.1's, so its abstract
+# is also held pin by pin to that release's, which make views writes.
+VIEWS_PIN_REFERENCE ?= $(BUILD)/views/pce_top/pce_top.lef
+LEF_PIN_CHECK = python3 scripts/check_lef_pins.py --name "release 1.1" $(VIEWS_PIN_REFERENCE)
+
+ifeq ($(HANDOFF_RELEASE),1.2)
+VIEWS_PIN_CHECK = $(LEF_PIN_CHECK) $(VIEWS_DIR)/pce_top/pce_top.lef
+endif
+
+ifneq ($(HANDOFF_RELEASE),1.1)
+$(VIEWS_PIN_REFERENCE):
+	@echo "error: no abstract of release 1.1 ($@) to compare with; run make views first"; exit 1
+endif
+
+$(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.py \
+  $(if $(VIEWS_PIN_CHECK),$(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py)
 	@failed=0; for level in slice top; do \
 	  python3 scripts/check_views.py $$level --views $(VIEWS_DIR)/pce_$$level --logs $(VIEWS_CHECKS) || failed=1; \
-	done > $@.new; cat $@.new; \
+	done > $@.new; $(if $(VIEWS_PIN_CHECK),{ $(VIEWS_PIN_CHECK) || failed=1; } >> $@.new; )cat $@.new; \
 	if [ $$failed = 0 ]; then mv $@.new $@; else echo "hand-off views: checks failed"; exit 1; fi
+
+# The pin comparison on two faulty copies of release 1.1's abstract, which it
+# must fail: two bus bits' pins swapped, and the clock pin moved 1.44 um along
+# its edge. The abstract itself must pass.
+VIEWS_SELFTEST := $(CHECKS_DIR)/views-selftest
+
+.PHONY: views-selftest
+
+views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inputs.py
+	@rm -rf $(VIEWS_SELFTEST)
+	@mkdir -p $(VIEWS_SELFTEST)
+	@$(LEF_PIN_CHECK) $(VIEWS_PIN_REFERENCE) > $(VIEWS_SELFTEST)/reference.log \
+	  || { cat $(VIEWS_SELFTEST)/reference.log; echo "views self-test: the reference fails against itself"; exit 1; }
+	@python3 scripts/bad_inputs.py lef-swap --pins 'host_dsc_data[0]' 'host_dsc_data[1]' \
+	  $(VIEWS_PIN_REFERENCE) $(VIEWS_SELFTEST)/swapped.lef
+	@python3 scripts/bad_inputs.py lef-move --pin clk --east-um 1.44 $(VIEWS_PIN_REFERENCE) $(VIEWS_SELFTEST)/moved.lef
+	@missed=0; for copy in swapped moved; do \
+	  status=0; $(LEF_PIN_CHECK) $(VIEWS_SELFTEST)/$$copy.lef > $(VIEWS_SELFTEST)/$$copy.log || status=$$?; \
+	  line=$$(grep -m1 '^pce_top LEF pin layers and shapes .*: FAIL' $(VIEWS_SELFTEST)/$$copy.log || true); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	    echo "caught  $$copy  $$line"; \
+	  else \
+	    echo "MISSED  $$copy  exit $$status, no failing shapes line ($(VIEWS_SELFTEST)/$$copy.log)"; missed=1; \
+	  fi; \
+	done; exit $$missed
 
 # the list of views with their sizes, digests and the commit they were made at
 $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
@@ -166,6 +234,6 @@ INTEGRATION_TABLES := doc/generated/integration_pins.rst doc/generated/integrati
 
 integration-tables: $(VIEWS_DIR)/pce_top/signoff.match $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v
 	@mkdir -p doc/generated
-	python3 scripts/integration_tables.py --def $(TOP_DIR)/final.def \
+	python3 scripts/integration_tables.py --def $(HANDOFF_TOP)/final.def \
 	  --netlists $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v \
 	  --pins-out doc/generated/integration_pins.rst --scan-out doc/generated/integration_scan.rst

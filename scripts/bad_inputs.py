@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes faulty copies of the engine's layouts, parasitics, netlists, constraints, RTL and power reports, for the checks' self-test."""
+"""Makes faulty copies of the engine's layouts, abstracts, parasitics, netlists, constraints, RTL and power reports, for the checks' self-test."""
 
 import argparse
 import re
@@ -116,6 +116,39 @@ def add_hold(args):
     lines[end:end] = added
     write(args.target, lines)
     print(f"{args.count} {args.master} added as hold buffers")
+
+
+# abstract pins
+def lef_pin(text, name):
+    match = re.search(r"^\s*PIN " + re.escape(name) + r"\n(.*?)^\s*END " + re.escape(name) + r"\n", text, re.S | re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no pin {name}")
+    return match
+
+
+def lef_swap(args):
+    text = open(args.source).read()
+    first, second = (lef_pin(text, name) for name in args.pins)
+    if first.start() > second.start():
+        first, second = second, first
+    text = (text[:first.start(1)] + second[1] + text[first.end(1):second.start(1)] + first[1] + text[second.end(1):])
+    open(args.target, "w").write(text)
+    print(f"shapes of {' and '.join(args.pins)} swapped")
+
+
+def lef_move(args):
+    text = open(args.source).read()
+    match = lef_pin(text, args.pin)
+
+    def moved(rect):
+        corners = [float(value) + (args.north_um if index % 2 else args.east_um) for index, value in enumerate(rect.group(2, 3, 4, 5))]
+        return rect[1] + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in corners) + rect[6]
+
+    body, count = re.subn(r"^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;)", moved, match[1], flags=re.M)
+    if not count:
+        sys.exit(f"bad_inputs: pin {args.pin} has no RECT")
+    open(args.target, "w").write(text[:match.start(1)] + body + text[match.end(1):])
+    print(f"{count} shapes of {args.pin} moved {args.east_um} um east and {args.north_um} um north")
 
 
 # parasitics
@@ -285,6 +318,16 @@ def main():
     command.add_argument("--first", type=int, default=900000)
     command.add_argument("--at", type=int, nargs=2, default=(1080, 1080))
     command.set_defaults(run=add_hold)
+
+    command = commands.add_parser("lef-swap", help="the shapes of two LEF pins exchanged")
+    command.add_argument("--pins", nargs=2, required=True)
+    command.set_defaults(run=lef_swap)
+
+    command = commands.add_parser("lef-move", help="one LEF pin's shapes moved")
+    command.add_argument("--pin", required=True)
+    command.add_argument("--east-um", type=float, default=0.0)
+    command.add_argument("--north-um", type=float, default=0.0)
+    command.set_defaults(run=lef_move)
 
     command = commands.add_parser("scale-spef", help="nets' resistance and capacitance multiplied")
     command.add_argument("--nets", nargs="+")
