@@ -41,6 +41,7 @@ help:
 	@echo "                both levels of the 1.1 GHz grade (release 1.2), sign-off of all six"
 	@echo "                configurations and the own checks on the three releases"
 	@echo "make checks-eco1  the own checks on the 1.1 layouts alone (make checks: on 1.0)"
+	@echo "make checks-1100  the own checks on the 1.1 GHz grade, at its period"
 	@echo "make release    sign-off of release 1.1 under the release bars, into build/release"
 	@echo "make release-1.0  the same of release 1.0"
 	@echo "make release-1100  the same of release 1.2, the 1.1 GHz grade"

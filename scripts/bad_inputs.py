@@ -151,6 +151,39 @@ def lef_move(args):
     print(f"{count} shapes of {args.pin} moved {args.east_um} um east and {args.north_um} um north")
 
 
+# pin placement
+def swap_pins(args):
+    lines = lines_of(args.source)
+    start = next((index for index, line in enumerate(lines) if line.startswith("PINS ")), None)
+    if start is None:
+        sys.exit(f"bad_inputs: no PINS section in {args.source}")
+    placed = re.compile(r"\+ (?:PLACED|FIXED) (\( -?\d+ -?\d+ \) \w+)")
+    name = use = None
+    found = {}
+    for index in range(start + 1, len(lines)):
+        line = lines[index]
+        if line.startswith("END PINS"):
+            break
+        words = line.split()
+        if words[:1] == ["-"]:
+            name = words[1]
+            use = words[words.index("USE") + 1] if "USE" in words else None
+        match = placed.search(line)
+        if match and name not in found and (name in (args.pins or []) or (not args.pins and use == "SIGNAL")):
+            found[name] = (index, match)
+            if len(found) == 2:
+                break
+    if len(found) != 2:
+        sys.exit(f"bad_inputs: {len(found)} placed pins of {args.pins or 'USE SIGNAL'} in {args.source}")
+    (first, one), (second, other) = found.values()
+    if one[1] == other[1]:
+        sys.exit(f"bad_inputs: {' and '.join(found)} are placed alike")
+    lines[first] = lines[first][:one.start(1)] + other[1] + lines[first][one.end(1):]
+    lines[second] = lines[second][:other.start(1)] + one[1] + lines[second][other.end(1):]
+    write(args.target, lines)
+    print(f"{' and '.join(found)} swapped: {one[1]} and {other[1]}")
+
+
 # parasitics
 def nets_at_pins(netlist, instance, prefixes):
     text = open(netlist).read()
@@ -328,6 +361,10 @@ def main():
     command.add_argument("--east-um", type=float, default=0.0)
     command.add_argument("--north-um", type=float, default=0.0)
     command.set_defaults(run=lef_move)
+
+    command = commands.add_parser("swap-pins", help="two pins of a DEF placed at each other's positions")
+    command.add_argument("--pins", nargs=2, help="else the first two signal pins")
+    command.set_defaults(run=swap_pins)
 
     command = commands.add_parser("scale-spef", help="nets' resistance and capacitance multiplied")
     command.add_argument("--nets", nargs="+")

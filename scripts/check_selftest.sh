@@ -113,6 +113,12 @@ if want bumps && bad bumps thin-straps --layer M9 --keep-every 5 "$TOP_FINAL_DEF
     checks top-power-sources TOP_FINAL_DEF="$out/bumps/top.def" TOP_POWER_SOURCES="$out/bumps/power.toml"
 fi
 
+# top's pins against its own layout: the first two signal pins at each other's places
+if want pin-order && bad pin-order swap-pins "$TOP_FINAL_DEF" "$out/pin-order/top.def"; then
+  expect_fail pin-order '^edge [a-z]+: .* FAIL$' \
+    checks pin-order TOP_FINAL_DEF="$out/pin-order/top.def" PIN_ORDER_REFERENCE="$TOP_FINAL_DEF"
+fi
+
 # scan shift: the top's first scan flop with its scan enable tied low
 if want scan && bad scan tie --pin SE "$TOP_FINAL_NETLIST" "$out/scan/pce_top.v"; then
   expect_fail scan '^SCAN FAIL chain [0-9]+:' \

@@ -1,7 +1,7 @@
 # Rysy-PCE checks of our own on the final layouts: H-tree tap arrivals, flat
 # timing across both levels, physical targets, scan shift, the routed slice's
-# floorplan and chains, bump-site feed points, and on the RTL and synthesized
-# top, the four-state reset check and the slice boundary
+# floorplan and chains, bump-site feed points and the top's pin order, and on
+# the RTL and synthesized top, the four-state reset check and the slice boundary
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -25,34 +25,39 @@ SCAN_SOURCES ?= .
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-final-check \
-  slice-power-sources top-power-sources checks-selftest
+  pin-order slice-power-sources top-power-sources checks-selftest
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
 checks: tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-final-check
 
 # H-tree taps, with the slices as their views
+TAP_SDC ?= constraints/pce_top.func.sdc
+
 tap-arrival:
 	@mkdir -p $(CHECKS_DIR)/tap
 	@failed=0; for corner in $(CHECK_CORNERS); do \
 	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  log=$(CHECKS_DIR)/tap/$$corner.log; \
 	  $(CHECK_ENV) TAP_CORNER=$$corner TAP_NETLIST=$(TOP_FINAL_NETLIST) TAP_SPEF=$(TOP_PARASITICS)/$$tag.spef \
-	    TAP_SDC=constraints/pce_top.func.sdc $(CHECK_PNR) scripts/tap_arrival.tcl > $$log 2>&1 || failed=1; \
+	    TAP_SDC=$(TAP_SDC) $(CHECK_PNR) scripts/tap_arrival.tcl > $$log 2>&1 || failed=1; \
 	  sed -n '/^tap (/,/^tap_spread/p' $$log; \
 	  grep -q '^tap_spread_.* PASS$$' $$log || { failed=1; grep -m3 -i 'error' $$log || true; }; \
 	done; exit $$failed
 
 # Both levels flat, each mode and corner in a session of its own. The slew
 # reports of an earlier run are removed first, so that check-targets never
-# reads one that this run did not write.
+# reads one that this run did not write. Each mode's SDC is
+# $(FLAT_SDC_PREFIX).MODE.sdc.
+FLAT_SDC_PREFIX ?= constraints/pce_top
+
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@rm -f $(CHECKS_DIR)/flat/clock_slew_*.txt
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
-	  $(CHECK_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  $(CHECK_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC_PREFIX=$(FLAT_SDC_PREFIX) \
 	    FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	    FLAT_TOP_SPEF=$(TOP_PARASITICS)/$$tag.spef FLAT_SLICE_SPEF=$(SLICE_PARASITICS)/$$tag.spef \
 	    FLAT_SLEW_REPORT=$(CHECKS_DIR)/flat/clock_slew_$${mode}_$$corner.txt \
@@ -69,10 +74,13 @@ check-targets:
 	  --slice-lef $(SLICE_VIEWS_DIR)/pce_slice.lef --hold-pattern '$(HOLD_PATTERN)' \
 	  --slew-report $(wildcard $(CHECKS_DIR)/flat/clock_slew_*.txt)
 
-# every chain flushed and loaded with a random pattern, holding scan_en high
+# every chain flushed and loaded with a random pattern, holding scan_en high;
+# SCAN_MAIN_PERIOD_NS, where set, is the layout's main period for the log
+SCAN_MAIN_PERIOD_NS ?=
+
 scan-shift:
 	PNR="$(CHECK_PNR)" PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS) SCAN_SOURCES=$(SCAN_SOURCES) \
-	  scripts/scan_shift_sim.sh $(SCAN_TOP) $(SCAN_SLICE) $(CHECKS_DIR)/scan
+	  SCAN_MAIN_PERIOD_NS=$(SCAN_MAIN_PERIOD_NS) scripts/scan_shift_sim.sh $(SCAN_TOP) $(SCAN_SLICE) $(CHECKS_DIR)/scan
 
 # no control output unknown after reset, on the RTL in four states, at the top
 # and at the slice alone; XCHECK_TB is the testbench tree that goes with BENCH_RTL
@@ -80,17 +88,39 @@ XCHECK_TB ?= tb
 XCHECK_CELLS = $(BENCH_RTL) $(sort $(wildcard $(XCHECK_TB)/cells/*.v))
 XCHECK_LEVELS := top:pce_xcheck_tb slice:pce_xcheck_slice_tb
 
+# XCHECK_PERIOD_NS, where set, is the clk period of a speed grade. The benches
+# stay as they are, so each is simulated from a copy in CHECKS_DIR with its
+# period line replaced, and the run fails unless each line to replace is found
+# exactly once. The copy's time precision goes from 1 ps to 100 fs as well,
+# because a half period such as 454.5 ps would otherwise round to 455 ps.
+XCHECK_PERIOD_NS ?=
+XCHECK_PERIOD_LINE := ^  localparam real CLK_PERIOD_NS = 1\.0;$$
+XCHECK_PRECISION_LINE := ^  timeprecision 1ps;$$
+XCHECK_PERIOD = $(if $(XCHECK_PERIOD_NS), at a clk period of $(XCHECK_PERIOD_NS) ns)
+
 xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@failed=0; for level in $(XCHECK_LEVELS); do \
 	  name=$${level%%:*}; bench=$${level#*:}; \
+	  source=$(XCHECK_TB)/xcheck/$$bench.sv; \
 	  log=$(CHECKS_DIR)/xcheck/$$name.log; \
-	  printf '%s\n' $(XCHECK_CELLS) $(XCHECK_TB)/xcheck/$$bench.sv > $(CHECKS_DIR)/xcheck/$$name.f; \
+	  : > $$log; \
+	  if [ -n "$(XCHECK_PERIOD_NS)" ]; then \
+	    for line in '$(XCHECK_PERIOD_LINE)' '$(XCHECK_PRECISION_LINE)'; do \
+	      [ "$$(grep -c "$$line" $$source)" = 1 ] || \
+	        { echo "xcheck $$name: FAIL (not exactly one line '$$line' in $$source)"; failed=1; continue 2; }; \
+	    done; \
+	    sed -e 's/$(XCHECK_PERIOD_LINE)/  localparam real CLK_PERIOD_NS = $(XCHECK_PERIOD_NS);/' \
+	      -e 's/$(XCHECK_PRECISION_LINE)/  timeprecision 100fs;/' $$source > $(CHECKS_DIR)/xcheck/$$bench.sv; \
+	    echo "clk period $(XCHECK_PERIOD_NS) ns at a precision of 100 fs, in a copy of $$source" > $$log; \
+	    source=$(CHECKS_DIR)/xcheck/$$bench.sv; \
+	  fi; \
+	  printf '%s\n' $(XCHECK_CELLS) $$source > $(CHECKS_DIR)/xcheck/$$name.f; \
 	  if $(SIMULATOR_4STATE) -f $(CHECKS_DIR)/xcheck/$$name.f --timescale 1ns/1ps --threads 2 --top $$bench --seed 1 \
-	      > $$log 2>&1 && grep -q '^XCHECK PASS' $$log; then \
-	    echo "xcheck $$name: PASS"; \
+	      >> $$log 2>&1 && grep -q '^XCHECK PASS' $$log; then \
+	    echo "xcheck $$name: PASS$(XCHECK_PERIOD)"; \
 	  else \
-	    echo "xcheck $$name: FAIL"; grep -m5 'XCHECK FAIL' $$log || tail -n 5 $$log; failed=1; \
+	    echo "xcheck $$name: FAIL$(XCHECK_PERIOD)"; grep -m5 'XCHECK FAIL' $$log || tail -n 5 $$log; failed=1; \
 	  fi; \
 	done; exit $$failed
 
@@ -103,6 +133,13 @@ slice-boundary:
 # the routed slice held to its floorplan and scan plan
 slice-final-check:
 	python3 scripts/check_floorplan.py --final $(SLICE_FINAL_DEF)
+
+# The top's pins held to a reference layout's: names, layers, positions and
+# the order along each edge
+PIN_ORDER_REFERENCE ?= $(BUILD)/flow/top/final.def
+
+pin-order:
+	python3 scripts/check_pin_order.py $(TOP_FINAL_DEF) $(PIN_ORDER_REFERENCE)
 
 # the slice's supply feed points under the top's via stacks, for its [power] sources
 slice-power-sources:
@@ -150,3 +187,27 @@ checks-eco1: eco-src $(BUILD)/eco/top/synth.v
 	  SLICE_FINAL_DEF=$(ECO1_SLICE)/final.def SLICE_VIEWS_DIR=$(ECO1_SLICE)/views SCAN_SLICE=$(ECO1_SLICE)/final.odb \
 	  SCAN_SOURCES=$(ECO1_SOURCES) BENCH_RTL="$(ECO1_RTL)" XCHECK_TB=$(ECO1_SOURCES)/tb \
 	  TOP_SYNTH_NETLIST=$(BUILD)/eco/top/synth.v HOLD_PATTERN='^(eco_)?hold[0-9]+$$$$'
+
+# Release 1.2, the 1.1 GHz grade: every check above on the grade's layouts,
+# with the grade's constraints and period, and the top's pins held to release
+# 1.1's, whose top layout is release 1.0's. The period is read from the top's
+# functional SDC for the four-state benches and the scan log.
+CHECKS_1100_SLICE := $(BUILD)/grade/slice
+CHECKS_1100_TOP := $(BUILD)/grade/top
+CHECKS_1100_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "::pce_clk_period" { print $$3 / 1000 }' \
+  constraints/pce_top_1100.func.sdc)
+
+.PHONY: checks-1100
+
+checks-1100: eco-src $(CHECKS_1100_TOP)/synth.v
+	$(if $(CHECKS_1100_PERIOD_NS),,$(error no ::pce_clk_period set in constraints/pce_top_1100.func.sdc))
+	$(MAKE) --no-print-directory checks pin-order CHECKS_DIR=$(CHECKS_DIR)/1100 \
+	  FLAT_SDC_PREFIX=constraints/pce_top_1100 TAP_SDC=constraints/pce_top_1100.func.sdc \
+	  TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_top_1100/layout/final.v TOP_PARASITICS=$(SIGNOFF_OUT)/pce_top_1100/parasitics \
+	  SLICE_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_slice_1100/layout/final.v SLICE_PARASITICS=$(SIGNOFF_OUT)/pce_slice_1100/parasitics \
+	  SLICE_FINAL_DEF=$(CHECKS_1100_SLICE)/final.def TOP_FINAL_DEF=$(CHECKS_1100_TOP)/final.def \
+	  SLICE_VIEWS_DIR=$(CHECKS_1100_SLICE)/views SCAN_TOP=$(CHECKS_1100_TOP)/final.odb SCAN_SLICE=$(CHECKS_1100_SLICE)/final.odb \
+	  SCAN_SOURCES=$(ECO1_SOURCES) BENCH_RTL="$(ECO1_RTL)" XCHECK_TB=$(ECO1_SOURCES)/tb \
+	  TOP_SYNTH_NETLIST=$(CHECKS_1100_TOP)/synth.v HOLD_PATTERN='^hold[0-9]+$$$$' \
+	  XCHECK_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
+	  PIN_ORDER_REFERENCE=$(BUILD)/flow/top/final.def

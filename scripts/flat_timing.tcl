@@ -26,7 +26,8 @@ set slices [lsort $slices]
 if {[llength $slices] != 4} { error "expected 4 slices, found [llength $slices]" }
 
 set ::clock_tree_built 1
-read_sdc constraints/pce_top.$mode.sdc
+set sdc_prefix [expr {[info exists ::env(FLAT_SDC_PREFIX)] ? $::env(FLAT_SDC_PREFIX) : "constraints/pce_top"}]
+read_sdc $sdc_prefix.$mode.sdc
 # The top's constraints end the shift-only hops at the slices' scan inputs,
 # which are leaf pins there; flat, the same paths pass through them.
 if {$mode eq "func"} {
@@ -116,7 +117,9 @@ if {[info exists ::env(FLAT_SLEW_REPORT)]} {
 
 # port budgets
 # The functional table of the budgets document gives, for each group of slice
-# ports, the outside and inside shares of the clock period.
+# ports, the outside and inside shares of the clock period, at the periods
+# that the document names. At a shorter period the outside share stays and the
+# inside share loses the difference, as in the slice's own constraints.
 proc read_budgets {path} {
   set file [open $path]
   set lines [split [read $file] \n]
@@ -139,7 +142,11 @@ proc read_budgets {path} {
   if {![llength $rows]} { error "no rows read from the functional table of $path" }
   set budgets {}
   foreach row $rows { dict set budgets {*}$row }
-  return $budgets
+  set pattern {at\s+a\s+period\s+of\s+(\d+)\s+ps\s+for\s+clk\s+and\s+(\d+)\s+ps\s+for\s+ring_clk}
+  if {![regexp $pattern [join $lines " "] -> clk ring_clk]} {
+    error "no periods of the functional table named in $path"
+  }
+  return [list $budgets [dict create clk $clk ring_clk $ring_clk]]
 }
 
 set periods {}
@@ -177,7 +184,14 @@ proc port_path {slice pin direction} {
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
-  set budgets [read_budgets $budgets_doc]
+  lassign [read_budgets $budgets_doc] budgets budget_periods
+  dict for {clock budget_period} $budget_periods {
+    set period [dict get $periods $clock]
+    if {$period != $budget_period} {
+      puts [format "slice budgets at %s %.0f ps: inside shares %.0f ps under the table's at %d ps" \
+        $clock $period [expr {$budget_period - $period}] $budget_period]
+    }
+  }
   puts [format "%-10s %-22s %-4s %9s %9s %9s %9s %s" slice ports dir outside budget inside budget verdict]
   foreach slice $slices {
     set reference {}
@@ -186,6 +200,7 @@ if {$mode eq "func" && $corner eq "slow"} {
       if {[lsearch -glob $names scan_*] >= 0} continue
       if {![dict exists $reference $clock]} { dict set reference $clock [mean_arrival $slice $clock] }
       set period [dict get $periods $clock]
+      set inside_budget [expr {$inside_budget - ([dict get $budget_periods $clock] - $period)}]
       set worst_outside -1e9
       set worst_inside -1e9
       set timed 0
@@ -222,7 +237,7 @@ if {$mode eq "func" && $corner eq "slow"} {
       }
       set word [expr {$worst_outside <= $outside_budget && $worst_inside <= $inside_budget ? "PASS" : "FAIL"}]
       if {$word ne "PASS"} { set failed 1 }
-      puts [format "%-10s %-22s %-4s %9.1f %9d %9.1f %9d %s" $slice [join $names ,] $direction \
+      puts [format "%-10s %-22s %-4s %9.1f %9d %9.1f %9.0f %s" $slice [join $names ,] $direction \
         $worst_outside $outside_budget $worst_inside $inside_budget $word]
       if {$word ne "PASS"} {
         puts [format "           worst outside at %s, worst inside at %s" $outside_pin $inside_pin]

@@ -6,7 +6,8 @@
 #   OUT         work folder
 # PNR (the router's command line) and PCE_SLICE_VIEWS (the slice's LEF) are needed for a
 # database, FLOW_HOME for the kit. SCAN_SOURCES, the tree that holds the bench and the cell and
-# SRAM models (tb/, rtl/macros/), is the project's unless set.
+# SRAM models (tb/, rtl/macros/), is the project's unless set. SCAN_MAIN_PERIOD_NS, where set, is
+# the layout's main clk period, which the log states beside the bench's shift period.
 set -euo pipefail
 
 top=$1
@@ -61,15 +62,26 @@ done
 # chains as the netlists have them
 python3 "$root/scripts/scan_chains.py" "$top_netlist" "$slice_netlist" --plusargs "$out/chains.args"
 
+# periods
+bench=$sources/tb/scan/pce_scan_tb.sv
+: > "$out/shift.log"
+if [ -n "${SCAN_MAIN_PERIOD_NS:-}" ]; then
+  half=$(sed -n 's/^ *localparam real HALF_PERIOD_NS = \([0-9.]*\);$/\1/p' "$bench")
+  [ -n "$half" ] || { echo "scan shift: FAIL (no HALF_PERIOD_NS in $bench)"; exit 1; }
+  awk -v half="$half" -v main="$SCAN_MAIN_PERIOD_NS" 'BEGIN {
+    printf "periods: shift %g ns (%g MHz, clk and ring_clk alike), main clk of the layout %g ns, not simulated\n",
+      2 * half, 1000 / (2 * half), main }' >> "$out/shift.log"
+fi
+
 # shift
 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique --top-module pce_scan_tb -Mdir "$out/obj" -o Vpce_scan_tb \
   "$out/cells.v" "$out/clock_gates.v" "$sources"/tb/cells/*.v "$sources"/rtl/macros/*.sv "$slice_netlist" "$top_netlist" \
-  "$sources/tb/scan/pce_scan_tb.sv" > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; exit 1; }
+  "$bench" > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; exit 1; }
 status=0
-"$out/obj/Vpce_scan_tb" +verilator+rand+reset+2 +verilator+seed+1 $(cat "$out/chains.args") > "$out/shift.log" 2>&1 \
+"$out/obj/Vpce_scan_tb" +verilator+rand+reset+2 +verilator+seed+1 $(cat "$out/chains.args") >> "$out/shift.log" 2>&1 \
   || status=$?
-grep -E '^chain|^SCAN' "$out/shift.log" || true
+grep -E '^periods|^chain|^SCAN' "$out/shift.log" || true
 if [ $status -ne 0 ] || ! grep -q '^SCAN PASS' "$out/shift.log"; then
   echo "scan shift: FAIL (log in $out/shift.log)"
   exit 1
