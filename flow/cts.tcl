@@ -165,6 +165,28 @@ set hold_margin 10
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+
+# ports left on logic
+# Setup repair can take out the buffer that stood at a port, and sign-off
+# wants one between each switching port and the logic, so such a port gets
+# a buffer of its own again.
+set rebuffered 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} continue
+  set on_logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set on_logic 1 }
+  }
+  if {!$on_logic} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_$rebuffered -net_name port_buffer_net_$rebuffered
+  puts "port [$term getName] on logic: port_buffer_$rebuffered added"
+  incr rebuffered
+}
 detailed_placement
 check_placement -verbose
 
