@@ -77,6 +77,15 @@ proc free_slvt {} {
 }
 
 # settings of the router's own, kept with the tools
+# Setup slack that repair keeps in hand, hold repair included (PCE_SETUP_MARGIN,
+# ps); none unless a level asks for it.
+proc setup_margin {} {
+  if {[info exists ::env(PCE_SETUP_MARGIN)]} {
+    return [list -setup_margin $::env(PCE_SETUP_MARGIN)]
+  }
+  return {}
+}
+
 proc router_settings {} {
   if {[info exists ::env(PCE_ROUTER_SETTINGS)]} {
     source $::env(PCE_ROUTER_SETTINGS)

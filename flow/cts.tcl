@@ -163,8 +163,8 @@ report_clock_skew -digits 1
 # some margin is kept at both levels.
 set hold_margin 10
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+repair_timing -setup -repair_tns 100 {*}[setup_margin]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 {*}[setup_margin]
 
 # ports left on logic
 # Setup repair can take out the buffer that stood at a port, and sign-off

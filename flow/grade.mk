@@ -52,11 +52,17 @@ GRADE_SLICE_ENV = PCE_LEVEL=slice PCE_BUILD=$(GRADE_SLICE) PCE_NETLIST=$(GRADE_S
   PCE_SDC=constraints/pce_slice_1100.flow.sdc PCE_SIGN_SDC=constraints/pce_slice_1100.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M5 PCE_PLACE_DENSITY=$(SLICE_DENSITY) PCE_CHAIN_BLOCKS=self \
   PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_CORE_SIZE="$(GRADE_CORE_SIZE)"
+# The engine's host inputs have 479 ps inside at 909 ps and carry hold
+# buffers for the inputs' hold margin; without setup slack in hand, hold
+# repair took the top's setup to +4.8 ps at sign-off.
+GRADE_TOP_SETUP_MARGIN ?= 25
+
 GRADE_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(GRADE_TOP) PCE_NETLIST=$(GRADE_TOP)/synth.v \
   PCE_SDC=constraints/pce_top_1100.flow.sdc PCE_SIGN_SDC=constraints/pce_top_1100.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
-  PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl
+  PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl \
+  PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN)
 
 $(eval $(call layout_stages,$(GRADE_SLICE),GRADE_SLICE_ENV,floorplan.tcl,pdn.tcl,$(GRADE_SLICE_SDC),,0.1))
 $(eval $(call layout_stages,$(GRADE_TOP),GRADE_TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(GRADE_TOP_SDC),$(GRADE_TOP_VIEW_FILES) flow/top_ports.tcl flow/tracks.tcl flow/pce_top_pins.tcl,0.25))

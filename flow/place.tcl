@@ -39,7 +39,7 @@ if {$level eq "top"} { hold_far_buses }
 # setup repair; SLVT is free from here on
 free_slvt
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin]
 detailed_placement
 improve_placement
 check_placement -verbose

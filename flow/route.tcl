@@ -47,8 +47,8 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+repair_timing -setup -repair_tns 100 {*}[setup_margin]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 {*}[setup_margin]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
