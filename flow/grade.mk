@@ -57,12 +57,18 @@ GRADE_SLICE_ENV = PCE_LEVEL=slice PCE_BUILD=$(GRADE_SLICE) PCE_NETLIST=$(GRADE_S
 # repair took the top's setup to +4.8 ps at sign-off.
 GRADE_TOP_SETUP_MARGIN ?= 25
 
+# The H-tree pads the top's own tree to the slices' by an estimate of that
+# tree. Release 1.0's was about 390 ps; the grade's came out at 237 ps at SS
+# (mean register arrival 382 ps less 145 ps at the top's tap), which left the
+# top's registers 120 ps ahead of the slices' and flat skew at 154 ps.
+GRADE_TOP_TREE_PS ?= 270
+
 GRADE_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(GRADE_TOP) PCE_NETLIST=$(GRADE_TOP)/synth.v \
   PCE_SDC=constraints/pce_top_1100.flow.sdc PCE_SIGN_SDC=constraints/pce_top_1100.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
   PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl \
-  PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN)
+  PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) PCE_TOP_TREE_PS=$(GRADE_TOP_TREE_PS)
 
 $(eval $(call layout_stages,$(GRADE_SLICE),GRADE_SLICE_ENV,floorplan.tcl,pdn.tcl,$(GRADE_SLICE_SDC),,0.1))
 $(eval $(call layout_stages,$(GRADE_TOP),GRADE_TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(GRADE_TOP_SDC),$(GRADE_TOP_VIEW_FILES) flow/top_ports.tcl flow/tracks.tcl flow/pce_top_pins.tcl,0.25))

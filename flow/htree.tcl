@@ -8,6 +8,9 @@
 # htree_top_tree (about 390 ps with the flow's tree settings, gated branches
 # included, from a driver in the region's east channel, since the port
 # registers came in; it was 260 ps before).
+if {[info exists ::env(PCE_TOP_TREE_PS)] && ![info exists ::htree_top_tree_ps]} {
+  set ::htree_top_tree_ps $::env(PCE_TOP_TREE_PS)
+}
 foreach {name value} {
   htree_buffer        BUFx12f_ASAP7_75t_L
   htree_root_buffer   BUFx16f_ASAP7_75t_L
