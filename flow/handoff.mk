@@ -228,7 +228,10 @@ $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
 
 # the engine's pins by edge and its scan chains, as tables that the
 # integration notes include, from the final DEF and the hand-off netlists
-INTEGRATION_TABLES := doc/generated/integration_pins.rst doc/generated/integration_scan.rst
+# (the grade's chains are stitched anew, so its scan table has a name of its own)
+INTEGRATION_SUFFIX := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_1100)
+INTEGRATION_TABLES := doc/generated/integration_pins$(INTEGRATION_SUFFIX).rst \
+  doc/generated/integration_scan$(INTEGRATION_SUFFIX).rst
 
 .PHONY: integration-tables
 
@@ -236,4 +239,4 @@ integration-tables: $(VIEWS_DIR)/pce_top/signoff.match $(VIEWS_DIR)/pce_top/pce_
 	@mkdir -p doc/generated
 	python3 scripts/integration_tables.py --def $(HANDOFF_TOP)/final.def \
 	  --netlists $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v \
-	  --pins-out doc/generated/integration_pins.rst --scan-out doc/generated/integration_scan.rst
+	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --scan-out $(word 2,$(INTEGRATION_TABLES))
