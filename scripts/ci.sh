@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # CI: sign-off function checks of release 1.0 and of the patched release 1.1 at both levels, the
-# mutant proofs, the slice through placement, its equivalence with the RTL, early sign-off of
-# both levels and the floorplan check. Every step runs; the last line counts them.
+# 1.1 GHz grade's lock, design and bench checks, the mutant proofs, the slice through placement,
+# its equivalence with the RTL, early sign-off of both levels of release 1.0 and of the grade,
+# and the floorplan check. Every step runs; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -74,6 +75,13 @@ function_checks() {
   signoff run "signoff/$config.toml" --only lock,design,bench,mutants,coverage --out "$ci/$out" -j "$FUNCTION_JOBS"
 }
 
+# The grade's function is release 1.1's, whose mutants and coverage run
+# above; its bench runs at the grade's period, two jobs each beside them.
+grade_bench_checks() {
+  local config=$1 out=$2
+  signoff run "signoff/$config.toml" --only lock,design,bench --out "$ci/$out" -j 2
+}
+
 step model-self-test flow model-check
 step mutant-proofs flow proofs
 step bench-depth flow bench-depth
@@ -87,6 +95,8 @@ start signoff-top-function function_checks pce_top signoff_top
 start signoff-slice-function function_checks pce_slice signoff_slice
 start signoff-top-eco1-function function_checks pce_top_eco1 signoff_top_eco1
 start signoff-slice-eco1-function function_checks pce_slice_eco1 signoff_slice_eco1
+start signoff-top-1100-bench grade_bench_checks pce_top_1100 signoff_top_1100
+start signoff-slice-1100-bench grade_bench_checks pce_slice_1100 signoff_slice_1100
 collect
 printf '      function checks together: %d s\n' $((SECONDS - start_time))
 
@@ -97,6 +107,10 @@ step slice-equivalence flow slice-equiv
 step top-synthesis flow synth-top
 step slice-early signoff run signoff/pce_slice.toml --early $ci/flow/slice/place.def --out $ci/signoff_slice_early
 step top-early signoff run signoff/pce_top.toml --early $ci/flow/top/synth.v --out $ci/signoff_top_early
+step grade-slice-placement flow grade-slice-place
+step grade-top-synthesis flow $ci/grade/top/synth.v
+step grade-slice-early signoff run signoff/pce_slice_1100.toml --early $ci/grade/slice/place.def --out $ci/signoff_slice_1100_early
+step grade-top-early signoff run signoff/pce_top_1100.toml --early $ci/grade/top/synth.v --out $ci/signoff_top_1100_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
