@@ -21,6 +21,28 @@ pce_slice,setup_slack_ns,0.054184
 pce_slice,synth_cells,21824
 pce_slice,timed_endpoints,26103
 pce_slice,wire_length_um,216712
+pce_slice_1100,bench_cycles,19552
+pce_slice_1100,bench_engine_mbps,14893
+pce_slice_1100,bench_many_short_page_cycles,1053
+pce_slice_1100,bench_match_lanes,4
+pce_slice_1100,bench_page_cycles,1100
+pce_slice_1100,bench_records_page_cycles,1053
+pce_slice_1100,bench_short_page_cycles,1053
+pce_slice_1100,bench_stored_mbps,12344
+pce_slice_1100,bench_zero_page_cycles,1052
+pce_slice_1100,cell_area_um2,4274.26
+pce_slice_1100,core_area_um2,15634.2
+pce_slice_1100,die_area_um2,16181.2
+pce_slice_1100,excepted_endpoints,465
+pce_slice_1100,exceptions,7
+pce_slice_1100,hold_slack_ns,0.013151
+pce_slice_1100,max_delays_ns,10.909
+pce_slice_1100,period_ns,0.909
+pce_slice_1100,power_mw,83.3084
+pce_slice_1100,setup_slack_ns,0.055799
+pce_slice_1100,synth_cells,22337
+pce_slice_1100,timed_endpoints,26207
+pce_slice_1100,wire_length_um,232806
 pce_slice_eco1,bench_cycles,19153
 pce_slice_eco1,bench_engine_mbps,14879
 pce_slice_eco1,bench_many_short_page_cycles,1053
@@ -66,6 +88,29 @@ pce_top,setup_slack_ns,0.043037
 pce_top,synth_cells,20464
 pce_top,timed_endpoints,32474
 pce_top,wire_length_um,468820
+pce_top_1100,bench_cycles,19552
+pce_top_1100,bench_engine_mbps,14893
+pce_top_1100,bench_many_short_page_cycles,1053
+pce_top_1100,bench_match_lanes,4
+pce_top_1100,bench_page_cycles,1100
+pce_top_1100,bench_records_page_cycles,1053
+pce_top_1100,bench_short_page_cycles,1053
+pce_top_1100,bench_stored_mbps,12344
+pce_top_1100,bench_zero_page_cycles,1052
+pce_top_1100,cell_area_um2,5414.55
+pce_top_1100,core_area_um2,93392
+pce_top_1100,die_area_um2,95304.1
+pce_top_1100,engine_mbps_per_lane,4095.98
+pce_top_1100,excepted_endpoints,509
+pce_top_1100,exceptions,12
+pce_top_1100,hold_slack_ns,0.010959
+pce_top_1100,max_delays_ns,15.909
+pce_top_1100,period_ns,0.909
+pce_top_1100,power_mw,373.903
+pce_top_1100,setup_slack_ns,0.025207
+pce_top_1100,synth_cells,20540
+pce_top_1100,timed_endpoints,32474
+pce_top_1100,wire_length_um,427579
 pce_top_eco1,bench_cycles,19153
 pce_top_eco1,bench_engine_mbps,14879
 pce_top_eco1,bench_many_short_page_cycles,1053
