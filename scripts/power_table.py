@@ -30,7 +30,7 @@ ROWS = [
 FLOW_NAMES = [
     (re.compile(r"^(eco_)?hold\d+$"), "hold"),
     (re.compile(r"^(rebuffer|split|clone|remap|load_slew|max_cap|max_length|fanout|wire)\d+$"), "repair"),
-    (re.compile(r"^(input|output)\d+$"), "ports"),
+    (re.compile(r"^(input|output)\d+$|^port_buffer_\d+$"), "ports"),
     (re.compile(r"^u_slice\d+_\w+_(rx|tx)\d*$"), "bus"),
 ]
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|htree_)")
@@ -436,7 +436,7 @@ def write_rst(path, command, labels, pairs, copies):
         "Hold repair counts the cells named ``hold*`` (the ECO's ``eco_hold*`` too). Timing and design repair",
         "counts the buffers and gates that setup and design repair add (``rebuffer*``, ``split*``, ``clone*``,",
         "``remap*``, ``load_slew*``, ``max_length*``, ``wire*``). Cells that repair only resized keep their",
-        "synthesis names and stay in the rest. Port buffers are ``input*`` and ``output*``, and the far-slice",
+        "synthesis names and stay in the rest. Port buffers are ``input*``, ``output*`` and ``port_buffer_*``, and the far-slice",
         "bus repeaters are the top's ``u_slice*_rx*`` and ``u_slice*_tx*`` cells on the data buses.",
         "",
         "SLVT leakage is the leakage of every cell whose master ends in ``_SL``, whichever row it is in. The",
