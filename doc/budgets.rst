@@ -102,3 +102,62 @@ Sign-off fixes ``scan_en`` by case analysis, low in functional mode and high
 in shift mode. The layout constraints leave it free so that shift paths get
 hold repair; there it has 400 ps outside, and ten clk periods for setup, since
 it changes only between shift cycles.
+
+The 1.1 GHz grade
+-----------------
+
+At the grade's 909 ps period a path between a slice register and a top
+register has 879 ps to split, against 970 ps at 1.0 GHz. The outside share
+is the top's clock-to-output, up to 190 um of its wiring and the difference
+between the two clock trees, and none of these shrinks with the period. The
+slice's constraints therefore keep 450 ps outside at the fill and frame
+ports and 400 ps at ``rst_n``, and the 91 ps come off the inside:
+
+===================================== ============= =============
+figure (ps)                           release 1.0   grade
+===================================== ============= =============
+``clk`` period                        1000          909
+setup uncertainty                     30            30
+outside plus inside, ``clk`` ports    970           879
+fill and frame ports, outside         450           450
+fill and frame ports, inside          520           429
+``rst_n``, ``scan_in[7:0]``, outside  400           400
+``rst_n``, ``scan_in[7:0]``, inside   570           479
+ring ports, outside                   3000          3000
+ring ports, inside                    1970          1970
+===================================== ============= =============
+
+The inside still leaves room. Release 1.1's slice used at most 225.3 ps
+inside at the fill and frame ports and 121.6 ps at ``rst_n`` (see
+`Measured`_), about 200 ps and 350 ps under the grade's 429 and 479. Its
+worst outside share, 353.3 ps, and its worst inside share add up to 578.6 ps
+of the 879. The ring keeps its 5,000 ps period and its split, and shift mode
+is release 1.0's.
+
+In the grade's layout constraints ``scan_en`` keeps 400 ps outside and gets
+eleven clk periods for setup, which is as many whole periods as fit in a
+10 ns shift cycle at 909 ps.
+
+Flat timing of the grade's final layouts (``make checks-1100``)
+measures each share from the slice's mean clock arrival at 909 ps. In the
+clean-checkout run of commit e18d3b2 the positions read at SS:
+
+========== ======================= ===== ==================================== ======== =================================== ========
+slice      ports                   dir   outside                              budget   inside                              budget
+========== ======================= ===== ==================================== ======== =================================== ========
+u_slice0   fill, ``frm_ready``     in    412.2    450      223.8    429
+u_slice0   ``fill_ready``, frame   out   346.9   450      183.6   429
+u_slice0   ``rst_n``               in    298.1     400      35.5     479
+u_slice1   fill, ``frm_ready``     in    295.0    450      234.3    429
+u_slice1   ``fill_ready``, frame   out   290.0   450      191.1   429
+u_slice1   ``rst_n``               in    309.0     400      41.1     479
+u_slice2   fill, ``frm_ready``     in    220.2    450      235.2    429
+u_slice2   ``fill_ready``, frame   out   220.4   450      178.9   429
+u_slice2   ``rst_n``               in    310.6     400      44.7     479
+u_slice3   fill, ``frm_ready``     in    332.3    450      225.9    429
+u_slice3   ``fill_ready``, frame   out   237.8   450      186.1   429
+u_slice3   ``rst_n``               in    309.4     400      35.4     479
+========== ======================= ===== ==================================== ======== =================================== ========
+
+The ring ports read at most 618.3 ps outside and
+524.7 ps inside against 3,000 and 1,970.

@@ -235,3 +235,92 @@ testbench, and sign-off runs are named by their configuration.
        written while a compressed page's rows wait at the frame port, every
        page accounted for against the model's frames; with the earlier hold
        the runs at 0 and 17 fail
+
+Release 1.2
+-----------
+
+The 1.1 GHz grade (specification, Release 1.2, the 1.1 GHz grade) was
+reviewed against the released design, the grade's locked limits and the
+testbench in cases G1 to G7, in the same form as above. None of them is a
+fault of the function, and G4 is the only one of medium severity. Sign-off
+runs are named by their configuration, the bench runs are release 1.1's at
+the grade's period, and the figures are those of the clean-checkout run of
+commit e18d3b2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The throughput floor was first 3,988 MB/s a lane. Since 3,625 / 0.909
+       is 3,987.9, a grade that moves exactly as many bytes per cycle as
+       release 1.0's floor would fail it by rounding.
+     - low
+     - The floor is 3,625 times 1.1, 3,987.5 MB/s a lane, in the grade's
+       locked limits.
+     - ``+test=workload`` at the grade's period and the goal
+       ``engine_mbps_per_lane`` in the sign-off of ``pce_top_1100``
+       (4,096 MB/s a lane)
+   * - G2
+     - The bench's ``engine_mbps`` and ``stored_mbps`` count bytes per cycle
+       times 1,000, so a grade column that copies them understates the
+       grade by 9%.
+     - low
+     - Every MB/s figure of the grade is the bench's figure divided by
+       0.909 (specification, Release 1.2, Throughput).
+     - the README's grade column against the goal's figure in the sign-off
+       report of ``pce_top_1100`` (16,384 MB/s in both)
+   * - G3
+     - The written reason of the scan enable's multicycle counted a shift
+       cycle as ten main periods, which is eleven at 909 ps. The value of ten
+       stayed safe, but the reason was wrong.
+     - low
+     - Every constraint and reason that follows the main period is written
+       from the period, and the grade's constraints set it to 909 ps: the
+       crossings' and ``rst_n``'s bounds of one period, and the multicycle
+       of the whole periods in a 10 ns shift cycle (specification, Release
+       1.2, Timing constraints).
+     - the grade's constraints as read in the shift mode of
+       ``pce_slice_1100`` and ``pce_top_1100``; the multicycle of eleven
+       periods in the grade's layout timing (the run record of the grade, ``runs/grade_1100.rst``)
+   * - G4
+     - The slice's outline was sized from its synthesized cell area, so the
+       grade's upsized netlist would get a larger slice and break the top's
+       floorplan.
+     - medium
+     - The grade holds release 1.0's slice core of 136.89 x 114.21 um.
+       About 8% more cell area fits before utilization leaves 53 +-2%.
+     - the floorplan check and the targets check on the grade's layouts
+       (``make checks-1100``, slice utilization
+       53.4%)
+   * - G5
+     - The same outline alone does not let a chip take either grade in the
+       same place, since the engine's pins could move along its edges.
+     - low
+     - The grade's top floorplan places every pin where release 1.0's
+       routed top has it (``flow/pce_top_pins.tcl``), since the pin placer
+       slid 531 of 547 pins with the grade's own netlist.
+     - the grade top's pins against release 1.1's, pin by pin, by the own
+       check on the final DEFs (``make checks-1100``, its pin-order item)
+       and by the comparison of the two releases' LEF views
+       (``make views-1.2``)
+   * - G6
+     - The power report named only the clock and SLVT leakage as causes of
+       the grade's rise in power.
+     - low
+     - The report also gives the macro powers and the cells added by sizing
+       and hold repair, each with its share of the rise.
+     - the grade's power table beside release 1.1's (specification, Release
+       1.2, Power)
+   * - G7
+     - The bench's make rules pass ``+period_ns=1``, so own checks that run
+       the bench would run the grade at 1.0 GHz.
+     - low
+     - The grade's own checks run at its period.
+     - the grade's scan shift and four-state checks, whose logs give the
+       period (``build/checks/1100/scan/shift.log``, ``build/checks/1100/xcheck/top.log`` and ``slice.log``)

@@ -185,3 +185,23 @@ tap arrival report and flat timing along with its own reports. ``make
 views`` builds every hand-off view of both levels: GDS, LEF, Liberty at SS,
 TT and FF, the netlist with and without supply pins, SPEF per corner and the
 SDC of each mode.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.2 is the same engine with ``clk`` at 909 ps (1.1 GHz), for a NIC
+whose local memory runs at DDR5-8800. It keeps the outline, the pin order
+and the engine's port delays given above, so a chip can take either grade
+in the same place with the same constraints apart from the clock. The
+grade's register arrivals differ from release 1.1's, and the middle of their
+range, 416 ps at SS and 251
+ps at FF, is the insertion delay to give the chip's tree. Its power is given
+in the specification (Release 1.2, Power). Each release has its own views:
+
+=================== ========== =======================
+release             ``clk``    views
+=================== ========== =======================
+1.0                 1.0 GHz    ``build/views-1.0``
+1.1                 1.0 GHz    ``build/views``
+1.2, the grade      1.1 GHz    ``build/views-1.2``
+=================== ========== =======================

@@ -15,7 +15,8 @@ This document is normative for the RTL, the reference model
 the model both follow it exactly, so that every frame is predictable from the
 page's 4,096 bytes, ``MATCH_LANES`` and the stored limit the page started
 with. It describes release 1.1, which adds a programmable stored limit to
-release 1.0 (see `Release 1.1`_).
+release 1.0 (see `Release 1.1`_). Release 1.2 is the same function at a
+1.1 GHz main clock (see `Release 1.2, the 1.1 GHz grade`_).
 
 Levels and sizes
 ----------------
@@ -734,3 +735,159 @@ The slice's configuration starts from the release 1.0 layout and checks that
 its ports, pins, outline, placement and clock tree are kept, apart from the
 ECO's cells. The top's starts from the release 1.0 routed netlist and checks
 that its ports, logic, netlist and clock tree are kept.
+
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is a speed grade for the NIC whose local memory runs at
+DDR5-8800. The engine's main clock is the quarter rate of that memory, so it
+runs at 1.1 GHz, a period of 909 ps. The function is release 1.1's, the
+stored limit included, with four lanes, the same 53 SRAMs, floorplan and
+H-tree. Both levels are synthesized and laid out anew at the grade's period,
+because a tenth less period is more than an ECO on the routed layouts can
+recover. Release 1.1 stays the 1.0 GHz part and is still built and signed
+off.
+
+The grade's sign-off configurations are ``pce_slice_1100`` and
+``pce_top_1100``, each with locked limits of its own name. Clocks, modes and
+ports keep release 1.0's names (``clk``, ``ring_clk``, ``func``, ``shift``).
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are release 1.0's with the main period set to
+909 ps. Every value that follows the main period follows it in the grade,
+and port delays, which are absolute times, stay. In ``func`` these change:
+
+=================================== =========== ========= =============================================
+constraint                          release 1.1 grade     reason
+=================================== =========== ========= =============================================
+``clk`` period                      1000 ps     909 ps    the quarter rate of DDR5-8800
+crossings' max delay, each way      1000 ps     909 ps    one ``clk`` period, because the ring node's
+                                                          request and response words are held still
+                                                          for the whole handshake
+max delay from the top's ``rst_n``  1000 ps     909 ps    one period of its own clock, output delays
+                                                          included, since the pin enters a two-flop
+                                                          synchronizer and also holds the domain's
+                                                          valid and ready outputs low
+``scan_en`` multicycle, setup       10          11        the whole ``clk`` periods that fit in a 10 ns
+                                                          shift cycle (layout constraints only)
+``scan_en`` multicycle, hold        9           10        the hold check of the edge before
+=================================== =========== ========= =============================================
+
+``scan_en`` switches only between shift cycles of 10 ns. Its paths therefore
+get as many whole ``clk`` periods for setup as a shift cycle holds, ten at
+1000 ps and eleven (9,999 ps) at 909 ps, and keep the hold check of the edge
+before. The multicycle stands only in the layout constraints, which leave
+``scan_en`` free so that shift paths get hold repair. Sign-off fixes
+``scan_en`` by case analysis in both modes.
+
+Everything else is release 1.1's. ``ring_clk`` runs at 200 MHz, and the
+bound on ``ring_rst_n`` stays one ``ring_clk`` period (5 ns). In ``shift``
+both clocks run at 100 MHz, so the shift constraints, their 10 ns crossing
+and reset bounds included, do not change. Setup uncertainty is 30 ps and
+hold uncertainty 8 ps, cells and wires carry the 5% OCV derate and the SRAMs
+their 10%, and timing is signed off at the slow and fast corners as before.
+
+The engine's port delays stay as release 1.0 gives them: 400 ps on
+``host_*``, 450 ps on ``link_*``, 2 ns on the ring ports and 4 ns on every
+port in ``shift``, counted from the mean clock arrival at the registers. The
+neighbours' clock-to-output and their wires do not shrink with the engine's
+period, so the engine's own share of each cycle shrinks instead. After the
+setup uncertainty the engine keeps 479 ps of a host path (570 ps at
+1.0 GHz) and 429 ps of a link path (520 ps). The per-slice budgets are
+derived again for 909 ps in the budgets document.
+
+Outline, pins and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's outlines (762.4 x 125.0 um for the engine)
+and the engine's pins in the same order on the same edges, so a chip can
+take either grade in the same place. The slice's core is held at release
+1.0's 136.89 x 114.21 um rather than sized from the grade's synthesized
+area, which sizing and faster cells make larger. About 8% more cell area than
+release 1.0's fits in it before utilization leaves 53 +-2%. The top's
+outline follows from the slice's, and the macro places, the H-tree and the
+supply grid are release 1.0's.
+
+The other targets do not change with the grade:
+
+=================================== ==========================================
+target                              value
+=================================== ==========================================
+tap-to-tap arrival spread           20 ps at SS and FF
+skew over both levels               100 ps
+insertion delay at SS               595 ps
+hold buffers                        under 10% of cell area
+SLVT cells                          at most 28% of cells
+slice utilization                   53% (the project's band is +-2%)
+die area                            slice 17,250 um2, top 100,500 um2
+=================================== ==========================================
+
+IR drop
+~~~~~~~
+
+The static drop stays within 1% of the rail in a slice and 2% at the top,
+fed as in release 1.1. The macro powers of the drop analysis are dynamic
+powers at 1.0 GHz and scale with the clock, so the grade takes them 10%
+higher:
+
+=================== ======= =========== ===========
+macro               count   1.0 GHz     1.1 GHz
+=================== ======= =========== ===========
+fakeram_256x64      1       2.0 mW      2.2 mW
+fakeram_256x128     4       3.5 mW      3.85 mW
+fakeram7_128x64     32      1.5 mW      1.65 mW
+fakeregfile_128x64  16      2.5 mW      2.75 mW
+=================== ======= =========== ===========
+
+A slice's twelve macros then come to 24.2 mW (22.0 mW at 1.0 GHz) and the
+top region's five to 17.6 mW (16.0 mW). The SRAM views are typical only, so
+drop and power figures that rest on them are estimates.
+
+Throughput
+~~~~~~~~~~
+
+The testbench, its case data and the reference model are release 1.1's,
+unchanged, and the grade's bench runs are release 1.1's twelve runs with a
+0.909 ns clock. The bench's figures ``engine_mbps`` and ``stored_mbps``
+count page bytes per cycle times 1,000, which is MB/s only at 1 ns a cycle.
+Every MB/s figure of the grade is therefore the bench's figure divided by
+0.909.
+
+The locked goal divides the same way. ``engine_mbps`` divided by
+``MATCH_LANES`` and by 0.909 must be at least 3,987.5 MB/s a lane, release
+1.0's 3,625 times 1.1, which is 15,950 MB/s with four lanes. In the bench's
+units the floor is 3,624.6 a lane, so a grade that moves exactly as many
+bytes per cycle as release 1.0's floor passes. For example, the four-lane
+floor of 15,950 MB/s is a bench figure of 14,498.6. The host page data port
+then bounds the engine at 17.6 GB/s rather than 16.
+
+Power
+~~~~~
+
+Power is reported at TT on the workload run, beside release 1.1's, from
+sign-off's power runs of the clean-checkout run of commit e18d3b2. The engine
+draws 373.9 mW in the grade against 340.6 mW in release 1.1, and a slice
+83.3 mW against 75.8 mW. The rise of 33.3 mW (9.8%) splits by kind of cell as
+follows (``make power-table``, the whole table in ``runs/power_1100.rst``):
+
+=============================================== ============ ============ ==========
+kind of cell, whole engine                      release 1.1  grade        change
+=============================================== ============ ============ ==========
+clock tree and clock gates                      11.01 mW     11.87 mW     +0.86 mW
+memories, Liberty model                         195.06 mW    213.26 mW    +18.20 mW
+memories, stated power (10% higher)             104.00 mW    114.40 mW    +10.40 mW
+hold repair                                     1.12 mW      1.37 mW      +0.24 mW
+timing and design repair                        2.10 mW      3.24 mW      +1.14 mW
+SLVT leakage                                    0.09 mW      0.11 mW      +0.02 mW
+registers and latches                           20.61 mW     22.74 mW     +2.13 mW
+other logic, port buffers and bus repeaters     6.60 mW      6.92 mW      +0.32 mW
+=============================================== ============ ============ ==========
+
+Nearly all of the rise is the memories, whose power scales with the clock.
+The cells that sizing and hold repair added draw 1.4 mW more, the clock
+network 0.9 mW, and SLVT leakage stays under 0.2 mW at TT. A memory counts
+with both of its rows, because sign-off adds the stated power to its Liberty
+model's. The SRAM views are typical only, so the memory figures are
+estimates.
