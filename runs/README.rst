@@ -48,9 +48,23 @@ clean run 7e10956, top 1.0     GDS, sign-off PASS       +43.0     0     +5.7    
 clean run 7e10956, slice 1.1   ECO, GDS, sign-off PASS  +49.4     0     +7.8           0        0      4,180     ``eco_1_1.rst``
 clean run 7e10956, top 1.1     GDS merge, sign-off PASS +43.0     0     +5.7           0        0      5,526     ``eco_1_1.rst``
 release 1.1 run (561d0df)      sign-off --release       -         -     -              -        -      -         ``release_1_1.rst``
+grade trial, slice at 1000 ps  placement at 909 ps      +53.6     0     -6.6 / -8.9    0        -      3,992     ``grade_1100.rst``
+grade trial, slice at 909 ps   placement at 909 ps      +72.1     0     -6.4 / -13.4   0        -      4,075     ``grade_1100.rst``
+grade trial, top at 1000 ps    placement at 909 ps      +20.0     0     -6.7 / -6.6    0        -      4,629     ``grade_1100.rst``
+grade trial, top at 909 ps     placement at 909 ps      +55.4     0     -6.7 / -6.6    0        -      4,624     ``grade_1100.rst``
+grade slice                    GDS, sign-off subset     +55.8     0     +13.2          0        0      4,274     ``grade_1100.rst``
+grade top r1, placer's pins    GDS, sign-off subset     +35.3     0     +11.5          0        0      5,366     ``grade_1100.rst``
+grade top r2, 1.0's pins       GDS, whole sign-off FAIL +3.6      0     +12.0          0        0      5,291     ``grade_1100.rst``
+grade top r3, port buffers     GDS, sign-off subset     +4.8      0     +12.0          0        0      5,293     ``grade_1100.rst``
+grade top r4, 25 ps margin     GDS, flat timing FAIL    +34.8     0     +12.1          0        0      5,203     ``grade_1100.rst``
+grade top r5, tree at 240 ps   GDS, flat hold FAIL      +51.6     0     +11.3          0        0      5,383     ``grade_1100.rst``
+grade top r6, tree at 270 ps   GDS, flat timing PASS    +25.2     0     +11.0          0        0      5,415     ``grade_1100.rst``
+clean run e18d3b2, slice 1.2   GDS, sign-off PASS       +55.8     0     +13.2          0        0      4,274     ``grade_1100.rst``
+clean run e18d3b2, top 1.2     GDS, sign-off PASS       +25.2     0     +11.0          0        0      5,415     ``grade_1100.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for all
-four configurations in the final clean-checkout run of commit 7e10956
-(``eco_1_1.rst``). Slack of the sign-off rows
+six configurations in the final clean-checkout run of commit e18d3b2
+(``grade_1100.rst``); the four rows of releases 1.0 and 1.1 came out as in
+the run of commit 7e10956 (``eco_1_1.rst``). Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.
