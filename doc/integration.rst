@@ -194,9 +194,10 @@ whose local memory runs at DDR5-8800. It keeps the outline, the pin order
 and the engine's port delays given above, so a chip can take either grade
 in the same place with the same constraints apart from the clock. The
 grade's register arrivals differ from release 1.1's, and the middle of their
-range, 416 ps at SS and 251
-ps at FF, is the insertion delay to give the chip's tree. Its power is given
-in the specification (Release 1.2, Power). Each release has its own views:
+range (378.6 to 453.5 ps at SS, 226.8 to 275.9 ps at FF in the clean run of
+commit e18d3b2), 416 ps at SS and 251 ps at FF, is the insertion delay to
+give the chip's tree. Its power is given in the specification (Release 1.2,
+Power). Each release has its own views:
 
 =================== ========== =======================
 release             ``clk``    views
@@ -205,3 +206,9 @@ release             ``clk``    views
 1.1                 1.0 GHz    ``build/views``
 1.2, the grade      1.1 GHz    ``build/views-1.2``
 =================== ========== =======================
+
+The grade's pin table, made from its own final DEF, is the same as the one
+above. Its scan chains were stitched anew by location, so their segments
+differ from release 1.1's:
+
+.. include:: generated/integration_scan_1100.rst

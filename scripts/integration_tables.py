@@ -27,7 +27,7 @@ def def_pins(path):
             continue
         direction = re.search(r"\+ DIRECTION (\w+)", block).group(1).lower()
         layer = re.search(r"\+ LAYER (\S+)", block).group(1)
-        x, y = (float(value) / units for value in re.search(r"\+ PLACED \( (-?\d+) (-?\d+) \)", block).groups())
+        x, y = (float(value) / units for value in re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block).groups())
         pins.append((name, direction, layer, x, y))
     return die, pins
 
