@@ -182,3 +182,45 @@ now scales the leaf net of most capacitance (``bad_inputs.py scale-spef
    2 caught, 0 missed
 
 Every check passed its good input in that run (``closure.rst``).
+
+Checks added with the 1.1 GHz grade
+-----------------------------------
+
+Two checks came with the grade: the pin-order check
+(``scripts/check_pin_order.py``), which holds the grade's engine pins to
+release 1.0's DEF pin by pin and edge by edge, and the power table
+(``scripts/power_table.py``), which refuses a run whose rows do not add up to
+sign-off's own figure. The four-state check also runs on a copy of its
+benches at the grade's period, and fails when the line it changes is not
+found exactly once. The whole self-test ran on the development build at
+commit e18d3b2, whose release 1.0 layouts are byte for byte the clean run's,
+and caught every case:
+
+::
+
+   caught  utilization      slice_utilization_pct 45.77 53+-2 FAIL
+   caught  channels         slice_channel_um 20.00 <=12 FAIL
+   caught  slvt             top_slvt_pct 53.17 <=28 FAIL
+   caught  hold             slice_hold_buffer_area_pct 18.76 <10 FAIL
+   caught  taps             tap_spread_slow 14578.2 20.0 FAIL
+   caught  skew             clock_skew_func_slow_ps 435.5 <=100.0 FAIL
+   caught  insertion        insertion_delay_func_slow_ps 1034.6 <=595.0 FAIL
+   caught  ports            u_slice1   fill_valid,fill_data,frm_ready in      1792.0       450     936.8       520 FAIL
+   caught  bumps            no feed point under the VDD bump at (62.5, 20.8)
+   caught  pin-order        edge north: 372 pins, reference 372, first apart at position 120: clk where the reference has host_dsc_data[0] FAIL
+   caught  scan             SCAN FAIL chain 5: does not shift, scan_out held at 00000000000000000000000000000000
+   caught  xcheck           ERROR: tb/xcheck/pce_xcheck_slice_tb.sv:62: XCHECK FAIL frm_valid is 000x in cycle 0 after reset
+   caught  boundary         FAIL u_slice1/frm_ready[0]: driven by nothing
+   caught  floorplan        FAIL: hash bank u_finder.u_hash_banks.g_bank\[3\].u_bank.u_macro is not in the west half of the middle band
+   caught  floorplan-final  FAIL: hash bank u_finder.u_hash_banks.g_bank\[3\].u_bank.u_macro is not in the west half of the middle band
+   caught  gates            gate unmatched_constraints 1
+   caught  equiv            equivalence: pce_slice not proved equal (exit 1)
+   caught  power            power_table: build/checks/selftest/power/slice/power/instances.tsv line 129600: unfinished, the file is cut short
+   18 caught, 0 missed
+
+``make views-selftest`` holds two faulty copies of release 1.1's engine LEF
+(two pins' shapes exchanged, one pin moved by 1.44 um) against the LEF
+comparison of the grade's views, which must fail on both.
+
+On their good inputs every own check of the three releases passed in the
+clean run of commit e18d3b2 (``grade_1100.rst``).

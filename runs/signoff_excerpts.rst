@@ -225,3 +225,106 @@ cut).
    mutants note: survivor 15 (all): build/eco/src/rtl/pce_finder_control.sv:123: u_slice1.u_finder.u_control.out_base[1] stuck at 0 (Yosys's $dff, pin Q, bit 1 of
    mutants note: survivor 16 (all): build/eco/src/rtl/pce_fill_control.sv:59: 'write_now & ~waiting' stuck at 1, in the logic of u_slice3.u_fill.push
    mutants note: survivor 27 (all): build/eco/src/rtl/pce_bucket_valid.sv:29: '!rst_n' stuck at 0, in the logic of u_slice1.u_finder.u_hash_banks.u_valid.g_bank[2
+
+The 1.1 GHz grade
+-----------------
+
+From the clean-checkout run of commit e18d3b2 (``make signoff
+SIGNOFF_FLAGS=--record``), the grade's two configurations, one line a check,
+then the items that the README quotes.
+
+``pce_slice_1100``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  design       14 of 14 items passed, 52 s
+   PASS  equiv        6 of 6 items passed, 81 s
+   PASS  parasitics   3 of 3 items passed, 83 s
+   PASS  electrical   13 of 13 items passed, 83 s
+   PASS  slack        36 of 36 items passed, 83 s
+   PASS  corners      11 of 11 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 135 s
+   PASS  routing      6 of 6 items passed, 173 s
+   PASS  crossings    6 of 6 items passed, 200 s
+   PASS  rtl          6 of 6 items passed, 223 s
+   PASS  macros       11 of 11 items passed, 311 s
+   PASS  bench        16 of 16 items passed, 362 s
+   PASS  coverage     3 of 3 items passed, 372 s
+   PASS  power        4 of 4 items passed, 404 s
+   PASS  exceptions   3 of 3 items passed, 459 s
+   PASS  constrained  19 of 19 items passed, 459 s
+   PASS  clocks       16 of 16 items passed, 459 s
+   PASS  sdc          21 of 21 items passed, 459 s
+   PASS  drc          3 of 3 items passed, 550 s
+   PASS  gatesim      24 of 24 items passed, 550 s
+   PASS  ir           2 of 2 items passed, 591 s
+   PASS  mutants      2 of 2 items passed, 637 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pce_slice_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``pce_top_1100``::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 25 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    9 of 9 items passed, 51 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  parasitics   3 of 3 items passed, 109 s
+   PASS  electrical   13 of 13 items passed, 110 s
+   PASS  slack        36 of 36 items passed, 111 s
+   PASS  placement    4 of 4 items passed, 121 s
+   PASS  corners      11 of 11 items passed, 124 s
+   PASS  grid         7 of 7 items passed, 145 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  bench        16 of 16 items passed, 282 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  lvs          7 of 7 items passed, 333 s
+   PASS  macros       15 of 15 items passed, 351 s
+   PASS  constrained  19 of 19 items passed, 366 s
+   PASS  clocks       16 of 16 items passed, 367 s
+   PASS  exceptions   3 of 3 items passed, 367 s
+   PASS  sdc          21 of 21 items passed, 367 s
+   PASS  rtl          7 of 7 items passed, 408 s
+   PASS  power        4 of 4 items passed, 435 s
+   PASS  ir           2 of 2 items passed, 600 s
+   PASS  routing      6 of 6 items passed, 600 s
+   PASS  gatesim      24 of 24 items passed, 637 s
+   PASS  mutants      2 of 2 items passed, 1252 s
+   PASS  drc          3 of 3 items passed, 1262 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pce_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items behind the figures (``report.json``)::
+
+   pce_slice_1100: setup_slack_ns=0.055799 hold_slack_ns=0.013151 period_ns=0.909 power_mw=83.308
+   pce_slice_1100 ir/drop/VDD: 0.45114 % (at most 1), 3.16 mV at clkbuf_sram_3 (42.768, 75.33)
+   pce_slice_1100 ir/drop/VSS: 0.34529 % (at most 1), 2.42 mV at clkbuf_sram_1 (16.146, 75.06)
+   pce_slice_1100 mutants/all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   pce_slice_1100 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   pce_slice_1100 coverage/lines: 100 % (at least 90), 845 of 845 covered
+   pce_slice_1100 coverage/branches: 99.697 % (at least 90), 329 of 330 covered
+   pce_slice_1100 goals/die_area_um2: 16181 (at most 17250)
+   pce_top_1100: setup_slack_ns=0.025207 hold_slack_ns=0.010959 period_ns=0.909 power_mw=373.903
+   pce_top_1100 ir/drop/VDD: 1.7109 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
+   pce_top_1100 ir/drop/VSS: 1.3846 % (at most 2), 9.69 mV at u_slice3 (684.304, 62.502)
+   pce_top_1100 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   pce_top_1100 mutants/control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   pce_top_1100 coverage/lines: 100 % (at least 90), 1251 of 1251 covered
+   pce_top_1100 coverage/branches: 99.808 % (at least 90), 519 of 520 covered
+   pce_top_1100 goals/engine_mbps_per_lane: 4096 (at least 3987.5)
+   pce_top_1100 goals/die_area_um2: 95304 (at most 1.005e+05)
