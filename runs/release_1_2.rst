@@ -31,7 +31,12 @@ views                        ``make views`` and then ``make views-1.2`` at commi
                              equals release 1.1's pin by pin (547 pins, 735 shapes
                              on M4, M5 and M9); ``make views-selftest`` caught both
                              faulty LEFs
-CI                           @@CI@@
+CI                           ``.ci/run`` on a fresh clone of commit c19adc2 with an
+                             empty ``HOME``: 21 passed, 0 failed in 20.0 minutes,
+                             the six function runs (1.0 and 1.1 at both levels,
+                             and the grade's lock, design and bench at both) side
+                             by side in 660 s, then the grade's slice placement
+                             and early sign-off of both its levels
 ============================ ==========================================================
 
 The commits between e18d3b2 and ba653fd add the sign-off record, the grade's
