@@ -2,43 +2,30 @@
 """Writes the signal pins of a DEF as place_pin commands, so that another layout
 of the same level takes exactly the same pins."""
 import argparse
-import re
 import sys
+from pathlib import Path
 
-PIN_START = re.compile(r"^\s*- (\S+) \+ NET (\S+)(.*)$")
-LAYER = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
-PLACED = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\b")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_pin_order import Layout  # noqa: E402
 
 
 def read_pins(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
-    if not units or not section:
-        sys.exit(f"{path}: no UNITS or PINS section")
-    scale = float(units.group(1))
+    """[(name, layer, x, y, width, height)] in microns, of the signal pins."""
+    try:
+        layout = Layout(path)
+    except ValueError as error:
+        sys.exit(f"def_pin_tcl: {error}")
     pins = []
-    for entry in section.group(2).split(";"):
-        entry = " ".join(entry.split())
-        if not entry:
+    for name in layout.order:
+        pin = layout.pins[name]
+        if pin.use in ("POWER", "GROUND"):
             continue
-        start = PIN_START.match(entry)
-        if not start:
-            sys.exit(f"{path}: unparsed pin entry: {entry[:80]}")
-        if "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry:
-            continue
-        layers = LAYER.findall(entry)
-        placed = PLACED.search(entry)
-        if len(layers) != 1 or not placed:
-            sys.exit(f"{path}: pin {start.group(1)} is not one shape placed in orientation N")
-        layer, x0, y0, x1, y1 = layers[0]
-        x0, y0, x1, y1 = (int(value) for value in (x0, y0, x1, y1))
-        x, y = int(placed.group(2)), int(placed.group(3))
-        pins.append((start.group(1), layer, (x + (x0 + x1) / 2) / scale, (y + (y0 + y1) / 2) / scale,
-                     (x1 - x0) / scale, (y1 - y0) / scale))
-    if len(pins) + text[section.start():section.end()].count("+ SPECIAL") != int(section.group(1)):
-        sys.exit(f"{path}: {len(pins)} signal pins read of {section.group(1)}")
+        layers = pin.layers()
+        box = pin.box()
+        if len(pin.ports) != 1 or len(layers) != 1 or box is None:
+            sys.exit(f"{path}: pin {name} is not one placed shape")
+        x0, y0, x1, y1 = (value / layout.units for value in box)
+        pins.append((name, layers[0], (x0 + x1) / 2, (y0 + y1) / 2, x1 - x0, y1 - y0))
     return pins
 
 
