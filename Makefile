@@ -16,11 +16,13 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/r13.mk
 include scripts/power.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
-  signoff-slice-1100 signoff-top-1100 release release-1.0 release-1100 release-slice release-top release-slice-eco1 \
-  release-top-eco1 release-slice-1100 release-top-1100 readme-images clean
+  signoff-slice-1100 signoff-top-1100 signoff-slice-r13 signoff-top-r13 release release-1.0 release-1100 release-slice release-top release-slice-eco1 \
+  release-top-eco1 release-slice-1100 release-top-1100 release-r13 release-slice-r13 release-top-r13 \
+  readme-images clean
 
 help:
 	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, of release 1.0"
@@ -73,8 +75,8 @@ views-1.0:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-top signoff-top-eco1 signoff-top-1100
-	$(MAKE) -k checks checks-eco1 checks-1100
+signoff: signoff-top signoff-top-eco1 signoff-top-1100 signoff-top-r13
+	$(MAKE) -k checks checks-eco1 checks-1100 checks-r13
 
 signoff-slice: slice-final top-final slice-power-sources
 	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -98,6 +100,14 @@ signoff-slice-1100: signoff-top-eco1 grade-slice-final grade-top-final grade-sli
 signoff-top-1100: signoff-slice-1100 grade-top-power-sources
 	signoff run signoff/pce_top_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Release 1.3 lays the grade out again with spare cells, from the grade's
+# netlists; its slice is fed where release 1.3's own top lands its vias.
+signoff-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
+	signoff run signoff/pce_slice_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-r13: signoff-slice-r13 r13-top-power-sources
+	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The release run applies the release bars, under which an item of
 # signoff/pending fails, and writes each level's reports and outputs into a
 # folder of its own, so that the last development run in build/signoff stays.
@@ -110,6 +120,14 @@ release: release-top-eco1
 release-1.0: release-top
 
 release-1100: release-top-1100
+
+release-r13: release-top-r13
+
+release-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
+	signoff run signoff/pce_slice_r13.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_r13 $(SIGNOFF_FLAGS)
+
+release-top-r13: release-slice-r13 r13-top-power-sources
+	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r13 $(SIGNOFF_FLAGS)
 
 release-slice-1100: grade-slice-final grade-top-final grade-slice-power-sources
 	signoff run signoff/pce_slice_1100.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_1100 $(SIGNOFF_FLAGS)

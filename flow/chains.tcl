@@ -30,7 +30,9 @@ proc clock_sinks {port} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[string match spare_* [$inst getName]]} {
+        # spare flops stay out of the chains
+      } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks $inst
         dict set ::chain_gate [$inst getName] $gate
       } elseif {[regexp {^(ICG|BUF|INV|CKINV|HB)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {

@@ -155,6 +155,13 @@ read_sdc $::env(PCE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the top's tree measured, and its branch of the H-tree trimmed to the slices
+if {$level eq "top" && [info exists ::env(PCE_TOP_TREE_TRIM)]} {
+  htree::trim $::env(PCE_TOP_TREE_TRIM)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 

@@ -65,7 +65,9 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	@printf '%s\n' $(RTL_FILES) > $(TOP_DIR)/rtl.f
 	$(call run_stage,$(TOP_DIR)/synth.log,$(SYNTH) pce_top $(TOP_DIR) $(TOP_DIR)/rtl.f "" pce_slice)
 
-# layout stages of one level: $(call layout_stages,DIR,ENV,FLOORPLAN,PDN,SDC,EXTRA)
+# layout stages of one level:
+# $(call layout_stages,DIR,ENV,FLOORPLAN,PDN,SDC,EXTRA,RESOLUTION[,SCAN_FROM])
+# where SCAN_FROM names a stage between the grid and scan (pdn if none)
 define layout_stages
 $(1)/floorplan.sum: $(1)/synth.v flow/$(3) $(FLOW_COMMON) $(5) $(6) FORCE
 	$$(call inputs_sum,$$(filter-out FORCE,$$^),$$(PNR))
@@ -77,7 +79,7 @@ $(1)/pdn.sum: $(1)/floorplan.odb flow/$(4) $(FLOW_COMMON) $(6) FORCE
 $(1)/pdn.odb: $(1)/pdn.sum
 	$$(call run_stage,$(1)/pdn.log,$$($(2)) $$(PNR) flow/$(4))
 
-$(1)/scan.sum: $(1)/pdn.odb flow/scan.tcl $(FLOW_COMMON) $(6) FORCE
+$(1)/scan.sum: $(1)/$(if $(8),$(8),pdn).odb flow/scan.tcl $(FLOW_COMMON) $(6) FORCE
 	$$(call inputs_sum,$$(filter-out FORCE,$$^),$$(PNR))
 $(1)/scan.odb: $(1)/scan.sum
 	$$(call run_stage,$(1)/scan.log,$$($(2)) $$(PNR) flow/scan.tcl)

@@ -591,6 +591,8 @@ proc htree::build {} {
   set pads 0
   set step 0.0
   set reached [arrival htree_tap_top/A]
+  # Trimmed after the top's tree is built (htree::trim), no pads go in now.
+  if {[info exists ::env(PCE_TOP_TREE_TRIM)]} { set reached $target }
   while {$reached + $step / 2 < $target && $pads < 40} {
     set driver [pad_after $block $driver $pads]
     incr pads
@@ -604,7 +606,7 @@ proc htree::build {} {
   # slices' registers come as late as the top's and the taps stay matched.
   set slice_pads 0
   set late [expr {$reached - $target}]
-  if {$pads == 0 && $late > 0} {
+  if {$pads == 0 && $late > 0 && ![info exists ::env(PCE_TOP_TREE_TRIM)]} {
     set first [lindex $slices 0]
     set start [arrival $first/clk]
     set added 0.0
@@ -623,10 +625,135 @@ proc htree::build {} {
   puts [format "H-tree: slice insertion %.1f ps, top tree %.1f ps, %d pad buffers on the top's tap, %d on each slice's, top tree driven by %s" \
     $slice_latency $::htree_top_tree_ps $pads $slice_pads [$driver getName]]
 
+  variable trim_driver $driver
+  variable trim_slices $slices
   set_dont_touch [get_cells {htree_root htree_head_* htree_middle_* htree_end_* htree_pad_*}]
   set_dont_touch [get_nets [lmap net $tree_nets { $net getName }]]
   set ::htree_tap_nets [lsort -unique [lmap net [nets_below $top_root] { $net getName }]]
   puts "H-tree: [llength $::htree_tap_nets] nets for the top's own tree"
+}
+
+# The top's tree, measured once built: pads after the tap buffer bring the
+# mean clock arrival at the top's registers to that at the slices' registers
+# (the arrival at each slice's clk pin plus the slice's own mean, from its
+# layout), both at the slow corner. Whole pads come first, then the last
+# pad's master is chosen among buffers of several drives and flavours, whose
+# delays lie a few ps apart, for the nearest match.
+proc htree::register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
+    incr count
+  }
+  if {$count == 0} { error "no registers at the top" }
+  expr {$sum / $count}
+}
+
+proc htree::trim_offset {slice_mean} {
+  variable trim_slices
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach name $trim_slices { set sum [expr {$sum + [arrival $name/clk]}] }
+  set slices [expr {$sum / [llength $trim_slices] + $slice_mean}]
+  set top [register_mean]
+  list $slices $top [expr {$slices - $top}]
+}
+
+proc htree::trim {clock_mean_file} {
+  variable trim_driver
+  set file [open $clock_mean_file]
+  set slice_mean ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^mean_arrival_ps\s+([-0-9.]+)$} $line -> value]} { set slice_mean $value }
+  }
+  close $file
+  if {$slice_mean eq ""} { error "no mean_arrival_ps in $clock_mean_file" }
+  set block [ord::get_db_block]
+  set coarse BUFx4_ASAP7_75t_L
+  set fine {}
+  foreach drive {2 3 4 4f 5 6f 8} {
+    foreach vt {L R SL} { lappend fine BUFx${drive}_ASAP7_75t_$vt }
+  }
+  lassign [trim_offset $slice_mean] slices top early
+  puts [format "H-tree trim: slice mean %.1f ps in the slice; slices' registers %.1f ps, top's %.1f ps, top early by %.1f ps" \
+    $slice_mean $slices $top $early]
+  if {$early <= 0} {
+    puts [format "H-tree trim: the top's registers are late by %.1f ps with no pad; nothing trimmed" [expr {-$early}]]
+    return
+  }
+  # whole pads while one more still helps; a pad that overshoots gets the
+  # master nearest the mark, and stays only if that is nearer than none
+  set pads {}
+  while {[llength $pads] < 40} {
+    set pad [pad_after $block $trim_driver trim_[llength $pads]]
+    lassign [trim_offset $slice_mean] slices top left
+    if {abs($left) >= abs($early)} {
+      lassign [best_master $pad $fine $slice_mean] best left
+      if {abs($left) >= abs($early)} {
+        remove_trim_pad $pad $trim_driver
+      } else {
+        lappend pads $pad
+        puts [format "H-tree trim: pad %d (%s), top early by %.1f ps" [llength $pads] $best $left]
+      }
+      break
+    }
+    puts [format "H-tree trim: pad %d (%s, %.1f ps), top early by %.1f ps" [expr {[llength $pads] + 1}] $coarse \
+      [expr {$early - $left}] $left]
+    set early $left
+    set trim_driver $pad
+    lappend pads $pad
+    if {$early <= 0} {
+      lassign [best_master $pad $fine $slice_mean] best left
+      puts [format "H-tree trim: last pad %s, top early by %.1f ps" $best $left]
+      break
+    }
+  }
+  # The tap buffer's master last: drives and flavours that fit its site move
+  # the top by a few ps at a time.
+  set tap [$block findInst htree_tap_top]
+  set tap_masters {}
+  foreach drive {4 4f 5 6f 8 10 12 12f} {
+    foreach vt {L R SL} {
+      set master [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_$vt]
+      if {[$master getWidth] <= [[$tap getMaster] getWidth]} { lappend tap_masters [$master getName] }
+    }
+  }
+  lassign [best_master $tap $tap_masters $slice_mean] best left
+  puts [format "H-tree trim: tap buffer %s, top early by %.1f ps" $best $left]
+  lassign [trim_offset $slice_mean] slices top early
+  if {[llength $pads]} { set_dont_touch [get_cells htree_pad_trim_*] }
+  puts [format "H-tree trim: %d pads; slices' registers %.1f ps, top's %.1f ps, difference %.1f ps" \
+    [llength $pads] $slices $top $early]
+}
+
+# the master of a pad that brings the top nearest the slices, left in place
+proc htree::best_master {pad masters slice_mean} {
+  set best [[$pad getMaster] getName]
+  lassign [trim_offset $slice_mean] slices top best_left
+  foreach name $masters {
+    $pad swapMaster [[ord::get_db] findMaster $name]
+    lassign [trim_offset $slice_mean] slices top left
+    if {abs($left) < abs($best_left)} {
+      set best $name
+      set best_left $left
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  list $best $best_left
+}
+
+# a pad taken out again, its driver back on the net
+proc htree::remove_trim_pad {pad driver} {
+  set net [[$pad findITerm Y] getNet]
+  set link [[$pad findITerm A] getNet]
+  [$pad findITerm Y] disconnect
+  [$pad findITerm A] disconnect
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $net
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $link
 }
 
 htree::build

@@ -21,6 +21,34 @@ if {$level eq "top"} {
   fence_port_registers
 }
 
+# The placer can draw a string of scan-chained registers out of the top
+# region into the edge strips, some 300 um from the rest, and the top's
+# tree then reaches them with two more levels. Such registers go back to the
+# nearest point of the region between the port fences.
+proc registers_into_region {} {
+  set block [ord::get_db_block]
+  set west [[[$block findInst u_slice1] getBBox] xMax]
+  set east [[[$block findInst u_slice2] getBBox] xMin]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $west + 1} { set west [expr {max($west, [$box xMax])}] }
+      if {[$box xMax] >= $east - 1} { set east [expr {min($east, [$box xMin])}] }
+    }
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $west && $x <= $east} continue
+    set to [expr {$x < $west ? $west + $margin : $east - $margin - [[$inst getMaster] getWidth]}]
+    puts [format "  into the region: %s from %.1f to %.1f um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $to]]
+    $inst setLocation $to $y
+    incr moved
+  }
+  puts "registers moved into the top region: $moved"
+}
+
 # first spread, for the chains
 global_placement -density $density -skip_io
 
@@ -30,6 +58,7 @@ global_connect
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $density
+if {$level eq "top" && [info exists ::env(PCE_REGION_REGISTERS)]} { registers_into_region }
 if {$level eq "top"} { buffer_far_buses }
 estimate_parasitics -placement
 repair_design

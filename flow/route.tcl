@@ -37,6 +37,12 @@ if {$level eq "top"} {
   tracks::block_bands
 }
 
+# The far slices' buses, where a release asks for them, go on fixed M6
+# tracks over the inner slices before the rest is routed.
+if {$level eq "top" && [info exists ::env(PCE_FAR_TRACKS)] && $::env(PCE_FAR_TRACKS)} {
+  source [file join [file dirname [info script]] far_tracks.tcl]
+}
+
 # global route
 set congestion_file $reports/route_congestion.rpt
 global_route -congestion_report_file $congestion_file -allow_congestion -verbose
@@ -74,6 +80,16 @@ check_antennas
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# The far buses' lanes are cut back to where the router joined them. The
+# router then mends the spacing at their new ends, which it would not check
+# against fixed wiring, and the lanes are fixed again.
+if {[namespace exists far_tracks]} {
+  if {[far_tracks::trim ROUTED] > 0} {
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  }
+  far_tracks::trim FIXED
+}
 if {$level eq "top"} {
   tracks::open_bands
   tracks::release_drawn

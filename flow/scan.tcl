@@ -5,7 +5,9 @@ stage_start scan
 
 read_kit_lefs
 read_kit_liberty slow
-read_db $build/pdn.odb
+# the grid's database, or that of a stage between it and scan
+set scan_from [expr {[info exists ::env(PCE_SCAN_FROM)] ? $::env(PCE_SCAN_FROM) : "pdn"}]
+read_db $build/$scan_from.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
