@@ -60,6 +60,52 @@ def move(args):
     sys.exit(f"bad_inputs: {args.instance} not placed in {args.source}")
 
 
+# DEF connectivity
+def nets_span(lines):
+    start = next((index for index, line in enumerate(lines) if line.startswith("NETS ")), None)
+    end = next((index for index, line in enumerate(lines) if line.startswith("END NETS")), None)
+    if start is None or end is None:
+        sys.exit("bad_inputs: no NETS section")
+    return start, end
+
+
+def rename(args):
+    lines = lines_of(args.source)
+    start, end = components_span(lines)
+    name = re.compile(r"(?<=[-(] )" + re.escape(args.instance) + r"(?= )")
+    declared = [index for index in range(start + 1, end) if re.match(r"^\s*- " + re.escape(args.instance) + " ", lines[index])]
+    if len(declared) != 1:
+        sys.exit(f"bad_inputs: {args.instance} listed {len(declared)} times among the components of {args.source}")
+    lines[declared[0]] = name.sub(args.to, lines[declared[0]], count=1)
+    start, end = nets_span(lines)
+    pins = 0
+    for index in range(start + 1, end):
+        lines[index], count = name.subn(args.to, lines[index])
+        pins += count
+    write(args.target, lines)
+    print(f"{args.instance} renamed {args.to}, with its {pins} pins on nets")
+
+
+def reconnect(args):
+    lines = lines_of(args.source)
+    start, end = nets_span(lines)
+    term = f"( {args.instance} {args.pin} )"
+    pattern = re.compile(r" ?" + re.escape(term))
+    found = [index for index in range(start + 1, end) if term in lines[index]]
+    if len(found) > 1 or not (found or args.net):
+        sys.exit(f"bad_inputs: {term} on {len(found)} lines of the nets of {args.source}")
+    for index in found:
+        lines[index] = pattern.sub("", lines[index], count=1)
+    if args.net:
+        head = re.compile(r"^(\s*- " + re.escape(args.net) + r")( |$)")
+        index = next((index for index in range(start + 1, end) if head.match(lines[index])), None)
+        if index is None:
+            sys.exit(f"bad_inputs: no net {args.net} in {args.source}")
+        lines[index] = head.sub(lambda match: f"{match[1]} {term}{match[2]}", lines[index], count=1)
+    write(args.target, lines)
+    print(f"{args.instance}/{args.pin} " + (f"moved to {args.net}" if args.net else "left on no net"))
+
+
 # supply mesh
 def thin_straps(args):
     lines = lines_of(args.source)
@@ -334,6 +380,17 @@ def main():
     command.add_argument("--instance", required=True)
     command.add_argument("--east-um", type=float, required=True)
     command.set_defaults(run=move)
+
+    command = commands.add_parser("rename", help="one component of a DEF renamed, on its nets as well")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--to", required=True)
+    command.set_defaults(run=rename)
+
+    command = commands.add_parser("reconnect", help="one pin of a DEF taken off its net, if on one, and put on another")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--pin", required=True)
+    command.add_argument("--net", help="else on no net")
+    command.set_defaults(run=reconnect)
 
     command = commands.add_parser("thin-straps", help="the stripes of one layer thinned out")
     command.add_argument("--layer", required=True)

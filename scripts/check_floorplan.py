@@ -25,6 +25,7 @@ PLAIN_FLOP = re.compile(r"^DFF")
 KEEP_OUT_GUESTS = re.compile(r"^TAPCELL")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 FIRST_STAGE = re.compile(r"(^|\.)meta(\$|\[|$)")
+SPARE = "spare_"
 HISTORY = "fakeram7_128x64"
 HASH = "fakeregfile_128x64"
 
@@ -65,9 +66,13 @@ class Def:
         self.rows = [(float(x) / self.units, float(y) / self.units, int(n), float(step) / self.units)
                      for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+)", text, re.M)]
         self.components = {}
+        self.status = {}
         for name, master, status, x, y, orient in re.findall(
                 r"^\s*- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", self.section(text, "COMPONENTS"), re.M):
             self.components[name] = (master, float(x) / self.units, float(y) / self.units, orient)
+            self.status[name] = status
+        declared = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+        self.declared_components = int(declared[1]) if declared else None
         self.unplaced = re.findall(r"^\s*- (\S+) (\S+) (?:\+ UNPLACED)?\s*;", self.section(text, "COMPONENTS"), re.M)
         self.pins = {}
         for block in re.split(r"\n\s*- ", self.section(text, "PINS"))[1:]:
@@ -322,7 +327,11 @@ def main():
         chained |= set(flops)
         print(f"chain {index} on {clock}: {len(flops)} flops, lockup latch {latch}")
 
+    # Spare flops are exempt by name alone, so that a functional flop left
+    # out of the chains is still caught wherever it lies and whatever it is.
     scan_flops = {name for name in cells if SCAN_FLOP.match(master_of(name))}
+    spares = {name for name in scan_flops if name.startswith(SPARE)}
+    scan_flops -= spares
     plain = [name for name in cells if PLAIN_FLOP.match(master_of(name))]
     if plain:
         fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
@@ -330,6 +339,8 @@ def main():
         fail(f"{len(scan_flops - chained)} scan flops are in no chain, such as {sorted(scan_flops - chained)[0]}")
 
     print(f"utilization {utilization:.2f}%, {len(cells)} cells, {len(macros)} macros, {len(chained)} flops in chains")
+    if spares:
+        print(f"{len(spares)} spare flops outside the chains")
     for message in failures:
         print(f"FAIL: {message}")
     print("floorplan check: " + ("FAIL" if failures else "PASS"))

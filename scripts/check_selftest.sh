@@ -153,6 +153,49 @@ if want floorplan-final && bad floorplan-final move --instance 'u_finder.u_hash_
     checks slice-final-check SLICE_FINAL_DEF="$out/floorplan-final/final.def"
 fi
 
+# Spare cells, on a layout that has them: a spare flop renamed out of the
+# spares must be caught unchained, and the spare check must catch a
+# register far from every cluster, a spare input cut from its tie net and a
+# spare flop on ring_clk. A case named in SELFTEST_CASES with no such layout
+# given counts as missed.
+spares() {
+  local name=$1 layout=$2
+  want "$name" || return 1
+  [ -n "$layout" ] && return 0
+  if [ -n "${SELFTEST_CASES:-}" ]; then
+    printf 'MISSED  %-16s no layout with spare cells given\n' "$name"
+    missed+=("$name")
+  fi
+  return 1
+}
+if [ -z "${SPARES_PLACED_DEF:-}${SPARES_SLICE_DEF:-}" ] && [ -z "${SELFTEST_CASES:-}" ]; then
+  echo "spare cells' cases not run: no layout with spare cells given"
+fi
+
+if spares floorplan-spares "${SPARES_PLACED_DEF:-}" && bad floorplan-spares rename --instance spare_03_flop0 \
+    --to u_unchained "$SPARES_PLACED_DEF" "$out/floorplan-spares/place.def"; then
+  expect_fail floorplan-spares '^FAIL: [0-9]+ scan flops are in no chain, such as u_unchained$' \
+    python3 scripts/check_floorplan.py "$out/floorplan-spares/place.def"
+fi
+
+if spares spares-reach "${SPARES_SLICE_DEF:-}" && bad spares-reach move --instance 'u_ring.command\[0\]$_DFFE_PP_' \
+    --east-um 150 "$SPARES_SLICE_DEF" "$out/spares-reach/slice.def"; then
+  expect_fail spares-reach '^FAIL: [0-9]+ registers lie beyond .*, the farthest u_ring.command\[0\]\$_DFFE_PP_ at' \
+    checks spare-cells SLICE_FINAL_DEF="$out/spares-reach/slice.def" CHECKS_DIR="$out/spares-reach"
+fi
+
+if spares spares-tie "${SPARES_SLICE_DEF:-}" && bad spares-tie reconnect --instance spare_05_nand2 --pin A \
+    "$SPARES_SLICE_DEF" "$out/spares-tie/slice.def"; then
+  expect_fail spares-tie '^FAIL: spare_05_nand2/A is on no net, not spare_05_lo$' \
+    checks spare-cells SLICE_FINAL_DEF="$out/spares-tie/slice.def" CHECKS_DIR="$out/spares-tie"
+fi
+
+if spares spares-clock "${SPARES_SLICE_DEF:-}" && bad spares-clock reconnect --instance spare_05_flop0 --pin CLK \
+    --net ring_clk "$SPARES_SLICE_DEF" "$out/spares-clock/slice.def"; then
+  expect_fail spares-clock '^FAIL: spare_05_flop0/CLK is on ring_clk, which comes from port ring_clk, not clk$' \
+    checks spare-cells SLICE_FINAL_DEF="$out/spares-clock/slice.def" CHECKS_DIR="$out/spares-clock"
+fi
+
 # CI gates of the placed slice: scan_en held in the functional mode under a wrong name
 if want gates && bad gates replace --pattern 'get_ports scan_en\]' --replacement 'get_ports scan_enable]' \
     constraints/pce_slice.func.sdc "$out/gates/pce_slice.func.sdc"; then

@@ -25,7 +25,7 @@ SCAN_SOURCES ?= .
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-final-check \
-  pin-order slice-power-sources top-power-sources checks-selftest
+  pin-order spare-cells flat-clock-figures slice-power-sources top-power-sources checks-selftest
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
@@ -48,8 +48,10 @@ tap-arrival:
 # Both levels flat, each mode and corner in a session of its own. The slew
 # reports of an earlier run are removed first, so that check-targets never
 # reads one that this run did not write. Each mode's SDC is
-# $(FLAT_SDC_PREFIX).MODE.sdc.
+# $(FLAT_SDC_PREFIX).MODE.sdc. FLAT_CLOCK_MEANS, where set, adds the mean
+# clock arrival at the top's flip-flops and at the slices' at the slow corner.
 FLAT_SDC_PREFIX ?= constraints/pce_top
+FLAT_CLOCK_MEANS ?=
 
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat
@@ -58,11 +60,12 @@ flat-timing:
 	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  log=$(CHECKS_DIR)/flat/$${mode}_$$corner.log; \
 	  $(CHECK_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC_PREFIX=$(FLAT_SDC_PREFIX) \
+	    $(if $(FLAT_CLOCK_MEANS),FLAT_CLOCK_MEANS=1) \
 	    FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	    FLAT_TOP_SPEF=$(TOP_PARASITICS)/$$tag.spef FLAT_SLICE_SPEF=$(SLICE_PARASITICS)/$$tag.spef \
 	    FLAT_SLEW_REPORT=$(CHECKS_DIR)/flat/clock_slew_$${mode}_$$corner.txt \
 	    $(CHECK_PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	  grep -E ' (PASS|FAIL)$$|^clk:|^  (u_slice|top|SRAM)|^slice ' $$log || { failed=1; grep -m3 -i 'error' $$log || true; }; \
+	  grep -E ' (PASS|FAIL)$$|^clk:|^  (u_slice|top|SRAM)|^slice |^clock_mean_' $$log || { failed=1; grep -m3 -i 'error' $$log || true; }; \
 	done; done; exit $$failed
 
 # utilization, channels, SLVT, hold buffers and clock slew; the slew item
@@ -141,6 +144,35 @@ PIN_ORDER_REFERENCE ?= $(BUILD)/flow/top/final.def
 pin-order:
 	python3 scripts/check_pin_order.py $(TOP_FINAL_DEF) $(PIN_ORDER_REFERENCE)
 
+# The spare cells of both levels held to their plan: each cluster's mix, its
+# tie net, open outputs, the flops on clk with no clock gate and outside the
+# chains, locked in place, and every functional register within
+# SPARE_REACH_UM of a cluster's centre. Each level's table is kept in
+# $(CHECKS_DIR)/spares.
+SPARE_REACH_UM ?= 20
+
+spare-cells:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@failed=0; for level in slice:$(SLICE_FINAL_DEF) top:$(TOP_FINAL_DEF); do \
+	  name=$${level%%:*}; def=$${level#*:}; \
+	  python3 scripts/check_spares.py $$def --lef $(SLICE_VIEWS_DIR)/pce_slice.lef --limit-um $(SPARE_REACH_UM) \
+	    > $(CHECKS_DIR)/spares/$$name.txt 2>&1 || failed=1; \
+	  cat $(CHECKS_DIR)/spares/$$name.txt; echo; \
+	done; exit $$failed
+
+# The figures of the flat timing run that judge the trim of the top's tree:
+# the mean clock arrivals at the slow corner, skew at both corners and hold
+# at the fast corner, read from its logs (FLAT_CLOCK_MEANS set)
+flat-clock-figures:
+	@failed=0; for mode in $(CHECK_MODES); do \
+	  for figure in slow:clock_mean_top slow:clock_mean_slices slow:clock_mean_difference \
+	      slow:clock_skew fast:clock_skew fast:flat_hold; do \
+	    corner=$${figure%%:*}; name=$${figure#*:}_$${mode}_$$corner; \
+	    line=$$(grep -s -m1 "^$${name}_ps " $(CHECKS_DIR)/flat/$${mode}_$$corner.log || true); \
+	    if [ -n "$$line" ]; then echo "$$line"; else echo "$${name}_ps - - FAIL (not in $(CHECKS_DIR)/flat/$${mode}_$$corner.log)"; failed=1; fi; \
+	  done; \
+	done; exit $$failed
+
 # the slice's supply feed points under the top's via stacks, for its [power] sources
 slice-power-sources:
 	python3 scripts/slice_power_sources.py $(TOP_FINAL_DEF) $(SLICE_VIEWS_DIR)/pce_slice.lef \
@@ -161,8 +193,14 @@ SLICE_PLACED_DEF ?= $(BUILD)/flow/slice/place.def
 SLICE_PLACED_DB ?= $(BUILD)/flow/slice/place.odb
 SLICE_STAGES ?= $(BUILD)/flow/slice/stages
 
+# A layout with spare cells (SPARES_PLACED_DEF, its slice placed, and
+# SPARES_SLICE_DEF) adds the spare cells' cases; they are not run without one.
+SPARES_PLACED_DEF ?=
+SPARES_SLICE_DEF ?=
+
 checks-selftest:
 	SELFTEST_DIR=$(CHECKS_DIR)/selftest PNR="$(CHECK_PNR)" CHECK_THREADS=$(CHECK_THREADS) EQUIV_THREADS=$(CHECK_THREADS) \
+	  SPARES_PLACED_DEF=$(SPARES_PLACED_DEF) SPARES_SLICE_DEF=$(SPARES_SLICE_DEF) \
 	  SLICE_FINAL_DEF=$(SLICE_FINAL_DEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) \
 	  SLICE_FINAL_NETLIST=$(SLICE_FINAL_NETLIST) TOP_FINAL_NETLIST=$(TOP_FINAL_NETLIST) \
 	  SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) TOP_SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) \
@@ -211,3 +249,42 @@ checks-1100: eco-src $(CHECKS_1100_TOP)/synth.v
 	  TOP_SYNTH_NETLIST=$(CHECKS_1100_TOP)/synth.v HOLD_PATTERN='^hold[0-9]+$$$$' \
 	  XCHECK_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
 	  PIN_ORDER_REFERENCE=$(BUILD)/flow/top/final.def
+
+# Release 1.3: the grade laid out again with spare cells (flow/r13.mk), held
+# as the grade is, at its period and with its constraints, which it keeps.
+# The spare cells of both levels are checked as well, and flat timing gives
+# the mean clock arrivals that judge the trim of the top's tree. The top's
+# pins are held to the grade's.
+CHECKS_R13_SLICE := $(BUILD)/r13/slice
+CHECKS_R13_TOP := $(BUILD)/r13/top
+CHECKS_R13_INPUTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_top_r13/layout/final.v \
+  TOP_PARASITICS=$(SIGNOFF_OUT)/pce_top_r13/parasitics \
+  SLICE_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_slice_r13/layout/final.v \
+  SLICE_PARASITICS=$(SIGNOFF_OUT)/pce_slice_r13/parasitics \
+  SLICE_FINAL_DEF=$(CHECKS_R13_SLICE)/final.def TOP_FINAL_DEF=$(CHECKS_R13_TOP)/final.def \
+  SLICE_VIEWS_DIR=$(CHECKS_R13_SLICE)/views TOP_SYNTH_NETLIST=$(CHECKS_R13_TOP)/synth.v
+
+.PHONY: checks-r13 checks-r13-selftest
+
+checks-r13: eco-src $(CHECKS_R13_TOP)/synth.v
+	$(if $(CHECKS_1100_PERIOD_NS),,$(error no ::pce_clk_period set in constraints/pce_top_1100.func.sdc))
+	$(MAKE) --no-print-directory checks pin-order spare-cells flat-clock-figures CHECKS_DIR=$(CHECKS_DIR)/r13 \
+	  $(CHECKS_R13_INPUTS) FLAT_SDC_PREFIX=constraints/pce_top_1100 TAP_SDC=constraints/pce_top_1100.func.sdc \
+	  FLAT_CLOCK_MEANS=1 SCAN_TOP=$(CHECKS_R13_TOP)/final.odb SCAN_SLICE=$(CHECKS_R13_SLICE)/final.odb \
+	  SCAN_SOURCES=$(ECO1_SOURCES) BENCH_RTL="$(ECO1_RTL)" XCHECK_TB=$(ECO1_SOURCES)/tb \
+	  HOLD_PATTERN='^hold[0-9]+$$$$' XCHECK_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
+	  PIN_ORDER_REFERENCE=$(BUILD)/grade/top/final.def
+
+# The self-test's cases on release 1.3's layouts, the spare cells' among them.
+# The cases whose inputs belong to release 1.0 alone (the four-state check on
+# its RTL, the CI gates on its constraints, equivalence with its RTL, and its
+# power reports) are left out.
+CHECKS_R13_SELFTEST_CASES ?= utilization channels slvt hold taps skew insertion ports bumps pin-order scan \
+  boundary floorplan floorplan-final floorplan-spares spares-reach spares-tie spares-clock
+
+checks-r13-selftest:
+	$(MAKE) --no-print-directory checks-selftest CHECKS_DIR=$(CHECKS_DIR)/r13 $(CHECKS_R13_INPUTS) \
+	  SELFTEST_CASES="$(CHECKS_R13_SELFTEST_CASES)" FLAT_SDC_PREFIX=constraints/pce_top_1100 \
+	  TAP_SDC=constraints/pce_top_1100.func.sdc SLICE_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def \
+	  SCAN_SOURCES=$(ECO1_SOURCES) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
+	  SPARES_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def SPARES_SLICE_DEF=$(CHECKS_R13_SLICE)/final.def

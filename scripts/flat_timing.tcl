@@ -103,6 +103,30 @@ foreach part [concat $slices top] {
 if {[llength $sram_arrivals]} {
   puts [format "  SRAM clock pins: %.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
 }
+# Mean clock arrival at the flip-flops of clk, the top's and the slices' alike,
+# which the trim of the top's own tree aims to bring together (FLAT_CLOCK_MEANS)
+if {[info exists ::env(FLAT_CLOCK_MEANS)] && $corner eq "slow"} {
+  set sum [dict create top 0.0 slices 0.0]
+  set count [dict create top 0 slices 0]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {"clk" ni [clock_of $pin]} continue
+    if {[regexp {^fake} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set name [get_full_name $pin]
+    set part [expr {[lsearch -exact $slices [lindex [split $name /] 0]] < 0 ? "top" : "slices"}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "no clock arrival at $name" }
+    dict set sum $part [expr {[dict get $sum $part] + $arrival}]
+    dict incr count $part
+  }
+  foreach part {top slices} {
+    if {[dict get $count $part] == 0} { error "no flip-flops of clk in the $part" }
+    set mean($part) [expr {[dict get $sum $part] / [dict get $count $part]}]
+    puts [format "clock_mean_%s_%s_%s_ps %.1f (%d flops)" $part $mode $corner $mean($part) [dict get $count $part]]
+  }
+  puts [format "clock_mean_difference_%s_%s_ps %.1f (slices' less the top's)" $mode $corner \
+    [expr {$mean(slices) - $mean(top)}]]
+}
+
 verdict clock_skew_${mode}_${corner}_ps $skew "<=$skew_limit_ps" [expr {$skew <= $skew_limit_ps}]
 if {$corner eq "slow"} {
   verdict insertion_delay_${mode}_${corner}_ps $late "<=$insertion_limit_ps" [expr {$late <= $insertion_limit_ps}]
