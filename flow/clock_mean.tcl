@@ -1,5 +1,5 @@
 # Rysy-PCE slice clock arrival: the mean and latest clock arrival at the
-# slice's registers from its clk pin, at the slow corner on extracted wires,
+# slice's clk flip-flops from its clk pin, at the slow corner on extracted wires,
 # which the top's tree is trimmed to (flow/htree.tcl)
 source [file join [file dirname [info script]] common.tcl]
 stage_start clock_mean
@@ -18,12 +18,11 @@ set block [ord::get_db_block]
 set sum 0.0
 set latest 0.0
 set count 0
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set pin [get_pins [$inst getName]/CLK]
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-    error "no clock arrival at [$inst getName]/CLK"
+    error "no clock arrival at [get_full_name $pin]"
   }
   set sum [expr {$sum + $arrival}]
   set latest [expr {max($latest, $arrival)}]

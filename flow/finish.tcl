@@ -8,6 +8,18 @@ read_kit_lefs
 read_kit_liberty slow slow
 read_kit_liberty fast fast
 read_db $build/route.odb
+
+# flavours of the H-tree's fifth branch that the routed trim chose, where a
+# release trims it (flow/trim.tcl); a flavour keeps the cell's footprint
+proc set_branch_master {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name" }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $kept
+}
+if {[info exists ::env(PCE_TRIM_SWAPS)]} { source $::env(PCE_TRIM_SWAPS) }
 set ::clock_tree_built 1
 read_sdc $::env(PCE_SIGN_SDC)
 set_propagated_clock [all_clocks]

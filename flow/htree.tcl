@@ -642,9 +642,9 @@ proc htree::build {} {
 proc htree::register_mean {} {
   set sum 0.0
   set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
   }
   if {$count == 0} { error "no registers at the top" }

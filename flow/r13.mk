@@ -38,6 +38,13 @@ R13_SLICE_ENV = PCE_LEVEL=slice PCE_BUILD=$(R13_SLICE) PCE_NETLIST=$(R13_SLICE)/
   PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_CORE_SIZE="$(GRADE_CORE_SIZE)" \
   PCE_SPARE_PITCH="$(R13_SLICE_SPARES)" PCE_SCAN_FROM=spares
 
+# The ring node's hold paths at the top read up to 20 ps worse on extracted
+# wires than on global routes (u_ring_node.status to ring_out_data: +18.0 ps
+# after the route stage's repair, -2.2 ps at SS extracted), so the route
+# stage repairs ring_clk's hold with the constraints' 8 ps of uncertainty
+# raised by 20 ps, on that clock alone.
+R13_TOP_RING_HOLD_UNCERTAINTY ?= 28
+
 # The top's own tree is measured after it is built and the H-tree's fifth
 # branch trimmed to the slices' mean register arrival (flow/htree.tcl), so
 # the top carries no estimate of its tree. Its registers are held in the top
@@ -49,7 +56,8 @@ R13_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(R13_TOP) PCE_NETLIST=$(R13_TOP)/synth.v 
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
   PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl \
   PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) PCE_TOP_TREE_TRIM=$(R13_TOP_SLICE_VIEWS)/clock_mean.txt \
-  PCE_SPARE_PITCH="$(R13_TOP_SPARES)" PCE_SCAN_FROM=spares PCE_REGION_REGISTERS=1 PCE_FAR_TRACKS=1
+  PCE_SPARE_PITCH="$(R13_TOP_SPARES)" PCE_SCAN_FROM=spares PCE_REGION_REGISTERS=1 PCE_FAR_TRACKS=1 \
+  PCE_TRIM_SWAPS=$(R13_TOP)/trim_swaps.tcl PCE_RING_HOLD_UNCERTAINTY=$(R13_TOP_RING_HOLD_UNCERTAINTY)
 
 # spare cells, between the power grid and the scan stage
 define spare_stage
@@ -65,6 +73,14 @@ $(eval $(call layout_stages,$(R13_SLICE),R13_SLICE_ENV,floorplan.tcl,pdn.tcl,$(R
 $(eval $(call layout_stages,$(R13_TOP),R13_TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(R13_TOP_SDC),$(R13_TOP_VIEW_FILES) flow/top_ports.tcl flow/tracks.tcl flow/pce_top_pins.tcl,0.25,spares))
 $(eval $(call final_stages,$(R13_SLICE),R13_SLICE_ENV,$(R13_SLICE_SDC),,,,,0.1,pce_slice))
 $(eval $(call final_stages,$(R13_TOP),R13_TOP_ENV,$(R13_TOP_SDC),$(R13_SLICE_VIEWS) $(R13_SLICE)/views/clock_mean.txt flow/tracks.tcl flow/far_tracks.tcl,$(wildcard flow/htree.tcl),$(R13_SLICE)/final.gds,$(R13_SLICE)/views/pce_slice.lef,0.25,pce_top))
+
+# the routed top's tree measured on extracted wires and its branch's
+# flavours chosen, which the finish stage applies
+$(R13_TOP)/trim.sum: $(R13_TOP)/route.odb flow/trim.tcl $(FLOW_COMMON) $(R13_TOP_SDC) $(R13_TOP_VIEW_FILES) FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^),$(PNR) $(R13_TOP_ENV))
+$(R13_TOP)/trim_swaps.tcl: $(R13_TOP)/trim.sum
+	$(call run_stage,$(R13_TOP)/trim.log,$(R13_TOP_ENV) $(PNR) flow/trim.tcl)
+$(R13_TOP)/final.sum: $(R13_TOP)/trim_swaps.tcl
 
 r13-slice-place: $(R13_SLICE)/reports/place_figures.txt $(R13_SLICE)/place.png
 	@cat $(R13_SLICE)/reports/place_figures.txt

@@ -54,7 +54,18 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 {*}[setup_margin]
+# Where a release asks for it, ring_clk's hold paths are repaired with more
+# in hand than the rest: its hold uncertainty is raised to
+# PCE_RING_HOLD_UNCERTAINTY (ps) for the repair alone, and the constraints
+# are read again afterwards.
+if {[info exists ::env(PCE_RING_HOLD_UNCERTAINTY)]} {
+  set_clock_uncertainty -hold $::env(PCE_RING_HOLD_UNCERTAINTY) [get_clocks ring_clk]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25 {*}[setup_margin]
+if {[info exists ::env(PCE_RING_HOLD_UNCERTAINTY)]} {
+  read_sdc $::env(PCE_SDC)
+  set_propagated_clock [all_clocks]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 

@@ -155,6 +155,9 @@ for {set j 0} {$j < $rows_up} {incr j} {
       continue
     }
     set name [format spare_%02d $cluster]
+    # Repair would split a tie that holds this many pins, one tie cell a
+    # pin, so the tie net and the gates are kept from it; the flops stay free
+    # for the tree builder.
     set tie_net [odb::dbNet_create $block ${name}_lo]
     set cells {}
     set left $x
@@ -180,6 +183,10 @@ for {set j 0} {$j < $rows_up} {incr j} {
         }
       }
     }
+    dict for {kind inst} $cells {
+      if {![string match flop* $kind]} { $inst setDoNotTouch 1 }
+    }
+    $tie_net setDoNotTouch 1
     lappend obstacles [list $x $y $left [expr {$y + round(0.27 * $dbu)}]]
     lappend placed [list $name [expr {($x + $left) / 2.0 / $dbu}] [expr {$y / double($dbu)}]]
     incr cluster
