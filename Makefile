@@ -17,6 +17,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/r13.mk
+include eco/metal.mk
 include scripts/power.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
@@ -40,13 +41,18 @@ help:
 	@echo "                engine LEF, which it must fail"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
 	@echo "make signoff    both levels of release 1.0 from a clean checkout to GDS, then the 1.1 ECO,"
-	@echo "                both levels of the 1.1 GHz grade (release 1.2), sign-off of all six"
-	@echo "                configurations and the own checks on the three releases"
+	@echo "                both levels of the 1.1 GHz grade (release 1.2) and of release 1.3, sign-off"
+	@echo "                of all eight configurations and the own checks on the four releases"
 	@echo "make checks-eco1  the own checks on the 1.1 layouts alone (make checks: on 1.0)"
 	@echo "make checks-1100  the own checks on the 1.1 GHz grade, at its period"
+	@echo "make checks-r13  the own checks on release 1.3 at the grade's period, with the spare cells of"
+	@echo "                both levels and the trim figures of the top's tree"
 	@echo "make release    sign-off of release 1.1 under the release bars, into build/release"
 	@echo "make release-1.0  the same of release 1.0"
 	@echo "make release-1100  the same of release 1.2, the 1.1 GHz grade"
+	@echo "make release-r13  the same of release 1.3, the grade with spare cells"
+	@echo "make eco-metal-rehearsal  the metal-only ECO stage on release 1.3's routed slice with the"
+	@echo "                rehearsal patch, in build/r13eco (not a release; make eco-metal-signoff judges it)"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
 

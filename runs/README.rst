@@ -62,6 +62,7 @@ grade top r6, tree at 270 ps   GDS, flat timing PASS    +25.2     0     +11.0   
 clean run e18d3b2, slice 1.2   GDS, sign-off PASS       +55.8     0     +13.2          0        0      4,274     ``grade_1100.rst``
 clean run e18d3b2, top 1.2     GDS, sign-off PASS       +25.2     0     +11.0          0        0      5,415     ``grade_1100.rst``
 release 1.2 run (ba653fd)      sign-off --release       -         -     -              -        -      -         ``release_1_2.rst``
+metal ECO rehearsal, r13 slice ECO, sign-off subset     +30.6     0     +15.1          0        0      4,225     ``eco_metal_rehearsal.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for all

@@ -1,0 +1,83 @@
+# Rysy-PCE metal-only ECO: slack of the new paths at both corners in one
+# mode, on extracted wires, and the clock pins of the spare flops it used
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $::env(PCE_THREADS)
+set mode $::env(PCE_ECO_MODE)
+stage_start eco_timing_$mode
+
+define_corners slow fast
+read_kit_lefs
+read_kit_liberty slow slow
+read_kit_liberty fast fast
+read_db $build/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(PCE_ECO_MODE_SDC)
+set_propagated_clock [all_clocks]
+kit_rc
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+proc lines_of {path} {
+  set file [open $path]
+  set lines [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+  close $file
+  return $lines
+}
+
+proc slack_text {pin delay corner} {
+  set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+  if {[llength $ends] == 0} { return "none" }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+set reports $build/reports
+set out [open $reports/eco_timing_$mode.txt w]
+
+# endpoints of the new paths
+puts $out "# mode $mode: endpoint, setup and hold slack in ps at slow and fast"
+puts $out [format "%-44s %9s %9s %9s %9s" endpoint setup_slow hold_slow setup_fast hold_fast]
+foreach name [lines_of $::env(PCE_ECO_ENDPOINTS)] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "no endpoint $name" }
+  set figures {}
+  foreach corner {slow fast} {
+    lappend figures [slack_text $pin max $corner] [slack_text $pin min $corner]
+  }
+  puts $out [format "%-44s %9s %9s %9s %9s" $name {*}$figures]
+}
+
+# the worst path through any used spare gate or flop
+set through [get_pins [concat [lines_of $::env(PCE_ECO_THROUGH)] [lmap flop [lines_of $::env(PCE_ECO_FLOPS)] { string cat $flop/QN }]]]
+puts $out "# worst path through the spares, in ps"
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set ends [find_timing_paths -through $through -path_delay $delay -corner $corner]
+    set slack [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+    puts $out [format "%-44s %s" "[dict get {max setup min hold} $delay] $corner" $slack]
+  }
+}
+
+# clock pins of the used spare flops, beside the other sinks of their leaf
+puts $out "# clock pins: slew and arrival in ps, worst of both corners; the leaf's other sinks"
+foreach name [lines_of $::env(PCE_ECO_FLOPS)] {
+  set pin [get_pins $name/CLK]
+  set others {}
+  foreach sink [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    if {[get_full_name $sink] ne "$name/CLK"} { lappend others $sink }
+  }
+  set slews [lmap sink $others { get_property $sink slew_max }]
+  set arrivals [lmap sink $others { get_property $sink arrival_max_rise }]
+  puts $out [format "%-44s slew %.1f arrival %.1f  leaf %s: %d sinks, slew up to %.1f, arrival %.1f to %.1f" \
+    $name/CLK [get_property $pin slew_max] [get_property $pin arrival_max_rise] \
+    [get_full_name [get_nets -of_objects $pin]] [llength $others] [tcl::mathfunc::max {*}$slews] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+close $out
+
+# the worst paths through the spares
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    report_checks -corner $corner -path_delay $delay -through $through -group_path_count 5 \
+      -fields {slew cap fanout} -digits 1 > $reports/eco_paths_${mode}_${corner}_$delay.rpt
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_$mode.rpt
