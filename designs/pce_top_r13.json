@@ -101,7 +101,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/grade.mk",
+    "config": "flow/r13.mk",
     "sdc": [
       "constraints/pce_top_1100.func.sdc"
     ]

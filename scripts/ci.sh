@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # CI: sign-off function checks of release 1.0 and of the patched release 1.1 at both levels, the
-# 1.1 GHz grade's lock, design and bench checks, the mutant proofs, the slice through placement,
-# its equivalence with the RTL, early sign-off of both levels of release 1.0 and of the grade,
+# 1.1 GHz grade's lock, design and bench checks and release 1.3's top bench, the mutant proofs,
+# the slice through placement, its equivalence with the RTL, early sign-off of both levels of
+# release 1.0, of the grade and of release 1.3, release 1.3's placed slice with its spare check,
 # and the floorplan check. Every step runs; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -97,6 +98,7 @@ start signoff-top-eco1-function function_checks pce_top_eco1 signoff_top_eco1
 start signoff-slice-eco1-function function_checks pce_slice_eco1 signoff_slice_eco1
 start signoff-top-1100-bench grade_bench_checks pce_top_1100 signoff_top_1100
 start signoff-slice-1100-bench grade_bench_checks pce_slice_1100 signoff_slice_1100
+start signoff-top-r13-bench grade_bench_checks pce_top_r13 signoff_top_r13
 collect
 printf '      function checks together: %d s\n' $((SECONDS - start_time))
 
@@ -111,6 +113,11 @@ step grade-slice-placement flow grade-slice-place
 step grade-top-synthesis flow $ci/grade/top/synth.v
 step grade-slice-early signoff run signoff/pce_slice_1100.toml --early $ci/grade/slice/place.def --out $ci/signoff_slice_1100_early
 step grade-top-early signoff run signoff/pce_top_1100.toml --early $ci/grade/top/synth.v --out $ci/signoff_top_1100_early
+step r13-slice-placement flow r13-slice-place
+step r13-slice-spares python3 scripts/check_spares.py $ci/r13/slice/place.def
+step r13-slice-early signoff run signoff/pce_slice_r13.toml --early $ci/r13/slice/place.def --out $ci/signoff_slice_r13_early
+step r13-top-synthesis flow $ci/r13/top/synth.v
+step r13-top-early signoff run signoff/pce_top_r13.toml --early $ci/r13/top/synth.v --out $ci/signoff_top_r13_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
