@@ -10,7 +10,9 @@
 # hand-off; HANDOFF_RELEASE=1.0 (make views-1.0) writes release 1.0's into a
 # folder of its own. The two share the top's layout. HANDOFF_RELEASE=1.2
 # (make views-1.2) is the 1.1 GHz grade, with layouts of its own at both
-# levels and its own constraints.
+# levels and its own constraints. HANDOFF_RELEASE=1.3 (make views-1.3) is the
+# grade laid out again with spare cells, under the grade's constraints, and
+# adds each level's spare-cell map.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.1)
 VIEWS_DIR := $(BUILD)/views
@@ -33,8 +35,16 @@ HANDOFF_TOP := $(BUILD)/grade/top
 HANDOFF_TOP_GDS := $(HANDOFF_TOP)/final.gds
 HANDOFF_CONFIG := _1100
 HANDOFF_SDC_TAG := _1100
+else ifeq ($(HANDOFF_RELEASE),1.3)
+VIEWS_DIR := $(BUILD)/views-1.3
+HANDOFF_SLICE := $(BUILD)/r13/slice
+HANDOFF_TOP := $(BUILD)/r13/top
+HANDOFF_TOP_GDS := $(HANDOFF_TOP)/final.gds
+HANDOFF_CONFIG := _r13
+HANDOFF_SDC_TAG := _1100
+HANDOFF_SPARES := 1
 else
-$(error HANDOFF_RELEASE is 1.1, 1.0 or 1.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.1, 1.0, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -54,6 +64,9 @@ HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE)/views/pce_slice.lef \
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_SLICE_ENV = $(GRADE_SLICE_ENV)
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(GRADE_TOP_ENV))
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_SLICE_ENV = $(R13_SLICE_ENV)
+HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(R13_TOP_ENV))
 else
 HANDOFF_SLICE_ENV = $(subst PCE_BUILD=$(SLICE_DIR),PCE_BUILD=$(HANDOFF_SLICE),$(SLICE_ENV))
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(SLICE_DIR)/views,PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(TOP_ENV))
@@ -68,11 +81,12 @@ HANDOFF_SDC_SOURCES := $(if $(HANDOFF_SDC_TAG),$(foreach design,pce_slice pce_to
 
 # every view of a level: $(call level_views,DESIGN)
 level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc))
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
+  $(if $(HANDOFF_SPARES),.spares.tsv))
 SLICE_HANDOFF := $(call level_views,pce_slice)
 TOP_HANDOFF := $(call level_views,pce_top)
 
-.PHONY: views-slice views-top views-check views-1.2
+.PHONY: views-slice views-top views-check views-1.2 views-1.3
 
 views-slice: $(SLICE_HANDOFF)
 views-top: $(TOP_HANDOFF)
@@ -80,6 +94,9 @@ views-check: $(VIEWS_DIR)/checks.txt
 
 views-1.2:
 	$(MAKE) views HANDOFF_RELEASE=1.2
+
+views-1.3:
+	$(MAKE) views HANDOFF_RELEASE=1.3
 
 $(SIGNOFF_OUT)/%:
 	@echo "error: no sign-off output $@; run make signoff first"; exit 1
@@ -122,6 +139,19 @@ $(VIEWS_DIR)/pce_slice/pce_slice.lef: $(VIEWS_DIR)/pce_top/signoff.match
 
 $(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(VIEWS_DIR)/pce_top/signoff.match
 	cp $(HANDOFF_SLICE)/views/pce_slice_$*.lib $@
+
+# The spare-cell map of a level: every spare cell of its final DEF with its
+# master, place, orientation, tie net and, for a flop, its clock net.
+define spare_map
+$(VIEWS_DIR)/$(1)/$(1).spares.tsv: $(VIEWS_DIR)/$(1)/signoff.match scripts/spare_map.py scripts/check_floorplan.py \
+  scripts/check_spares.py
+	python3 scripts/spare_map.py $(2)/final.def -o $$@
+endef
+
+ifdef HANDOFF_SPARES
+$(eval $(call spare_map,pce_slice,$(HANDOFF_SLICE)))
+$(eval $(call spare_map,pce_top,$(HANDOFF_TOP)))
+endif
 
 # each mode's constraints, written out whole: $(call mode_sdc,DESIGN,LEVEL,SDC,OUT,FOR_MODEL)
 define mode_sdc
@@ -175,33 +205,76 @@ $(foreach level,slice top,$(foreach mode,$(VIEW_MODES) liberty,$(foreach corner,
 
 # The grade's engine must fit in the place of release 1.1's, so its abstract
 # is also held pin by pin to that release's, which make views writes.
+# Release 1.3's is held to release 1.2's in the same way.
+ifeq ($(HANDOFF_RELEASE),1.3)
+VIEWS_PIN_RELEASE := 1.2
+VIEWS_PIN_TARGET := views-1.2
+VIEWS_PIN_REFERENCE ?= $(BUILD)/views-1.2/pce_top/pce_top.lef
+else
+VIEWS_PIN_RELEASE := 1.1
+VIEWS_PIN_TARGET := views
 VIEWS_PIN_REFERENCE ?= $(BUILD)/views/pce_top/pce_top.lef
-LEF_PIN_CHECK = python3 scripts/check_lef_pins.py --name "release 1.1" $(VIEWS_PIN_REFERENCE)
+endif
+LEF_PIN_CHECK = python3 scripts/check_lef_pins.py --name "release $(VIEWS_PIN_RELEASE)" $(VIEWS_PIN_REFERENCE)
 
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
 VIEWS_PIN_CHECK = $(LEF_PIN_CHECK) $(VIEWS_DIR)/pce_top/pce_top.lef
 endif
 
 ifneq ($(HANDOFF_RELEASE),1.1)
 $(VIEWS_PIN_REFERENCE):
-	@echo "error: no abstract of release 1.1 ($@) to compare with; run make views first"; exit 1
+	@echo "error: no abstract of release $(VIEWS_PIN_RELEASE) ($@) to compare with; run make $(VIEWS_PIN_TARGET) first"; exit 1
 endif
 
+# each level's spare-cell map against its final DEF, both ways
+SPARE_MAP_CHECK = --spare-map $(VIEWS_DIR)/pce_$$level/pce_$$level.spares.tsv \
+  --def $$(if [ $$level = slice ]; then echo $(HANDOFF_SLICE); else echo $(HANDOFF_TOP); fi)/final.def
+
 $(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scripts/check_views.py \
-  $(if $(VIEWS_PIN_CHECK),$(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py)
+  $(if $(VIEWS_PIN_CHECK),$(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py) $(if $(HANDOFF_SPARES),scripts/spare_map.py)
 	@failed=0; for level in slice top; do \
-	  python3 scripts/check_views.py $$level --views $(VIEWS_DIR)/pce_$$level --logs $(VIEWS_CHECKS) || failed=1; \
+	  python3 scripts/check_views.py $$level --views $(VIEWS_DIR)/pce_$$level --logs $(VIEWS_CHECKS)$(if $(HANDOFF_SPARES), $(SPARE_MAP_CHECK)) || failed=1; \
 	done > $@.new; $(if $(VIEWS_PIN_CHECK),{ $(VIEWS_PIN_CHECK) || failed=1; } >> $@.new; )cat $@.new; \
 	if [ $$failed = 0 ]; then mv $@.new $@; else echo "hand-off views: checks failed"; exit 1; fi
 
 # The pin comparison on two faulty copies of release 1.1's abstract, which it
 # must fail: two bus bits' pins swapped, and the clock pin moved 1.44 um along
-# its edge. The abstract itself must pass.
-VIEWS_SELFTEST := $(CHECKS_DIR)/views-selftest
+# its edge. The abstract itself must pass. With HANDOFF_RELEASE=1.3 (make
+# views-selftest-1.3) the copies are of release 1.2's abstract.
+VIEWS_SELFTEST := $(CHECKS_DIR)/views-selftest$(if $(HANDOFF_SPARES),-$(HANDOFF_RELEASE))
 
-.PHONY: views-selftest
+# Release 1.3 adds the spare-cell map's cases on the slice's final DEF and
+# map. The map's check must fail on a copy of the DEF with a spare flop
+# moved 1.08 um east and on a copy of the map without a tie cell's row, and
+# no map may be written from a DEF with a spare input on the next cluster's
+# tie net. $(call spare_case,NAME,PATTERN,COMMAND)
+spare_case = status=0; $(3) > $(VIEWS_SELFTEST)/$(1).log 2>&1 || status=$$?; \
+  line=$$(grep -m1 -E '$(2)' $(VIEWS_SELFTEST)/$(1).log || true); \
+  if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+    echo "caught  $(1)  $$line"; \
+  else \
+    echo "MISSED  $(1)  exit $$status, no line matching '$(2)' ($(VIEWS_SELFTEST)/$(1).log)"; missed=1; \
+  fi;
+spare_bad = python3 scripts/bad_inputs.py $(2) > $(VIEWS_SELFTEST)/$(1).bad.log 2>&1 \
+  || { echo "MISSED  $(1)  bad input not made ($(VIEWS_SELFTEST)/$(1).bad.log)"; missed=1; };
 
-views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inputs.py
+VIEWS_SPARE_DEF := $(HANDOFF_SLICE)/final.def
+VIEWS_SPARE_MAP := $(VIEWS_DIR)/pce_slice/pce_slice.spares.tsv
+VIEWS_SPARE_CASES = \
+  $(call spare_bad,flop-moved,move --instance spare_00_flop0 --east-um 1.08 $(VIEWS_SPARE_DEF) $(VIEWS_SELFTEST)/flop-moved.def) \
+  $(call spare_case,flop-moved,^FAIL: spare_00_flop0 is at,python3 scripts/spare_map.py $(VIEWS_SELFTEST)/flop-moved.def --check $(VIEWS_SPARE_MAP)) \
+  $(call spare_bad,tie-row-missing,replace --pattern '^spare_00_tie\t.*\n' --replacement '' $(VIEWS_SPARE_MAP) $(VIEWS_SELFTEST)/tie-row-missing.tsv) \
+  $(call spare_case,tie-row-missing,^FAIL: spare_00_tie is in the DEF. not in the map,python3 scripts/spare_map.py $(VIEWS_SPARE_DEF) --check $(VIEWS_SELFTEST)/tie-row-missing.tsv) \
+  $(call spare_bad,input-rewired,reconnect --instance spare_00_nand2 --pin B --net spare_01_lo $(VIEWS_SPARE_DEF) $(VIEWS_SELFTEST)/input-rewired.def) \
+  $(call spare_case,input-rewired,spare_00_nand2/B is on spare_01_lo,python3 scripts/spare_map.py $(VIEWS_SELFTEST)/input-rewired.def -o $(VIEWS_SELFTEST)/input-rewired.tsv)
+
+.PHONY: views-selftest views-selftest-1.3
+
+views-selftest-1.3:
+	$(MAKE) views-selftest HANDOFF_RELEASE=1.3
+
+views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inputs.py \
+  $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_MAP) scripts/spare_map.py)
 	@rm -rf $(VIEWS_SELFTEST)
 	@mkdir -p $(VIEWS_SELFTEST)
 	@$(LEF_PIN_CHECK) $(VIEWS_PIN_REFERENCE) > $(VIEWS_SELFTEST)/reference.log \
@@ -217,7 +290,7 @@ views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inp
 	  else \
 	    echo "MISSED  $$copy  exit $$status, no failing shapes line ($(VIEWS_SELFTEST)/$$copy.log)"; missed=1; \
 	  fi; \
-	done; exit $$missed
+	done; $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_CASES) )exit $$missed
 
 # the list of views with their sizes, digests and the commit they were made at
 $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py

@@ -216,6 +216,19 @@ def check_sdc(report, views, design, logs):
                     ", ".join(f"{corner} setup {setup} hold {hold} ps" for corner, setup, hold in slacks))
 
 
+def check_spare_map(report, map_path, def_path):
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import spare_map
+    try:
+        layout = spare_map.read_layout(def_path)
+        listed, placed, faults = spare_map.compare(map_path, layout)
+    except spare_map.Bad as error:
+        report.item("spare map against the DEF", False, str(error))
+        return
+    report.item("spare map against the DEF", not faults and placed > 0,
+                "; ".join(faults[:3]) if faults else f"{listed} rows, {placed} spare cells in {def_path}")
+
+
 def check_gds(report, views, design, size):
     try:
         import klayout.db as db
@@ -242,7 +255,11 @@ parser.add_argument("level", choices=("slice", "top"))
 parser.add_argument("--views", required=True, help="the level's hand-off folder")
 parser.add_argument("--logs", required=True, help="folder of the read-back sessions' logs")
 parser.add_argument("--no-gds", action="store_true")
+parser.add_argument("--spare-map", help="the level's spare-cell map, held to --def")
+parser.add_argument("--def", dest="def_file", help="the final DEF that the map was written from")
 args = parser.parse_args()
+if bool(args.spare_map) != bool(args.def_file):
+    parser.error("--spare-map and --def go together")
 
 design = f"pce_{args.level}"
 views = Path(args.views)
@@ -254,5 +271,7 @@ check_spef(report, views, design)
 check_sdc(report, views, design, Path(args.logs))
 if not args.no_gds:
     check_gds(report, views, design, size)
+if args.spare_map:
+    check_spare_map(report, args.spare_map, args.def_file)
 print(f"{design}: {report.failed} failed")
 sys.exit(1 if report.failed else 0)

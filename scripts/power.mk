@@ -1,5 +1,6 @@
-# Rysy-PCE power by kind of cell, release 1.1 beside the 1.1 GHz grade, from
-# sign-off's power runs of both levels and the routed DEFs they read
+# Rysy-PCE power by kind of cell from sign-off's power runs of both levels and
+# the routed DEFs they read: release 1.1 beside the 1.1 GHz grade, and
+# release 1.3 beside release 1.2
 
 POWER_TABLE ?= $(BUILD)/power/power_1100.rst
 POWER_LABELS ?= "Release 1.1" "1.1 GHz grade"
@@ -8,8 +9,23 @@ POWER_TOP_RUNS ?= $(SIGNOFF_OUT)/pce_top_eco1 $(SIGNOFF_OUT)/pce_top_1100
 POWER_SLICE_DEFS ?= $(ECO_SLICE)/final.def $(GRADE_SLICE)/final.def
 POWER_TOP_DEFS ?= $(BUILD)/flow/top/final.def $(GRADE_TOP)/final.def
 
-.PHONY: power-table
+# Release 1.3 beside release 1.2, with the spare cells as a row of their own
+POWER_R13_TABLE ?= runs/power_r13.rst
+POWER_R13_LABELS ?= "Release 1.2" "Release 1.3"
+POWER_R13_SLICE_RUNS ?= $(SIGNOFF_OUT)/pce_slice_1100 $(SIGNOFF_OUT)/pce_slice_r13
+POWER_R13_TOP_RUNS ?= $(SIGNOFF_OUT)/pce_top_1100 $(SIGNOFF_OUT)/pce_top_r13
+POWER_R13_SLICE_DEFS ?= $(GRADE_SLICE)/final.def $(R13_SLICE)/final.def
+POWER_R13_TOP_DEFS ?= $(GRADE_TOP)/final.def $(R13_TOP)/final.def
+POWER_R13 = python3 scripts/power_table.py --slice $(POWER_R13_SLICE_RUNS) --top $(POWER_R13_TOP_RUNS) \
+  --slice-def $(POWER_R13_SLICE_DEFS) --top-def $(POWER_R13_TOP_DEFS) --labels $(POWER_R13_LABELS) --spares \
+  -o $(POWER_R13_TABLE)
+
+.PHONY: power-table power-table-r13
 
 power-table:
 	python3 scripts/power_table.py --slice $(POWER_SLICE_RUNS) --top $(POWER_TOP_RUNS) \
 	  --slice-def $(POWER_SLICE_DEFS) --top-def $(POWER_TOP_DEFS) --labels $(POWER_LABELS) -o $(POWER_TABLE)
+	$(POWER_R13)
+
+power-table-r13:
+	$(POWER_R13)

@@ -8,6 +8,7 @@ import json
 import os
 import re
 import sys
+import textwrap
 import tomllib
 from collections import defaultdict
 
@@ -25,6 +26,7 @@ ROWS = [
     ("registers", "Rest: registers and latches"),
     ("logic", "Rest: other logic"),
 ]
+SPARE_ROW = ("spares", "Spare cells")
 
 # names the flow gives to the cells it adds
 FLOW_NAMES = [
@@ -42,6 +44,8 @@ CLOCK_MASTERS = re.compile(r"^(BUF|INV|ICG)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 GATE = re.compile(r"^ICG")
 SLVT = re.compile(r"_SL$")
+SPARE = re.compile(r"^spare_\d{2}_(inv\d|nand2|nor2|aoi22|tie|oai22|xor2|buf|flop\d)$")
+SPARE_FLOP = re.compile(r"^SDF")
 
 # report.json and instances.tsv must agree to this, in mW
 TOLERANCE_MW = 1e-3
@@ -225,9 +229,12 @@ def read_layout(path):
 
 # classes
 class Level:
-    def __init__(self, run, layout):
+    def __init__(self, run, layout, spares=False):
         self.run = run
+        self.spares = spares
+        self.blocks_added_mw = 0.0
         self.rows = {key: [0, 0.0] for key, _ in ROWS}
+        self.spare_parts = {part: [0, 0.0] for part in SPARE_PARTS}
         self.block_count = 0
         self.clock_slvt_mw = 0.0
         self.memory_count = defaultdict(int)
@@ -250,6 +257,8 @@ class Level:
                 continue
             if key == "memory":
                 self.memory_count[cell] += 1
+            if key == "spares":
+                self.add_spare(cell, internal, switching, leakage)
             counted = 1
             if PHYSICAL.match(name):
                 if internal + switching + leakage:
@@ -278,6 +287,8 @@ class Level:
             return "block"
         if cell in self.run.memories:
             return "memory"
+        if self.spares and SPARE.match(name):
+            return "spares"
         if len(clock_pins) >= 2 or GATE.match(cell):
             if not CLOCK_MASTERS.match(cell):
                 fail(f"{self.run.name}: {name} ({cell}) has pins {' '.join(sorted(clock_pins))} on clock nets, "
@@ -295,12 +306,46 @@ class Level:
                  "the flow is known to give")
         return "registers" if SEQUENTIAL.match(cell) else "logic"
 
+    def add_spare(self, cell, internal, switching, leakage):
+        flop = bool(SPARE_FLOP.match(cell))
+        for part, count, watts in (("cells", 1, 0.0), ("flops", flop, 0.0), ("leakage", 0, leakage),
+                                   ("clock_pins", 0, internal if flop else 0.0),
+                                   ("other", 0, switching + (0.0 if flop else internal))):
+            self.spare_parts[part][0] += count
+            self.spare_parts[part][1] += watts * 1000.0
+
     def add(self, key, count, watts):
         self.rows[key][0] += count
         self.rows[key][1] += watts * 1000.0
 
     def own_mw(self):
         return sum(power for _, power in self.rows.values())
+
+
+SPARE_PARTS = ["cells", "flops", "leakage", "clock_pins", "other"]
+
+
+def spare_table(labels, pairs, copies):
+    header = ["release", "part", "spare cells", "spare flops", "leakage (uW)", "flops' internal (uW)",
+              "other internal and switching (uW)", "total (uW)", "share of the part's power"]
+    body = []
+    for label, (slice_level, top_level) in zip(labels, pairs):
+        if not (slice_level.spare_parts["cells"][0] or top_level.spare_parts["cells"][0]):
+            continue
+        parts = {}
+        for part in SPARE_PARTS:
+            parts[part] = [top_level.spare_parts[part][index] + copies * slice_level.spare_parts[part][index]
+                           for index in (0, 1)]
+        engine_mw = top_level.engine_mw
+        for name, source, total_mw in (("one slice", slice_level.spare_parts, slice_level.total),
+                                       ("the top's own cells", top_level.spare_parts, top_level.own_mw()),
+                                       (f"whole engine, the top and {copies} slices", parts, engine_mw)):
+            spare_mw = source["leakage"][1] + source["clock_pins"][1] + source["other"][1]
+            body.append([label, name, f"{source['cells'][0]:,}", f"{source['flops'][0]:,}",
+                         number(1000.0 * source["leakage"][1]), number(1000.0 * source["clock_pins"][1]),
+                         number(1000.0 * source["other"][1]), number(1000.0 * spare_mw),
+                         f"{100.0 * spare_mw / total_mw:.3f}%"])
+    return simple_table(header, body, right=(2, 3, 4, 5, 6, 7, 8))
 
 
 def engine(top, slice_level, copies):
@@ -311,11 +356,15 @@ def engine(top, slice_level, copies):
     return rows
 
 
-def reconcile(level, blocks_mw):
+def reconcile(level, blocks_mw, add_blocks=False):
     run = level.run
     total = level.own_mw() + blocks_mw
     figure = run.figures["power_mw"]
-    if abs(total - figure) > TOLERANCE_MW:
+    level.engine_mw = figure
+    if add_blocks and blocks_mw and abs(level.own_mw() - figure) <= TOLERANCE_MW:
+        level.blocks_added_mw = blocks_mw
+        level.engine_mw = total
+    elif abs(total - figure) > TOLERANCE_MW:
         fail(f"{run.name}: the rows add up to {total:.4f} mW and the run's power_mw is {figure:.4f} mW")
     return total
 
@@ -371,7 +420,7 @@ def heading(text, mark):
     return [text, mark * len(text), ""]
 
 
-def write_rst(path, command, labels, pairs, copies):
+def write_rst(path, command, labels, pairs, copies, spares=False):
     (slice_before, top_before), (slice_after, top_after) = pairs
     lines = [".. Generated by scripts/power_table.py (make power-table); do not edit.", ""]
     lines += heading(f"Power by kind of cell, {labels[0]} and {labels[1]}", "=")
@@ -400,12 +449,19 @@ def write_rst(path, command, labels, pairs, copies):
                          number(run.figures["power_mw"]), f"``{run.def_path}`` ({run.def_sha[:12]})"])
     lines += simple_table(header, body, right=(7, 8, 9))
     lines += ["", "Each DEF is the one whose digest the run's report lists among its inputs.", ""]
+    for slice_level, top_level in pairs:
+        if top_level.blocks_added_mw:
+            note = (f"The power run of ``{top_level.run.name}`` counted its {copies} slices at no power, so its "
+                    f"``power_mw`` ({number(top_level.run.figures['power_mw'])} mW) is its own cells' alone. The "
+                    f"whole engine's figures below add each slice at the ``power_mw`` of ``{slice_level.run.name}`` "
+                    f"({number(slice_level.run.figures['power_mw'])} mW), as a top's run does when it counts them, "
+                    f"which gives {number(top_level.engine_mw)} mW.")
+            lines += textwrap.wrap(note, 100) + [""]
 
     lines += heading(f"Whole engine, the top and {copies} slices", "-")
     engine_before = engine(top_before, slice_before, copies)
     engine_after = engine(top_after, slice_after, copies)
-    lines += power_table(engine_before, engine_after, labels,
-                         top_before.run.figures["power_mw"], top_after.run.figures["power_mw"])
+    lines += power_table(engine_before, engine_after, labels, top_before.engine_mw, top_after.engine_mw)
     named = slice_before.run.bench_instance
     copy = f"the copy its bench names (``{named}``)" if named else "its own bench's copy"
     lines += ["", f"Each slice counts with its own run's power, which is that of {copy} on the",
@@ -419,6 +475,16 @@ def write_rst(path, command, labels, pairs, copies):
     lines += power_table(top_before.rows, top_after.rows, labels, top_before.own_mw(), top_after.own_mw())
     lines += ["", "The top's ``instances.tsv`` gives each slice as one block of 0 W, so the slices are in none of",
               "these rows.", ""]
+
+    if spares:
+        lines += heading("Spare cells", "-")
+        lines += spare_table(labels, pairs, copies)
+        none = [label for label, (slice_level, top_level) in zip(labels, pairs)
+                if not (slice_level.spare_parts["cells"][0] or top_level.spare_parts["cells"][0])]
+        lines += ["", "The spare cells' own power, split as the row counts it. A spare flop's internal power is",
+                  "that of its clock pin, because its data, scan and enable inputs are tied. Each share is of",
+                  "the part's total in the tables above."]
+        lines += [f"{' and '.join(none)} {'has' if len(none) == 1 else 'have'} no spare cells.", ""] if none else [""]
 
     lines += heading("What the rows count", "-")
     lines += [
@@ -445,6 +511,14 @@ def write_rst(path, command, labels, pairs, copies):
         "and are in no cell count.",
         "",
     ]
+    if spares:
+        lines += [
+            "Spare cells counts every cell of the spare clusters (``spare_NN_*``), whose inputs are tied",
+            "low and outputs open, so their power is leakage and the spare flops' internal power at the",
+            "clock pin. The clock tree's switching power at those clock pins is in the clock row and",
+            "can't be told apart there.",
+            "",
+        ]
 
     lines += heading("Sign-off's own groups", "-")
     figures_wanted = ["clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "power_mw"]
@@ -473,16 +547,21 @@ def main():
     parser.add_argument("--top-def", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--labels", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--project", default=".", help="root that holds signoff/ and designs/")
+    parser.add_argument("--spares", action="store_true", help="the spare cells as a row of their own")
+    parser.add_argument("--add-blocks", action="store_true",
+                        help="where a top's run counted its slices at no power, add them at their own run's")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    if args.spares:
+        ROWS.insert(ROWS.index(("slvt", "SLVT leakage")), SPARE_ROW)
     pairs = []
     copies = None
     for side in (0, 1):
         slice_run = Run(args.slice[side], args.slice_def[side], args.project)
         top_run = Run(args.top[side], args.top_def[side], args.project)
-        slice_level = Level(slice_run, read_layout(slice_run.def_path))
-        top_level = Level(top_run, read_layout(top_run.def_path))
+        slice_level = Level(slice_run, read_layout(slice_run.def_path), args.spares)
+        top_level = Level(top_run, read_layout(top_run.def_path), args.spares)
         if slice_level.block_count:
             fail(f"{slice_run.name} holds blocks of its own")
         if top_level.block_count == 0:
@@ -491,12 +570,12 @@ def main():
             fail(f"{top_run.name} holds {top_level.block_count} slices and the other top {copies}")
         copies = top_level.block_count
         slice_level.total = reconcile(slice_level, 0.0)
-        reconcile(top_level, block_power(top_level, slice_run))
+        reconcile(top_level, block_power(top_level, slice_run), args.add_blocks)
         pairs.append((slice_level, top_level))
 
     command = "python3 scripts/power_table.py " + " ".join(
         arg if re.match(r"^[\w./=-]+$", arg) else f'"{arg}"' for arg in sys.argv[1:])
-    write_rst(args.output, command, args.labels, pairs, copies)
+    write_rst(args.output, command, args.labels, pairs, copies, args.spares)
     print(f"power_table: {args.output}")
 
 

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 KINDS = {".gds": "GDS", ".lef": "LEF", ".lib": "Liberty", ".pg.v": "netlist with supplies", ".v": "netlist",
-         ".spef": "SPEF", ".sdc": "SDC"}
+         ".spef": "SPEF", ".sdc": "SDC", ".spares.tsv": "spare-cell map"}
 
 
 def digest(path):
