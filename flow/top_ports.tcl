@@ -117,6 +117,31 @@ proc port_register_cells {edge input} {
 
 # Buffers that placement put on a pin's wire, back to its driver or out to
 # its loads
+# Buffers that placement's repair put between an input's port register and
+# the inverter behind its QN: the port register is then not found behind its
+# edge driver and stays where placement left it, up to 90 um away (release
+# 1.3's top, where a release asks for these to go as well)
+proc register_buffers {pin} {
+  set net [$pin getNet]
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || [is_register [$driver getInst]]} { return {} }
+  set found {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set chain {}
+    set source [net_driver [$iterm getNet]]
+    while {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+      lappend chain [[$source getInst] getName]
+      set source [net_driver [[[$source getInst] findITerm A] getNet]]
+    }
+    if {$source ne "NULL" && [is_register [$source getInst]]} { lappend found {*}$chain }
+  }
+  return $found
+}
+
 proc pin_buffers {pin} {
   set found {}
   set todo [list [$pin getNet]]
@@ -166,8 +191,14 @@ proc buffer_far_buses {} {
   set port_cells {}
   set stripped {}
   foreach slice {u_slice0 u_slice3} {
-    foreach pin [slice_port_pins $slice] { lappend stripped {*}[pin_buffers $pin] }
+    foreach pin [slice_port_pins $slice] {
+      lappend stripped {*}[pin_buffers $pin]
+      if {[info exists ::env(PCE_PORT_REGISTER_BUFFERS)] && [$pin isInputSignal]} {
+        lappend stripped {*}[register_buffers $pin]
+      }
+    }
   }
+  if {[info exists ::env(PCE_PORT_REGISTER_BUFFERS)]} { set stripped [lsort -unique $stripped] }
   if {[llength $stripped]} { remove_buffers [get_cells $stripped] }
   puts "far buses: [llength $stripped] placement buffers taken off"
   foreach {slice far inner group_name side} $sides {
