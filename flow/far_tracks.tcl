@@ -301,6 +301,7 @@ proc far_tracks::trim {type} {
   set tech [ord::get_db_tech]
   set count 0
   set cut 0
+  set kept 0
   foreach net [$block getNets] {
     set property [odb::dbStringProperty_find $net far_lane]
     if {$property eq "NULL"} continue
@@ -309,8 +310,13 @@ proc far_tracks::trim {type} {
     set high [expr {max($x0, $x1)}]
     set paths [read_paths [$net getWire]]
     set found [lane_path $paths $y $low $high]
+    # A lane that the router rewrote into a path of its own is left as the
+    # router made it.
     if {$found eq {}} {
-      error "far buses: [$net getName] has lost its lane on M6 at [expr {double($y) / [$block getDbUnitsPerMicron]}] um"
+      puts [format "far buses: %s has no lane path of its own on M6 at %.3f um, left as routed" [$net getName] \
+        [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+      incr kept
+      continue
     }
     # A later route may have joined its own wire on the track to the lane.
     lassign $found lane low high
@@ -343,7 +349,9 @@ proc far_tracks::trim {type} {
       if {$point_y == $y && $x >= $low && $x <= $high} { lappend xs $x }
     }
     if {[llength [lsort -unique $xs]] < 2} {
-      error "far buses: the router joined the lane of [$net getName] at [llength [lsort -unique $xs]] points"
+      puts "far buses: the router joined the lane of [$net getName] at [llength [lsort -unique $xs]] points, left as routed"
+      incr kept
+      continue
     }
     set from [tcl::mathfunc::min {*}$xs]
     set to [tcl::mathfunc::max {*}$xs]
@@ -383,8 +391,8 @@ proc far_tracks::trim {type} {
       set cut [expr {$cut + ($from - $low) + ($high - $to)}]
     }
   }
-  puts [format "far buses: %d lanes cut back to the router's joins, %.2f um in all, lanes written as %s" $count \
-    [expr {double($cut) / [$block getDbUnitsPerMicron]}] $type]
+  puts [format "far buses: %d lanes cut back to the router's joins, %.2f um in all, lanes written as %s, %d left as routed" \
+    $count [expr {double($cut) / [$block getDbUnitsPerMicron]}] $type $kept]
   return $count
 }
 

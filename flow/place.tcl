@@ -36,12 +36,36 @@ proc registers_into_region {} {
     }
   }
   set margin [ord::microns_to_dbu 2.0]
+  # Macros and soft blockages inside the region (the staging SRAMs and their
+  # pin channels) are stepped over, so that a register lands in logic rows.
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [[$inst getMaster] getType] in {BLOCK RING}} {
+      set box [$inst getBBox]
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
     lassign [$inst getLocation] x y
     if {$x >= $west && $x <= $east} continue
-    set to [expr {$x < $west ? $west + $margin : $east - $margin - [[$inst getMaster] getWidth]}]
+    set width [[$inst getMaster] getWidth]
+    set to [expr {$x < $west ? $west + $margin : $east - $margin - $width}]
+    set stepped 1
+    while {$stepped} {
+      set stepped 0
+      foreach box $keep_out {
+        lassign $box bx0 by0 bx1 by1
+        if {$y < $by0 || $y >= $by1 || $to + $width <= $bx0 || $to >= $bx1} continue
+        set to [expr {$x < $west ? $bx1 + $margin : $bx0 - $margin - $width}]
+        set stepped 1
+      }
+    }
     puts [format "  into the region: %s from %.1f to %.1f um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $to]]
     $inst setLocation $to $y
     incr moved

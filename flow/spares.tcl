@@ -54,9 +54,11 @@ set step_x [expr {double($ax1 - $ax0) / $columns}]
 set step_y [expr {double($ay1 - $ay0) / $rows_up}]
 
 # obstacles
-# Fixed cells and macros (with a micron of halo), blocks, and blockages of
-# either kind, row by row.
-set halo [expr {round(1.0 * $dbu)}]
+# Fixed cells and macros (with half a micron of halo), blocks, and hard
+# blockages, row by row. Soft blockages, the top's SRAM pin channels among
+# them, take spares: the placer puts registers there too, and a channel's
+# 8 um hold a cluster beside that halo.
+set halo [expr {round(0.5 * $dbu)}]
 set obstacles {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
@@ -66,6 +68,7 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -125,6 +128,34 @@ proc nearest_place {gx gy width reach taken} {
   return $best
 }
 
+# A cluster in two rows, the flops in one and the gates in the other, as
+# {x y orient distance flop_y flop_orient}; empty if none within reach
+proc stacked_place {gx gy reach taken} {
+  global rows masters dbu
+  set gates 0
+  set flops 0
+  dict for {kind master} $masters {
+    if {[string match flop* $kind]} { incr flops [$master getWidth] } else { incr gates [$master getWidth] }
+  }
+  set height [expr {round(0.27 * $dbu)}]
+  set place [nearest_place $gx $gy $gates $reach $taken]
+  while {$place ne ""} {
+    lassign $place x y orient distance
+    foreach row $rows {
+      lassign $row flop_y x0 x1 flop_orient
+      if {abs($flop_y - $y) != $height} continue
+      foreach span [free_spans $row $taken] {
+        lassign $span s0 s1
+        if {$s0 <= $x && $x + $flops <= $s1} { return [list $x $y $orient $distance $flop_y $flop_orient] }
+      }
+    }
+    # that row's neighbours are full there: the next place
+    lappend taken [list $x $y [expr {$x + $gates}] [expr {$y + $height}]]
+    set place [nearest_place $gx $gy $gates $reach $taken]
+  }
+  return {}
+}
+
 # clusters
 set clk_net [[$block findBTerm clk] getNet]
 if {$clk_net eq "NULL"} { error "clk has no net" }
@@ -136,6 +167,13 @@ for {set j 0} {$j < $rows_up} {incr j} {
     set gx [expr {round($ax0 + ($i + 0.5) * $step_x)}]
     set gy [expr {round($ay0 + ($j + 0.5) * $step_y)}]
     set place [nearest_place $gx $gy $width $reach $obstacles]
+    # Where one row has no room, as in the top's SRAM pin channels between
+    # their rows' end caps, the flops go in the row above or below the rest.
+    set stacked {}
+    if {$place eq ""} {
+      set stacked [stacked_place $gx $gy $reach $obstacles]
+      if {$stacked ne ""} { set place [lrange $stacked 0 3] }
+    }
     if {$place eq ""} {
       puts [format "grid point %.1f %.1f: no room within %.1f um" [expr {$gx / double($dbu)}] \
         [expr {$gy / double($dbu)}] [expr {$reach / $dbu}]]
@@ -161,13 +199,23 @@ for {set j 0} {$j < $rows_up} {incr j} {
     set tie_net [odb::dbNet_create $block ${name}_lo]
     set cells {}
     set left $x
+    set flop_left $x
     dict for {kind master} $masters {
       set inst [odb::dbInst_create $block $master ${name}_$kind]
-      $inst setOrient $orient
-      $inst setLocation $left $y
+      if {$stacked ne "" && [string match flop* $kind]} {
+        $inst setOrient [lindex $stacked 5]
+        $inst setLocation $flop_left [lindex $stacked 4]
+        incr flop_left [$master getWidth]
+      } else {
+        $inst setOrient $orient
+        $inst setLocation $left $y
+        incr left [$master getWidth]
+      }
       $inst setPlacementStatus LOCKED
-      incr left [$master getWidth]
       dict set cells $kind $inst
+    }
+    if {$stacked ne ""} {
+      lappend obstacles [list $x [lindex $stacked 4] $flop_left [expr {[lindex $stacked 4] + round(0.27 * $dbu)}]]
     }
     # ties, and the flops on the ungated clock
     dict for {kind inst} $cells {
