@@ -71,6 +71,9 @@ views: $(VIEWS_DIR)/manifest.tsv
 views-1.0:
 	$(MAKE) views HANDOFF_RELEASE=1.0
 
+# make -j2 signoff builds release 1.3 beside the chain of releases 1.0 to
+# 1.2; the feed points of releases 1.0 and 1.1 are made in the recipes, after
+# the layouts they read. The own checks run one at a time.
 # The slice's drop run is fed where the top's via stacks land, so the top is
 # laid out before the slice is signed off; the top's is fed at the bump sites
 # of the assumed bump map. Sign-off writes each level's final
@@ -82,20 +85,24 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-top signoff-top-eco1 signoff-top-1100 signoff-top-r13
-	$(MAKE) -k checks checks-eco1 checks-1100 checks-r13
+	$(MAKE) -j1 -k checks checks-eco1 checks-1100 checks-r13
 
-signoff-slice: slice-final top-final slice-power-sources
+signoff-slice: slice-final top-final
+	$(MAKE) slice-power-sources
 	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-slice top-power-sources
+signoff-top: signoff-slice
+	$(MAKE) top-power-sources
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.1 is laid out as an ECO on the routed 1.0 slice, and the top's
 # 1.0 layout takes the ECO'd slice. The slice's feed points are unchanged.
-signoff-slice-eco1: signoff-top eco-slice-final eco-slice-views eco-top-final slice-power-sources
+signoff-slice-eco1: signoff-top eco-slice-final eco-slice-views eco-top-final
+	$(MAKE) slice-power-sources
 	signoff run signoff/pce_slice_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco1: signoff-slice-eco1 top-power-sources $(ECO_TOP)/synth.v
+signoff-top-eco1: signoff-slice-eco1 $(ECO_TOP)/synth.v
+	$(MAKE) top-power-sources
 	signoff run signoff/pce_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.2, the 1.1 GHz grade, is laid out anew from release 1.1's
