@@ -161,12 +161,13 @@ release-top: release-slice
 	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top $(SIGNOFF_FLAGS)
 
 # The README's layout pictures: each level's final picture (flow/picture.tcl),
-# the grade's top beside release 1.1's, the slice's of release 1.1, reduced
+# the grade's top and release 1.3's beside release 1.1's, the slice's of release 1.1, reduced
 # to 1400 and 600 pixels wide and 256 colours by ImageMagick, the H-tree's
 # routed wires from the top's final DEF, and the cells that the ECO added.
-readme-images: eco-slice-final top-final eco-figure grade-top-final
+readme-images: eco-slice-final top-final eco-figure grade-top-final r13-top-final
 	convert $(BUILD)/flow/top/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top.png
 	convert $(GRADE_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_1100.png
+	convert $(R13_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_r13.png
 	convert $(ECO_SLICE)/final.png -resize 600x -colors 256 PNG8:doc/images/pce_slice.png
 	python3 scripts/htree_figure.py $(BUILD)/flow/top/final.def -o $(BUILD)/htree.svg \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \

@@ -288,3 +288,19 @@ checks-r13-selftest:
 	  TAP_SDC=constraints/pce_top_1100.func.sdc SLICE_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def \
 	  SCAN_SOURCES=$(ECO1_SOURCES) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
 	  SPARES_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def SPARES_SLICE_DEF=$(CHECKS_R13_SLICE)/final.def
+
+# The far slices' buses of a routed top for the run records, at the slow
+# corner on extracted wires: make bus-delays BUS_LEVEL=build/grade (or
+# build/r13), each with its own slice views
+BUS_LEVEL ?= $(BUILD)/r13
+BUS_SDC ?= constraints/pce_top_1100.func.sdc
+
+.PHONY: bus-delays
+
+bus-delays:
+	@mkdir -p $(CHECKS_DIR)/bus
+	PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR)/bus PCE_SLICE_VIEWS=$(BUS_LEVEL)/slice/views CHECK_THREADS=$(CHECK_THREADS) \
+	  BUS_DB=$(BUS_LEVEL)/top/final.odb BUS_SDC=$(BUS_SDC) BUS_TABLE=$(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).tsv \
+	  $(CHECK_PNR) scripts/bus_delays.tcl > $(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).log; exit 1; }
+	@grep -E '^bus ' $(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).log
