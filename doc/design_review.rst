@@ -324,3 +324,84 @@ commit e18d3b2.
      - The grade's own checks run at its period.
      - the grade's scan shift and four-state checks, whose logs give the
        period (``build/checks/1100/scan/shift.log``, ``build/checks/1100/xcheck/top.log`` and ``slice.log``)
+
+Release 1.3
+-----------
+
+The plan for the ECO-ready respin of the grade (specification, Release 1.3)
+was reviewed against the released design (the H-tree, scan and floorplan
+scripts and the grade's run record) and the grade's locked limits, in cases
+S1 to S7. Four are of high severity; each is fixed in the plan and in the
+flow. Sign-off runs are named by their configuration, and the figures are
+those of the clean-checkout run of commit 9a5ef1a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops with their clock pins tied low are unclocked registers,
+       for which sign-off's constrained item has no listing, so both
+       configurations would fail in both modes at every corner.
+     - high
+     - A spare flop's clock pin joins the ungated ``clk`` net before clock
+       tree synthesis, and its D, SI and SE are tied low.
+     - the constrained and clocks items of ``pce_slice_r13`` and
+       ``pce_top_r13``; the spare check's clock item (``make checks-r13``)
+   * - S2
+     - "The nearest leaf net and the nearest chain" for a used spare flop can
+       pick a leaf behind a clock gate that the patched register lacks
+       (equivalence fails), a chain position between two gate groups (a
+       hold buffer that a metal-only change cannot add) or the ring chain.
+     - high
+     - The flop takes the leaf of the very gate that drives its register in
+       the patched RTL, or stays ungated, and joins a chain of its own clock
+       inside that gate's group; the ring chain is never a candidate.
+     - the rehearsal's equivalence item, its shift-mode hold at FF and the
+       chain neighbours in its record (``make eco-metal-signoff``)
+   * - S3
+     - Clearing bands for the far buses the way the H-tree's tracks are
+       cleared removes the via stacks over ``u_slice1`` and ``u_slice2``
+       that feed them, and the top's drop was 1.71% of 2%.
+     - high
+     - The lanes use the M6 gaps between the straps' via stacks, with no
+       supply via removed, and the slice's feed points are generated again
+       from release 1.3's top.
+     - the ir items of ``pce_slice_r13`` and ``pce_top_r13``, the feed
+       points from ``make r13-slice-power-sources``
+   * - S4
+     - The H-tree's target took the slice's latest register (its Liberty
+       view) and the top's mean register arrival, so an exact measurement of
+       the top's tree would land the top on the slices' latest register and
+       fail flat hold at FF.
+     - high
+     - The trim equalizes the top's and the slices' mean clk flip-flop
+       arrival at SS, both taken the same way, and stands only when flat
+       hold passes at FF and flat skew is within 100 ps.
+     - flat timing of release 1.3 at SS and FF with the trim's figures
+       (``make checks-r13``)
+   * - S5
+     - The floorplan and scan check fails on any scan flop outside a chain,
+       so every spare flop would fail it.
+     - low
+     - It exempts ``spare_*`` by name and nothing else.
+     - its self-test, which still catches an unchained functional flop
+       among spares (``make checks-r13-selftest``)
+   * - S6
+     - The H-tree, its tracks and the top grid also serve releases 1.0 to
+       1.2.
+     - low
+     - Every change is selected by release.
+     - releases 1.0, 1.1 and 1.2 rebuilt byte for byte in the clean run
+   * - S7
+     - A used spare flop's new clock wire can be long on a leaf whose driver
+       a metal-only change cannot resize, which can break the clock-pin slew
+       limit.
+     - low
+     - The ECO stage reports the clock-pin slew of every used flop.
+     - the rehearsal's record and its electrical item

@@ -891,3 +891,174 @@ network 0.9 mW, and SLVT leakage stays under 0.2 mW at TT. A memory counts
 with both of its rows, because sign-off adds the stated power to its Liberty
 model's. The SRAM views are typical only, so the memory figures are
 estimates.
+
+Release 1.3, an ECO-ready respin of the grade
+---------------------------------------------
+
+The 1.1 GHz grade goes into a chip, and a block in a chip must take a late
+logic fix without a new set of base-layer masks. No earlier layout can,
+because none carries spare cells. Release 1.3 lays both levels of the grade
+out again with spare cells designed in. It starts from the grade's netlists
+(release 1.1's patched sources synthesized at 909 ps) and keeps release
+1.0's outlines, floorplan, H-tree and engine pins. The function is release
+1.1's, cycle for cycle. Two things that release 1.2 left to an estimate or
+to the router are closed with it: the top's own tree is measured and its
+branch of the H-tree trimmed to the slices, and the far slices' buses run on
+tracks of their own.
+
+The configurations are ``pce_slice_r13`` and ``pce_top_r13``. Both include
+the grade's locked limits, so every target is the grade's (Release 1.2,
+Outline, pins and targets). The layouts are built in ``build/r13``
+(``flow/r13.mk``). Every change to a script that earlier releases use is
+selected by release, so releases 1.0 to 1.2 rebuild byte for byte.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare cells on a regular grid over its
+standard-cell area. A cluster is a functionally complete mix, sized for the
+fixes that a late bug usually needs, all in RVT:
+
+================= ======================= ====================================
+kind              cell                    use
+================= ======================= ====================================
+two inverters     ``INVx1``               inversion, a free polarity
+NAND2, NOR2       ``NAND2x1``, ``NOR2x1`` any function, two inputs a gate
+AOI22, OAI22      ``AOI22x1``,            a mux or an and-or term in one gate
+                  ``OAI22x1``
+XOR2              ``XOR2x2``              compare and parity
+buffer            ``BUFx4``               a long wire, a split load
+two scan flops    ``SDFHx1``              a new register, of the scan
+                                          stage's kind
+tie-low           ``TIELOx1``             the cluster's inputs
+================= ======================= ====================================
+
+A cluster's eleven cells are named ``spare_NN_KIND`` (``spare_07_nand2``,
+``spare_07_flop1``) and stand in one row about 6 um long, or in two rows
+(gates in one, flops in the next) where one row has no room. They are
+placed and locked after the power grid and before scan and global
+placement (``flow/spares.tcl``), so the placer works around them. Each
+cluster takes the free row nearest a point of a regular grid, within half
+a pitch; a point with no room that near gets none, and two points that
+find the same room get one cluster. The slice's grid covers its core, the
+top's its region between the inner slices, the port fences and the SRAM
+pin channels included, since the placer puts registers in both.
+
+Every gate input and each flop's D, SI and SE are tied to the cluster's
+tie-low cell through one net, ``spare_NN_lo``, and every output is open. The
+tie nets and the gates are kept from repair, which would otherwise give each
+input a tie cell of its own. A spare flop's clock pin is joined to the
+ungated ``clk`` net before clock tree synthesis, so the tree builder takes
+it as an ordinary sink and the timer sees no unclocked register. After the
+tree it hangs on an ungated leaf. Spare flops are in no scan chain. The
+floorplan and scan check exempts them by their name, ``spare_*``, and
+nothing else, and still catches an unchained functional flop.
+
+================================== ================ ================
+figure                             slice            top
+================================== ================ ================
+grid pitch                         19.6 x 19.0 um   24.0 x 24.6 um
+clusters                           34               35
+spare cells                        374              385
+share of the level's cells         1.45%            1.14%
+farthest register from a cluster   13.4 um          18.4 um
+================================== ================ ================
+
+The share is of each level's final cells: the top's 33,753 cells hold many
+repair and hold buffers, and its grid is set by the 20 um reach rather than
+by the share. Sign-off's checks see spares as cells that drive nothing; no
+item of either configuration reported them, so no listing was needed. The
+own spare check (``scripts/check_spares.py``, part of ``make checks-r13``)
+holds each level to this plan and gives the spares by master.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The metal-only ECO stage (``eco/metal.mk``, ``scripts/eco_spares.py``,
+``flow/eco_metal.tcl``) takes an RTL patch on release 1.1's patched sources
+and changes only metal and vias:
+
+1. The patched RTL is synthesized with the grade's settings. The registers
+   whose next state differs from the routed netlist's are found by
+   simulation.
+2. Where a single routed input pin can take a net of the new netlist, it is
+   rewired. What is still missing is built from routed nets and spare gates,
+   or copied from synthesis and mapped onto the spare masters alone (INV,
+   NAND2, NOR2, AOI22, OAI22, XOR2, BUF, SDFH, and the tie cell for
+   constants). Each mapping is checked over all its input values.
+3. Each new gate takes the nearest free spare of its master. The whole
+   patched netlist is simulated against the new synthesis before an edit is
+   written.
+4. The used spares' tie connections are cut, the new connections made, and
+   only the touched nets are routed again. Every other net's wiring is held
+   as special wiring while the router runs. No cell is added, moved,
+   resized or removed, fill included.
+5. A used spare flop keeps its ungated leaf when the register it implements
+   is ungated in the patched RTL. Otherwise its clock pin moves to the leaf
+   net of the very clock gate that drives that register, since clock gates
+   are proved as enables. It joins a scan chain of its own clock inside the
+   same gate's group, between neighbours on that leaf: a hop between groups
+   would need a hold buffer that a metal-only change cannot add, and the
+   ring chain is never a candidate.
+6. Setup and hold of the new paths, in both modes at SS and FF, and the
+   clock-pin slew of every used flop are reported with the rest of the
+   layout held (``flow/eco_metal_timing.tcl``). A new clock wire to a spare
+   flop can be long on a leaf whose driver a metal-only change cannot
+   resize.
+
+The stage is judged by sign-off's frozen check (base layers, pins, pin order
+and outline kept; the used spares and the rewired cells named in its
+exception, with the reason) and by its routing, LVS, equivalence, RTL,
+slack, clocks and electrical items. Its rehearsal on the release 1.3 slice
+is recorded in the run record of the rehearsal (``make eco-metal-rehearsal``,
+``make eco-metal-signoff``), in a scratch configuration that is not
+released.
+
+The top's tree, measured
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The H-tree's fifth branch feeds the top's own tree. Release 1.2 matched it
+to the slices by a fixed estimate of the top's tree (270 ps, found by trial)
+and compared two different statistics: the slice's latest register from its
+Liberty view, and the top's mean register arrival. Release 1.3 measures
+both sides the same way, as the mean clock arrival at the clk flip-flops at
+SS: for the slices, the arrival at each slice's ``clk`` pin plus the slice's
+own mean from its routed layout (``flow/clock_mean.tcl``); for the top, its
+flip-flops' arrivals. The flow holds no estimate of the top's tree.
+
+The trim runs in two steps:
+
+1. After the top's tree is built, the branch gets whole pads while one more
+   brings the top nearer the slices. The last pad's master and the tap
+   buffer's master are then chosen among buffers of several drives and
+   flavours, whose delays lie a few picoseconds apart (``htree::trim``).
+   This step reads placement estimates.
+2. After routing, the top is measured again on extracted wires
+   (``flow/trim.tcl``). The branch's head, middle, end and tap buffers and
+   any pad change flavour only, which keeps every footprint and wire. The
+   finish stage applies the choice. On placement estimates the drawn hops to
+   the slices read about 10 ps slow, and this step takes that out.
+
+A trim stands only when flat hold passes at FF and flat skew is within
+100 ps at SS and FF. Flat timing of both levels reports the two means and
+their difference.
+
+Far slices' buses
+~~~~~~~~~~~~~~~~~
+
+The far slices' 446 crossing nets run on M6 lanes of their own over the
+inner slices (``flow/far_tracks.tcl``), in the gaps between the M8 straps'
+via stacks, clear of the H-tree's tracks. Each net gets its own free track,
+as near its pins' height as the others allow, and the lane is drawn as fixed
+wiring before global routing. The router joins it at both ends with short
+M7 jogs, and each lane is then cut back to the router's joins. The strong
+drivers stay at the top region's edge and the receivers in the channel
+beside the far slice. No supply via is removed, so the drop runs see the
+same grid. The slice's feed points are generated again from release 1.3's
+top.
+
+The port registers of the far slices' inputs are held beside their edge
+drivers, as in release 1.2. In release 1.3 placement's repair had put
+buffer chains between some of them and the inverters behind their outputs,
+which hid the registers from that step. The chains now go with the pins'
+own buffers, and 596 registers are held.

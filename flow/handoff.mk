@@ -301,8 +301,9 @@ $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
 
 # the engine's pins by edge and its scan chains, as tables that the
 # integration notes include, from the final DEF and the hand-off netlists
-# (the grade's chains are stitched anew, so its scan table has a name of its own)
-INTEGRATION_SUFFIX := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_1100)
+# (the grade's and release 1.3's chains are stitched anew, so their scan
+# tables have names of their own)
+INTEGRATION_SUFFIX := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_1100)$(if $(filter 1.3,$(HANDOFF_RELEASE)),_r13)
 INTEGRATION_TABLES := doc/generated/integration_pins$(INTEGRATION_SUFFIX).rst \
   doc/generated/integration_scan$(INTEGRATION_SUFFIX).rst
 
