@@ -62,11 +62,23 @@ grade top r6, tree at 270 ps   GDS, flat timing PASS    +25.2     0     +11.0   
 clean run e18d3b2, slice 1.2   GDS, sign-off PASS       +55.8     0     +13.2          0        0      4,274     ``grade_1100.rst``
 clean run e18d3b2, top 1.2     GDS, sign-off PASS       +25.2     0     +11.0          0        0      5,415     ``grade_1100.rst``
 release 1.2 run (ba653fd)      sign-off --release       -         -     -              -        -      -         ``release_1_2.rst``
+r13 slice, spares              GDS, sign-off PASS       +30.5     0     +23.5 / +15.0  0        0      4,225     ``r13.rst``
+r13 top 1, spares              GDS                      +1.1      0     - / -          0        0      -         ``r13.rst``
+r13 top 2, registers in region GDS                      +21.0     0     +27.8 / +10.1  0        0      -         ``r13.rst``
+r13 top 5, far-bus lanes       GDS, spare check FAIL    +26.2     0     +27.8 / +11.0  0        0      -         ``r13.rst``
+r13 top 6, routed trim         GDS, sign-off hold FAIL  +64.1     0     -1.9 / +1.7    0        0      -         ``r13.rst``
+r13 top 8, ring hold           GDS, flat budget FAIL    +61.9     0     +23.1 / +11.6  0        0      -         ``r13.rst``
+r13 top 9, port registers      GDS, spare check FAIL    +64.9     0     +16.2 / +9.1   0        0      -         ``r13.rst``
+r13 top 10, registers stepped  GDS, hold FAIL           +68.5     0     +24.6 / -22.2  0        0      -         ``r13.rst``
+r13 top 11, spares in channels GDS, flat timing PASS    +26.0     0     +20.1 / +11.8  0        0      5,459     ``r13.rst``
+clean run 9a5ef1a, slice 1.3   GDS, sign-off PASS       +30.5     0     +23.5 / +15.0  0        0      4,225     ``r13.rst``
+clean run 9a5ef1a, top 1.3     GDS, sign-off PASS       +27.2     0     +20.5 / +11.9  0        0      5,459     ``r13.rst``
+release 1.3 run (9a5ef1a)      sign-off --release       -         -     -              -        -      -         ``release_1_3.rst``
 metal ECO rehearsal, r13 slice ECO, sign-off subset     +30.6     0     +15.1          0        0      4,225     ``eco_metal_rehearsal.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for all
-six configurations in the final clean-checkout run of commit e18d3b2
-(``grade_1100.rst``); the four rows of releases 1.0 and 1.1 came out as in
-the run of commit 7e10956 (``eco_1_1.rst``). Slack of the sign-off rows
+eight configurations in the final clean-checkout run of commit 9a5ef1a
+(``r13.rst``); the six rows of releases 1.0 to 1.2 came out as in the run of
+commit e18d3b2 (``grade_1100.rst``). Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.

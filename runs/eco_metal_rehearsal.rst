@@ -10,7 +10,9 @@ and sit on no scan chain. The metal-only ECO stage turns an RTL patch into
 connections of those spares and new wires, and leaves every cell, the fill
 and every untouched wire where it is. This record is its rehearsal on the
 routed release 1.3 slice of the development build, rebuilt with the single
-tie nets. The commit of that build will be added to this record. The
+tie nets. Its DEF is byte for byte the one that the clean-checkout run of
+commit 9a5ef1a built and signed off (``pce_slice_r13``, SIGNOFF PASS), so the
+rehearsal starts from the released slice. The
 rehearsal is a scratch configuration, ``pce_slice_r13_eco``, outside ``make
 signoff``, and is not released.
 
@@ -247,8 +249,7 @@ What was not checked
 
 Equivalence and the RTL check compare with ``scan_en`` held at 0 and leave
 the scan outputs out, so they do not cover the scan path through the new
-flop. The project's scan shift simulation of the ECO'd slice in the routed
-release 1.3 top was not run on this layout. The chain through
+flop. The chain through
 ``write_word[0]`` is one flop longer and inverts once more (the new flop's
 QN feeds ``write_word[1]/SI``), which the integration notes' chain table and
 any test pattern set must take in.
@@ -257,10 +258,13 @@ The sign-off checks outside the subset were not run on this layout (lock,
 design, bench, coverage, mutants, gatesim, size, structure, crossings,
 macros, grid, antenna, power, ir, drc, corners, parasitics, sdc,
 constrained, exceptions, rebuilt, levels, faults and record), nor were the
-top's sign-off and a GDS merge of the top with the ECO'd slice. Neither were
-the trials in which the stage's own checks (the per-gate simulation of the
-mapping and the re-simulation of the patched netlist) are fed a bad mapping
-and must stop. The function is unchanged at the ports, so the bench was
+top's sign-off and a GDS merge of the top with the ECO'd slice. The stage's
+own checks (the per-gate simulation of the mapping and the re-simulation of
+the patched netlist) were fed a bad mapping, NAND2 and NOR2 swapped in the
+mapper, on the earlier development layout of the slice, and both stopped;
+that trial was not repeated on this layout. The scan shift simulation of the
+ECO'd slice in the release 1.3 top passed on that earlier layout (all nine
+chains) and was not repeated either. The function is unchanged at the ports, so the bench was
 not run on the patched RTL either. A fix that changes a clock gate's enable
 or an SRAM input, rather than a register's next state, is not patched: the
 stage stops at its re-simulation with the pin named.

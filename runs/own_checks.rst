@@ -224,3 +224,31 @@ comparison of the grade's views, which must fail on both.
 
 On their good inputs every own check of the three releases passed in the
 clean run of commit e18d3b2 (``grade_1100.rst``).
+
+Release 1.3
+-----------
+
+``make checks-r13-selftest`` runs the same cases on release 1.3's layouts
+(the development build, whose DEFs are byte for byte those of the clean run
+of commit 9a5ef1a) at the grade's period, with four cases of the spare
+cells: a spare flop renamed to a functional name, which the floorplan and
+scan check must find outside the chains; a register moved far from every
+cluster; a spare input cut from its tie net; and a spare flop's clock moved
+to ``ring_clk``. It caught every case:
+
+::
+
+   caught  floorplan-spares FAIL: 1 scan flops are in no chain, such as u_unchained
+   caught  spares-reach     FAIL: 1 registers lie beyond 20 um of every cluster, the farthest u_ring.command[0]$_DFFE_PP_ at 155.49 um from spare_16
+   caught  spares-tie       FAIL: spare_05_nand2/A is on no net, not spare_05_lo
+   caught  spares-clock     FAIL: spare_05_flop0/CLK is on ring_clk, which comes from port ring_clk, not clk
+   18 caught, 0 missed
+
+The other fourteen cases printed the lines of the grade's self-test above
+with release 1.3's figures. ``make views-selftest-1.3`` holds release 1.2's
+engine LEF, with the same two faults, against release 1.3's, and adds three
+faults of the spare-cell map: a flop moved 1.08 um, a row missing and a
+spare input rewired to another cluster's tie net. It caught all five.
+
+On their good inputs every own check of the four releases passed in the
+clean run of commit 9a5ef1a (``r13.rst``).

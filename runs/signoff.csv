@@ -65,6 +65,28 @@ pce_slice_eco1,setup_slack_ns,0.04938
 pce_slice_eco1,synth_cells,22128
 pce_slice_eco1,timed_endpoints,26207
 pce_slice_eco1,wire_length_um,220560
+pce_slice_r13,bench_cycles,19552
+pce_slice_r13,bench_engine_mbps,14893
+pce_slice_r13,bench_many_short_page_cycles,1053
+pce_slice_r13,bench_match_lanes,4
+pce_slice_r13,bench_page_cycles,1100
+pce_slice_r13,bench_records_page_cycles,1053
+pce_slice_r13,bench_short_page_cycles,1053
+pce_slice_r13,bench_stored_mbps,12344
+pce_slice_r13,bench_zero_page_cycles,1052
+pce_slice_r13,cell_area_um2,4225.36
+pce_slice_r13,core_area_um2,15634.2
+pce_slice_r13,die_area_um2,16181.2
+pce_slice_r13,excepted_endpoints,465
+pce_slice_r13,exceptions,7
+pce_slice_r13,hold_slack_ns,0.014957
+pce_slice_r13,max_delays_ns,10.909
+pce_slice_r13,period_ns,0.909
+pce_slice_r13,power_mw,83.2638
+pce_slice_r13,setup_slack_ns,0.030531
+pce_slice_r13,synth_cells,22337
+pce_slice_r13,timed_endpoints,26207
+pce_slice_r13,wire_length_um,221325
 pce_top,bench_cycles,18553
 pce_top,bench_engine_mbps,14879
 pce_top,bench_many_short_page_cycles,1053
@@ -134,3 +156,26 @@ pce_top_eco1,setup_slack_ns,0.043037
 pce_top_eco1,synth_cells,20464
 pce_top_eco1,timed_endpoints,32474
 pce_top_eco1,wire_length_um,468820
+pce_top_r13,bench_cycles,19552
+pce_top_r13,bench_engine_mbps,14893
+pce_top_r13,bench_many_short_page_cycles,1053
+pce_top_r13,bench_match_lanes,4
+pce_top_r13,bench_page_cycles,1100
+pce_top_r13,bench_records_page_cycles,1053
+pce_top_r13,bench_short_page_cycles,1053
+pce_top_r13,bench_stored_mbps,12344
+pce_top_r13,bench_zero_page_cycles,1052
+pce_top_r13,cell_area_um2,5459.12
+pce_top_r13,core_area_um2,93392
+pce_top_r13,die_area_um2,95304.1
+pce_top_r13,engine_mbps_per_lane,4095.98
+pce_top_r13,excepted_endpoints,509
+pce_top_r13,exceptions,12
+pce_top_r13,hold_slack_ns,0.011867
+pce_top_r13,max_delays_ns,15.909
+pce_top_r13,period_ns,0.909
+pce_top_r13,power_mw,373.875
+pce_top_r13,setup_slack_ns,0.02723
+pce_top_r13,synth_cells,20540
+pce_top_r13,timed_endpoints,32474
+pce_top_r13,wire_length_um,443979

@@ -328,3 +328,102 @@ Items behind the figures (``report.json``)::
    pce_top_1100 coverage/branches: 99.808 % (at least 90), 519 of 520 covered
    pce_top_1100 goals/engine_mbps_per_lane: 4096 (at least 3987.5)
    pce_top_1100 goals/die_area_um2: 95304 (at most 1.005e+05)
+
+Release 1.3
+-----------
+
+From the clean-checkout run of commit 9a5ef1a (``make -j2 signoff
+SIGNOFF_FLAGS=--record``). The two levels' runs went side by side with
+other configurations', so their lines are taken from each run's
+``report.json`` (status, items passed, seconds) rather than from the shared
+log; the verdict lines are the log's.
+
+``pce_slice_r13``::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  lvs          7 of 7 items passed, 146 s
+   PASS  electrical   13 of 13 items passed, 182 s
+   PASS  parasitics   3 of 3 items passed, 186 s
+   PASS  corners      11 of 11 items passed, 187 s
+   PASS  slack        36 of 36 items passed, 187 s
+   PASS  crossings    6 of 6 items passed, 216 s
+   PASS  routing      6 of 6 items passed, 293 s
+   PASS  grid         7 of 7 items passed, 311 s
+   PASS  rtl          6 of 6 items passed, 521 s
+   PASS  macros       11 of 11 items passed, 682 s
+   PASS  bench        16 of 16 items passed, 797 s
+   PASS  power        4 of 4 items passed, 884 s
+   PASS  drc          3 of 3 items passed, 894 s
+   PASS  exceptions   3 of 3 items passed, 898 s
+   PASS  constrained  19 of 19 items passed, 898 s
+   PASS  clocks       16 of 16 items passed, 899 s
+   PASS  sdc          21 of 21 items passed, 899 s
+   PASS  coverage     3 of 3 items passed, 910 s
+   PASS  gatesim      24 of 24 items passed, 995 s
+   PASS  mutants      2 of 2 items passed, 1081 s
+   PASS  ir           2 of 2 items passed, 1135 s
+   SIGNOFF PASS pce_slice_r13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``pce_top_r13``::
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  crossings    9 of 9 items passed, 65 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  equiv        6 of 6 items passed, 102 s
+   PASS  grid         7 of 7 items passed, 209 s
+   PASS  parasitics   3 of 3 items passed, 267 s
+   PASS  electrical   13 of 13 items passed, 272 s
+   PASS  placement    4 of 4 items passed, 273 s
+   PASS  corners      11 of 11 items passed, 274 s
+   PASS  slack        36 of 36 items passed, 274 s
+   PASS  coverage     3 of 3 items passed, 334 s
+   PASS  rtl          7 of 7 items passed, 423 s
+   PASS  lvs          7 of 7 items passed, 424 s
+   PASS  bench        16 of 16 items passed, 462 s
+   PASS  routing      6 of 6 items passed, 544 s
+   PASS  constrained  19 of 19 items passed, 551 s
+   PASS  clocks       16 of 16 items passed, 551 s
+   PASS  exceptions   3 of 3 items passed, 551 s
+   PASS  sdc          21 of 21 items passed, 552 s
+   PASS  power        4 of 4 items passed, 605 s
+   PASS  macros       15 of 15 items passed, 647 s
+   PASS  gatesim      24 of 24 items passed, 747 s
+   PASS  ir           2 of 2 items passed, 824 s
+   PASS  mutants      2 of 2 items passed, 1379 s
+   PASS  drc          3 of 3 items passed, 1493 s
+   SIGNOFF PASS pce_top_r13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items behind the figures (``report.json``)::
+
+   pce_slice_r13: setup_slack_ns=0.030531 hold_slack_ns=0.014957 period_ns=0.909 power_mw=83.264
+   pce_slice_r13 ir/drop/VDD: 0.42786 % (at most 1), 2.99 mV at clkbuf_sram_2 (37.692, 75.33)
+   pce_slice_r13 ir/drop/VSS: 0.34214 % (at most 1), 2.4 mV at clkbuf_sram_1 (16.146, 75.06)
+   pce_slice_r13 mutants/all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   pce_slice_r13 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   pce_slice_r13 coverage/lines: 100 % (at least 90), 845 of 845 covered
+   pce_slice_r13 coverage/branches: 99.697 % (at least 90), 329 of 330 covered
+   pce_slice_r13 goals/die_area_um2: 16181 (at most 17250)
+   pce_top_r13: setup_slack_ns=0.02723 hold_slack_ns=0.011867 period_ns=0.909 power_mw=373.875
+   pce_top_r13 ir/drop/VDD: 1.71 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
+   pce_top_r13 ir/drop/VSS: 1.3839 % (at most 2), 9.69 mV at u_slice3 (684.304, 62.502)
+   pce_top_r13 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   pce_top_r13 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   pce_top_r13 coverage/lines: 100 % (at least 90), 1251 of 1251 covered
+   pce_top_r13 coverage/branches: 99.808 % (at least 90), 519 of 520 covered
+   pce_top_r13 goals/engine_mbps_per_lane: 4096 (at least 3987.5)
+   pce_top_r13 goals/die_area_um2: 95304 (at most 1.005e+05)
+
+The release run (``make release-r13``)::
+
+   SIGNOFF PASS pce_slice_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pce_top_r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
