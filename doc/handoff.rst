@@ -31,6 +31,7 @@ release folder                make target    layouts                            
 1.0     ``build/views-1.0``   ``views-1.0``  ``build/flow/slice``, ``build/flow/top``   ``pce_slice``, ``pce_top``           ``pce_*.{func,shift}.sdc``
 1.1     ``build/views``       ``views``      ``build/eco/slice``, ``build/flow/top``    ``pce_slice_eco1``, ``pce_top_eco1`` ``pce_*.{func,shift}.sdc``
 1.2     ``build/views-1.2``   ``views-1.2``  ``build/grade/slice``, ``build/grade/top`` ``pce_slice_1100``, ``pce_top_1100`` ``pce_*_1100.{func,shift}.sdc``
+1.3     ``build/views-1.3``   ``views-1.3``  ``build/r13/slice``, ``build/r13/top``     ``pce_slice_r13``, ``pce_top_r13``   ``pce_*_1100.{func,shift}.sdc``
 ======= ===================== ============== ========================================== ==================================== ===============================
 
 Release 1.1 is the default hand-off. Its slice is the ECO'd 1.0 slice, and
@@ -40,9 +41,18 @@ the engine keeps its 1.0 layout with the new slice merged into its GDS
 outlines. Both of its levels have layouts and GDS of their own, and its SDC
 views are written from the grade's own constraints, so they carry the 909 ps
 clock. Its engine is also held pin by pin to release 1.1's (see Checks), so
-``make views`` has to run before ``make views-1.2``. A target of one level,
-such as ``make views-top``, takes ``HANDOFF_RELEASE=1.0`` or ``1.2`` for the
-other releases.
+``make views`` has to run before ``make views-1.2``.
+
+Release 1.3 is the grade laid out again with spare cells at both levels
+(specification, Release 1.3). It runs at the grade's 909 ps under the
+grade's constraints, and its views are made in the same way from
+``build/r13`` and its own sign-off runs. Its engine is held pin by pin to
+release 1.2's, so ``make views-1.2`` has to run before ``make views-1.3``.
+``VIEWS_PIN_REFERENCE`` may name release 1.2's handed-over abstract instead,
+where the build folder has none. Release 1.3 adds one view at each level,
+the spare-cell map, which the other releases don't have. A target of one
+level, such as ``make views-top``, takes ``HANDOFF_RELEASE=1.0``, ``1.2`` or
+``1.3`` for the other releases.
 
 Views
 -----
@@ -139,6 +149,16 @@ is the one made from the final clean-checkout run.
      - ``views/manifest.tsv``
      - ``make views``; |final|
      - matching each received file against its size and digest
+   * - spare-cell map
+     - ``views-top``
+     - ``views-1.3/pce_top/pce_top.spares.tsv``
+     - ``make views-1.3``, from the final DEF; release 1.3 only
+     - metal-only fixes in the engine's own logic
+   * - spare-cell map
+     - ``views-slice``
+     - ``views-1.3/pce_slice/pce_slice.spares.tsv``
+     - ``make views-1.3``, from the final DEF; release 1.3 only
+     - metal-only fixes in the slice, which apply to all four copies
 
 The handed-over set of release 1.1 was made by ``make views`` at commit
 561d0df, in the clone of the final clean-checkout run of commit 7e10956, on
@@ -146,6 +166,19 @@ that run's layouts and sign-off outputs of ``pce_slice_eco1`` and
 ``pce_top_eco1``. The commit between the two adds only the sign-off record
 and ``signoff/pending``, so no layout stage ran again. Every view passed the
 checks below (``runs/release_1_1.rst``).
+
+The handed-over set of release 1.3 was made by ``make views-1.3`` with
+``VIEWS_PIN_REFERENCE`` naming release 1.2's handed-over engine abstract, in
+the clone of the clean-checkout run of commit 9a5ef1a, on that run's layouts and sign-off outputs of
+``pce_slice_r13`` and ``pce_top_r13``, so no layout stage ran again. That
+abstract is the one of the clean run of commit e18d3b2, whose release 1.2
+layouts the run of 9a5ef1a rebuilt byte for byte. Every view passed the checks below at both levels: the spare-cell
+maps against their DEFs (374 rows in the slice, 385 in the engine) and the
+engine's 547 pins against release 1.2's, names, order, layers and shapes.
+The read-back's worst func slacks at SS were setup 30.5 ps and hold 22.8 ps
+in the slice, setup 26.5 ps and hold 20.6 ps in the engine, beside sign-off's
+30.5 / 23.5 ps and 27.2 / 20.5 ps. ``make views-selftest-1.3`` caught all
+five faults (``runs/release_1_3.rst``).
 
 The engine's pin order along each edge and its scan chains are in the
 integration notes, as tables that ``make integration-tables`` writes from
@@ -200,6 +233,34 @@ budget can move by a few picoseconds between the two. Clocks are propagated,
 port drivers name the cell alone, and the file states its units (ps, fF)
 with ``set_units``.
 
+Spare-cell map. ``scripts/spare_map.py`` reads the level's final DEF, the
+one that sign-off judged, and writes one row for each spare cell, sorted by
+name. The first line names the DEF and its digest. The other columns are
+separated by tabs:
+
+======================== =====================================================
+column                   content
+======================== =====================================================
+``instance``             ``spare_NN_KIND``, of cluster ``NN``
+                         (``spare_07_nand2``)
+``master``               the kit's cell (``NAND2x1_ASAP7_75t_R``)
+``x_um``, ``y_um``       the cell's place in the level's own coordinates, in
+                         um, as the DEF gives it (the placed cell's origin)
+``orientation``          the DEF's orientation (``N``, ``FS`` and so on)
+``tie_net``              ``spare_NN_lo``, which the cluster's tie-low cell
+                         drives and every input of the cluster's other cells
+                         is on
+``clock_net``            a flop's clock net, an ungated leaf of the ``clk``
+                         tree, and ``-`` for the other cells
+======================== =====================================================
+
+The script writes no map if a spare cell is missing from its cluster's mix,
+has another master or is not ``FIXED``, if an input is off its cluster's tie
+net or the tie cell drives another net, if a spare output drives anything,
+or if a flop's clock pin is on no net. The slice's map is in the slice's own
+coordinates. Each of its spares is found in the chip four times, once in
+each copy, through that copy's place and orientation in the engine's DEF.
+
 Release
 -------
 
@@ -241,6 +302,11 @@ pins as release 1.1's (1.2 only)     the engine's LEF and release 1.1's differ i
                                      outline (size, origin, foreign offset, class), in the pin names
                                      or their order, in a pin's direction or use, or in a pin's layers
                                      and shapes, taken in order (obstructions are not compared)
+pins as release 1.2's (1.3 only)     the same comparison, with release 1.2's engine LEF
+spare-cell map (1.3 only)            a ``spare_*`` cell of the final DEF is not in the map, or a row
+                                     names no spare cell of the DEF, or a row's master, place,
+                                     orientation or clock net differs from the DEF's, or the cell has
+                                     no pin on the row's tie net
 ==================================== =================================================================
 
 The last check holds the grade to the place of release 1.1's engine in the
@@ -251,6 +317,16 @@ views-selftest`` runs this comparison on two faulty copies of release 1.1's
 abstract, one with the pins of ``host_dsc_data[0]`` and ``host_dsc_data[1]``
 swapped and one with ``clk`` moved 1.44 um along its edge. It fails unless
 both copies fail the shapes item and the abstract itself passes.
+
+Release 1.3 is held to release 1.2's abstract in the same way, so its
+engine fits the grade's place too. ``make views-selftest-1.3`` runs the pin
+comparison on the same two faults of release 1.2's abstract and adds three
+cases of the spare-cell map, on the slice's final DEF and map. The map's
+check must fail on a copy of the DEF with ``spare_00_flop0`` moved 1.08 um
+east and on a copy of the map without the row of ``spare_00_tie``, and the
+script must write no map from a copy of the DEF with ``spare_00_nand2/B`` on
+``spare_01_lo``. On the development build's layouts and release 1.2's
+handed-over abstract it caught all five faults.
 
 The read-back also gives each mode's worst slacks, which come out close to
 sign-off's. In the development build named above, before the Liberty

@@ -205,6 +205,7 @@ release             ``clk``    views
 1.0                 1.0 GHz    ``build/views-1.0``
 1.1                 1.0 GHz    ``build/views``
 1.2, the grade      1.1 GHz    ``build/views-1.2``
+1.3, with spares    1.1 GHz    ``build/views-1.3``
 =================== ========== =======================
 
 The grade's pin table, made from its own final DEF, is the same as the one
@@ -212,3 +213,82 @@ above. Its scan chains were stitched anew by location, so their segments
 differ from release 1.1's:
 
 .. include:: generated/integration_scan_1100.rst
+
+Release 1.3
+-----------
+
+Release 1.3 is the grade laid out again with spare cells at both levels, so
+that a late logic fix in the chip can be made in metal alone
+(specification, Release 1.3). It keeps the grade's clock, function,
+outline, pin order and port delays. Its engine LEF is held pin by pin to
+release 1.2's, so the engine takes the grade's place in the chip with the
+same routing to its pins. Every view in ``build/views-1.3`` is release
+1.3's own:
+
+================================== =============================================
+view                               release
+================================== =============================================
+engine LEF                         1.3, and equal to 1.2's in outline, pins and
+                                   pin shapes
+engine GDS, netlists, SPEF,        1.3 only, from its own layouts and sign-off
+Liberty and SDC                    runs; none may be mixed with release 1.2's
+slice views                        1.3 only, the slice that its engine holds
+spare-cell maps of both levels     1.3 only, since no earlier release has spares
+================================== =============================================
+
+The grade's register arrivals and insertion delay given above don't carry
+over, because release 1.3's tree is built again and the top's branch trimmed
+to the slices'. In release 1.3's flat timing (``make checks-r13`` in the
+clean-checkout run of commit 9a5ef1a) the insertion delay is 417.3 ps at SS,
+the top's clk flip-flops arrive 6.7 ps after the slices' on average, and the
+skew over both levels is 52.5 ps at SS and 42.3 ps at FF.
+
+Sign-off's power of release 1.3's engine at TT on the workload is 373.9 mW,
+as release 1.2's, and a slice's 83.3 mW, from the clean-checkout runs of
+commits 9a5ef1a and e18d3b2. The spare cells draw 0.45 mW of it, 0.12% of
+the engine, almost all of it the internal power at the clock pins of the 342
+spare flops; their leakage is 0.25 uW at TT. The clock tree's switching
+power into those pins is in the tree's own figure and can't be split off.
+The whole table, by kind of cell, is the generated power table of releases
+1.2 and 1.3 (``make power-table``).
+
+Release 1.3's engine pin table, made from its own final DEF, is the same as
+the grade's. Its scan chains were stitched anew by location, with the spare
+flops outside them, so their segments differ from the grade's:
+
+.. include:: generated/integration_scan_r13.rst
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+Each level's spare cells stand in clusters of eleven, named
+``spare_NN_KIND``, with every input on the cluster's tie-low net
+``spare_NN_lo`` and every output open. The two flops of a cluster hang on an
+ungated leaf of the ``clk`` tree and sit on no scan chain. The spare-cell map
+of each level (hand-off document, Views) lists every spare with its master,
+place, orientation, tie net and, for a flop, its clock net. A fix is made as
+follows:
+
+1. Find free spares of the masters that the fix needs, nearest the logic
+   that it changes. A spare is free while its output is open, so the chip
+   team keeps its own list of the spares that earlier fixes used. A fix
+   inside a slice is made once in the slice and holds for all four copies.
+   The slice's map is in the slice's own coordinates.
+2. Cut each used spare's inputs from ``spare_NN_lo``. The tie cell stays and
+   keeps the cluster's other inputs low.
+3. Connect the spare's inputs and output to the nets of the fix.
+4. Route only the touched nets, and keep every base layer: no cell, filler
+   or tap moves, and every other net keeps its wires, so only metal and via
+   masks change.
+5. A used flop takes the leaf of the clock gate that drives its register,
+   the one nearest the spare, or stays on its own ungated leaf when that
+   register is ungated. It joins a scan chain of its own clock inside that
+   gate's group, between two flops of the same leaf. A chain that hopped
+   between gate groups would need a hold buffer, which a metal-only fix
+   can't add.
+6. Sign the level off again from its new DEF: timing on extracted wires,
+   equivalence with the fixed RTL, LVS and DRC.
+
+The project's own metal-only ECO stage makes these steps on a routed slice
+of release 1.3, and its rehearsal is recorded among the runs (Metal-only ECO
+rehearsal on the release 1.3 slice).
