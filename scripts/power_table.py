@@ -8,7 +8,6 @@ import json
 import os
 import re
 import sys
-import textwrap
 import tomllib
 from collections import defaultdict
 
@@ -232,7 +231,6 @@ class Level:
     def __init__(self, run, layout, spares=False):
         self.run = run
         self.spares = spares
-        self.blocks_added_mw = 0.0
         self.rows = {key: [0, 0.0] for key, _ in ROWS}
         self.spare_parts = {part: [0, 0.0] for part in SPARE_PARTS}
         self.block_count = 0
@@ -356,15 +354,12 @@ def engine(top, slice_level, copies):
     return rows
 
 
-def reconcile(level, blocks_mw, add_blocks=False):
+def reconcile(level, blocks_mw):
     run = level.run
     total = level.own_mw() + blocks_mw
     figure = run.figures["power_mw"]
     level.engine_mw = figure
-    if add_blocks and blocks_mw and abs(level.own_mw() - figure) <= TOLERANCE_MW:
-        level.blocks_added_mw = blocks_mw
-        level.engine_mw = total
-    elif abs(total - figure) > TOLERANCE_MW:
+    if abs(total - figure) > TOLERANCE_MW:
         fail(f"{run.name}: the rows add up to {total:.4f} mW and the run's power_mw is {figure:.4f} mW")
     return total
 
@@ -449,14 +444,6 @@ def write_rst(path, command, labels, pairs, copies, spares=False):
                          number(run.figures["power_mw"]), f"``{run.def_path}`` ({run.def_sha[:12]})"])
     lines += simple_table(header, body, right=(7, 8, 9))
     lines += ["", "Each DEF is the one whose digest the run's report lists among its inputs.", ""]
-    for slice_level, top_level in pairs:
-        if top_level.blocks_added_mw:
-            note = (f"The power run of ``{top_level.run.name}`` counted its {copies} slices at no power, so its "
-                    f"``power_mw`` ({number(top_level.run.figures['power_mw'])} mW) is its own cells' alone. The "
-                    f"whole engine's figures below add each slice at the ``power_mw`` of ``{slice_level.run.name}`` "
-                    f"({number(slice_level.run.figures['power_mw'])} mW), as a top's run does when it counts them, "
-                    f"which gives {number(top_level.engine_mw)} mW.")
-            lines += textwrap.wrap(note, 100) + [""]
 
     lines += heading(f"Whole engine, the top and {copies} slices", "-")
     engine_before = engine(top_before, slice_before, copies)
@@ -548,8 +535,6 @@ def main():
     parser.add_argument("--labels", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--project", default=".", help="root that holds signoff/ and designs/")
     parser.add_argument("--spares", action="store_true", help="the spare cells as a row of their own")
-    parser.add_argument("--add-blocks", action="store_true",
-                        help="where a top's run counted its slices at no power, add them at their own run's")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -570,7 +555,7 @@ def main():
             fail(f"{top_run.name} holds {top_level.block_count} slices and the other top {copies}")
         copies = top_level.block_count
         slice_level.total = reconcile(slice_level, 0.0)
-        reconcile(top_level, block_power(top_level, slice_run), args.add_blocks)
+        reconcile(top_level, block_power(top_level, slice_run))
         pairs.append((slice_level, top_level))
 
     command = "python3 scripts/power_table.py " + " ".join(
