@@ -161,3 +161,42 @@ proc clear_supply_vias_at_sram_pins {} {
   puts "supply vias cleared next to SRAM signal pins: $removed"
   return $removed
 }
+
+# clock arrivals of the clk flip-flops at the current corner, in ps; each
+# must be timed
+proc clk_register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} { error "no clk registers found" }
+  return $arrivals
+}
+
+proc clk_register_mean {} {
+  set arrivals [clk_register_arrivals]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# a slice's mean clk flip-flop arrival from its clk pin, as
+# flow/clock_mean.tcl wrote it
+proc read_clock_mean {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^mean_arrival_ps\s+([-0-9.]+)$} $text -> value]} { error "no mean_arrival_ps in $path" }
+  return $value
+}
+
+# another master for a cell that is kept from repair, its keep restored
+proc swap_kept_master {inst master_name} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  $inst setDoNotTouch $kept
+}

@@ -14,10 +14,7 @@ read_db $build/route.odb
 proc set_branch_master {name master} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { error "no instance $name" }
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $kept
+  swap_kept_master $inst $master
 }
 if {[info exists ::env(PCE_TRIM_SWAPS)]} { source $::env(PCE_TRIM_SWAPS) }
 set ::clock_tree_built 1

@@ -639,37 +639,19 @@ proc htree::build {} {
 # layout), both at the slow corner. Whole pads come first, then the last
 # pad's master is chosen among buffers of several drives and flavours, whose
 # delays lie a few ps apart, for the nearest match.
-proc htree::register_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0} { error "no registers at the top" }
-  expr {$sum / $count}
-}
-
 proc htree::trim_offset {slice_mean} {
   variable trim_slices
   estimate_parasitics -placement
   set sum 0.0
   foreach name $trim_slices { set sum [expr {$sum + [arrival $name/clk]}] }
   set slices [expr {$sum / [llength $trim_slices] + $slice_mean}]
-  set top [register_mean]
+  set top [clk_register_mean]
   list $slices $top [expr {$slices - $top}]
 }
 
 proc htree::trim {clock_mean_file} {
   variable trim_driver
-  set file [open $clock_mean_file]
-  set slice_mean ""
-  foreach line [split [read $file] \n] {
-    if {[regexp {^mean_arrival_ps\s+([-0-9.]+)$} $line -> value]} { set slice_mean $value }
-  }
-  close $file
-  if {$slice_mean eq ""} { error "no mean_arrival_ps in $clock_mean_file" }
+  set slice_mean [read_clock_mean $clock_mean_file]
   set block [ord::get_db_block]
   set coarse BUFx4_ASAP7_75t_L
   set fine {}

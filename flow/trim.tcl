@@ -19,25 +19,7 @@ kit_rc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
-set file [open $::env(PCE_TOP_TREE_TRIM)]
-set slice_mean ""
-foreach line [split [read $file] \n] {
-  if {[regexp {^mean_arrival_ps\s+([-0-9.]+)$} $line -> value]} { set slice_mean $value }
-}
-close $file
-if {$slice_mean eq ""} { error "no mean_arrival_ps in $::env(PCE_TOP_TREE_TRIM)" }
-
-proc top_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0} { error "no registers at the top" }
-  expr {$sum / $count}
-}
+set slice_mean [read_clock_mean $::env(PCE_TOP_TREE_TRIM)]
 
 # slices' registers less the top's, in ps
 proc offset {} {
@@ -50,7 +32,7 @@ proc offset {} {
     incr slices
   }
   if {$slices != 4} { error "expected 4 slices, found $slices" }
-  expr {$sum / $slices + $slice_mean - [top_mean]}
+  expr {$sum / $slices + $slice_mean - [clk_register_mean]}
 }
 
 # the fifth branch: its head, middle, end and tap buffers and the pads after
@@ -75,18 +57,11 @@ foreach inst $branch {
   }
   set choices $next
 }
-# The H-tree's cells are kept from repair; a flavour swap is the trim's own.
-proc set_master {inst master} {
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $kept
-}
 set best {}
 set best_offset $before
 set original [lmap inst $branch { [$inst getMaster] getName }]
 foreach choice $choices {
-  foreach inst $branch master $choice { set_master $inst $master }
+  foreach inst $branch master $choice { swap_kept_master $inst $master }
   set now [offset]
   if {abs($now) < abs($best_offset) - 0.05} {
     set best $choice
@@ -94,7 +69,7 @@ foreach choice $choices {
   }
 }
 if {$best eq ""} { set best $original }
-foreach inst $branch master $best { set_master $inst $master }
+foreach inst $branch master $best { swap_kept_master $inst $master }
 set after [offset]
 
 set out [open $::env(PCE_TRIM_SWAPS) w]
