@@ -115,8 +115,6 @@ proc port_register_cells {edge input} {
   return $cells
 }
 
-# Buffers that placement put on a pin's wire, back to its driver or out to
-# its loads
 # Buffers that placement's repair put between an input's port register and
 # the inverter behind its QN: the port register is then not found behind its
 # edge driver and stays where placement left it, up to 90 um away (release
@@ -142,6 +140,8 @@ proc register_buffers {pin} {
   return $found
 }
 
+# Buffers that placement put on a pin's wire, back to its driver or out to
+# its loads
 proc pin_buffers {pin} {
   set found {}
   set todo [list [$pin getNet]]
