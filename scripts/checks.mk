@@ -304,3 +304,5 @@ bus-delays:
 	  $(CHECK_PNR) scripts/bus_delays.tcl > $(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).log 2>&1 \
 	  || { tail -n 20 $(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).log; exit 1; }
 	@grep -E '^bus ' $(CHECKS_DIR)/bus/$(notdir $(BUS_LEVEL)).log
+
+include scripts/flat_paths.mk

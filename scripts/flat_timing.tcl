@@ -4,41 +4,11 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] annotation.tcl]
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
-set mode $::env(FLAT_MODE)
-set corner $::env(FLAT_CORNER)
 set skew_limit_ps 100.0
 set insertion_limit_ps 595.0
 set budgets_doc [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : [file join [file dirname [info script]] .. doc budgets.rst]}]
 
-# design
-# The slices come in as their netlist, so the slice's views stay unread.
-set level flat
-read_kit_liberty $corner
-read_verilog $::env(FLAT_SLICE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design pce_top
-
-set slices {}
-foreach cell [get_cells *] {
-  if {[get_property $cell ref_name] eq "pce_slice"} { lappend slices [get_full_name $cell] }
-}
-set slices [lsort $slices]
-if {[llength $slices] != 4} { error "expected 4 slices, found [llength $slices]" }
-
-set ::clock_tree_built 1
-set sdc_prefix [expr {[info exists ::env(FLAT_SDC_PREFIX)] ? $::env(FLAT_SDC_PREFIX) : "constraints/pce_top"}]
-read_sdc $sdc_prefix.$mode.sdc
-# The top's constraints end the shift-only hops at the slices' scan inputs,
-# which are leaf pins there; flat, the same paths pass through them.
-if {$mode eq "func"} {
-  set_false_path -setup -through [get_pins u_slice*/scan_in[*]]
-}
-set_propagated_clock [all_clocks]
-read_spef $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
-require_annotation
+source [file join [file dirname [info script]] flat_engine.tcl]
 
 set failed 0
 proc verdict {name value limit passed} {
@@ -67,9 +37,6 @@ verdict flat_hold_${mode}_${corner}_ps $hold ">=0" [expr {$hold >= 0}]
 
 # Register clock pins of clk at both levels: flops and latches; the SRAMs'
 # clock pins are listed apart.
-proc clock_of {pin} {
-  lmap clock [get_property $pin clocks] { get_name $clock }
-}
 set arrivals {}
 set sram_arrivals {}
 set slews {}
@@ -106,22 +73,10 @@ if {[llength $sram_arrivals]} {
 # Mean clock arrival at the flip-flops of clk, the top's and the slices' alike,
 # which the trim of the top's own tree aims to bring together (FLAT_CLOCK_MEANS)
 if {[info exists ::env(FLAT_CLOCK_MEANS)] && $corner eq "slow"} {
-  set sum [dict create top 0.0 slices 0.0]
-  set count [dict create top 0 slices 0]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {"clk" ni [clock_of $pin]} continue
-    if {[regexp {^fake} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set name [get_full_name $pin]
-    set part [expr {[lsearch -exact $slices [lindex [split $name /] 0]] < 0 ? "top" : "slices"}]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} { error "no clock arrival at $name" }
-    dict set sum $part [expr {[dict get $sum $part] + $arrival}]
-    dict incr count $part
-  }
+  set means [clk_flop_means]
   foreach part {top slices} {
-    if {[dict get $count $part] == 0} { error "no flip-flops of clk in the $part" }
-    set mean($part) [expr {[dict get $sum $part] / [dict get $count $part]}]
-    puts [format "clock_mean_%s_%s_%s_ps %.1f (%d flops)" $part $mode $corner $mean($part) [dict get $count $part]]
+    lassign [dict get $means $part] mean($part) count
+    puts [format "clock_mean_%s_%s_%s_ps %.1f (%d flops)" $part $mode $corner $mean($part) $count]
   }
   puts [format "clock_mean_difference_%s_%s_ps %.1f (slices' less the top's)" $mode $corner \
     [expr {$mean(slices) - $mean(top)}]]

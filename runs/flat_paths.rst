@@ -1,0 +1,208 @@
+Flat timing paths by class
+==========================
+
+Flat timing links the four slices' netlists under the top's and times the
+engine as one design, so a path can start at one level and end at the other.
+``make flat-paths-NAME`` sorts the timed paths into classes by where they
+start and end, and gives the worst setup and hold path of each class in both
+modes at SS and FF, with the clock arrival at the launch and the capture end.
+Engine ports count as the top's, and a clock gate's enable ends a path as a
+register's input does.
+
+================ ==========================================================
+class            paths
+================ ==========================================================
+top              between the top's registers and clock gates
+ports            from an engine input to the top, or from the top to an
+                 engine output
+slice to top     from a slice's register to the top or an engine output
+top to slice     from the top or an engine input to a slice's register or
+                 clock gate
+slice            inside one slice, the worst of the four
+================ ==========================================================
+
+The first two classes are the paths inside the top. The target fails when a
+class has no path, when the report of a class's worst path is missing from
+the log, or when the worst of the classes is not the engine's, since every
+path must fall in a class. ``make flat-paths-selftest`` checks that on three
+faulty copies of a finished run (a class's rows taken out, a report section
+taken out, a session's table missing), and a run on release 1.2's top
+extraction with release 1.3's netlist failed as it should, with no table and
+2,496 nets without parasitics. A release is one more entry of
+``FLAT_PATHS_RELEASES`` in ``scripts/flat_paths.mk``: its name, its top's
+sign-off configuration and its slice's.
+
+The arrivals are clock latencies as timed, in ps. At setup the launch end is
+late-derated and the capture end early-derated, and at hold the other way
+round. The delays of the engine's ports count from a reference register that
+the port constraints take near the mean clock arrival over every register,
+so at an engine input the launch arrival is that register's.
+
+Runs
+----
+
+Both releases were timed on the sign-off outputs (final netlists and
+extraction) of the clean-checkout run of commit 9a5ef1a, with
+``SIGNOFF_OUT`` set to that run's sign-off folder, from a checkout of
+bb4f3e6 with these scripts added, on two threads:
+
+.. code-block:: console
+
+   $ make flat-paths-1100 SIGNOFF_OUT=CLEAN/signoff CHECK_THREADS=2
+   $ make flat-paths-r13 SIGNOFF_OUT=CLEAN/signoff CHECK_THREADS=2
+   ...
+   flat paths: PASS
+
+Release 1.2 goes by the grade's name, as in ``make checks-1100``. Each took
+40 s for its four sessions. Their engine figures are those of the
+clean run's ``make checks-1100`` and ``checks-r13``: setup +54.4 and
++13.4 ps at SS, hold +21.1 / +11.0 and +20.6 / +11.9 ps at SS / FF. The
+flat timing check now reads the engine through ``scripts/flat_engine.tcl``,
+which both scripts share, and on release 1.3 it gave that run's four logs
+again line for line (the thread count and file names aside).
+
+Release 1.2
+-----------
+
+Mode ``func``. The top's clk flip-flops arrive at 440.0 ps on average at SS
+and the slices' at 400.0 ps, so the top is 40.0 ps late (24.5 ps at FF).
+
+============ ===== ======= =============== ======= =============== ==============================================
+class        check SS ps   launch/capture  FF ps   launch/capture  worst path at SS
+============ ===== ======= =============== ======= =============== ==============================================
+top          setup +90.3   435.4 / 390.3   +290.8  258.7 / 231.7   g_staging[2].u_staging.skid_read_index[1] to
+                                                                   u_link_arbiter.link_data[39]
+ports        setup +57.9   402.2 / 374.6   +230.3  266.9 / 222.0   host_pgd_slot[0] to u_fill_router.last_error
+slice to top setup +364.9  399.3 / 388.0   +608.7  241.6 / 234.9   u_slice0/u_fill.ready_q to u_port0.fill_permit
+top to slice setup +177.5  436.2 / 338.2   +465.3  257.5 / 187.5   u_main_reset_sync.rst_n to
+                                                                   u_slice2/u_registers.pages_q[18]
+slice        setup +54.4   409.6 / 341.2   +307.7  244.3 / 205.7   u_slice0/u_parser.dist_q[6] to
+                                                                   u_slice0/u_parser.tail_len_q[0]
+top          hold  +21.1   374.4 / 433.7   +11.0   221.6 / 254.6   u_link_arbiter.active_slice[1] to
+                                                                   g_staging[1].u_staging.read_pending (scan input)
+ports        hold  +38.4   346.2 / 434.2   +34.8   233.8 / 254.7   host_snp_pfn[27] to snoop_pfn[27]
+slice to top hold  +70.1   339.5 / 444.7   +22.9   206.1 / 261.3   u_slice2/u_frame.frm_data[78] to
+                                                                   u_port2.frame_data[78]
+top to slice hold  +147.1  335.6 / 371.3   +64.6   199.8 / 228.4   u_port1.ring_in_data[6] to
+                                                                   u_slice1/u_ring.command[6] (ring_clk)
+slice        hold  +39.7   339.2 / 406.7   +15.4   203.7 / 241.5   u_slice0/u_finder.u_hash_banks.tag3[7] to
+                                                                   u_slice0/u_finder.u_hash_banks.last_word[79]
+============ ===== ======= =============== ======= =============== ==============================================
+
+The engine's figures are set inside a slice at SS setup (the parser, the
+same in all four slices), by the port path above at FF setup (+230.3 ps),
+and by the top's hold path above at both corners.
+
+Release 1.3
+-----------
+
+Mode ``func``. The top's clk flip-flops arrive at 401.8 ps on average at SS
+and the slices' at 395.1 ps, so the top is 6.7 ps late (10.6 ps at FF).
+
+============ ===== ======= =============== ======= =============== ==============================================
+class        check SS ps   launch/capture  FF ps   launch/capture  worst path at SS
+============ ===== ======= =============== ======= =============== ==============================================
+top          setup +67.9   397.5 / 343.4   +284.5  256.1 / 217.0   u_link_arbiter.link_data[107] to
+                                                                   u_link_arbiter.crc[7]
+ports        setup +13.4   415.0 / 340.6   +225.8  239.5 / 210.7   host_dsc_valid to u_dsc_queue.occupancy[6]
+slice to top setup +457.3  395.5 / 338.8   +647.9  239.2 / 204.3   u_slice0/u_fill.ready_q to u_port0.fill_permit
+top to slice setup +172.6  390.9 / 234.4   +474.1  238.5 / 145.5   u_main_reset_sync.rst_n to the enable of
+                                                                   u_slice0/u_finder.u_hash_banks.u_first_gate
+slice        setup +30.5   385.9 / 337.8   +282.4  238.7 / 197.9   u_slice1/u_page.page_limit_q[1] to
+                                                                   u_slice1/u_formatter.out_limit
+top          hold  +20.6   359.5 / 407.1   +11.9   210.9 / 243.0   g_table[1].u_table.dirty[0] to
+                                                                   g_table[3].u_table.read_index[0] (scan input)
+ports        hold  +73.7   358.3 / 400.0   +19.6   207.9 / 246.8   host_pgd_data[73] to
+                                                                   u_fill_router.g_slot[1].g_entry[0].beat[73]
+slice to top hold  +74.3   335.6 / 407.0   +24.7   203.0 / 239.5   u_slice1/u_frame.frm_data[75] to
+                                                                   u_port1.frame_data[75]
+top to slice hold  +119.9  371.4 / 414.7   +60.1   225.4 / 253.6   u_port1.ring_in_data[0] to
+                                                                   u_slice1/u_ring.command[0] (ring_clk)
+slice        hold  +44.3   333.8 / 402.8   +16.8   208.7 / 243.5   u_slice0/u_finder.u_window.out_byte[31] to
+                                                                   u_slice0/u_parser.ev_byte[31]
+============ ===== ======= =============== ======= =============== ==============================================
+
+At FF the worst setup path is ``link_ready`` into
+``u_link_arbiter.queue_count[1]`` (+225.8 ps) and the worst hold path runs
+between two stagings' ``info_count`` registers (+11.9 ps). The capture
+arrival of the top-to-slice setup path is the clock gate's own clock pin,
+which sits higher in the slice's tree than its flip-flops.
+
+In ``shift`` the hold paths are those of ``func``, and setup at the 10 ns
+shift period is set by the last slice's lockup latch into ``scan_out``:
++430.6 / +691.6 ps at SS / FF in release 1.2 (``u_slice3/scan_lockup_2``)
+and +558.4 / +748.3 ps in release 1.3 (``u_slice3/scan_lockup_0``).
+
+Why flat setup fell from +54.4 to +13.4 ps
+------------------------------------------
+
+Two classes fell, for different reasons. Inside a slice, release 1.3's new
+slice layout closes at +30.5 ps, as its own sign-off does, against
++54.4 ps flat in release 1.2. The trim can't reach these paths, because both
+ends hang on the slice's own tree. The ports class fell from +57.9 to
++13.4 ps, and its worst path, ``host_dsc_valid`` into the descriptor queue's
+occupancy count, sets release 1.3's figure. Here is that path in both
+releases, timed the same way:
+
+============================== ======================= ======================= =======
+figure at SS                   release 1.2             release 1.3             change
+============================== ======================= ======================= =======
+launch, the reference register 402.2 ps, a slice's     415.0 ps, the top's     +12.8
+                               (u_slice0/u_formatter.  (u_port1.fill_data[16])
+                               out_byte[10])
+capture, the occupancy flop    385.3 ps                340.6 ps                -44.7
+input delay and data path      735.2 ps                778.7 ps                +43.5
+setup time                     15.5 ps                 12.5 ps                 -3.0
+slack                          +111.4 ps               +13.4 ps                -98.0
+============================== ======================= ======================= =======
+
+The capture side is the trim. A host input's delay counts from a register
+near the engine's mean arrival, and three quarters of the engine's clk
+flip-flops are the slices', so flat the reference sits near the slices'
+arrival while the capturing flop is the top's. Release 1.2's top was 40.0 ps
+late, which gave every host input about 0.763 x 40.0 = 30.5 ps that the top's
+own timing never counted on, since there the slices are blocks and the
+reference is the top's own mean. The trim took the top's mean from 440.0 to
+401.8 ps, and this flop moved 44.7 ps earlier with it. The data path grew by
+43.5 ps in the new top layout (its last three gates are RVT where release
+1.2 had SLVT), which the top's own timing allowed, since its own slack is
++27.2 ps.
+
+To size the trim's share directly, we timed release 1.3 once more with the
+trim pad ``htree_pad_trim_0`` derated to 2.48 late and 2.40 early, which puts
+the top's clk flip-flops at 434.9 ps, 39.8 ps after the slices', as late as
+release 1.2's top:
+
+======================================== ========== =========== ======== ========
+release 1.3, func, SS                    top late   flat setup  ports    slice
+======================================== ========== =========== ======== ========
+as built                                 6.7 ps     +13.4 ps    +13.4    +30.5
+top's tree delayed to release 1.2's      39.8 ps    +30.5 ps    +39.1    +30.5
+lateness
+======================================== ========== =========== ======== ========
+
+So the trim's removal of the top's lateness costs the port paths 25.7 ps,
+close to the 0.763 x 33.3 = 25.4 ps that the means give, and costs the
+engine's figure 17.1 ps (+30.5 to +13.4). The other 23.9 ps of the fall
+(+54.4 to +30.5) is release 1.3's slice, and with the top still late the
+slice would set the figure. With the delayed tree the worst port path is an
+output (``u_link_arbiter.link_data[63]`` to ``link_data[63]``, +39.1 ps) and
+the host inputs keep more than that.
+
+Where the reference register lands also matters. The port constraints pick
+it when they are read, and flat timing reads them before the extraction, so
+the pick rests on unextracted clock arrivals. In release 1.3 it lands at
+415.0 ps, 18.3 ps after the late mean of all clk flip-flops (396.7 ps), and
+in release 1.2 at 402.2 ps, 7.3 ps before it (409.5 ps). With the
+extraction read first, a session of each gave a reference at 395.5 and
+409.8 ps and flat setup of +30.5 ps (release 1.3, the slice) and +50.3 ps
+(release 1.2, the port path). The recorded figures keep the check's order.
+
+What was not run
+----------------
+
+Release 1.4 has no sign-off outputs yet, so it has no table here. The two
+what-if sessions above (the derated trim pad and the extraction read first)
+ran once each from an edited copy of the loader, which stays in the build
+folder and is not part of the repository. ``make flat-paths-NAME`` is not
+part of ``make signoff`` or of any release's own checks.
