@@ -12,7 +12,9 @@
 # (make views-1.2) is the 1.1 GHz grade, with layouts of its own at both
 # levels and its own constraints. HANDOFF_RELEASE=1.3 (make views-1.3) is the
 # grade laid out again with spare cells, under the grade's constraints, and
-# adds each level's spare-cell map.
+# adds each level's spare-cell map. HANDOFF_RELEASE=1.4 (make views-1.4) is
+# release 1.3's slice in the top that the metal-only stage changed, whose
+# spare-cell map marks the spares that the stage used.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.1)
 VIEWS_DIR := $(BUILD)/views
@@ -43,8 +45,18 @@ HANDOFF_TOP_GDS := $(HANDOFF_TOP)/final.gds
 HANDOFF_CONFIG := _r13
 HANDOFF_SDC_TAG := _1100
 HANDOFF_SPARES := 1
+else ifeq ($(HANDOFF_RELEASE),1.4)
+VIEWS_DIR := $(BUILD)/views-1.4
+HANDOFF_SLICE := $(BUILD)/r13/slice
+HANDOFF_TOP := $(BUILD)/r14/top
+HANDOFF_TOP_GDS := $(HANDOFF_TOP)/final.gds
+HANDOFF_CONFIG := _r14
+HANDOFF_SLICE_CONFIG := _r13
+HANDOFF_SDC_TAG := _1100
+HANDOFF_SPARES := 1
+HANDOFF_TOP_USED := $(HANDOFF_TOP)/spares_used.txt
 else
-$(error HANDOFF_RELEASE is 1.1, 1.0, 1.2 or 1.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.1, 1.0, 1.2, 1.3 or 1.4, not $(HANDOFF_RELEASE))
 endif
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 SIGNOFF_OUT ?= $(BUILD)/signoff
@@ -57,7 +69,7 @@ VIEW_MODES := func shift
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # each level's sign-off outputs, and the layout sessions' settings
-SLICE_SIGNOFF := $(SIGNOFF_OUT)/pce_slice$(HANDOFF_CONFIG)
+SLICE_SIGNOFF := $(SIGNOFF_OUT)/pce_slice$(or $(HANDOFF_SLICE_CONFIG),$(HANDOFF_CONFIG))
 TOP_SIGNOFF := $(SIGNOFF_OUT)/pce_top$(HANDOFF_CONFIG)
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE)/views/pce_slice.lef \
   $(foreach corner,slow typical fast,$(HANDOFF_SLICE)/views/pce_slice_$(corner).lib)
@@ -67,6 +79,10 @@ HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS),PCE_SLICE_VIE
 else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_SLICE_ENV = $(R13_SLICE_ENV)
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(R13_TOP_ENV))
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_SLICE_ENV = $(R13_SLICE_ENV)
+HANDOFF_TOP_ENV = $(subst PCE_BUILD=$(R13_TOP),PCE_BUILD=$(HANDOFF_TOP),\
+  $(subst PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(R13_TOP_ENV)))
 else
 HANDOFF_SLICE_ENV = $(subst PCE_BUILD=$(SLICE_DIR),PCE_BUILD=$(HANDOFF_SLICE),$(SLICE_ENV))
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(SLICE_DIR)/views,PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(TOP_ENV))
@@ -86,7 +102,7 @@ level_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
 SLICE_HANDOFF := $(call level_views,pce_slice)
 TOP_HANDOFF := $(call level_views,pce_top)
 
-.PHONY: views-slice views-top views-check views-1.2 views-1.3
+.PHONY: views-slice views-top views-check views-1.2 views-1.3 views-1.4
 
 views-slice: $(SLICE_HANDOFF)
 views-top: $(TOP_HANDOFF)
@@ -97,6 +113,9 @@ views-1.2:
 
 views-1.3:
 	$(MAKE) views HANDOFF_RELEASE=1.3
+
+views-1.4:
+	$(MAKE) views integration-tables HANDOFF_RELEASE=1.4
 
 $(SIGNOFF_OUT)/%:
 	@echo "error: no sign-off output $@; run make signoff first"; exit 1
@@ -141,16 +160,19 @@ $(VIEWS_DIR)/pce_slice/pce_slice_%.lib: $(VIEWS_DIR)/pce_top/signoff.match
 	cp $(HANDOFF_SLICE)/views/pce_slice_$*.lib $@
 
 # The spare-cell map of a level: every spare cell of its final DEF with its
-# master, place, orientation, tie net and, for a flop, its clock net.
+# master, place, orientation, tie net and, for a flop, its clock net. Given
+# the list of spares that a metal-only fix used, it marks each used or free.
+# The list is the fix's own output, so it is named in the recipe alone, as
+# the layouts are, and the map follows it through the stamp of the DEF.
 define spare_map
 $(VIEWS_DIR)/$(1)/$(1).spares.tsv: $(VIEWS_DIR)/$(1)/signoff.match scripts/spare_map.py scripts/check_floorplan.py \
   scripts/check_spares.py
-	python3 scripts/spare_map.py $(2)/final.def -o $$@
+	python3 scripts/spare_map.py $(2)/final.def -o $$@$(if $(3), --used $(3))
 endef
 
 ifdef HANDOFF_SPARES
 $(eval $(call spare_map,pce_slice,$(HANDOFF_SLICE)))
-$(eval $(call spare_map,pce_top,$(HANDOFF_TOP)))
+$(eval $(call spare_map,pce_top,$(HANDOFF_TOP),$(HANDOFF_TOP_USED)))
 endif
 
 # each mode's constraints, written out whole: $(call mode_sdc,DESIGN,LEVEL,SDC,OUT,FOR_MODEL)
@@ -205,8 +227,13 @@ $(foreach level,slice top,$(foreach mode,$(VIEW_MODES) liberty,$(foreach corner,
 
 # The grade's engine must fit in the place of release 1.1's, so its abstract
 # is also held pin by pin to that release's, which make views writes.
-# Release 1.3's is held to release 1.2's in the same way.
-ifeq ($(HANDOFF_RELEASE),1.3)
+# Release 1.3's is held to release 1.2's in the same way, and release 1.4's
+# to release 1.3's.
+ifeq ($(HANDOFF_RELEASE),1.4)
+VIEWS_PIN_RELEASE := 1.3
+VIEWS_PIN_TARGET := views-1.3
+VIEWS_PIN_REFERENCE ?= $(BUILD)/views-1.3/pce_top/pce_top.lef
+else ifeq ($(HANDOFF_RELEASE),1.3)
 VIEWS_PIN_RELEASE := 1.2
 VIEWS_PIN_TARGET := views-1.2
 VIEWS_PIN_REFERENCE ?= $(BUILD)/views-1.2/pce_top/pce_top.lef
@@ -217,9 +244,15 @@ VIEWS_PIN_REFERENCE ?= $(BUILD)/views/pce_top/pce_top.lef
 endif
 LEF_PIN_CHECK = python3 scripts/check_lef_pins.py --name "release $(VIEWS_PIN_RELEASE)" $(VIEWS_PIN_REFERENCE)
 
-ifneq ($(filter 1.2 1.3,$(HANDOFF_RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(HANDOFF_RELEASE)),)
 VIEWS_PIN_CHECK = $(LEF_PIN_CHECK) $(VIEWS_DIR)/pce_top/pce_top.lef
 endif
+
+# Release 1.4's engine GDS must hold release 1.3's slice, shape for shape:
+# the two pce_slice cells are compared by XOR, hierarchically, layers that
+# one of them lacks taken as empty.
+HANDOFF_SLICE_GDS_CHECK = $(if $(filter 1.4,$(HANDOFF_RELEASE)),$(HANDOFF_SLICE)/final.gds)
+GDS_SLICE_XOR = strmxor -l -u -n $(HANDOFF_THREADS) -ta pce_slice -tb pce_slice
 
 ifneq ($(HANDOFF_RELEASE),1.1)
 $(VIEWS_PIN_REFERENCE):
@@ -234,7 +267,10 @@ $(VIEWS_DIR)/checks.txt: $(VIEWS_READBACK) $(SLICE_HANDOFF) $(TOP_HANDOFF) scrip
   $(if $(VIEWS_PIN_CHECK),$(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py) $(if $(HANDOFF_SPARES),scripts/spare_map.py)
 	@failed=0; for level in slice top; do \
 	  python3 scripts/check_views.py $$level --views $(VIEWS_DIR)/pce_$$level --logs $(VIEWS_CHECKS)$(if $(HANDOFF_SPARES), $(SPARE_MAP_CHECK)) || failed=1; \
-	done > $@.new; $(if $(VIEWS_PIN_CHECK),{ $(VIEWS_PIN_CHECK) || failed=1; } >> $@.new; )cat $@.new; \
+	done > $@.new; $(if $(VIEWS_PIN_CHECK),{ $(VIEWS_PIN_CHECK) || failed=1; } >> $@.new; )$(if $(HANDOFF_SLICE_GDS_CHECK),\
+	if $(GDS_SLICE_XOR) $(VIEWS_DIR)/pce_top/pce_top.gds $(HANDOFF_SLICE_GDS_CHECK) > $(VIEWS_CHECKS)/slice_gds.log 2>&1; then \
+	  echo "pce_top GDS holds $(HANDOFF_SLICE_GDS_CHECK) as pce_slice: PASS"; \
+	else echo "pce_top GDS holds $(HANDOFF_SLICE_GDS_CHECK) as pce_slice: FAIL ($(VIEWS_CHECKS)/slice_gds.log)"; failed=1; fi >> $@.new; )cat $@.new; \
 	if [ $$failed = 0 ]; then mv $@.new $@; else echo "hand-off views: checks failed"; exit 1; fi
 
 # The pin comparison on two faulty copies of release 1.1's abstract, which it
@@ -268,13 +304,39 @@ VIEWS_SPARE_CASES = \
   $(call spare_bad,input-rewired,reconnect --instance spare_00_nand2 --pin B --net spare_01_lo $(VIEWS_SPARE_DEF) $(VIEWS_SELFTEST)/input-rewired.def) \
   $(call spare_case,input-rewired,spare_00_nand2/B is on spare_01_lo,python3 scripts/spare_map.py $(VIEWS_SELFTEST)/input-rewired.def -o $(VIEWS_SELFTEST)/input-rewired.tsv)
 
-.PHONY: views-selftest views-selftest-1.3
+# Release 1.4 adds the top's map, which marks the used spares: the map's
+# check must fail on a copy of the map with the first used spare flop shown
+# free, and on release 1.3's top DEF, which the map was not written from; no
+# map may be written from the changed top without the list of used spares;
+# and the engine GDS must fail against the grade's slice GDS.
+VIEWS_TOP_SPARE_MAP := $(VIEWS_DIR)/pce_top/pce_top.spares.tsv
+VIEWS_WRONG_DEF ?= $(BUILD)/r13/top/final.def
+VIEWS_WRONG_SLICE_GDS ?= $(BUILD)/grade/slice/final.gds
+VIEWS_USED_FLOP = $(shell grep -s -m1 -E '^spare_[0-9]+_flop[0-9]+$$' $(HANDOFF_TOP_USED))
+VIEWS_USED_CASES = $(if $(VIEWS_USED_FLOP),\
+  $(call spare_bad,used-shown-free,replace --pattern '^($(VIEWS_USED_FLOP)\t.*)\tused$$' --replacement '\1\tfree' \
+    $(VIEWS_TOP_SPARE_MAP) $(VIEWS_SELFTEST)/used-shown-free.tsv) \
+  $(call spare_case,used-shown-free,^FAIL: $(VIEWS_USED_FLOP) is free in the map and in use in the DEF,\
+    python3 scripts/spare_map.py $(HANDOFF_TOP)/final.def --check $(VIEWS_SELFTEST)/used-shown-free.tsv),\
+  echo "MISSED  used-shown-free  no spare flop in $(HANDOFF_TOP_USED)"; missed=1;) \
+  $(call spare_case,wrong-def,^FAIL: the map was written from a DEF of sha256,\
+    python3 scripts/spare_map.py $(VIEWS_WRONG_DEF) --check $(VIEWS_TOP_SPARE_MAP)) \
+  $(call spare_case,map-unmarked,^spare_map: [0-9]+ faults,\
+    python3 scripts/spare_map.py $(HANDOFF_TOP)/final.def -o $(VIEWS_SELFTEST)/map-unmarked.tsv) \
+  $(call spare_case,slice-gds,^ +[0-9]+/[0-9]+ ,\
+    $(GDS_SLICE_XOR) $(VIEWS_DIR)/pce_top/pce_top.gds $(VIEWS_WRONG_SLICE_GDS))
+
+.PHONY: views-selftest views-selftest-1.3 views-selftest-1.4
 
 views-selftest-1.3:
 	$(MAKE) views-selftest HANDOFF_RELEASE=1.3
 
+views-selftest-1.4:
+	$(MAKE) views-selftest HANDOFF_RELEASE=1.4
+
 views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inputs.py \
-  $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_MAP) scripts/spare_map.py)
+  $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_MAP) scripts/spare_map.py) \
+  $(if $(HANDOFF_TOP_USED),$(VIEWS_TOP_SPARE_MAP) $(VIEWS_DIR)/pce_top/pce_top.gds)
 	@rm -rf $(VIEWS_SELFTEST)
 	@mkdir -p $(VIEWS_SELFTEST)
 	@$(LEF_PIN_CHECK) $(VIEWS_PIN_REFERENCE) > $(VIEWS_SELFTEST)/reference.log \
@@ -290,7 +352,7 @@ views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inp
 	  else \
 	    echo "MISSED  $$copy  exit $$status, no failing shapes line ($(VIEWS_SELFTEST)/$$copy.log)"; missed=1; \
 	  fi; \
-	done; $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_CASES) )exit $$missed
+	done; $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_CASES) )$(if $(HANDOFF_TOP_USED),$(VIEWS_USED_CASES) )exit $$missed
 
 # the list of views with their sizes, digests and the commit they were made at
 $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
@@ -302,8 +364,10 @@ $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
 # the engine's pins by edge and its scan chains, as tables that the
 # integration notes include, from the final DEF and the hand-off netlists
 # (the grade's and release 1.3's chains are stitched anew, so their scan
-# tables have names of their own)
-INTEGRATION_SUFFIX := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_1100)$(if $(filter 1.3,$(HANDOFF_RELEASE)),_r13)
+# tables have names of their own; release 1.4's lists the spare flops that
+# the metal-only stage took into the chains)
+INTEGRATION_SUFFIX := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_1100)$(if $(filter 1.3,$(HANDOFF_RELEASE)),_r13)$(if \
+  $(filter 1.4,$(HANDOFF_RELEASE)),_r14)
 INTEGRATION_TABLES := doc/generated/integration_pins$(INTEGRATION_SUFFIX).rst \
   doc/generated/integration_scan$(INTEGRATION_SUFFIX).rst
 
@@ -313,4 +377,5 @@ integration-tables: $(VIEWS_DIR)/pce_top/signoff.match $(VIEWS_DIR)/pce_top/pce_
 	@mkdir -p doc/generated
 	python3 scripts/integration_tables.py --def $(HANDOFF_TOP)/final.def \
 	  --netlists $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v \
-	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --scan-out $(word 2,$(INTEGRATION_TABLES))
+	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --scan-out $(word 2,$(INTEGRATION_TABLES))$(if \
+	  $(HANDOFF_TOP_USED), --used $(HANDOFF_TOP_USED))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed slice (its DEF) to the floorplan and scan plan, or with --final a routed one."""
+"""Holds a placed slice (its DEF) to the floorplan and scan plan, with --final a routed one, or with --top the engine's routed top."""
 
 import argparse
 import os
@@ -26,6 +26,12 @@ KEEP_OUT_GUESTS = re.compile(r"^TAPCELL")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 FIRST_STAGE = re.compile(r"(^|\.)meta(\$|\[|$)")
 SPARE = "spare_"
+SPARE_NAME = re.compile(r"^spare_\d{2,}_[a-z0-9]+$")
+TIE = re.compile(r"^TIE(LO|HI)")
+SCAN_ENABLE = "scan_en"
+BLOCK = "pce_slice"
+TOP_MACROS = re.compile(r"^(pce_slice|fakeram_)")
+TOP_SIGNAL_LEVEL = 7
 HISTORY = "fakeram7_128x64"
 HASH = "fakeregfile_128x64"
 
@@ -107,15 +113,248 @@ def layer_level(name):
     return int(re.match(r"[MV](\d+)", name)[1])
 
 
+def read_used(path):
+    """The spare cells that a metal-only fix has put to use, one name a line."""
+    names = []
+    for number, line in enumerate(open(path), 1):
+        name = line.strip()
+        if not name or name.startswith("#"):
+            continue
+        if not SPARE_NAME.match(name):
+            raise ValueError(f"{path} line {number}: {name!r} is no spare cell's name")
+        names.append(name)
+    if len(set(names)) != len(names):
+        raise ValueError(f"{path} lists a spare cell twice")
+    return set(names)
+
+
+class Connections:
+    """Drivers and loads of every net, by the LEF's pin directions."""
+
+    def __init__(self, layout, directions):
+        self.layout = layout
+        self.drivers, self.loads, self.net_of = {}, defaultdict(list), {}
+        for net, terms in layout.nets.items():
+            for inst, pin in terms:
+                self.net_of[inst, pin] = net
+                if inst == "PIN":
+                    if layout.pins.get(pin, {}).get("direction") == "OUTPUT":
+                        self.loads[net].append((inst, pin))
+                    else:
+                        self.drivers[net] = (inst, pin)
+                    continue
+                master = layout.components.get(inst, ("",))[0]
+                if directions.get(master, {}).get(pin) == "OUTPUT":
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.layout.components[inst][0]
+
+    def clock_domain(self, clock):
+        """The scan flops behind a clock port, through buffers, inverters and clock gates."""
+        found, todo, seen = set(), [self.layout.pins[clock]["net"]], set()
+        while todo:
+            net = todo.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads[net]:
+                if inst == "PIN":
+                    continue
+                if SCAN_FLOP.match(self.master(inst)) and pin == "CLK":
+                    found.add(inst)
+                elif re.match(r"^(ICG|BUF|INV|CKINV|HB)", self.master(inst)) and pin in ("A", "CLK"):
+                    out = "GCLK" if self.master(inst).startswith("ICG") else "Y"
+                    if (inst, out) in self.net_of:
+                        todo.append(self.net_of[inst, out])
+        return found
+
+    def source(self, net):
+        """The net that a net is buffered from, with the inverters on the way."""
+        inversions = 0
+        for _ in range(len(self.layout.nets)):
+            driver = self.drivers.get(net)
+            if not driver or driver[0] == "PIN" or driver[1] != "Y" or not PASS_THROUGH.match(self.master(driver[0])):
+                break
+            inversions += self.master(driver[0]).startswith(("INV", "CKINV"))
+            net = self.net_of.get((driver[0], "A"))
+        return net, inversions
+
+    def next_in_chain(self, inst, pin, index):
+        """The chain's next elements after an output, through buffers and inverters."""
+        found, todo, seen = [], [self.net_of.get((inst, pin))], set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, load_pin in self.loads[net]:
+                if load == "PIN":
+                    if load_pin == f"scan_out[{index}]":
+                        found.append((load, load_pin))
+                    continue
+                master = self.master(load)
+                if ((SCAN_FLOP.match(master) and load_pin == "SI") or (LOCKUP.match(master) and load_pin == "D")
+                        or (master == BLOCK and load_pin == f"scan_in[{index}]")):
+                    found.append((load, load_pin))
+                elif PASS_THROUGH.match(master) and load_pin == "A":
+                    todo.append(self.net_of.get((load, "Y")))
+        return found
+
+    def used_flop_faults(self, name, chained):
+        """A used spare flop is in a chain: its scan input comes from a chain neighbour, its
+        output reaches the next scan input, and its scan enable is on scan_en."""
+        faults = []
+        if chained is not None and name not in chained:
+            faults.append(f"used spare flop {name} is in no chain")
+        scan_in = self.net_of.get((name, "SI"))
+        source, _ = self.source(scan_in)
+        driver = self.drivers.get(source)
+        if scan_in is None:
+            faults.append(f"used spare flop {name}/SI is on no net")
+        elif driver is None:
+            faults.append(f"used spare flop {name}/SI is on {scan_in}, which has no driver")
+        elif driver[0] != "PIN" and TIE.match(self.master(driver[0])):
+            faults.append(f"used spare flop {name}/SI is on the tie net {source} of {driver[0]}")
+        elif not ((driver[0] == "PIN" and driver[1].startswith("scan_in"))
+                  or (driver[0] != "PIN" and SCAN_FLOP.match(self.master(driver[0])) and driver[1] == "QN")
+                  or (driver[0] != "PIN" and LOCKUP.match(self.master(driver[0])) and driver[1] == "Q")
+                  or (driver[0] != "PIN" and self.master(driver[0]) == BLOCK and driver[1].startswith("scan_out"))):
+            faults.append(f"used spare flop {name}/SI comes from {driver[0]}/{driver[1]}, no chain neighbour")
+        if not any(self.next_in_chain(name, "QN", index) for index in CHAINS):
+            faults.append(f"used spare flop {name}/QN reaches no scan input")
+        enable, inversions = self.source(self.net_of.get((name, "SE")))
+        if enable is None or enable != self.layout.pins.get(SCAN_ENABLE, {}).get("net") or inversions % 2:
+            faults.append(f"used spare flop {name}/SE is on {self.net_of.get((name, 'SE')) or 'no net'}, not {SCAN_ENABLE}")
+        return faults
+
+
+def check_top(layout, directions, used):
+    """The engine's routed top: its blocks, its routing layers and its chains through the slices."""
+    failures = []
+    fail = failures.append
+    links = Connections(layout, directions)
+    master_of = links.master
+
+    # blocks and memories
+    macros = sorted(name for name, (master, *_) in layout.components.items() if TOP_MACROS.match(master))
+    blocks = [name for name in macros if master_of(name) == BLOCK]
+    if not blocks:
+        fail(f"no {BLOCK} in the DEF")
+    for name in macros:
+        if layout.components[name][3] not in UPRIGHT:
+            fail(f"{name} is turned ({layout.components[name][3]})")
+        if layout.status[name] != "FIXED":
+            fail(f"{name} is {layout.status[name]}, not FIXED")
+    if layout.unplaced:
+        fail(f"{len(layout.unplaced)} instances are not placed")
+
+    # signal routing up to M7; the supply straps go higher
+    for layer in sorted(layout.routed_layers, key=layer_level):
+        if layer_level(layer) > TOP_SIGNAL_LEVEL:
+            fail(f"signal wiring on {layer}, above M{TOP_SIGNAL_LEVEL}")
+
+    domains = {clock: links.clock_domain(clock) for clock in set(CHAINS.values())}
+
+    # chains: from scan_in through the top's flops, its lockup latch and the slices to scan_out
+    chained, order = set(), None
+    for index, clock in CHAINS.items():
+        start = f"scan_in[{index}]"
+        if start not in layout.pins:
+            fail(f"no port {start}")
+            continue
+        steps, flops, latches, last = [], [], [], start
+        step = links.next_in_chain("PIN", start, index)
+        while len(step) == 1 and step[0][0] != "PIN" and len(flops) <= len(layout.components):
+            inst = last = step[0][0]
+            master = master_of(inst)
+            if master == BLOCK:
+                steps.append(inst)
+                step = links.next_in_chain(inst, f"scan_out[{index}]", index)
+            elif LOCKUP.match(master):
+                steps.append("lockup")
+                latches.append(inst)
+                step = links.next_in_chain(inst, "Q", index)
+            else:
+                if not steps or steps[-1] != "top":
+                    steps.append("top")
+                flops.append(inst)
+                step = links.next_in_chain(inst, "QN", index)
+        if step != [("PIN", f"scan_out[{index}]")]:
+            fail(f"chain {index} does not reach scan_out[{index}]: {len(step)} continuations after {last}")
+            continue
+        if order is None:
+            order = steps
+        elif steps != order:
+            fail(f"chain {index} runs {' '.join(steps)}, not {' '.join(order)}")
+        if len(latches) != 1:
+            fail(f"chain {index} has {len(latches)} lockup latches at the top, not 1")
+        for latch in latches:
+            latch_clock, inversions = links.source(links.net_of.get((latch, "CLK")))
+            if latch_clock != layout.pins[clock]["net"] or inversions % 2:
+                fail(f"chain {index}'s lockup latch {latch} is not on {clock}")
+        strangers = [flop for flop in flops if flop not in domains[clock]]
+        if strangers:
+            fail(f"chain {index} holds {len(strangers)} flops not on {clock}, such as {strangers[0]}")
+        repeated = chained & set(flops)
+        if repeated:
+            fail(f"chain {index} shares {len(repeated)} flops with another chain")
+        chained |= set(flops)
+        held = [flop for flop in flops if flop in used]
+        print(f"chain {index} on {clock}: {' '.join(steps)}, {len(flops)} flops of the top"
+              + (f", {len(held)} of them used spares" if held else "") + f", lockup latch {' '.join(latches)}")
+
+    # every scan flop of the top is chained, but for the spares that no fix has used
+    scan_flops = {name for name in layout.components if SCAN_FLOP.match(master_of(name))}
+    free = {name for name in scan_flops if name.startswith(SPARE) and name not in used}
+    plain = sorted(name for name in layout.components if PLAIN_FLOP.match(master_of(name)))
+    if plain:
+        fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+    unchained = sorted(scan_flops - free - chained)
+    if unchained:
+        fail(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
+    stray = sorted(free & chained)
+    if stray:
+        fail(f"{len(stray)} unused spare flops are in a chain, such as {stray[0]}")
+
+    # the used spares
+    unknown = sorted(name for name in used if name not in layout.components)
+    if unknown:
+        fail(f"{len(unknown)} used spares are not in the DEF, such as {unknown[0]}")
+    used_flops = sorted(name for name in used if name in scan_flops)
+    for name in used_flops:
+        for message in links.used_flop_faults(name, chained):
+            fail(message)
+
+    print(f"{len(blocks)} blocks, {len(chained)} top flops in chains, {len(used)} used spares "
+          f"({len(used_flops)} flops), {len(free)} unused spare flops outside the chains")
+    for message in failures:
+        print(f"FAIL: {message}")
+    print("floorplan check: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--final", action="store_true", help="the DEF is routed, with its clock tree and fillers")
+    parser.add_argument("--top", action="store_true", help="the DEF is the engine's routed top, the slices as blocks")
+    parser.add_argument("--used", metavar="FILE", help="the spare cells that a metal-only fix has used, one a line")
     args = parser.parse_args()
 
+    try:
+        used_spares = read_used(args.used) if args.used else set()
+    except (OSError, ValueError) as error:
+        print(f"FAIL: cannot read the used spares: {error}")
+        print("floorplan check: FAIL")
+        return 1
     sizes, directions = read_lef(kit_lefs() + args.lef)
     layout = Def(args.def_file)
+    if args.top:
+        return check_top(layout, directions, used_spares)
     failures = []
 
     def fail(message):
@@ -329,9 +568,18 @@ def main():
 
     # Spare flops are exempt by name alone, so that a functional flop left
     # out of the chains is still caught wherever it lies and whatever it is.
+    # A spare that a fix has used is not exempt.
     scan_flops = {name for name in cells if SCAN_FLOP.match(master_of(name))}
-    spares = {name for name in scan_flops if name.startswith(SPARE)}
+    spares = {name for name in scan_flops if name.startswith(SPARE) and name not in used_spares}
     scan_flops -= spares
+    if args.used:
+        unknown = sorted(name for name in used_spares if name not in layout.components)
+        if unknown:
+            fail(f"{len(unknown)} used spares are not in the DEF, such as {unknown[0]}")
+        links = Connections(layout, directions)
+        for name in sorted(used_spares & scan_flops):
+            for message in links.used_flop_faults(name, chained):
+                fail(message)
     plain = [name for name in cells if PLAIN_FLOP.match(master_of(name))]
     if plain:
         fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")

@@ -196,6 +196,33 @@ if spares spares-clock "${SPARES_SLICE_DEF:-}" && bad spares-clock reconnect --i
     checks spare-cells SLICE_FINAL_DEF="$out/spares-clock/slice.def" CHECKS_DIR="$out/spares-clock"
 fi
 
+# A metal-only fix's top with its list of used spares: the first used spare
+# flop's scan input back on its cluster's tie net, so that the flop leaves
+# its chain. The spare check and the top's floorplan and scan check must
+# each fail it.
+used_flop=$(grep -s -m1 -E '^spare_[0-9]+_flop[0-9]+$' "${TOP_SPARES_USED:-/dev/null}")
+used_tie=${used_flop%_flop*}_lo
+
+used_case() {
+  spares "$1" "${TOP_SPARES_USED:-}" || return 1
+  [ -n "$used_flop" ] && return 0
+  printf 'MISSED  %-16s no spare flop in %s\n' "$1" "$TOP_SPARES_USED"
+  missed+=("$1")
+  return 1
+}
+
+if used_case spares-used && bad spares-used reconnect --instance "$used_flop" --pin SI --net "$used_tie" \
+    "$TOP_FINAL_DEF" "$out/spares-used/top.def"; then
+  expect_fail spares-used "^FAIL: used spare flop $used_flop/SI is on the tie net $used_tie" \
+    checks spare-cells TOP_FINAL_DEF="$out/spares-used/top.def" CHECKS_DIR="$out/spares-used"
+fi
+
+if used_case floorplan-used && bad floorplan-used reconnect --instance "$used_flop" --pin SI --net "$used_tie" \
+    "$TOP_FINAL_DEF" "$out/floorplan-used/top.def"; then
+  expect_fail floorplan-used "^FAIL: used spare flop $used_flop is in no chain" \
+    checks top-final-check TOP_FINAL_DEF="$out/floorplan-used/top.def"
+fi
+
 # CI gates of the placed slice: scan_en held in the functional mode under a wrong name
 if want gates && bad gates replace --pattern 'get_ports scan_en\]' --replacement 'get_ports scan_enable]' \
     constraints/pce_slice.func.sdc "$out/gates/pce_slice.func.sdc"; then

@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import PASS_THROUGH, Def, read_lef  # noqa: E402
+from check_floorplan import PASS_THROUGH, Connections, Def, read_lef, read_used  # noqa: E402
 from check_targets import MACRO, PHYSICAL, SLICE, kit_lefs  # noqa: E402
 
 MIX = {
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as the slice's")
     parser.add_argument("--limit-um", type=float, default=DISTANCE_UM,
                         help="largest distance from a functional register to its nearest cluster's centre")
+    parser.add_argument("--used", metavar="FILE", help="the spare cells that a metal-only fix has used, one a line")
     args = parser.parse_args()
 
     faults = defaultdict(list)
@@ -52,6 +53,7 @@ def main():
 
     # inputs
     try:
+        used = read_used(args.used) if args.used else set()
         sizes, directions = read_lef(kit_lefs() + args.lef)
         layout = Def(args.def_file)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
@@ -124,17 +126,18 @@ def main():
             if masters[name] != MIX[kind]:
                 faults["mix"].append(("master", f"{name} is {masters[name]}, not {MIX[kind]}"))
 
-    # tie nets, open outputs and chains
+    # Tie nets, open outputs and chains. A spare that a fix has used is exempt,
+    # and so is the tie net of a cluster whose tie cell it used.
     for cluster, kinds in sorted(clusters.items()):
         tie_net = f"{cluster}_lo"
         tie = kinds.get("tie")
-        if tie and net_of.get((tie, "L")) != tie_net:
+        if tie and tie not in used and net_of.get((tie, "L")) != tie_net:
             faults["tie"].append(("driver", f"{tie}/L drives {net_of.get((tie, 'L'), 'no net')}, not {tie_net}"))
-        for inst, pin in members_of_net.get(tie_net, []):
+        for inst, pin in members_of_net.get(tie_net, []) if tie not in used else []:
             if inst == "PIN" or inst not in kinds.values():
                 faults["tie"].append(("reach", f"{tie_net} reaches {inst}/{pin}, outside {cluster}"))
         for kind, name in kinds.items():
-            if kind == "tie":
+            if kind == "tie" or name in used:
                 continue
             for pin, direction in sorted(directions.get(masters[name], {}).items()):
                 net = net_of.get((name, pin))
@@ -184,6 +187,18 @@ def main():
         fault = clock_fault(net_of.get((name, "CLK")))
         if fault:
             faults["clock"].append(("clock", f"{name}/CLK {fault}"))
+
+    # A used spare flop must be in a chain: scan input from a chain
+    # neighbour, output on to the next scan input, scan enable on scan_en.
+    used_flops = [name for name in flops if name in used]
+    if args.used:
+        for name in sorted(used):
+            if name not in masters:
+                faults["used"].append(("unknown", f"{name} is listed as used and is not in {args.def_file}"))
+        links = Connections(layout, directions)
+        for name in used_flops:
+            for message in links.used_flop_faults(name, None):
+                faults["used"].append(("chain", message))
 
     # reach from the functional registers
     centres = {}
@@ -240,6 +255,11 @@ def main():
         ("spare outputs connected", str(len(faults["output"])), "0", "output", ""),
         ("spare flops in a chain", str(len(faults["chain"])), "0", "chain", ""),
         ("spare flops off the ungated clk", f"{len(faults['clock'])} of {len(flops)}", "0", "clock", ""),
+    ]
+    if args.used:
+        items.append(("faults of the used spares", str(len(faults["used"])), "0", "used",
+                      f"{len(used)} used, {len(used_flops)} of them flops"))
+    items += [
         ("farthest register (um)", reach[0], reach[1], "reach", reach[2]),
         ("share of the cells (%)", f"{share:.2f}", "-", None, f"{len(spares)} of {len(cells)}"),
         ("share of the cell area (%)", f"{area_share:.2f}", "-", None, f"{spare_area:.1f} of {cell_area:.1f} um2"),
@@ -250,7 +270,7 @@ def main():
            for item, value, limit, group, where in items])
 
     # up to SHOWN faults of each kind
-    for group in ("stray", "status", "mix", "tie", "output", "chain", "clock", "reach"):
+    for group in ("stray", "status", "mix", "tie", "output", "chain", "clock", "used", "reach"):
         kinds = defaultdict(list)
         for kind, message in faults[group]:
             kinds[kind].append(message)

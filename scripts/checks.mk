@@ -25,7 +25,7 @@ SCAN_SOURCES ?= .
 CHECK_ENV = PCE_LEVEL=top PCE_BUILD=$(CHECKS_DIR) PCE_SLICE_VIEWS=$(SLICE_VIEWS_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: checks tap-arrival flat-timing check-targets scan-shift xcheck slice-boundary slice-final-check \
-  pin-order spare-cells flat-clock-figures slice-power-sources top-power-sources checks-selftest
+  pin-order spare-cells top-final-check flat-clock-figures slice-power-sources top-power-sources checks-selftest
 
 # make signoff runs them with -k: each runs even when an earlier one fails,
 # and the target fails if any did
@@ -151,14 +151,26 @@ pin-order:
 # $(CHECKS_DIR)/spares.
 SPARE_REACH_UM ?= 20
 
+# A metal-only fix lists the spares it used, one a line, for each level it
+# changed (SLICE_SPARES_USED, TOP_SPARES_USED); a used spare is held to the
+# chains instead of its tie net, and a list that is named must be there.
+SLICE_SPARES_USED ?=
+TOP_SPARES_USED ?=
+
 spare-cells:
 	@mkdir -p $(CHECKS_DIR)/spares
-	@failed=0; for level in slice:$(SLICE_FINAL_DEF) top:$(TOP_FINAL_DEF); do \
-	  name=$${level%%:*}; def=$${level#*:}; \
+	@failed=0; for level in slice:$(SLICE_FINAL_DEF):$(SLICE_SPARES_USED) top:$(TOP_FINAL_DEF):$(TOP_SPARES_USED); do \
+	  name=$${level%%:*}; def=$${level#*:}; used=$${def#*:}; def=$${def%%:*}; \
 	  python3 scripts/check_spares.py $$def --lef $(SLICE_VIEWS_DIR)/pce_slice.lef --limit-um $(SPARE_REACH_UM) \
-	    > $(CHECKS_DIR)/spares/$$name.txt 2>&1 || failed=1; \
+	    $${used:+--used $$used} > $(CHECKS_DIR)/spares/$$name.txt 2>&1 || failed=1; \
 	  cat $(CHECKS_DIR)/spares/$$name.txt; echo; \
 	done; exit $$failed
+
+# the routed top held to its blocks, routing layers and chains through the
+# slices, with the spares that a fix used in the chains
+top-final-check:
+	python3 scripts/check_floorplan.py --top --lef $(SLICE_VIEWS_DIR)/pce_slice.lef $(TOP_FINAL_DEF) \
+	  $(if $(TOP_SPARES_USED),--used $(TOP_SPARES_USED))
 
 # The figures of the flat timing run that judge the trim of the top's tree:
 # the mean clock arrivals at the slow corner, skew at both corners and hold
@@ -200,7 +212,7 @@ SPARES_SLICE_DEF ?=
 
 checks-selftest:
 	SELFTEST_DIR=$(CHECKS_DIR)/selftest PNR="$(CHECK_PNR)" CHECK_THREADS=$(CHECK_THREADS) EQUIV_THREADS=$(CHECK_THREADS) \
-	  SPARES_PLACED_DEF=$(SPARES_PLACED_DEF) SPARES_SLICE_DEF=$(SPARES_SLICE_DEF) \
+	  SPARES_PLACED_DEF=$(SPARES_PLACED_DEF) SPARES_SLICE_DEF=$(SPARES_SLICE_DEF) TOP_SPARES_USED=$(TOP_SPARES_USED) \
 	  SLICE_FINAL_DEF=$(SLICE_FINAL_DEF) TOP_FINAL_DEF=$(TOP_FINAL_DEF) \
 	  SLICE_FINAL_NETLIST=$(SLICE_FINAL_NETLIST) TOP_FINAL_NETLIST=$(TOP_FINAL_NETLIST) \
 	  SLICE_PARASITICS=$(SLICE_PARASITICS) TOP_PARASITICS=$(TOP_PARASITICS) TOP_SYNTH_NETLIST=$(TOP_SYNTH_NETLIST) \
@@ -287,6 +299,47 @@ checks-r13-selftest:
 	  SELFTEST_CASES="$(CHECKS_R13_SELFTEST_CASES)" FLAT_SDC_PREFIX=constraints/pce_top_1100 \
 	  TAP_SDC=constraints/pce_top_1100.func.sdc SLICE_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def \
 	  SCAN_SOURCES=$(ECO1_SOURCES) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
+	  SPARES_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def SPARES_SLICE_DEF=$(CHECKS_R13_SLICE)/final.def
+
+# Release 1.4: release 1.3's slice, byte for byte, in the top that the
+# metal-only stage changed, with release 1.4's sources, at the grade's period
+# and with its constraints. The spare check and the top's floorplan and scan
+# check read the stage's list of used spares. The top's pins are held to
+# release 1.3's.
+CHECKS_R14_TOP := $(BUILD)/r14/top
+CHECKS_R14_SOURCES := $(BUILD)/r14/src
+CHECKS_R14_RTL = $(CHECKS_R14_SOURCES)/rtl/pce_pkg.sv \
+  $(filter-out $(CHECKS_R14_SOURCES)/rtl/pce_pkg.sv,$(sort $(wildcard $(CHECKS_R14_SOURCES)/rtl/*.sv))) \
+  $(sort $(wildcard $(CHECKS_R14_SOURCES)/rtl/macros/*.sv))
+CHECKS_R14_INPUTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_top_r14/layout/final.v \
+  TOP_PARASITICS=$(SIGNOFF_OUT)/pce_top_r14/parasitics \
+  SLICE_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_slice_r13/layout/final.v \
+  SLICE_PARASITICS=$(SIGNOFF_OUT)/pce_slice_r13/parasitics \
+  SLICE_FINAL_DEF=$(CHECKS_R13_SLICE)/final.def TOP_FINAL_DEF=$(CHECKS_R14_TOP)/final.def \
+  SLICE_VIEWS_DIR=$(CHECKS_R13_SLICE)/views TOP_SYNTH_NETLIST=$(BUILD)/r14/synth.v \
+  TOP_SPARES_USED=$(CHECKS_R14_TOP)/spares_used.txt
+
+.PHONY: checks-r14 checks-r14-selftest
+
+checks-r14: r14-src $(BUILD)/r14/synth.v
+	$(if $(CHECKS_1100_PERIOD_NS),,$(error no ::pce_clk_period set in constraints/pce_top_1100.func.sdc))
+	$(MAKE) --no-print-directory checks pin-order spare-cells top-final-check flat-clock-figures CHECKS_DIR=$(CHECKS_DIR)/r14 \
+	  $(CHECKS_R14_INPUTS) FLAT_SDC_PREFIX=constraints/pce_top_1100 TAP_SDC=constraints/pce_top_1100.func.sdc \
+	  FLAT_CLOCK_MEANS=1 SCAN_TOP=$(CHECKS_R14_TOP)/final.odb SCAN_SLICE=$(CHECKS_R13_SLICE)/final.odb \
+	  SCAN_SOURCES=$(CHECKS_R14_SOURCES) BENCH_RTL="$(CHECKS_R14_RTL)" XCHECK_TB=$(CHECKS_R14_SOURCES)/tb \
+	  HOLD_PATTERN='^hold[0-9]+$$$$' XCHECK_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
+	  PIN_ORDER_REFERENCE=$(CHECKS_R13_TOP)/final.def
+
+# release 1.3's cases on release 1.4's layouts, and a used spare flop's scan
+# input put back on its cluster's tie net, which the spare check and the
+# top's floorplan and scan check must each catch
+CHECKS_R14_SELFTEST_CASES ?= $(CHECKS_R13_SELFTEST_CASES) spares-used floorplan-used
+
+checks-r14-selftest: r14-src
+	$(MAKE) --no-print-directory checks-selftest CHECKS_DIR=$(CHECKS_DIR)/r14 $(CHECKS_R14_INPUTS) \
+	  SELFTEST_CASES="$(CHECKS_R14_SELFTEST_CASES)" FLAT_SDC_PREFIX=constraints/pce_top_1100 \
+	  TAP_SDC=constraints/pce_top_1100.func.sdc SLICE_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def \
+	  SCAN_SOURCES=$(CHECKS_R14_SOURCES) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
 	  SPARES_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def SPARES_SLICE_DEF=$(CHECKS_R13_SLICE)/final.def
 
 # The far slices' buses of a routed top for the run records, at the slow
