@@ -18,12 +18,13 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/r13.mk
 include eco/metal.mk
+include eco/r14.mk
 include scripts/power.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
-  signoff-slice-1100 signoff-top-1100 signoff-slice-r13 signoff-top-r13 release release-1.0 release-1100 release-slice release-top release-slice-eco1 \
+  signoff-slice-1100 signoff-top-1100 signoff-slice-r13 signoff-top-r13 signoff-top-r14 release release-1.0 release-1100 release-slice release-top release-slice-eco1 \
   release-top-eco1 release-slice-1100 release-top-1100 release-r13 release-slice-r13 release-top-r13 \
-  readme-images clean
+  release-r14 release-top-r14 readme-images clean
 
 help:
 	@echo "make test       CI: lock, design, bench, mutants and coverage at both levels, of release 1.0"
@@ -39,22 +40,32 @@ help:
 	@echo "                LEF is also held pin by pin to release 1.1's, so make views comes first"
 	@echo "make views-selftest  the grade's pin comparison run on faulty copies of release 1.1's"
 	@echo "                engine LEF, which it must fail"
+	@echo "make views-1.4  the views of release 1.4 into build/views-1.4, the top's spare-cell map marking"
+	@echo "                the used spares, and its integration tables; make views-1.3 comes first"
+	@echo "make views-selftest-1.4  the same faulty copies, and a wrong spare-cell map and slice GDS"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
 	@echo "make signoff    both levels of release 1.0 from a clean checkout to GDS, then the 1.1 ECO,"
-	@echo "                both levels of the 1.1 GHz grade (release 1.2) and of release 1.3, sign-off"
-	@echo "                of all eight configurations and the own checks on the four releases"
+	@echo "                both levels of the 1.1 GHz grade (release 1.2) and of release 1.3, the metal-only"
+	@echo "                ECO of release 1.4's top, sign-off of all nine configurations and the own"
+	@echo "                checks on the five releases"
 	@echo "make checks-eco1  the own checks on the 1.1 layouts alone (make checks: on 1.0)"
 	@echo "make checks-1100  the own checks on the 1.1 GHz grade, at its period"
 	@echo "make checks-r13  the own checks on release 1.3 at the grade's period, with the spare cells of"
 	@echo "                both levels and the trim figures of the top's tree"
+	@echo "make checks-r14  the same on release 1.4, with the stage's used spares held to the chains by"
+	@echo "                the spare check and the top's floorplan and scan check"
 	@echo "make release    sign-off of release 1.1 under the release bars, into build/release"
 	@echo "make release-1.0  the same of release 1.0"
 	@echo "make release-1100  the same of release 1.2, the 1.1 GHz grade"
 	@echo "make release-r13  the same of release 1.3, the grade with spare cells"
+	@echo "make release-r14  the same of release 1.4: release 1.3's slice and the top with slice fencing,"
+	@echo "                a metal-only ECO on release 1.3's routed top"
 	@echo "make eco-metal-rehearsal  the metal-only ECO stage on release 1.3's routed slice with the"
 	@echo "                rehearsal patch, in build/r13eco (not a release; make eco-metal-signoff judges it)"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
+	@echo "make checks-r14-selftest  release 1.3's cases on release 1.4, and a used spare flop off its chain"
+	@echo "make power-table-r14  power at TT of release 1.4 beside release 1.3, into runs/power_r14.rst"
 
 # CI entry point
 test: ci
@@ -71,7 +82,7 @@ views: $(VIEWS_DIR)/manifest.tsv
 views-1.0:
 	$(MAKE) views HANDOFF_RELEASE=1.0
 
-# make -j2 signoff builds release 1.3 beside the chain of releases 1.0 to
+# make -j2 signoff builds releases 1.3 and 1.4 beside the chain of releases 1.0 to
 # 1.2; the feed points of releases 1.0 and 1.1 are made in the recipes, after
 # the layouts they read. The own checks run one at a time.
 # The slice's drop run is fed where the top's via stacks land, so the top is
@@ -80,12 +91,12 @@ views-1.0:
 # netlist and SPEF, which the flat-timing check then reads. A run that is to
 # renew runs/signoff.csv is made with SIGNOFF_FLAGS=--record. The file keeps
 # the figures of each configuration under its own name, so such a run renews
-# the rows of all four.
+# the rows of all nine.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-top signoff-top-eco1 signoff-top-1100 signoff-top-r13
-	$(MAKE) -j1 -k checks checks-eco1 checks-1100 checks-r13
+signoff: signoff-top signoff-top-eco1 signoff-top-1100 signoff-top-r13 signoff-top-r14
+	$(MAKE) -j1 -k checks checks-eco1 checks-1100 checks-r13 checks-r14
 
 signoff-slice: slice-final top-final
 	$(MAKE) slice-power-sources
@@ -121,6 +132,12 @@ signoff-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
 signoff-top-r13: signoff-slice-r13 r13-top-power-sources
 	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Release 1.4 is a metal-only ECO on release 1.3's routed top, beside
+# release 1.3's slice. The metal change leaves the top's straps, and so the
+# feed points of release 1.3's top, as they are.
+signoff-top-r14: signoff-slice-r13 r13-top-power-sources r14-top-final
+	signoff run signoff/pce_top_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The release run applies the release bars, under which an item of
 # signoff/pending fails, and writes each level's reports and outputs into a
 # folder of its own, so that the last development run in build/signoff stays.
@@ -136,11 +153,16 @@ release-1100: release-top-1100
 
 release-r13: release-top-r13
 
+release-r14: release-top-r14
+
 release-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
 	signoff run signoff/pce_slice_r13.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_r13 $(SIGNOFF_FLAGS)
 
 release-top-r13: release-slice-r13 r13-top-power-sources
 	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r13 $(SIGNOFF_FLAGS)
+
+release-top-r14: release-slice-r13 r13-top-power-sources r14-top-final
+	signoff run signoff/pce_top_r14.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r14 $(SIGNOFF_FLAGS)
 
 release-slice-1100: grade-slice-final grade-top-final grade-slice-power-sources
 	signoff run signoff/pce_slice_1100.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_slice_1100 $(SIGNOFF_FLAGS)

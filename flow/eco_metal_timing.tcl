@@ -1,5 +1,6 @@
 # Rysy-PCE metal-only ECO: slack of the new paths at both corners in one
-# mode, on extracted wires, and the clock pins of the spare flops it used
+# mode, on extracted wires, the paths through nets that gain a load, and the
+# clock pins of the spare flops it used
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::env(PCE_THREADS)
 set mode $::env(PCE_ECO_MODE)
@@ -71,6 +72,37 @@ foreach name [lines_of $::env(PCE_ECO_FLOPS)] {
     [get_full_name [get_nets -of_objects $pin]] [llength $others] [tcl::mathfunc::max {*}$slews] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+
+# Paths through each routed net that gains a load: the patch's loads slow
+# them, though none of their cells changed.
+if {[info exists ::env(PCE_ECO_LOADED)]} {
+  puts $out "# nets that gain a load: worst setup and hold slack through each, in ps at slow and fast"
+  puts $out [format "%-44s %9s %9s %9s %9s" net setup_slow hold_slow setup_fast hold_fast]
+  foreach name [lines_of $::env(PCE_ECO_LOADED)] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} { error "no net $name" }
+    set figures {}
+    foreach corner {slow fast} {
+      foreach delay {max min} {
+        set ends [find_timing_paths -through $net -path_delay $delay -corner $corner]
+        lappend figures [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+      }
+    }
+    puts $out [format "%-44s %9s %9s %9s %9s" $name {*}$figures]
+  }
+}
+
+# the worst slew on a pin of a touched net, worst of both corners
+set worst {0 none}
+foreach name [lines_of $::env(PCE_ECO_NETS)] {
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} continue
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
+  }
+}
+puts $out [format "# worst slew on a touched net: %.1f ps at %s" {*}$worst]
 close $out
 
 # the worst paths through the spares

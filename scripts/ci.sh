@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # CI: sign-off function checks of release 1.0 and of the patched release 1.1 at both levels, the
-# 1.1 GHz grade's lock, design and bench checks and release 1.3's top bench, the mutant proofs,
-# the slice through placement, its equivalence with the RTL, early sign-off of both levels of
-# release 1.0, of the grade and of release 1.3, release 1.3's placed slice with its spare check,
-# and the floorplan check. Every step runs; the last line counts them.
+# 1.1 GHz grade's lock, design and bench checks and the top benches of releases 1.3 and 1.4, the
+# mutant proofs, the slice through placement, its equivalence with the RTL, early sign-off of both
+# levels of release 1.0, of the grade and of release 1.3 and of release 1.4's top, release 1.3's
+# placed slice with its spare check, and the floorplan check. Every step runs; the last line
+# counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -89,6 +90,7 @@ step bench-depth flow bench-depth
 
 # The patched configurations name the copy under build/eco/src, so it is made there.
 step eco-source make --no-print-directory eco-src
+step r14-source make --no-print-directory r14-src
 
 rm -f "$ci"/logs/*.status
 start_time=$SECONDS
@@ -99,6 +101,7 @@ start signoff-slice-eco1-function function_checks pce_slice_eco1 signoff_slice_e
 start signoff-top-1100-bench grade_bench_checks pce_top_1100 signoff_top_1100
 start signoff-slice-1100-bench grade_bench_checks pce_slice_1100 signoff_slice_1100
 start signoff-top-r13-bench grade_bench_checks pce_top_r13 signoff_top_r13
+start signoff-top-r14-bench grade_bench_checks pce_top_r14 signoff_top_r14
 collect
 printf '      function checks together: %d s\n' $((SECONDS - start_time))
 
@@ -118,6 +121,8 @@ step r13-slice-spares python3 scripts/check_spares.py $ci/r13/slice/place.def
 step r13-slice-early signoff run signoff/pce_slice_r13.toml --early $ci/r13/slice/place.def --out $ci/signoff_slice_r13_early
 step r13-top-synthesis flow $ci/r13/top/synth.v
 step r13-top-early signoff run signoff/pce_top_r13.toml --early $ci/r13/top/synth.v --out $ci/signoff_top_r13_early
+step r14-top-synthesis flow $ci/r14/synth.v
+step r14-top-early signoff run signoff/pce_top_r14.toml --early $ci/r14/synth.v --out $ci/signoff_top_r14_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

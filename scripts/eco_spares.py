@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Metal-only patch of a routed slice: the registers whose next state differs in a
-resynthesized netlist get that netlist's cones, built from routed nets wherever one
-computes the same function and otherwise from spare cells, each new gate mapped onto the
-spare masters and bound to the nearest free spare. No cell is added, moved or removed."""
+"""Metal-only patch of a routed slice or top: the registers, clock gate enables and
+macro inputs whose function differs in a resynthesized netlist get that netlist's cones,
+built from routed nets wherever one computes the same function and otherwise from spare
+cells, each new gate mapped onto the spare masters and bound to the nearest free spare.
+No cell is added, moved or removed."""
 
 import argparse
 import collections
@@ -27,7 +28,11 @@ SPARE_KINDS = {
     "oai22": ("OAI22x1_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
     "xor2": ("XOR2x2_ASAP7_75t_R", ["A", "B"], "Y"),
     "flop": ("SDFHx1_ASAP7_75t_R", ["D", "SI", "SE", "CLK"], "QN"),
+    "buf": ("BUFx4_ASAP7_75t_R", ["A"], "Y"),
 }
+# A spare with its inputs paired stands in for a smaller gate: an AOI22 or
+# OAI22 for a NOR2 or NAND2, and any inverting gate for an inverter.
+PAIRED = {"nand2": ["oai22"], "nor2": ["aoi22"], "inv": ["nand2", "nor2", "oai22", "aoi22"]}
 CLOCK_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 TIE = "<tie>"
 
@@ -217,8 +222,9 @@ class Mapper:
     SIMPLE = {("and", True): "nand2", ("or", True): "nor2", ("and", False): "nor2", ("or", False): "nand2"}
     COMPLEX = {("or", True): "aoi22", ("and", False): "aoi22", ("and", True): "oai22", ("or", False): "oai22"}
 
-    def __init__(self, new_net):
+    def __init__(self, new_net, complement=lambda net: None):
         self.new_net = new_net
+        self.complement = complement
         self.gates = []
         self.best_plans = {}
         self.built = {}
@@ -239,7 +245,7 @@ class Mapper:
         kind = node[0]
         if kind in ("var", "nvar"):
             inverted = (kind == "nvar") != negative
-            yield (int(inverted), ("leaf", node[1], inverted))
+            yield (int(inverted and self.complement(node[1]) is None), ("leaf", node[1], inverted))
             return
         if kind == "const":
             value = node[1] ^ int(negative)
@@ -285,6 +291,8 @@ class Mapper:
             _, net, inverted = plan
             if not inverted:
                 return net
+            if self.complement(net) is not None:
+                return self.complement(net)
             target = self.built.setdefault(("inverse", net), None)
             if target is None:
                 target = self.built[("inverse", net)] = self.new_net()
@@ -345,7 +353,7 @@ def check_mapping(gates, master, pins, cells, outputs):
                 raise SystemExit(f"spare mapping of {master} output {pin} is wrong")
 
 
-def observed_pins(netlist, synth, cells, registers, inserted):
+def observed_pins(netlist, synth, cells, registers, inserted, inserted_inputs=()):
     """Pins of a routed or patched netlist that the function reaches, with the net
     of the new netlist that each must carry: register D pins, clock gate enables,
     macro inputs and output ports."""
@@ -366,6 +374,8 @@ def observed_pins(netlist, synth, cells, registers, inserted):
             found[(name, "ENA")] = twin_pins["ENA"]
         elif any(cell.outputs.get(pin) is None for pin in cell.output_pins(pins)) and not cell.sequential:
             for pin in pins:
+                if pin.startswith(tuple(inserted_inputs)):
+                    continue
                 if not cell.is_output(pin) and pin in twin_pins and "clk" not in pin.lower():
                     found[(name, pin)] = twin_pins[pin]
     for port, direction in synth.ports.items():
@@ -412,11 +422,11 @@ class Rectifier:
                         if waiting[load] == 0:
                             ready.append(load)
 
-    def cone_pins(self, registers, depth):
-        """Input pins of the gates within some levels ahead of the registers, and
-        the registers' own D pins."""
-        pins_found = [(register, "D") for register in registers]
-        nets = [self.routed.instances[register][1]["D"] for register in registers]
+    def cone_pins(self, targets, depth):
+        """Input pins of the gates within some levels ahead of the target pins
+        (register inputs, clock gate enables, macro inputs), and those pins."""
+        pins_found = list(targets)
+        nets = [self.routed.instances[instance][1][pin] for instance, pin in targets]
         seen = set()
         for _ in range(depth):
             following = []
@@ -474,7 +484,7 @@ class Rectifier:
         return values, sinks
 
     def trial(self, instance, pin, new_net, changed, sets):
-        """The changed registers that a rewiring fixes on every given pattern set,
+        """The changed target pins that a rewiring fixes on every given pattern set,
         or None if it breaks any pin that the function reaches. A pin with no
         counterpart in the new netlist (a scan input, say) must keep its value."""
         fixed = None
@@ -490,12 +500,66 @@ class Rectifier:
                         return None
                     continue
                 if digest(got) == digest(new.values[target]):
-                    if sink in changed and sink_pin == "D":
-                        now_fixed.add(sink)
-                elif not (sink in changed and sink_pin == "D"):
+                    if (sink, sink_pin) in changed:
+                        now_fixed.add((sink, sink_pin))
+                elif (sink, sink_pin) not in changed:
                     return None
             fixed = now_fixed if fixed is None else fixed & now_fixed
         return fixed
+
+    def simulate_net(self, net, value, old):
+        """The values behind a routed net that takes the given value, and the pins beyond."""
+        gates = set()
+        sinks = []
+        for load, load_pin in self.routed.loads.get(net, []):
+            if load in self.gates:
+                found, beyond = self.fanout(load)
+                gates.update(found)
+                sinks += beyond
+            else:
+                sinks.append((load, load_pin, net))
+        values = {net: value}
+        for gate in sorted(gates, key=self.order.get):
+            cell, pins, outputs = self.gates[gate]
+            inputs = {pin: values.get(pins[pin], old.values[pins[pin]]) for pin in cell.inputs if pin in pins}
+            for output_pin in outputs:
+                key = (cell.name, output_pin)
+                if key not in self.compiled:
+                    self.compiled[key] = compile_function(cell.outputs[output_pin])
+                values[pins[output_pin]] = self.compiled[key](inputs, old.zero, old.one)
+        return values, list(dict.fromkeys(sinks))
+
+    def trial_net(self, net, values, changed, sets):
+        """A new value on every load of a routed net: the changed target pins it
+        mends and the bits of difference it removes, or None if it breaks a pin
+        that is not a changed target."""
+        fixed = set()
+        gain = 0
+        for (old, new), value in zip(sets, values):
+            after, sinks = self.simulate_net(net, value, old)
+            for sink, sink_pin, sink_net in sinks:
+                got = after.get(sink_net, old.values[sink_net])
+                key = (sink, sink_pin) if sink != "port" else ("port", sink_pin)
+                target = self.observed.get(key)
+                if target is None or key not in changed:
+                    wanted = old.values[sink_net] if target is None else new.values[target]
+                    if digest(got) != digest(wanted):
+                        return None
+                    continue
+                before = int(numpy.unpackbits((old.values[sink_net] ^ new.values[target]).view(numpy.uint8)).sum())
+                now = int(numpy.unpackbits((got ^ new.values[target]).view(numpy.uint8)).sum())
+                gain += before - now
+                if now == 0:
+                    fixed.add(key)
+        return fixed, gain
+
+    def apply_net(self, net, values):
+        changed_nets = set()
+        for (old, new), value in zip(self.sets, values):
+            after, _ = self.simulate_net(net, value, old)
+            old.values.update(after)
+            changed_nets.update(after)
+        return changed_nets
 
     def apply(self, instance, pin, new_net):
         """Takes a rewiring into every pattern set; gives the nets whose function changed."""
@@ -516,6 +580,8 @@ def main(argv=None):
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=["scan_en"], help="inputs held at 0")
     parser.add_argument("--inserted", nargs="*", default=["scan_out"], help="outputs that layout rewired")
+    parser.add_argument("--inserted-inputs", nargs="*", default=["scan_in"],
+                        help="block inputs that layout rewired, such as a slice's scan input")
     parser.add_argument("--clock", default="clk", help="clock port of the registers that spare flops implement")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--resub-sources", type=int, default=24, help="most registers and inputs a resubstituted net reads")
@@ -529,6 +595,20 @@ def main(argv=None):
     parser.add_argument("--through", required=True, help="output pins of the spare gates used, to write")
     parser.add_argument("--frozen", help="sign-off's [frozen] table of the patched layout, to write")
     parser.add_argument("--start", help="the [frozen] table's start")
+    parser.add_argument("--frozen-target", default="make eco-metal-frozen", help="the make target that copies the table")
+    parser.add_argument("--gated-rewiring", action="store_true",
+                        help="first rewire the loads of routed nets that a new register gates")
+    parser.add_argument("--gating-depth", type=int, default=1,
+                        help="levels behind a gate's other input where a new register may gate the logic")
+    parser.add_argument("--difference", action="store_true",
+                        help="changed targets as old | X or old & !X, new registers as S1 | (S2 ? A : q), before any copy")
+    parser.add_argument("--difference-depth", type=int, default=8, help="levels of routed logic ahead of the targets "
+                        "whose nets serve as literals")
+    parser.add_argument("--paired", action="store_true", help="AOI22 and OAI22 with paired inputs serve as NOR2 and NAND2")
+    parser.add_argument("--hop-buffer", type=float, help="a spare buffer drives any hop longer than this, in um")
+    parser.add_argument("--reach", type=float, help="spares within this distance of the cone, in um, are counted and used")
+    parser.add_argument("--loaded", help="routed nets that gain a load, to write")
+    parser.add_argument("--used", help="used spares, one a line, sorted, to write")
     args = parser.parse_args(argv)
 
     cells = read_liberty(args.liberty)
@@ -642,8 +722,16 @@ def main(argv=None):
     # Rewirings first: a changed register is mended where one input pin of the
     # routed netlist can take a net of the new one, the cheapest such net first.
     routed_of = {old_registers[base]: new_registers[base] for base in new_registers if base in old_registers}
-    rectifier = Rectifier(routed, synth, cells, [(old, new)] + confirm,
-                          observed_pins(routed, synth, cells, routed_of, args.inserted))
+    observed = observed_pins(routed, synth, cells, routed_of, args.inserted, args.inserted_inputs)
+    rectifier = Rectifier(routed, synth, cells, [(old, new)] + confirm, observed)
+
+    # Clock gate enables and macro inputs whose function changed are targets
+    # as register inputs are: rewired and simulated again the same way.
+    changed_pins = sorted((instance, pin) for (instance, pin), target in observed.items()
+                          if instance != "port" and pin != "D" and
+                          digest(new.values[target]) != digest(old.values[routed.instances[instance][1][pin]]))
+    for instance, pin in changed_pins:
+        print(f"changed target {unescape(instance)}/{pin}")
 
     def copy_cost(net, seen):
         if net in seen or net not in tainted or net in new_outputs:
@@ -658,12 +746,19 @@ def main(argv=None):
     options = sorted(tainted | {synth.instances[new_registers[base]][1]["D"] for base in changed})
     cost = {net: copy_cost(net, set()) for net in options}
     options.sort(key=lambda net: (cost[net], net))
-    remaining = {old_registers[base] for base in changed}
-    cone = rectifier.cone_pins(sorted(remaining), args.depth)
+    remaining = {(old_registers[base], "D") for base in changed} | set(changed_pins)
     substitutions = []
     refused = set()
     moved_nets = set()
-    while remaining:
+
+    gatings = []
+    if args.gated_rewiring:
+        gatings, gated_nets = gated_rewiring(args, routed, synth, cells, old, new, added, new_registers, tainted,
+                                             rectifier, remaining, spare_names)
+        moved_nets |= gated_nets
+    # with gatings, what is left takes a select over its routed input instead
+    cone = rectifier.cone_pins(sorted(remaining), args.depth) if not args.gated_rewiring else []
+    while remaining and cone:
         best = None
         for net in options:
             if best is not None and len(best[1]) == len(remaining) and cost[net] > -best[0][1]:
@@ -687,9 +782,10 @@ def main(argv=None):
         remaining -= fixed
         substitutions.append((instance, pin, net, sorted(fixed)))
         print(f"rewiring {unescape(instance)}/{pin} to {net} (copies {cost[net]} gates) mends "
-              f"{', '.join(unescape(register) for register in sorted(fixed))}")
-    rectified = [base for base in changed if old_registers[base] not in remaining]
-    changed = [base for base in changed if old_registers[base] in remaining]
+              f"{', '.join(pin_text(target) for target in sorted(fixed))}")
+    rectified = [base for base in changed if (old_registers[base], "D") not in remaining]
+    changed = [base for base in changed if (old_registers[base], "D") in remaining]
+    changed_pins = [target for target in changed_pins if target in remaining]
 
     # routed nets by function: logic ahead of buffers, an input port last; nets
     # behind a rewired pin have changed and stay out
@@ -731,7 +827,25 @@ def main(argv=None):
         counter["net"] += 1
         return f"{args.prefix}n{counter['net']}"
 
-    mapper = Mapper(new_net)
+    # a routed net that carries a leaf's complement saves its inverter
+    complements = {}
+
+    def complement(net):
+        if net not in complements:
+            complements[net] = None
+            driver = routed.driver.get(net)
+            if args.difference and driver and driver[0] in rectifier.gates and \
+                    routed.instances[driver[0]][0].startswith("INV"):
+                complements[net] = routed.instances[driver[0]][1]["A"]
+            elif args.difference and net in old.values and net not in moved_nets:
+                for rank, other in sorted(candidates.get(digest(~old.values[net]), [])):
+                    if other not in moved_nets and all(digest(set_old.values[other]) == digest(~set_old.values[net])
+                                                       for set_old, _ in rectifier.sets[1:]):
+                        complements[net] = other
+                        break
+        return complements[net]
+
+    mapper = Mapper(new_net, complement)
     copied = []
     new_register_nets = {}
     for base in added:
@@ -927,6 +1041,486 @@ def main(argv=None):
             resolved[pins[output_pin]] = output
         return resolved[net]
 
+    def popcount(value):
+        return int(numpy.unpackbits(value.view(numpy.uint8)).sum())
+
+    def fan_in(net, limit=400):
+        found = []
+        seen = {net}
+        todo = collections.deque([net])
+        while todo and len(found) < limit:
+            current = todo.popleft()
+            driver = synth.driver.get(current)
+            if driver is None or driver[0] == "port":
+                continue
+            master, pins = synth.instances[driver[0]]
+            if cells[master].sequential:
+                continue
+            for pin in cells[master].inputs:
+                if pin in pins and pins[pin] not in seen:
+                    seen.add(pins[pin])
+                    found.append(pins[pin])
+                    todo.append(pins[pin])
+        return found
+
+    prices = {}
+
+    def price(net, depth=0):
+        """Gates that building a net of the new netlist would copy, roughly: none
+        for a net that a routed net or the patch already carries."""
+        if net in prices:
+            return prices[net]
+        value = new.values[net]
+        if net in new_outputs or digest(value) in made or \
+                (net not in tainted and (digest(value) in candidates or digest(~value) in candidates)):
+            return 0
+        driver = synth.driver.get(net)
+        if driver is None or driver[0] == "port" or depth > 8:
+            return 1
+        master, pins = synth.instances[driver[0]]
+        if cells[master].sequential:
+            return 1
+        prices[net] = min(50, 1 + sum(price(pins[pin], depth + 1) for pin in cells[master].inputs if pin in pins))
+        return prices[net]
+
+    select_nets = {}
+
+    def select_form(new_net_name, old_of, old_leaf):
+        """The new net as a select between a net of the new netlist and the old
+        input (a routed net, or a new register's own output): new = S ? A : old,
+        where S, one net or the and of two, covers every pattern where they
+        differ, confirmed on two more pattern sets. Gives a tree or None."""
+        target = new.values[new_net_name]
+        before = old_of(old, new)
+        diff = target ^ before
+        if not diff.any():
+            return None
+        cone = [net for net in fan_in(new_net_name) if net in new.values]
+
+        def term_value(signatures, term):
+            net, inverted = term
+            return ~signatures.values[net] if inverted else signatures.values[net]
+
+        covers = sorted(((price(net), net, inverted) for net in cone for inverted in (False, True)
+                         if not (diff & ~term_value(new, (net, inverted))).any()))[:60]
+        selects = [[(net, inverted)] for _, net, inverted in covers]
+        selects += [[(first[1], first[2]), (second[1], second[2])] for first, second in itertools.combinations(covers, 2)]
+        best = None
+        for terms in selects:
+            mask = new.one
+            for term in terms:
+                mask = mask & term_value(new, term)
+            if not (~mask).any():
+                continue
+            select_price = sum(price(net) for net, _ in terms) + len(terms) - 1
+            if best is not None and select_price >= best[0][0]:
+                continue
+            wanted = digest(target & mask)
+            choices = []
+            if wanted == digest(new.zero):
+                choices.append((0, 0, None))
+            if wanted == digest(mask):
+                choices.append((0, 1, None))
+            for other in cone:
+                for inverted in (False, True):
+                    if digest(term_value(new, (other, inverted)) & mask) == wanted:
+                        choices.append((price(other), None, (other, inverted)))
+            for other_price, constant, other in sorted(choices, key=lambda choice: choice[0]):
+                score = (select_price + other_price, popcount(mask))
+                if best is not None and score >= best[0]:
+                    break
+                holds = True
+                for confirm_old, confirm_new in confirm:
+                    select_value = confirm_new.one
+                    for term in terms:
+                        select_value = select_value & term_value(confirm_new, term)
+                    if constant is not None:
+                        other_value = confirm_new.one if constant else confirm_new.zero
+                    else:
+                        other_value = term_value(confirm_new, other)
+                    result = (select_value & other_value) | (~select_value & old_of(confirm_old, confirm_new))
+                    if digest(result) != digest(confirm_new.values[new_net_name]):
+                        holds = False
+                        break
+                if holds:
+                    best = (score, terms, constant, other)
+                    break
+        if best is None:
+            return None
+        _, terms, constant, other = best
+        print(f"  select {terms} price {best[0]}, then {other if constant is None else constant}")
+        # one select net serves every bit that it selects
+        key = tuple(terms)
+        if key not in select_nets:
+            leaves = [("nvar" if inverted else "var", resolve(net)) for net, inverted in terms]
+            select_nets[key] = leaves[0][1] if len(leaves) == 1 and leaves[0][0] == "var" else \
+                mapper.net_of(negation_normal(leaves[0] if len(leaves) == 1 else ("and", leaves)))
+        select = ("var", select_nets[key])
+        if constant == 0:
+            return ("and", [("nvar", select[1]), old_leaf])
+        if constant == 1:
+            return ("or", [select, old_leaf])
+        other_leaf = ("nvar" if other[1] else "var", resolve(other[0]))
+        return ("or", [("and", [select, other_leaf]), ("and", [("nvar", select[1]), old_leaf])])
+
+    # Difference forms. A changed target is first tried as a small function
+    # of its own routed input: old | X or old & !X, and a new register with an
+    # enable as S1 | (S2 ? A : q). X, S1 and S2 are ands of literals (routed
+    # nets, new registers, controls already built), so that a decode serves
+    # every target that needs it; the forms are confirmed on every pattern set.
+    literal_pool = {}
+    control_nets = {}
+
+    # every pattern set side by side, so that a rare difference (a write to
+    # one address) is met often enough that no literal fits it by chance
+    def spread(function):
+        return numpy.concatenate([function(set_old, set_new) for set_old, set_new in rectifier.sets])
+
+    def all_literal(literal):
+        return spread(lambda set_old, set_new: literal_value(literal, set_old, set_new))
+
+    def all_conjunction(literals):
+        return spread(lambda set_old, set_new: conjunction_value(literals, set_old, set_new))
+
+    def all_net(net):
+        return spread(lambda set_old, set_new: values_of(net, set_old, set_new))
+
+    def all_new(net):
+        return spread(lambda set_old, set_new: set_new.values[net])
+
+    def pool():
+        if literal_pool:
+            return literal_pool
+        nets = set()
+        todo = [routed.instances[instance][1][pin] for instance, pin in sorted(remaining)]
+        seen = set()
+        for _ in range(args.difference_depth):
+            following = []
+            for net in todo:
+                driver = routed.driver.get(net)
+                if net in seen or driver is None or driver[0] not in rectifier.gates:
+                    continue
+                seen.add(net)
+                cell, pins, outputs = rectifier.gates[driver[0]]
+                following += [pins[pin] for pin in cell.inputs if pin in pins]
+            nets.update(following)
+            todo = following
+        # register outputs, and their inverted or buffered copies
+        for name, (master, pins) in routed.instances.items():
+            cell = cells.get(master)
+            if cell is not None and cell.sequential and not SPARE.match(name):
+                for pin in cell.output_pins(pins):
+                    nets.add(pins[pin])
+                    for load, _ in routed.loads.get(pins[pin], []):
+                        if load in rectifier.gates and routed.instances[load][0].startswith(("INV", "BUF", "HB")):
+                            nets.update(rectifier.gates[load][1][out] for out in rectifier.gates[load][2])
+        nets = sorted(net for net in nets if net in old.values and net not in moved_nets and
+                      net not in routed.constants and routed.driver.get(net, ("",))[0] not in spare_names)
+        nets += sorted(new_register_nets.values())
+        by_function = {}
+        for net in nets:
+            key = digest(all_net(net))
+            if key in by_function:
+                continue
+            by_function[key] = net
+        literal_pool["nets"] = list(by_function.values())
+        literal_pool["table"] = numpy.stack([all_net(net) for net in literal_pool["nets"]])
+        print(f"difference literals: {len(literal_pool['nets'])} routed nets and new registers")
+        return literal_pool
+
+    def literal_value(literal, signatures_old, signatures_new):
+        net, inverted = literal
+        if net in control_nets:
+            value = signatures_new.one
+            for part in control_nets[net]:
+                value = value & literal_value(part, signatures_old, signatures_new)
+        else:
+            value = values_of(net, signatures_old, signatures_new)
+        return ~value if inverted else value
+
+    def conjunction_value(literals, signatures_old, signatures_new):
+        value = signatures_new.one
+        for literal in literals:
+            value = value & literal_value(literal, signatures_old, signatures_new)
+        return value
+
+    def choices(extra):
+        table = pool()["table"]
+        nets = pool()["nets"]
+        if extra:
+            table = numpy.concatenate([table, numpy.stack([all_literal((net, False)) for net in extra])])
+            nets = nets + list(extra)
+        return nets, table
+
+    def covering(ones, zeros, limit=6):
+        """An and of literals that is 1 wherever ones is and, as far as the
+        literals allow, 0 wherever zeros is; built controls come first."""
+        nets, table = choices(sorted(control_nets))
+        literals = []
+        left = zeros.copy()
+        for _ in range(limit):
+            if not left.any():
+                break
+            best = None
+            for inverted in (False, True):
+                values = ~table if inverted else table
+                covers = ~((ones & ~values).any(axis=1))
+                removed = numpy.bitwise_count(left & ~values).sum(axis=1)
+                removed = numpy.where(covers, removed, 0)
+                index = int(numpy.argmax(removed))
+                # a built control wins a tie, so that its gates serve again
+                score = (int(removed[index]), nets[index] in control_nets)
+                for control in range(len(pool()["nets"]), len(nets)):
+                    if covers[control] and int(removed[control]) == score[0]:
+                        index, score = control, (score[0], True)
+                if score[0] and (best is None or score > best[0]):
+                    best = (score, (nets[index], inverted))
+            if best is None:
+                break
+            literals.append(best[1])
+            left = left & all_literal(best[1])
+        return literals, left
+
+    def implicant(ones, zeros, limit=6):
+        """An and of literals that is 0 wherever zeros is and 1 on as many of
+        ones as it can, with redundant literals dropped."""
+        nets, table = choices(sorted(control_nets))
+        literals = []
+        kept = ones.copy()
+        left = zeros.copy()
+        for _ in range(limit):
+            if not left.any():
+                break
+            best = None
+            for inverted in (False, True):
+                values = ~table if inverted else table
+                # the literal that removes most, of those that keep at least
+                # half of what is kept so far
+                removed = numpy.bitwise_count(left & ~values).sum(axis=1).astype(numpy.int64)
+                keeps = numpy.bitwise_count(kept & values).sum(axis=1).astype(numpy.int64)
+                score = numpy.where((removed > 0) & (2 * keeps >= popcount(kept)), removed * (1 << 20) + keeps, -1)
+                index = int(numpy.argmax(score))
+                if score[index] > 0 and (best is None or score[index] > best[0]):
+                    best = (int(score[index]), (nets[index], inverted))
+            if best is None:
+                return None
+            literals.append(best[1])
+            value = all_literal(best[1])
+            kept = kept & value
+            left = left & value
+        if left.any() or not kept.any():
+            return None
+        for literal in list(literals):
+            trial = [other for other in literals if other != literal]
+            if trial and not (zeros & all_conjunction(trial)).any():
+                literals = trial
+        return literals
+
+    def control(literals):
+        """The net that carries an and of literals, built once."""
+        if len(literals) == 1 and not literals[0][1]:
+            return literals[0][0]
+        key = tuple(sorted(literals))
+        for net, parts in control_nets.items():
+            if tuple(sorted(parts)) == key:
+                return net
+        leaves = [("nvar" if inverted else "var", net) for net, inverted in literals]
+        net = mapper.net_of(negation_normal(leaves[0] if len(leaves) == 1 else ("and", leaves)))
+        control_nets[net] = list(literals)
+        return net
+
+    def single(ones, zeros, extra=()):
+        """A literal that is 1 on ones and 0 on zeros, or an or of two."""
+        nets, table = choices(sorted(control_nets) + list(extra))
+        found = []
+        for inverted in (False, True):
+            values = ~table if inverted else table
+            fits = ~((ones & ~values).any(axis=1)) & ~((zeros & values).any(axis=1))
+            found += [(nets[index], inverted) for index in numpy.nonzero(fits)[0]]
+        if found:
+            return [min(found, key=lambda literal: (literal[0] not in control_nets, literal[1]))]
+        # an or of two literals, each 0 on zeros
+        for inverted in (False, True):
+            values = ~table if inverted else table
+            clean = numpy.nonzero(~((zeros & values).any(axis=1)) & (ones & values).any(axis=1))[0]
+            for first in clean:
+                rest = ones & ~values[first]
+                for other_inverted in (False, True):
+                    others = ~table if other_inverted else table
+                    fits = ~((rest & ~others).any(axis=1)) & ~((zeros & others).any(axis=1))
+                    hits = numpy.nonzero(fits)[0]
+                    if len(hits):
+                        return [(nets[first], inverted), (nets[hits[0]], other_inverted)]
+        return None
+
+    def literal_tree(literal):
+        return ("nvar" if literal[1] else "var", literal[0])
+
+    def either_tree(literals):
+        trees = [literal_tree(literal) for literal in literals]
+        return trees[0] if len(trees) == 1 else ("or", trees)
+
+    def either_value(literals, signatures_old, signatures_new):
+        value = signatures_new.zero
+        for literal in literals:
+            value = value | literal_value(literal, signatures_old, signatures_new)
+        return value
+
+    def holds_everywhere(form, new_net_name):
+        return all(digest(form(set_old, set_new)) == digest(set_new.values[new_net_name])
+                   for set_old, set_new in rectifier.sets)
+
+    def difference_form(new_net_name, old_net, common):
+        """new = old | C & R or old & !(C & R), C the targets' common control."""
+        before = all_net(old_net)
+        target = all_new(new_net_name)
+        change = before ^ target
+        if not change.any():
+            return None, "unchanged"
+        if not (change & ~before).any():
+            kind, zeros = "clear", before & target
+        elif not (change & before).any():
+            kind, zeros = "set", ~before & ~target
+        else:
+            return None, "both ways"
+        gate = all_conjunction(control_nets.get(common, [(common, False)])) if common else ~numpy.zeros_like(change)
+        residual = [] if not (zeros & gate).any() else single(change, zeros & gate)
+        if residual is None:
+            return None, "no residual"
+        terms = ([("var", common)] if common else []) + ([either_tree(residual)] if residual else [])
+        term = terms[0] if len(terms) == 1 else ("and", terms)
+
+        def form(set_old, set_new):
+            value = conjunction_value(control_nets.get(common, [(common, False)]), set_old, set_new) \
+                if common else set_new.one
+            if residual:
+                value = value & either_value(residual, set_old, set_new)
+            old_value = values_of(old_net, set_old, set_new)
+            return old_value & ~value if kind == "clear" else old_value | value
+
+        if not holds_everywhere(form, new_net_name):
+            return None, "not confirmed"
+        tree = ("and", [("var", old_net), ("not", term)]) if kind == "clear" else ("or", [("var", old_net), term])
+        return tree, f"{kind} by {'common' if common else ''}{' & ' if common and residual else ''}" \
+                     f"{' | '.join(('!' if inverted else '') + net for net, inverted in residual or [])}"
+
+    def common_control(targets):
+        """The and of literals shared by every difference of the targets."""
+        ones = zeros = None
+        for new_net_name, old_net in targets:
+            before = all_net(old_net)
+            target = all_new(new_net_name)
+            if ones is None:
+                ones = zeros = numpy.zeros_like(before)
+            change = before ^ target
+            ones = ones | change
+            zeros = zeros | (~change & (before if not (change & ~before).any() else ~before))
+        literals, _ = covering(ones, zeros)
+        if not literals:
+            return None
+        net = control(literals)
+        print(f"common control {net} = " + " & ".join(('!' if inverted else '') + name for name, inverted in literals))
+        return net
+
+    def hold_change(base):
+        """A new register's set term, and where it changes otherwise."""
+        name = new_registers[base]
+        d_value = all_new(synth.instances[name][1]["D"])
+        q = all_literal((new_register_nets[base], True))
+        rises = d_value & ~q
+        set_literals = implicant(rises, ~d_value) if rises.any() else None
+        set_value = all_conjunction(set_literals) if set_literals else numpy.zeros_like(q)
+        return set_literals, set_value, (d_value ^ q) & ~set_value
+
+    # The new registers with a load term share one, found over all their
+    # changes together, which keeps a rare write from being fitted by chance.
+    shared_load = [None]
+
+    def common_load(bases):
+        ones = zeros = None
+        for base in bases:
+            d_value = all_new(synth.instances[new_registers[base]][1]["D"])
+            exact = single(d_value, ~d_value)
+            if exact is not None and len(exact) == 1:
+                continue
+            set_literals, set_value, change = hold_change(base)
+            if not change.any() or not set_literals:
+                continue
+            if ones is None:
+                ones, zeros = change, ~set_value
+            else:
+                ones, zeros = ones | change, zeros & ~set_value
+        if ones is None:
+            return
+        literals, _ = covering(ones, zeros & ~ones)
+        shared_load[0] = literals
+        print("common load " + " & ".join(('!' if inverted else '') + net for net, inverted in literals))
+
+    def hold_form(base):
+        """A new register's input as S1 | (S2 ? A : q): a set term, and a load
+        of A under S2, q being the register's own output."""
+        name = new_registers[base]
+        d_value = all_new(synth.instances[name][1]["D"])
+        q_literal = (new_register_nets[base], True)
+        exact = single(d_value, ~d_value)
+        if exact is not None and len(exact) == 1:
+            return literal_tree(exact[0]), "follows " + ('!' if exact[0][1] else '') + exact[0][0]
+        set_literals, set_value, change = hold_change(base)
+        literals = shared_load[0] if shared_load[0] and not (change & ~all_conjunction(shared_load[0])).any() else \
+            covering(change, ~set_value & ~change)[0]
+        if not literals:
+            return None, "no load term"
+        load = all_conjunction(literals) & ~set_value
+        data = single(d_value & load, ~d_value & load)
+        if data is None or len(data) != 1:
+            return None, f"no data literal under {literals}, set {set_literals}"
+        set_net = control(set_literals) if set_literals else None
+        load_net = control(literals)
+
+        def form(set_old, set_new):
+            select = literal_value((load_net, False), set_old, set_new)
+            value = (select & literal_value(data[0], set_old, set_new)) | \
+                (~select & literal_value(q_literal, set_old, set_new))
+            if set_net:
+                value = value | literal_value((set_net, False), set_old, set_new)
+            return value
+
+        if not holds_everywhere(form, synth.instances[name][1]["D"]):
+            return None, "not confirmed"
+        mux = ("or", [("and", [("var", load_net), literal_tree(data[0])]),
+                      ("and", [("nvar", load_net), literal_tree(q_literal)])])
+        tree = ("or", [("var", set_net), mux]) if set_net else mux
+        return tree, f"set {set_net}, load {load_net} of " + ('!' if data[0][1] else '') + data[0][0]
+
+    def patched_input(new_net_name, old_net):
+        before = len(mapper.gates)
+        if args.difference:
+            tree, shape = difference_form(new_net_name, old_net, common[0])
+            if tree is not None:
+                output = mapper.net_of(negation_normal(tree))
+                shapes.append({"target": old_net, "shape": shape, "gates": len(mapper.gates) - before})
+                print(f"difference over {old_net} for {new_net_name}: {shape}, {len(mapper.gates) - before} spare gates")
+                return output
+            print(f"no difference form over {old_net} for {new_net_name} ({shape})")
+        if args.gated_rewiring:
+            tree = select_form(new_net_name, lambda set_old, set_new: set_old.values[old_net], ("var", old_net))
+            if tree is not None:
+                output = mapper.net_of(negation_normal(tree))
+                print(f"select over {old_net} for {new_net_name}: {len(mapper.gates) - before} spare gates")
+                return output
+        output = resolve(new_net_name)
+        if args.gated_rewiring:
+            print(f"{new_net_name} built: {len(mapper.gates) - before} spare gates")
+        return output
+
+    shapes = []
+    common = [None]
+    if args.difference:
+        pairs = [(synth.instances[new_registers[base]][1]["D"], routed.instances[old_registers[base]][1]["D"])
+                 for base in changed]
+        pairs += [(observed[target], routed.instances[target[0]][1][target[1]]) for target in changed_pins]
+        if pairs:
+            common[0] = common_control(pairs)
     rewired = []
     for instance, pin, net, fixed in substitutions:
         anchor[0] = routed.places.get(instance)
@@ -934,12 +1528,38 @@ def main(argv=None):
     for base in changed:
         name = new_registers[base]
         anchor[0] = routed.places.get(old_registers[base])
-        target = resolve(synth.instances[name][1]["D"])
-        rewired.append((old_registers[base], "D", routed.instances[old_registers[base]][1]["D"], target))
+        old_d = routed.instances[old_registers[base]][1]["D"]
+        rewired.append((old_registers[base], "D", old_d, patched_input(synth.instances[name][1]["D"], old_d)))
+    for instance, pin in changed_pins:
+        anchor[0] = routed.places.get(instance)
+        old_input = routed.instances[instance][1][pin]
+        rewired.append((instance, pin, old_input, patched_input(observed[(instance, pin)], old_input)))
+    for net, base, inverted, kind in gatings:
+        term = ("nvar" if inverted else "var", new_register_nets[base])
+        output = mapper.net_of(negation_normal((kind, [("var", net), term])))
+        for instance, pin in routed.loads.get(net, []):
+            if instance != "port":
+                rewired.append((instance, pin, net, output))
     new_flops = []
+    if args.difference:
+        common_load(added)
     for base in added:
         name = new_registers[base]
-        target = resolve(synth.instances[name][1]["D"])
+        before = len(mapper.gates)
+        tree = None
+        if args.difference:
+            tree, shape = hold_form(base)
+            print(f"input of {base}: {shape}")
+            if tree is not None:
+                shapes.append({"target": base, "shape": shape})
+        if tree is None and args.gated_rewiring:
+            # a register with a write enable holds its own output on D
+            output = synth.instances[name][1]["QN"]
+            tree = select_form(synth.instances[name][1]["D"], lambda set_old, set_new: ~set_new.values[output],
+                               ("nvar", new_register_nets[base]))
+        target = mapper.net_of(negation_normal(tree)) if tree is not None else resolve(synth.instances[name][1]["D"])
+        if args.gated_rewiring:
+            print(f"input of {base} built: {len(mapper.gates) - before} spare gates")
         new_flops.append((base, target, new_register_nets[base]))
 
     # the clock gate of each new register in the new netlist, or None
@@ -1025,9 +1645,10 @@ def main(argv=None):
     movable = [gate for gate, _, _, _ in gates] + [base for base, _, _, _ in flop_jobs]
     kind_of = {gate: kind for gate, kind, _, _ in gates}
     kind_of.update({base: "flop" for base, _, _, _ in flop_jobs})
-    short = collections.Counter(kind_of.values()) - collections.Counter({kind: len(group) for kind, group in spares.items()})
-    if short:
-        raise SystemExit(f"too few free spares: {dict(short)} more needed")
+    if args.reach is None:
+        short = collections.Counter(kind_of.values()) - collections.Counter({kind: len(group) for kind, group in spares.items()})
+        if short:
+            raise SystemExit(f"too few free spares: {dict(short)} more needed")
 
     # a flop also leans to its clock gate's registers
     extra_points = {}
@@ -1070,25 +1691,81 @@ def main(argv=None):
     if any(name not in place for name in movable):
         raise SystemExit("a new gate has no connection to place it by")
 
+    free = {kind: list(group) for kind, group in spares.items()}
+    spare_count = None
+    if args.reach is not None:
+        free, spare_count = spares_in_reach(args, routed, free, kind_of, movable, nets_of, fixed_points)
+        print("spares by master, needed and free within reach: " +
+              ", ".join(f"{kind} {entry['needed']}/{entry['free']}" for kind, entry in sorted(spare_count.items())))
+        short = {kind: entry["short"] for kind, entry in spare_count.items() if entry["short"]}
+        if short:
+            pathlib.Path(args.report).write_text(json.dumps({"spare_count": spare_count, "stopped": True}, indent=1) + "\n")
+            raise SystemExit(f"too few free spares within {args.reach} um of the cone: {short} more needed")
+
+    # two new flops in a row (a synchronizer) take the two flops of one
+    # cluster; the second may read the first through an inverter, since the
+    # spare flops have only QN
+    flop_q = {q_net: base for base, d_net, q_net, clock in flop_jobs}
+    for gate, kind, inputs, output in gates:
+        if kind == "inv" and inputs[0] in flop_q:
+            flop_q.setdefault(output, flop_q[inputs[0]])
+    for base, d_net, q_net, clock in flop_jobs:
+        first = flop_q.get(d_net)
+        if first is None or first in bound or base in bound:
+            continue
+        clusters = collections.defaultdict(list)
+        for spare, cluster in free.get("flop", []):
+            clusters[cluster].append(spare)
+        best = None
+        for cluster, group in clusters.items():
+            for one, two in itertools.permutations(group, 2):
+                gap = math.dist(place[first], routed.places[one]) + math.dist(place[base], routed.places[two])
+                if best is None or gap < best[0]:
+                    best = (gap, cluster, one, two)
+        if best is None:
+            raise SystemExit(f"no cluster has two free flops for {first} and {base}")
+        _, cluster, one, two = best
+        for name, spare in ((first, one), (base, two)):
+            bound[name] = (spare, cluster, math.dist(place[name], routed.places[spare]))
+            free["flop"].remove((spare, cluster))
+            place[name] = routed.places[spare]
+        relax(3)
+
     # binding: the gate nearest to a free spare of its kind takes it, and the
     # rest settle again around it
-    free = {kind: list(group) for kind, group in spares.items()}
+    bound_kind = {}
     while len(bound) < len(movable):
         best = None
         for name in movable:
             if name in bound:
                 continue
             x, y = place[name]
-            for spare, cluster in free.get(kind_of[name], []):
-                sx, sy = routed.places[spare]
-                gap = math.hypot(sx - x, sy - y)
-                if best is None or gap < best[0]:
-                    best = (gap, name, spare, cluster)
-        gap, name, spare, cluster = best
+            choices = [(kind_of[name], 0)]
+            if args.paired and not free.get(kind_of[name]):
+                # a paired gate stands in once its own kind is used up, from
+                # what the gates of that kind leave
+                waiting = collections.Counter(kind_of[other] for other in movable if other not in bound)
+                choices += [(kind, 0) for kind in PAIRED.get(kind_of[name], [])
+                            if len(free.get(kind, [])) > waiting[kind]]
+            for kind, penalty in choices:
+                for spare, cluster in free.get(kind, []):
+                    sx, sy = routed.places[spare]
+                    gap = math.hypot(sx - x, sy - y)
+                    if best is None or gap + penalty < best[0]:
+                        best = (gap + penalty, name, spare, cluster, kind, gap)
+        if best is None:
+            raise SystemExit(f"no free spare left for {[name for name in movable if name not in bound][:4]}")
+        _, name, spare, cluster, kind, gap = best
         bound[name] = (spare, cluster, gap)
-        free[kind_of[name]].remove((spare, cluster))
+        bound_kind[name] = kind
+        free[kind].remove((spare, cluster))
         place[name] = routed.places[spare]
         relax(3)
+
+    # a spare buffer on each hop longer than the limit, beside its driver
+    if args.hop_buffer is not None:
+        gates, flop_jobs, rewired = hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free,
+                                                new_net, spare_count)
 
     # Each flop's clock leaf and scan place. Behind a clock gate it takes that
     # gate's leaf and chain neighbours nearest the spare; ungated it keeps its
@@ -1111,6 +1788,7 @@ def main(argv=None):
             leaves = [spare_pins["CLK"]]
             group = None
         best = None
+        root = routed_gate(leaves[0]) if group is None else None
         for leaf in leaves:
             for instance, pin in routed.loads[leaf]:
                 if pin != "CLK" or instance in spare_names or SPARE.match(instance) or \
@@ -1125,7 +1803,7 @@ def main(argv=None):
                 successor_clock = routed.instances[successor][1].get("CLK")
                 if group is not None and successor not in group:
                     continue
-                if group is None and routed_gate(successor_clock) is not None:
+                if group is None and routed_gate(successor_clock) != root:
                     continue
                 fx, fy = routed.places[instance]
                 gx, gy = routed.places[successor]
@@ -1133,8 +1811,27 @@ def main(argv=None):
                     (0 if successor_clock == leaf else 1e6)
                 if best is None or score < best[0]:
                     best = (score, leaf, instance, successor)
+        if best is None and group is None:
+            # no pair on the spare's own leaf: the nearest pair of flops of the
+            # same root, the spare keeping its leaf
+            for instance, (master, pins) in routed.instances.items():
+                if not master.startswith("SDFH") or SPARE.match(instance) or instance in joined or \
+                        instance not in routed.places or routed_gate(pins.get("CLK")) != root:
+                    continue
+                after = scan_next(pins.get("QN"))
+                if len(after) != 1 or after[0][1] != "SI" or after[0][0] in joined:
+                    continue
+                successor = after[0][0]
+                if routed_gate(routed.instances[successor][1].get("CLK")) != root:
+                    continue
+                fx, fy = routed.places[instance]
+                gx, gy = routed.places[successor]
+                score = math.hypot(fx - sx, fy - sy) + math.hypot(gx - sx, gy - sy)
+                if best is None or score < best[0]:
+                    best = (score, leaves[0], instance, successor)
         if best is None:
-            raise SystemExit(f"no scan neighbours for {base} behind {clock}")
+            driver = routed.driver.get(leaves[0])
+            raise SystemExit(f"no scan neighbours for {base} behind {clock} (leaf {leaves[0]} from {driver})")
         _, leaf, before, after = best
         joined.update((before, after))
         before_pins = routed.instances[before][1]
@@ -1151,7 +1848,9 @@ def main(argv=None):
     used = []
     for gate, kind, inputs, output in gates:
         spare, cluster, gap = bound[gate]
-        master, pin_names, output_pin = SPARE_KINDS[kind]
+        master, pin_names, output_pin = SPARE_KINDS[bound_kind.get(gate, kind)]
+        if bound_kind.get(gate, kind) != kind:
+            inputs = [net for net in inputs for _ in range(len(pin_names) // len(inputs))]
         for pin, net in zip(pin_names, inputs):
             if net == TIE:
                 if cluster_tie.get(cluster) is None:
@@ -1159,7 +1858,7 @@ def main(argv=None):
                 net = cluster_tie[cluster]
             edits.append((spare, pin, net))
         edits.append((spare, output_pin, output))
-        used.append({"spare": spare, "master": master, "function": function_text(kind, inputs, output),
+        used.append({"spare": spare, "master": master, "function": function_text(bound_kind.get(gate, kind), inputs, output),
                      "place_um": [routed.places[spare][0] / 1000, routed.places[spare][1] / 1000],
                      "distance_um": round(gap / 1000, 2)})
     for flop in flop_edits:
@@ -1194,7 +1893,7 @@ def main(argv=None):
     flop_of = {flop["register"]: flop["spare"] for flop in flop_edits}
     patched_registers = dict(routed_of)
     patched_registers.update({spare: new_registers[base] for base, spare in flop_of.items()})
-    observed = observed_pins(patched, synth, cells, patched_registers, args.inserted)
+    observed = observed_pins(patched, synth, cells, patched_registers, args.inserted, args.inserted_inputs)
     target_nets = {(instance, pin): (patched.instances[instance][1][pin] if instance != "port" else pin)
                    for instance, pin in observed}
     if any(new_registers[base] not in patched_registers.values() for base in new_registers):
@@ -1236,6 +1935,7 @@ def main(argv=None):
     pathlib.Path(args.nets).write_text("".join(net + "\n" for net in names))
 
     endpoints = [f"{old_registers[base]}/D" for base in sorted(rectified + changed)]
+    endpoints += [f"{instance}/{pin}" for instance, pin in changed_pins]
     endpoints += [f"{flop['spare']}/D" for flop in flop_edits] + [f"{flop['spare']}/SI" for flop in flop_edits]
     endpoints += [f"{escaped(flop['scan_after'])}/SI" for flop in flop_edits]
     pathlib.Path(args.endpoints).write_text("".join(pin + "\n" for pin in endpoints))
@@ -1253,13 +1953,48 @@ def main(argv=None):
         "endpoints": endpoints,
         "spare_pins": sorted({f"{spare}/{pin}" for spare, pin, _ in edits if spare in spare_names}),
     }
+
+    # hops: from each driver to each load that the patch gives it
+    driver_at = {}
+    for instance, pin, net in edits:
+        cell = cells.get(patched.instances[instance][0])
+        if cell is not None and cell.is_output(pin):
+            driver_at[net] = routed.places[instance]
+    hops = []
+    loaded = set()
+    for instance, pin, net in edits:
+        cell = cells.get(patched.instances[instance][0])
+        if (cell is not None and cell.is_output(pin)) or net in cluster_tie.values():
+            continue
+        if net in routed.driver or net in routed.loads:
+            loaded.add(net)
+        start = driver_at.get(net)
+        driver = routed.driver.get(net)
+        if start is None and driver and driver[0] in routed.places:
+            start = routed.places[driver[0]]
+        if start is not None:
+            hops.append((manhattan(start, routed.places[instance]) / 1000, net, f"{unescape(instance)}/{pin}"))
+    if args.difference:
+        report["shapes"] = shapes
+    if args.reach is not None:
+        report["spare_count"] = spare_count
+        report["clusters_used"] = sorted({bound[name][1] for name in bound})
+        report["spares_by_master"] = dict(sorted(collections.Counter(entry["master"] for entry in used).items()))
+        longest = max(hops)
+        report["longest_hop"] = {"um": round(longest[0], 2), "net": longest[1], "load": longest[2]}
+        report["hops_over_limit"] = [[round(length, 2), net, load] for length, net, load in sorted(hops, reverse=True)
+                                     if args.hop_buffer is not None and length > args.hop_buffer]
     pathlib.Path(args.report).write_text(json.dumps(report, indent=1) + "\n")
+    if args.loaded:
+        pathlib.Path(args.loaded).write_text("".join(net + "\n" for net in sorted(loaded - set(routed.ports))))
+    if args.used:
+        pathlib.Path(args.used).write_text("".join(name + "\n" for name in sorted(entry["spare"] for entry in used)))
 
     if args.frozen:
         spares_used = sorted((entry["spare"] for entry in used), key=lambda name: (len(name), name))
         rewired_cells = sorted({unescape(instance) for instance, _, _, _ in rewired} |
                                {flop["scan_after"] for flop in flop_edits})
-        lines = ["# Generated by scripts/eco_spares.py (make eco-metal-frozen) from the patch it derives: do not edit.",
+        lines = [f"# Generated by scripts/eco_spares.py ({args.frozen_target}) from the patch it derives: do not edit.",
                  "# A metal-only ECO keeps every cell and the fill where they are, the pins, the",
                  "# outline, the ports and the netlist, apart from the connections of the spares",
                  "# that the patch uses and of the routed cells whose input it rewires.",
@@ -1267,7 +2002,18 @@ def main(argv=None):
                  f'start = "{args.start}"',
                  'keep = ["ports", "pins", "pin_order", "outline", "base_layers", "netlist"]',
                  "except = ["]
-        lines += [f'  "{name}",' for name in spares_used + rewired_cells]
+        if args.reach is None:
+            lines += [f'  "{name}",' for name in spares_used + rewired_cells]
+        else:
+            # each exception's own reason beside it
+            function_of = {entry["spare"]: entry["function"] for entry in used}
+            takes = collections.defaultdict(list)
+            for instance, pin, old_net, net in rewired:
+                takes[unescape(instance)].append(f"{pin} takes {net}")
+            for flop in flop_edits:
+                takes[flop["scan_after"]].append(f"SI takes the scan output of {flop['spare']}")
+            lines += [f'  "{name}",  # {function_of[name]}' for name in spares_used]
+            lines += [f'  "{name}",  # {"; ".join(takes[name])}' for name in rewired_cells]
         lines += ["]",
                   'reason = "a metal-only ECO: the spare cells named here leave their tie cells for the patch\'s nets, '
                   'a used spare flop takes a clock leaf and a place in a scan chain, and the routed cells named here '
@@ -1284,9 +2030,246 @@ def main(argv=None):
     return 0
 
 
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def spares_in_reach(args, routed, free, kind_of, movable, nets_of, fixed_points):
+    """Free spares within reach of the routed cells that the patch connects, and
+    the fix's gates by master against them."""
+    points = set()
+    for name in movable:
+        for net in nets_of[name]:
+            points.update(fixed_points(net))
+    limit = args.reach * 1000
+    near = {kind: [(spare, cluster) for spare, cluster in group
+                   if any(math.dist(routed.places[spare], point) <= limit for point in points)]
+            for kind, group in free.items()}
+    needed = collections.Counter(kind_of.values())
+    count = {kind: {"master": SPARE_KINDS[kind][0], "needed": needed.get(kind, 0), "free": len(near.get(kind, [])),
+                    "short": 0} for kind in sorted(SPARE_KINDS)}
+    # each kind on its own spares first, then on paired ones that are left
+    left = {kind: entry["free"] - entry["needed"] for kind, entry in count.items()}
+    for kind in ("nand2", "nor2", "inv"):
+        for other in PAIRED[kind] if args.paired else []:
+            while left[kind] < 0 and left[other] > 0:
+                left[kind] += 1
+                left[other] -= 1
+                count[kind]["on_paired"] = count[kind].get("on_paired", 0) + 1
+    for kind, entry in count.items():
+        entry["short"] = max(0, -left[kind])
+    return near, count
+
+
+def hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free, new_net, spare_count):
+    """A free spare buffer near the driver of each net with a load of the patch
+    farther than the limit; those far loads move to its output, the longest
+    hops first while buffers last, and the report lists the rest."""
+    limit = args.hop_buffer * 1000
+    driver_at = {output: routed.places[bound[gate][0]] for gate, _, _, output in gates}
+    driver_at.update({q_net: routed.places[bound[base][0]] for base, _, q_net, _ in flop_jobs})
+    gates = [(gate, kind, list(inputs), output) for gate, kind, inputs, output in gates]
+    flop_jobs = [list(job) for job in flop_jobs]
+    rewired = [list(entry) for entry in rewired]
+    loads = collections.defaultdict(list)
+    for index, (gate, kind, inputs, output) in enumerate(gates):
+        for position, net in enumerate(inputs):
+            if net != TIE:
+                loads[net].append((("gate", index, position), routed.places[bound[gate][0]]))
+    for index, (base, d_net, q_net, clock) in enumerate(flop_jobs):
+        if d_net != TIE:
+            loads[d_net].append((("flop", index), routed.places[bound[base][0]]))
+    for index, (instance, pin, old_net, net) in enumerate(rewired):
+        if instance in routed.places:
+            loads[net].append((("rewired", index), routed.places[instance]))
+    # the longest hops first, while free buffers last; the rest are reported
+    hops = []
+    for net in loads:
+        start = driver_at.get(net)
+        driver = routed.driver.get(net)
+        if start is None and driver and driver[0] in routed.places:
+            start = routed.places[driver[0]]
+        if start is None:
+            continue
+        far = [key for key, point in loads[net] if manhattan(start, point) > limit]
+        if far:
+            hops.append((-max(manhattan(start, point) for key, point in loads[net]), net, start, far))
+    # Once the BUFx4 spares are used, an XOR2x2 with one input on its tie
+    # net serves as the buffer.
+    count = 0
+    for _, net, start, far in sorted(hops):
+        if spare_count is not None:
+            spare_count["buf"]["needed"] += 1
+        kind = "buf" if free.get("buf") else "xor2"
+        if not free.get(kind):
+            if spare_count is None:
+                raise SystemExit(f"no free spare buffer for the hop of {net}")
+            spare_count["buf"]["unbuffered"] = spare_count["buf"].get("unbuffered", 0) + 1
+            print(f"no free spare buffer within reach for the hop of {net}")
+            continue
+        spare, cluster = min(free[kind], key=lambda entry: (manhattan(routed.places[entry[0]], start), entry[0]))
+        free[kind].remove((spare, cluster))
+        count += 1
+        name = f"h{count}"
+        output = new_net()
+        gates.append((name, kind, [net] if kind == "buf" else [net, TIE], output))
+        bound[name] = (spare, cluster, manhattan(routed.places[spare], start))
+        bound_kind[name] = kind
+        if kind == "xor2" and spare_count is not None:
+            spare_count["buf"]["on_xor2"] = spare_count["buf"].get("on_xor2", 0) + 1
+        for key in far:
+            if key[0] == "gate":
+                gates[key[1]][2][key[2]] = output
+            elif key[0] == "flop":
+                flop_jobs[key[1]][1] = output
+            else:
+                rewired[key[1]][3] = output
+        print(f"hop buffer {spare} drives {len(far)} far loads of {net}, "
+              f"{max(manhattan(start, point) for key, point in loads[net] if key in far) / 1000:.1f} um away")
+    return gates, [tuple(job) for job in flop_jobs], [tuple(entry) for entry in rewired]
+
+
+def pin_text(target):
+    instance, pin = target
+    return unescape(instance) if pin == "D" else f"{unescape(instance)}/{pin}"
+
+
+def held_signatures(synth, cells, old, args, new_registers, held, constant):
+    """The new netlist's values with the given new registers held at a constant."""
+    names = {new_registers[base] for base in held}
+    signatures = Signatures(synth, cells, old.sources, set(args.hold))
+    plain = signatures.state
+
+    def state(instance, pin):
+        if instance in names and pin in ("Q", "QN"):
+            return signatures.one if (pin == "Q") == bool(constant) else signatures.zero
+        return plain(instance, pin)
+
+    signatures.state = state
+    signatures.run()
+    return signatures
+
+
+def gated_rewiring(args, routed, synth, cells, old, new, added, new_registers, tainted, rectifier, remaining,
+                   spare_names):
+    """A new register that gates old logic: the loads of a routed net near the
+    new netlist's first gate behind the register take that net and-ed or or-ed
+    with the register, where this brings the changed targets nearest to the new
+    netlist and breaks no other pin. Gives the gatings as (net, register,
+    inverted, kind) and the nets whose function changed."""
+    if not added:
+        return [], set()
+    outputs = {synth.instances[new_registers[base]][1]["QN"]: base for base in added}
+    by_value = collections.defaultdict(list)
+    for net, value in old.values.items():
+        driver = routed.driver.get(net)
+        if net in routed.constants or driver is None or driver[0] in spare_names:
+            continue
+        by_value[digest(value)].append(net)
+
+    # the new netlist's first gates behind each new register, through
+    # inverters and buffers, and their other inputs as routed nets
+    bases_of = collections.defaultdict(set)
+    for start_net, base in outputs.items():
+        todo = [(start_net, 0)]
+        while todo:
+            net, depth = todo.pop()
+            for instance, pin in synth.loads.get(net, []):
+                if instance == "port":
+                    continue
+                master, pins = synth.instances[instance]
+                cell = cells[master]
+                if cell.sequential:
+                    continue
+                inputs = [pins[name] for name in cell.inputs if name in pins]
+                if len(inputs) == 1 and depth < 2:
+                    todo += [(pins[name], depth + 1) for name in cell.output_pins(pins)]
+                    continue
+                for partner in inputs:
+                    if partner in tainted or partner in outputs:
+                        continue
+                    value = new.values[partner]
+                    for routed_net in by_value.get(digest(value), []) + by_value.get(digest(~value), []):
+                        bases_of[routed_net].add(base)
+
+    # candidates: those nets and the routed gates a level or so behind them
+    frontier = dict(bases_of)
+    for _ in range(args.gating_depth):
+        following = {}
+        for net, bases in frontier.items():
+            for instance, pin in routed.loads.get(net, []):
+                if instance not in rectifier.gates:
+                    continue
+                cell, pins, gate_outputs = rectifier.gates[instance]
+                for output_pin in gate_outputs:
+                    following.setdefault(pins[output_pin], set()).update(bases)
+        for net, bases in following.items():
+            bases_of[net].update(bases)
+        frontier = following
+    print(f"gating candidates: {len(bases_of)} routed nets")
+
+    # Each new register is searched alone, the others held at the value that
+    # gives the old function, so that a gating mends its targets whole; the
+    # gatings found are then taken together on the free patterns.
+    held_value = None
+    for constant in (1, 0):
+        trial = held_signatures(synth, cells, old, args, new_registers, added, constant)
+        matches = sum(1 for target in remaining if digest(trial.values[rectifier.observed[target]]) ==
+                      digest(old.values[routed.instances[target[0]][1][target[1]]]))
+        print(f"new registers held at {constant}: {matches} of {len(remaining)} targets keep their old function")
+        if held_value is None or matches > held_value[0]:
+            held_value = (matches, constant)
+    constant = held_value[1]
+    gatings = []
+    for base in added:
+        held = held_signatures(synth, cells, old, args, new_registers, [other for other in added if other != base],
+                               constant)
+        sets = [(old, held)]
+        literal = synth.instances[new_registers[base]][1]["QN"]
+        best = None
+        for net in sorted(net for net, bases in bases_of.items() if base in bases):
+            for inverted in (False, True):
+                term = ~held.values[literal] if inverted else held.values[literal]
+                for kind in ("and", "or"):
+                    value = old.values[net] & term if kind == "and" else old.values[net] | term
+                    result = rectifier.trial_net(net, [value], remaining, sets)
+                    if result is None or result[1] <= 0:
+                        continue
+                    # on a tie, a net driven by an inverter, whose input
+                    # gives the complement that a one-gate gating needs
+                    driver = routed.driver.get(net)
+                    cheap = bool(driver and driver[0] in routed.instances and
+                                 routed.instances[driver[0]][0].startswith("INV"))
+                    if best is None or (result[1], cheap) > best[0]:
+                        best = ((result[1], cheap), len(result[0]), net, inverted, kind)
+        if best is None:
+            continue
+        (gain, _), mended, net, inverted, kind = best
+        gatings.append((net, base, inverted, kind))
+        print(f"gating the loads of {net}: {kind} with {'Q' if inverted else 'QN'} of {base}, alone mends {mended} "
+              f"targets", flush=True)
+
+    # all together, on every pattern set
+    moved = set()
+    for net, base, inverted, kind in gatings:
+        literal = synth.instances[new_registers[base]][1]["QN"]
+        values = []
+        for set_old, set_new in rectifier.sets:
+            term = ~set_new.values[literal] if inverted else set_new.values[literal]
+            values.append(set_old.values[net] & term if kind == "and" else set_old.values[net] | term)
+        moved |= rectifier.apply_net(net, values)
+    for target in sorted(remaining):
+        net = routed.instances[target[0]][1][target[1]]
+        if all(digest(set_old.values[net]) == digest(set_new.values[rectifier.observed[target]])
+               for set_old, set_new in rectifier.sets):
+            remaining.discard(target)
+    print(f"after {len(gatings)} gatings {len(remaining)} targets are left")
+    return gatings, moved
+
+
 def function_text(kind, inputs, output):
     inputs = [net if net != TIE else "0" for net in inputs]
-    forms = {"inv": "!{0}", "nand2": "!({0} & {1})", "nor2": "!({0} | {1})", "xor2": "{0} ^ {1}",
+    forms = {"inv": "!{0}", "buf": "{0}", "nand2": "!({0} & {1})", "nor2": "!({0} | {1})", "xor2": "{0} ^ {1}",
              "aoi22": "!({0} & {1} | {2} & {3})", "oai22": "!(({0} | {1}) & ({2} | {3}))"}
     return f"{output} = " + forms[kind].format(*(inputs * 2))
 
@@ -1304,5 +2287,69 @@ def spare_state(signatures, flop_of):
     return state
 
 
+def record(argv):
+    """The stage's record from its patch report and its timing reports."""
+    parser = argparse.ArgumentParser(prog="eco_spares.py record")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--timing", nargs="+", required=True)
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args(argv)
+    report = json.loads(pathlib.Path(args.report).read_text())
+    result = {
+        "generated_by": "scripts/eco_spares.py record, from the patch report and the stage's timing reports",
+        "spares_by_master": report.get("spares_by_master"),
+        "spares_used": sorted(entry["spare"] for entry in report["spares_used"]),
+        "clusters_used": report.get("clusters_used"),
+        "longest_hop": report.get("longest_hop"),
+        "nets_rerouted": len([line for line in pathlib.Path(args.nets).read_text().split("\n") if line]),
+        "chain_positions": [{"spare": flop["spare"], "register": unescape(flop["register"]), "leaf": flop["leaf"],
+                             "scan_before": flop["scan_before"], "scan_after": flop["scan_after"]}
+                            for flop in report["flops"]],
+        "modes": {},
+    }
+    clock_slews = {}
+    for path in args.timing:
+        lines = pathlib.Path(path).read_text().split("\n")
+        match = re.match(r"# mode (\w+)", lines[0])
+        if not match:
+            raise SystemExit(f"{path}: no mode line")
+        mode = match.group(1)
+        entry = {"endpoints": {}, "through_spares": {}, "loaded_nets": {}}
+        section = None
+        for line in lines[1:]:
+            if line.startswith("# worst path through"):
+                section = "through"
+            elif line.startswith("# clock pins"):
+                section = "clock"
+            elif line.startswith("# nets that gain"):
+                section = "loaded"
+            elif line.startswith("# worst slew"):
+                slew = re.match(r"# worst slew on a touched net: ([\d.]+) ps at (\S+)", line)
+                entry["worst_slew"] = {"ps": float(slew.group(1)), "pin": slew.group(2)}
+            elif not line.strip() or line.split()[0] in ("endpoint", "net"):
+                continue
+            elif section == "through":
+                check, corner, slack = line.split()
+                entry["through_spares"].setdefault(corner, {})[check] = None if slack == "none" else float(slack)
+            elif section == "clock":
+                words = line.split()
+                clock_slews[words[0]] = max(clock_slews.get(words[0], 0.0), float(words[2]))
+            else:
+                words = line.split()
+                figures = [None if word == "none" else float(word) for word in words[1:5]]
+                key = "loaded_nets" if section == "loaded" else "endpoints"
+                entry[key][words[0]] = dict(zip(["setup_slow", "hold_slow", "setup_fast", "hold_fast"], figures))
+        if "worst_slew" not in entry:
+            raise SystemExit(f"{path}: no worst slew line")
+        result["modes"][mode] = entry
+    result["flop_clock_slew_ps"] = clock_slews
+    result["worst_slew"] = max((entry["worst_slew"] for entry in result["modes"].values()), key=lambda item: item["ps"])
+    pathlib.Path(args.output).write_text(json.dumps(result, indent=1) + "\n")
+    return 0
+
+
 if __name__ == "__main__":
+    if sys.argv[1:2] == ["record"]:
+        sys.exit(record(sys.argv[2:]))
     sys.exit(main())
