@@ -405,3 +405,113 @@ those of the clean-checkout run of commit 9a5ef1a.
      - low
      - The ECO stage reports the clock-pin slew of every used flop.
      - the rehearsal's record and its electrical item
+
+Release 1.4
+-----------
+
+The plan for slice fencing (specification, Release 1.4, slice fencing as a
+metal-only ECO) was reviewed against release 1.3's RTL (the dispatcher, the
+top's register block, the ring node and the descriptor queue), its
+testbench, the metal-only stage and its rehearsal record, the project's
+spare and floorplan checks and the top's sign-off configuration, in cases F1
+to F8. One is of high severity and four of medium; each is fixed in the
+plan. Bench runs are those of the testbench as release 1.4's patch leaves
+it, sign-off runs are named by their configuration, and the figures are in
+the run records named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``enable``, reset to 0xF by ``rst_n``, was lost on a main-domain
+       reset alone. The host re-sends its descriptors at once and
+       ``last_served`` resets to 3, so the first went to ``u_slice0`` long
+       before a rewrite could cross the ring. With ``u_slice0`` fenced for a
+       bad history bit, wrong frames left with a good CRC.
+     - high
+     - ``slice_control`` loads 0xF only when both domains are in reset
+       together and keeps its value through a reset of either alone. The
+       ring's reset reaches the main domain through a two-flop synchronizer
+       that the crossing list names.
+     - the reset cases of ``pce_top_r14``'s bench: ``u_slice0`` fenced
+       through ``rst_n`` alone in mid-traffic and through ``ring_rst_n``
+       alone, with no request to slot 0 from the first cycle after, and
+       0xF after a full reset; the four-state reset check of release 1.4
+       (``make checks-r14``)
+   * - F2
+     - The spare check fails every used spare, and the floorplan and scan
+       check exempts every ``spare_*`` flop from the chain rule, so a used
+       enable flop left out of its chain would pass and full scan would be
+       lost.
+     - medium
+     - Both checks read the stage's list of used spares. An unused spare
+       keeps release 1.3's rules, and a used flop must be in a chain.
+     - both checks on release 1.4's top (``make checks-r14``), and their
+       self-test cases on a copy with a used flop's scan input left on its
+       tie net, which both fail (``make checks-r14-selftest``)
+   * - F3
+     - The top catches 26 of 30 mutants against a bar of 26, and the bench
+       checked that a fetch request was legal but not which slice the
+       round-robin should pick. A mutant holding another slice's gating
+       term low left every frame right and survived.
+     - medium
+     - The bench checks each request's slot against its own round-robin
+       over the enabled slices that can take a page, and each ``busy`` read
+       against its own page count.
+     - the mutants item of ``pce_top_r14`` at 26 of 30 or better, and a
+       hand-made mutant with one gating term stuck low that the bench
+       fails, recorded in release 1.4's run record
+   * - F4
+     - Each top cluster has one NAND2, one NOR2 and one buffer, and only
+       about 15 clusters lie in the top region's middle, so a fix of 40 to
+       50 gates would reach clusters 40 to 70 um away and break the 20 um
+       hop rule. The ``busy`` taps also load the page counts where the
+       slice-choice path starts, and the stage timed only new paths.
+     - medium
+     - AOI22 and OAI22 with paired inputs serve as NOR2 and NAND2, spares
+       are bound by distance to the cone, the stage counts the fix's gates
+       by master against the spares within reach before it patches and
+       stops if short, and its timing report covers every path through a
+       net that gains a load.
+     - the stage's record from ``make r14-top-final`` in ``runs/r14.rst``
+       (the count, clusters used, longest hop, worst slew on a new path,
+       the paths through loaded nets); the slack and electrical items of
+       ``pce_top_r14``
+   * - F5
+     - ``host_dsc_ready`` falls only with 256 descriptors queued, and
+       draining them after re-enabling takes at least 65,536 cycles, 3.4
+       times the workload's run, against twelve runs under 40 s together.
+     - medium
+     - The queue is filled by fencing, the first frames' order is checked
+       after re-enabling, and a mid-traffic reset ends the run, as in the
+       queue-full run. Fenced throughput is measured over the fewest pages
+       that give it.
+     - ``pce_top_r14``'s bench, the twelve runs timed together and
+       recorded in release 1.4's run record
+   * - F6
+     - The new registers keep spare instance names, which the top's
+       crossing list for the ring's register data does not name, so the
+       crossings item would fail.
+     - low
+     - ``pce_top_r14`` names the enable flops and the synchronizer.
+     - the crossings item of ``pce_top_r14``
+   * - F7
+     - CI took 23.0 minutes at release 1.3, and release 1.4 adds a
+       configuration's bench and early sign-off.
+     - low
+     - CI stays under 30 minutes, and its record says which runs it takes.
+     - CI's record on a fresh clone
+   * - F8
+     - The plan named the port ``host_desc_ready`` (it is
+       ``host_dsc_ready``), had ``pop`` drive the descriptor SRAM's inputs
+       (they follow registered counts only), and moved the unlisted-address
+       probe to 0x07, which the ring run already probes.
+     - low
+     - The plan's text is corrected.
+     - none needed

@@ -206,6 +206,7 @@ release             ``clk``    views
 1.1                 1.0 GHz    ``build/views``
 1.2, the grade      1.1 GHz    ``build/views-1.2``
 1.3, with spares    1.1 GHz    ``build/views-1.3``
+1.4, slice fencing  1.1 GHz    ``build/views-1.4``
 =================== ========== =======================
 
 The grade's pin table, made from its own final DEF, is the same as the one
@@ -292,3 +293,102 @@ follows:
 The project's own metal-only ECO stage makes these steps on a routed slice
 of release 1.3, and its rehearsal is recorded among the runs (Metal-only ECO
 rehearsal on the release 1.3 slice).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with slice fencing. The driver can stop the
+dispatcher from giving pages to a slice, while traffic runs, through the
+top's register ``slice_control`` at address 0x06 (interface document, Slice
+control). It is a metal-only ECO on release 1.3's routed top, so release
+1.4's base layers are release 1.3's. Every cell, filler and tap of both
+levels stands where release 1.3 put it, the slice is release 1.3's byte for
+byte, and only metal and via layers of the top up to M7 change. A chip that
+holds release 1.3 can take release 1.4 with new metal masks alone. The
+engine's clock tree, outline, pins, pin order and port delays are release
+1.3's, and its engine LEF is held to release 1.3's pin by pin.
+
+After a full reset ``slice_control`` reads 0xF in bits 3:0 and the engine
+is release 1.3, cycle for cycle. Software that never writes the register
+sees a difference only at address 0x06, which answered status 2 up to
+release 1.3 and now answers status 0.
+
+Fencing a slice
+~~~~~~~~~~~~~~~
+
+Bit ``s`` of ``enable`` (bits 3:0) lets ``u_slice<s>`` take new pages, and
+bit ``4 + s`` (``busy``) is set while it holds one. To take slice ``s`` out
+of service:
+
+1. Write ``slice_control`` with bit ``s`` clear and the other enable bits as
+   they should stay. Once the write's response is back at ``ring_out``, no
+   new fetch request for slot ``s`` is raised. The round-robin passes over
+   the slice, and descriptors go to the enabled slices in order.
+2. Read ``slice_control`` until bit ``4 + s`` is clear. The pages that the
+   slice held have then finished as before: each frame has left the slice,
+   or, for a page that a snoop made dirty, its descriptor is on its way back
+   on ``host_ret``. The last frame may still wait in staging for the link,
+   and leaves as usual.
+3. To return the slice to service, write its bit set again. Dispatch resumes
+   with the next descriptor in order.
+
+With all four bits clear nothing is dispatched. Descriptors queue until 256
+are waiting and ``host_dsc_ready`` falls, and they are dispatched in order
+once a bit is set again. Three slices give at most three quarters of the
+engine's throughput.
+
+With ``u_slice2`` fenced, the bench's r1 run measures 11,782 bytes per
+thousand cycles over 21 pages, about 12,960 MB/s at 1.1 GHz (``FIGURE
+fenced_mbps`` of ``pce_top_r14``'s bench). The four-slice workload gives
+14,893 on another page mix, so the two are not in exact proportion.
+
+A part shipped as a three-slice engine needs its fence written after every
+full reset, before the host hands over the first descriptor, because a full
+reset sets all four bits. Once written, the fence survives a reset of
+either domain alone:
+
+====================== ========================= =============================================
+reset                  ``enable`` (bits 3:0)     what the driver sees
+====================== ========================= =============================================
+``rst_n`` alone        kept                      ``busy`` clears, since pages in flight are
+                                                 dropped. An access during the reset gets
+                                                 status 1 and changes nothing.
+``ring_rst_n`` alone   kept                      An access under way may have taken effect
+                                                 with its response lost, so the driver reads
+                                                 the register back.
+both together          0xF                       Every slice is enabled and ``busy`` clear.
+====================== ========================= =============================================
+
+Both pins count as low together when they are low at the same time for at
+least the minimum length given under Resets above. The host re-sends its
+descriptors right after a main-domain reset, and a fence that such a reset
+cleared would hand the first of them to the fenced slice before the driver
+could write the register again over the ring.
+
+What fencing serves
+~~~~~~~~~~~~~~~~~~~
+
+Fencing serves a slice whose datapath or memories fail (a history or hash
+SRAM bit, a fault in the compressor). It does not serve a slice whose ring
+node or scan chain fails. A fenced slice's clocks keep running, its ring
+node still carries every packet between its neighbours, and its segment
+stays in each of the engine's nine scan chains, so a fault there stops the
+register ring or scan test of the whole engine. Fencing also assumes that a
+slice with no page stays quiet at its frame port. A fault that makes a slice
+send frame beats on its own is not contained by the register.
+
+Scan
+~~~~
+
+The six new flops of release 1.4 (the four enables and the two flops that
+bring the ring's reset into the ``clk`` domain) are spare flops of the
+top's own segment. Each joins a chain between two ungated flops of its
+``clk`` leaf, so the top's segment of those chains is longer than in
+release 1.3.
+
+Each new flop inverts what it passes on, as every scan flop here does, so a
+chain that gained an odd number of them comes out inverted where release 1.3's
+did not. The generated table gives each chain's polarity and the spare flops'
+positions.
+
+.. include:: generated/integration_scan_r14.rst

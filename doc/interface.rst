@@ -244,7 +244,8 @@ positions, west to east: ``u_slice0`` 0, ``u_slice1`` 1, top 2, ``u_slice2``
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits, in the main domain, and reset by ``rst_n``.
+All registers are 32 bits, in the main domain, and reset by ``rst_n``, with
+the one exception of the top's ``slice_control`` (see `Slice control`_).
 Counters wrap. Writes to a read-only register return status 2, as does any
 unlisted address.
 
@@ -282,4 +283,56 @@ address name            kind  content
 0x04    scratch         RW    no function beyond a read-back test
 0x05    last_errors     RO    ``host_pgd_last`` seen on a beat other than the 256th,
                               or missing on the 256th
+0x06    slice_control   RW    which slices take new pages (bits 3:0) and which
+                              hold one (bits 7:4), from release 1.4
 ======= =============== ===== ===================================================
+
+Slice control
+~~~~~~~~~~~~~
+
+Release 1.4 adds ``slice_control`` at top address 0x06, so that a slice can
+be taken out of service while traffic runs. Up to release 1.3 the top
+answered 0x06 with status 2, as an unlisted address. Addresses above 0x06
+still get status 2.
+
+======= ========== ===== ==============================================================
+bits    field      kind  content
+======= ========== ===== ==============================================================
+3:0     enable     RW    bit ``s`` lets ``u_slice<s>`` take new pages
+7:4     busy       RO    bit ``4 + s`` is set while ``u_slice<s>`` holds a page, from
+                         its dispatch until its frame's last beat is back at the top
+31:8    -          RO    read 0
+======= ========== ===== ==============================================================
+
+Every write is accepted with status 0 and returns the data written, all 32
+bits of it, and only bits 3:0 are taken. A write while the main domain is in
+reset gets status 1 and changes nothing, as for every register. In a read,
+bit ``4 + s`` is set when the dispatcher's page count of ``u_slice<s>`` is not
+zero in the cycle in which the main domain takes the access. A page counts from the end of its dispatch cycle until its frame's last beat
+reaches the top's frame port, also when the page turns out dirty and its
+descriptor is returned. A clear ``busy`` bit therefore means that the slice
+holds nothing, although its last frame may still wait in staging for the
+link.
+
+``enable`` loads 0xF on a reset of the whole engine, with ``rst_n`` and
+``ring_rst_n`` low together for at least the minimum reset length
+(specification, Minimum reset length). Through a reset of either domain
+alone it keeps its value. ``busy`` is cleared with the page counts by
+``rst_n``.
+
+A slice whose ``enable`` bit is clear gets no new page from the first
+dispatch decision after the write reaches the main domain. That is before the
+write's response leaves ``ring_out``, so no fetch request for the slice's slot
+is raised once the response has left. A request raised earlier stays
+presented until the host takes it, as usual. Every page already dispatched
+to the slice finishes as in release 1.3: its frame leaves with its CRC, or,
+if a snoop made it dirty, its descriptor is returned on ``host_ret``.
+
+The round-robin skips disabled slices. It still starts after the last slice
+served and gives the head descriptor to the first enabled slice that can
+take a page. With all four bits clear nothing is dispatched, and descriptors
+queue as they do when every slice is busy, until 256 are queued and
+``host_dsc_ready`` falls. Setting a bit again resumes dispatch from the head
+of the queue, in descriptor order.
+
+At 0xF the engine behaves as release 1.3, cycle for cycle.

@@ -1062,3 +1062,187 @@ drivers, as in release 1.2. In release 1.3 placement's repair had put
 buffer chains between some of them and the inverters behind their outputs,
 which hid the registers from that step. The chains now go with the pins'
 own buffers, and 596 registers are held.
+
+Release 1.4, slice fencing as a metal-only ECO
+----------------------------------------------
+
+Release 1.3 goes into the NIC's next chip as the 1.1 GHz grade, and its
+base layers are fixed there. A part with one slice that fails manufacturing
+test (an SRAM bit, a datapath fault) is then scrap, because the dispatcher
+hands pages to every slice in turn. The product line wants to sell such a
+part as a three-slice engine at three quarters of the throughput, and the
+host's driver wants to take a slice out of service while traffic runs and
+learn when it has drained. Release 1.4 adds slice fencing for both. It is
+made in metal alone on release 1.3's routed top with its spare cells, so
+release 1.3's base-layer masks stay valid. Against release 1.3 it differs in
+these points:
+
+- ``slice_control`` answers at top address 0x06 (interface, Slice control).
+  Up to release 1.3 the top answered 0x06 with status 2, as an unlisted
+  address.
+- The dispatcher gives no new page to a slice whose enable bit is clear.
+- The ring domain's reset reaches the main domain through a two-flop
+  synchronizer, which only the enables' reset reads.
+
+At 0xF the engine is release 1.3, cycle for cycle. The slice is release
+1.3's, byte for byte, with its views and GDS. The configurations are
+``pce_slice_r13`` and ``pce_top_r14``. The top is built in ``build/r14``
+(``eco/r14.mk``) from release 1.1's patched sources with release 1.4's own
+patch (``eco/release_1_4.patch``) applied after it, and releases 1.0 to 1.3
+rebuild byte for byte beside it.
+
+The enables and their reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the synchronizer below, the four enable bits are the only state
+that the change adds. The scan flops have no reset pin, so, as for every register here,
+the reset is logic on D. While the main domain is in reset the bits load 0xF
+if the ring domain is in reset too, and otherwise keep their value. Outside
+reset a write to 0x06 loads bits 3:0 of its data. ``busy`` is not stored. It
+is decoded from the dispatcher's page counts (``busy[s]`` is ``pages[s] !=
+0``) and joins the enables in the register block's read-data select.
+
+A reset of the main domain alone must keep the fence. The host re-sends its
+descriptors as soon as the main domain leaves reset (integration notes,
+Neighbours), and the round-robin restarts after ``last_served`` = 3, so the
+first descriptor goes to ``u_slice0`` a few cycles later. A rewrite of
+``slice_control`` would have to cross the ring first (six flits, the hops to
+the top's node and the node's two-flop handshake), which takes far longer.
+Had ``rst_n`` alone restored 0xF, a part with ``u_slice0`` fenced for a bad
+history bit would send wrong frames with a good CRC. A reset of the ring
+domain alone loses no page and keeps the fence as well, so only a reset of
+both domains together restores 0xF.
+
+The register block is in the main domain, so the ring's reset has to be
+seen there. ``u_ring_reset_sync.rst_n``, the ring domain's reset after its
+own two ring_clk flops and distribution register, passes two more flops on
+clk, ``ring_reset_meta`` and ``ring_in_reset_n``, which have no reset of
+their own. The ring's reset thus arrives in the clk domain at most three
+ring_clk and three clk cycles after its pin, and the main domain's own
+reset at most three clk cycles after its pin. With both pins low together
+for the minimum reset length, the two domains are seen in reset together
+for most of it (more than 60 ns in ``func``, where the ring's 16 cycles set
+the length at 80 ns), and the enables load 0xF.
+
+The six new flops are spare flops of release 1.3's top and keep their spare
+instance names, the two synchronizer flops from one cluster. The crossing
+list of ``pce_top_r14`` names the enable flops as destinations of the ring's
+register data and the two synchronizer flops as a synchronizer. Which spares
+they are is in the run record of the ECO (``runs/r14.rst``).
+
+The enable in the slice choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable is a fourth term of the dispatcher's ``can_take[s]``, beside a
+free page buffer (``pages[s] != 2``), a free in-flight entry and no open
+fetch. ``can_take`` drives the round-robin, which gives ``found`` and
+``chosen``. ``found``, with the head's own checks and an empty request
+register, is ``pop``. The path fans out from there:
+
+- ``pop`` is the enable of the request register's clock gate
+  (``u_dispatch.u_request_gate``), which loads ``host_req_pfn`` and
+  ``host_req_slot``.
+- ``pop`` pops the descriptor queue: its occupancy, its head buffer's count
+  and index, and the next state of ``host_dsc_ready``. The descriptor
+  SRAM's inputs follow registered counts only, so ``pop`` does not reach
+  them.
+- ``pop`` sets ``host_req_valid`` and ``last_served``, and with ``chosen``
+  it gives ``dispatch[s]``, which writes the slice's in-flight table and
+  counts its page.
+
+A metal-only fix of the slice choice therefore changes a clock-gate enable
+as well as register inputs.
+
+The slice-choice path starts at the page counts, the table-full flags and
+the open fetches and ends at the request gate's enable and the queue's
+registers. The enable itself comes straight from a flop and arrives early,
+so what the fix costs on this path is the extra term in ``can_take`` and the
+load that the ``busy`` taps add to the page counts. If gating the choice
+costs the top its setup, the enable may be taken one cycle earlier as a
+registered term, because the behaviour only requires that it act before the
+write's response leaves ``ring_out``. The stage's timing report
+(``runs/r14.rst``) gives the slack of these paths at SS and FF in both
+modes, and the form that was built.
+
+The metal-only stage at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's stage (Release 1.3, Metal-only ECO) was written for the slice
+and rehearsed on a fix that changed only registers' next states behind an
+existing clock gate. This fix asks more of it, so the stage is extended,
+not bypassed. Its steps stay as release 1.3 gives them, with these
+additions:
+
+- The top is a level of its own. The four slices are fixed macros, and the
+  top's signal layers are M2 to M7. A touched net stays inside the top
+  region and never runs over a slice, on the H-tree's reserved tracks or on
+  a far-bus lane, and no M8 or M9 strap or via stack is touched.
+- Clock-gate enables and SRAM inputs are changed by the same rewiring and
+  the same re-simulation as register inputs. Release 1.3's stage stopped on
+  them.
+- An AOI22 or OAI22 with its inputs paired serves as a NOR2 or NAND2, so the
+  mapper can use one where the cluster's own NAND2 or NOR2 is taken. Spares
+  are bound by their distance to the cone as a whole, not one gate at a
+  time, which keeps a cone's gates in one cluster or its neighbours.
+- A hop longer than about 20 um gets a spare buffer. In the rehearsal four
+  x1 spares drove wires of 19 to 38 um to other clusters, with slews up to
+  108 ps.
+- Before it patches anything, the stage counts the fix's gates by master
+  against the free spares within reach of their cone, and stops with that
+  count if they are short. The fix's structure must then change, since the
+  spare grid is in the base layers.
+- Synthesis of the patched RTL may put a new register with a write enable
+  behind a clock gate of its own, which the spare mix lacks. The register is
+  then a spare flop on an ungated leaf with its enable as a hold term on D,
+  which equivalence accepts because it proves clock gates as enables. The
+  flop joins a scan chain between ungated flops of its leaf.
+- The timing report covers every path through a net that gains a load, as
+  well as the new paths, at SS and FF in both modes with the rest of the
+  layout held. Here the ``busy`` taps load the page counts, where the
+  slice-choice path starts. Sign-off then times everything.
+
+The fix was planned at about 6 flops and 45 to 55 gates: the address decode,
+the four enables with their reset on D, the synchronizer, the read-data
+select of bits 7:0, the error term of 0x06 and four gates in the slice
+choice. The top carries 35 clusters (70 spare flops and 280 spare gates),
+but each holds one NAND2, one NOR2 and one buffer, and only about 15 stand
+in the middle of the top region beside ``u_dispatch`` and ``u_regs``. The
+rest lie in the pin channels, 40 to 70 um away. That is why the count comes
+first. The count, the spares used by master, the clusters, the longest hop
+and the worst slew on a new path are in the run record of the ECO. The
+extended stage must still pass the slice's rehearsal (``make
+eco-metal-rehearsal``, ``make eco-metal-signoff``).
+
+Sign-off
+~~~~~~~~
+
+``pce_top_r14`` includes the grade's locked top limits, so every target is
+the grade's, unchanged. It names release 1.4's sources and bench, release
+1.3's slice views and GDS, and the stage's frozen table. The table starts
+from release 1.3's routed top and keeps its ports, pins, pin order, outline
+and base layers, and it names the used spares and the routed cells that take
+a new input as exceptions, with the reason. The project's own ECO goals are
+that no cell is added, removed, moved or resized, and that no more nets are
+routed again than a number set from the fix. Every item runs, the bench,
+mutants, coverage and gate-level simulation on release 1.4's sources
+included, and the verdict must be SIGNOFF PASS.
+
+``make checks-r14`` runs every own check of release 1.3 again on the engine
+with the fenced top. The spare check and the floorplan and scan check read
+the stage's list of used spares: an unused spare keeps release 1.3's rules,
+and a used flop must be in a chain.
+
+The top's tap
+~~~~~~~~~~~~~
+
+The tap spread counts the top's own tap, and in release 1.3 it is 16.0 ps
+at SS, against 8.1 ps among the four slices' taps. The trim moves that tap,
+because it picks the flavours of the fifth branch's head, middle, end and
+tap buffers and any pad. A metal-only release cannot move the tree, so the
+spread stays 16.0 ps in release 1.4, within the 20 ps target, and ``make
+checks-r14`` measures it again. A later all-layer respin would build the
+fifth branch as the slices' branches are built, so that its tap arrives
+with theirs, and put the trim below the tap, in the top's own tree (the tap
+buffer and the first buffers of the tree behind it). The spread would then
+return near the slices' 8.1 ps, and the top's registers would still meet
+the slices' mean arrival.

@@ -65,7 +65,19 @@ The metal-only ECO rehearsal (``eco_metal_rehearsal.rst``) starts from a
 slice DEF that is byte for byte the one this run built, and is not part of
 the release.
 
-The commits after 9a5ef1a add the records, the documents, ``make
-bus-delays``, release 1.3's README picture, its scan chain table and the
-tools record, and drop an unused option of the power table's maker; none is
-an input of a layout stage or of a sign-off configuration.
+The commits from 9a5ef1a to this record (39b85b1) add the records, the
+documents, ``make bus-delays``, release 1.3's README picture, its scan chain
+table and the tools record, and drop an unused option of the power table's
+maker. None of them is an input of a layout stage or of a sign-off
+configuration.
+
+Commit 26e77b9, made after this record, is an input of layout stages,
+although the record's first text said that no commit after 9a5ef1a was. It
+moved procedures shared by release 1.3's clock stage, H-tree trim, routed trim and finish stage into
+``flow/common.tcl`` and changed ``flow/clock_mean.tcl``, ``htree.tcl``,
+``trim.tcl`` and ``finish.tcl`` to call them, and these are inputs of
+release 1.3's layout stages. Release 1.3 rebuilt from its floorplan at that
+commit gave the same DEFs (slice ``b72ff075dbbf``, top ``b6a73272be99``),
+the same clock mean and the same trim choices. The clean run of release 1.4
+(``runs/release_1_4.rst``) shows releases 1.0 to 1.3 rebuilding byte for
+byte at its commit.
