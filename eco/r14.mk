@@ -53,7 +53,18 @@ R14_HOP ?= 20
 R14_PATCH_FILES := $(addprefix $(R14_TOP)/,edits.tcl nets.txt endpoints.txt flops.txt through.txt loaded.txt \
   patch.json frozen.toml spares_used.txt)
 
-$(R14_TOP)/patch.sum: $(R14_START)/final.def $(R14_DIR)/synth.v scripts/eco_spares.py scripts/eco_patch.py FORCE
+# setup slack of the start layout, which the patch reads to choose its taps
+# and gating pins and to weigh its hops
+$(R14_TOP)/start_slack.sum: $(R14_START)/final.odb flow/eco_metal_timing.tcl $(FLOW_COMMON) $(R13_TOP_SDC) \
+  $(addprefix $(R14_SLICE_VIEWS)/,pce_slice.lef pce_slice_slow.lib pce_slice_fast.lib) FORCE
+	$(call inputs_sum,$(filter-out FORCE,$^),$(PNR))
+
+$(R14_TOP)/start_slack.txt: $(R14_TOP)/start_slack.sum
+	$(call run_stage,$(R14_TOP)/start_slack.log,PCE_LEVEL=top PCE_BUILD=$(R14_TOP) PCE_THREADS=$(PCE_THREADS) \
+	  PCE_SLICE_VIEWS=$(R14_SLICE_VIEWS) PCE_ECO_MODE=start PCE_ECO_MODE_SDC=constraints/pce_top_1100.func.sdc \
+	  PCE_ECO_START_ODB=$(R14_START)/final.odb PCE_ECO_SLACK=$@ $(PNR) flow/eco_metal_timing.tcl)
+
+$(R14_TOP)/patch.sum: $(R14_START)/final.def $(R14_TOP)/start_slack.txt $(R14_DIR)/synth.v scripts/eco_spares.py scripts/eco_patch.py FORCE
 	$(call inputs_sum,$(filter-out FORCE,$^) $(R14_SLICE_VIEWS)/pce_slice_typical.lib,$(notdir $(R14_LIBERTY)) $(R14_REACH) $(R14_HOP))
 
 $(R14_PATCH_FILES) &: $(R14_TOP)/patch.sum
@@ -62,7 +73,7 @@ $(R14_PATCH_FILES) &: $(R14_TOP)/patch.sum
 	  --report $(R14_TOP)/patch.json --nets $(R14_TOP)/nets.txt --endpoints $(R14_TOP)/endpoints.txt \
 	  --flops $(R14_TOP)/flops.txt --through $(R14_TOP)/through.txt --loaded $(R14_TOP)/loaded.txt \
 	  --used $(R14_TOP)/spares_used.txt --frozen $(R14_TOP)/frozen.toml --start $(R13_TOP)/final.def \
-	  --frozen-target "make r14-frozen" --gated-rewiring --difference --paired --reach $(R14_REACH) --hop-buffer $(R14_HOP))
+	  --frozen-target "make r14-frozen" --gated-rewiring --difference --paired --improve --slack $(R14_TOP)/start_slack.txt --reach $(R14_REACH) --hop-buffer $(R14_HOP))
 
 r14-patch: $(R14_PATCH_FILES)
 

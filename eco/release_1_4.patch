@@ -214,7 +214,7 @@
  );
  
    localparam logic [31:0] TOP_ID = {pce_pkg::ID_PREFIX, pce_pkg::ID_KIND_TOP,
-@@ -48,12 +51,23 @@
+@@ -48,12 +51,36 @@
        scratch <= 32'd0;
        reg_error <= 1'b0;
      end else if (reg_valid) begin
@@ -228,18 +228,31 @@
 +  // slice_control: the enables load 0xF only when both domains are in reset together and keep
 +  // their value through a reset of either alone; ring_in_reset_n is the ring domain's reset
 +  // seen through two clk flops
++  //
++  // A write is applied the cycle after the access, so that the ring's command and data reach
++  // the enables through few gates. The ring side holds the write data until the acknowledge,
++  // which comes later still.
++  logic slice_write;
++  logic access_done;
++
++  always_ff @(posedge clk) begin
++    access_done <= reg_valid;
++    if (reg_valid)
++      slice_write <= reg_write && (reg_addr == 7'h06);
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      if (!ring_in_reset_n)
 +        slice_enable <= 4'hF;
-+    end else if (reg_valid && reg_write && (reg_addr == 7'h06))
++    end else if (slice_write && access_done)
 +      slice_enable <= reg_wdata[3:0];
 +  end
 +
    always_ff @(posedge clk) begin
      if (reg_valid) begin
        case (reg_addr)
-@@ -63,6 +77,7 @@
+@@ -63,6 +90,7 @@
          7'h03:   reg_rdata <= stray_beats;
          7'h04:   reg_rdata <= scratch;
          7'h05:   reg_rdata <= last_errors;

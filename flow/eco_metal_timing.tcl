@@ -10,12 +10,37 @@ define_corners slow fast
 read_kit_lefs
 read_kit_liberty slow slow
 read_kit_liberty fast fast
-read_db $build/final.odb
+if {$mode eq "start"} {
+  read_db $::env(PCE_ECO_START_ODB)
+} else {
+  read_db $build/final.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(PCE_ECO_MODE_SDC)
 set_propagated_clock [all_clocks]
 kit_rc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The start layout's setup slack by net (at its driver) and by input pin,
+# which the patch uses to choose taps, gating pins and binding weights.
+if {$mode eq "start"} {
+  set out [open $::env(PCE_ECO_SLACK) w]
+  foreach net [get_nets -hierarchical *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        puts $out "net [get_full_name $net] [get_property $pin slack_max]"
+        break
+      }
+    }
+  }
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input"} {
+      puts $out "pin [get_full_name $pin] [get_property $pin slack_max]"
+    }
+  }
+  close $out
+  exit
+}
 
 proc lines_of {path} {
   set file [open $path]

@@ -609,8 +609,18 @@ def main(argv=None):
     parser.add_argument("--reach", type=float, help="spares within this distance of the cone, in um, are counted and used")
     parser.add_argument("--loaded", help="routed nets that gain a load, to write")
     parser.add_argument("--used", help="used spares, one a line, sorted, to write")
+    parser.add_argument("--slack", help="setup slack of the start layout in ps, lines of 'net NAME SLACK' and "
+                        "'pin INSTANCE/PIN SLACK'; gatings move to the input with the most, and hops on nets with "
+                        "little weigh more")
+    parser.add_argument("--improve", action="store_true",
+                        help="after the first binding, move and swap bound spares while the weighted wire falls")
     args = parser.parse_args(argv)
 
+    slack = {"net": {}, "pin": {}}
+    if args.slack:
+        for line in pathlib.Path(args.slack).read_text().splitlines():
+            kind, name, value = line.split()
+            slack[kind][name] = float(value) if value not in ("INF", "inf") else math.inf
     cells = read_liberty(args.liberty)
     routed = read_def(args.routed)
     synth = read_verilog(args.synth)
@@ -1472,6 +1482,19 @@ def main(argv=None):
             return None, "no load term"
         load = all_conjunction(literals) & ~set_value
         data = single(d_value & load, ~d_value & load)
+        if (data is None or len(data) != 1) and args.improve:
+            # a load made of new registers alone: random patterns set them
+            # half the time, so the covering may miss one of them
+            pool = sorted({net for net in new_register_nets.values() if net != new_register_nets[base]} |
+                          {net for net, _ in set_literals or []})
+            pool = [(net, inverted) for net in pool for inverted in (True, False) if (net, inverted) not in literals]
+            for extra in itertools.chain(([one] for one in pool), itertools.combinations(pool, 2)):
+                trial = all_conjunction(literals + list(extra)) & ~set_value
+                found = single(d_value & trial, ~d_value & trial)
+                if found is not None and len(found) == 1 and not (change & ~trial).any():
+                    literals, load, data = literals + list(extra), trial, found
+                    shared_load[0] = literals
+                    break
         if data is None or len(data) != 1:
             return None, f"no data literal under {literals}, set {set_literals}"
         set_net = control(set_literals) if set_literals else None
@@ -1513,6 +1536,35 @@ def main(argv=None):
             print(f"{new_net_name} built: {len(mapper.gates) - before} spare gates")
         return output
 
+    def gating_pin(net, kind):
+        """An input of the net's driver that gates its output alone (an and
+        input for an and gating), with more slack than the net and a routed
+        complement for a one-gate gating; or None."""
+        driver = routed.driver.get(net)
+        if kind != "and" or driver is None or driver[0] not in rectifier.gates:
+            return None
+        cell, pins, outputs = rectifier.gates[driver[0]]
+        if len(outputs) != 1:
+            return None
+        inputs = [pin for pin in cell.inputs if pin in pins]
+        table = truth_table(cell.outputs[outputs[0]], inputs)
+        best = None
+        for position, pin in enumerate(inputs):
+            # the output is this pin and-ed with the rest when it is 0 with the pin at 0
+            if any(table[row] for row, bits in enumerate(itertools.product((0, 1), repeat=len(inputs)))
+                   if bits[position] == 0):
+                continue
+            pin_net = pins[pin]
+            if pin_net in routed.constants or complement(pin_net) is None:
+                continue
+            value = slack["pin"].get(unescape(driver[0]) + "/" + pin)
+            # one load instead of the net's several is worth a few ps
+            if value is None or value < slack["net"].get(net, math.inf) - 5:
+                continue
+            if best is None or value > best[0]:
+                best = (value, driver[0], pin, pin_net)
+        return best[1:] if best else None
+
     shapes = []
     common = [None]
     if args.difference:
@@ -1536,6 +1588,14 @@ def main(argv=None):
         rewired.append((instance, pin, old_input, patched_input(observed[(instance, pin)], old_input)))
     for net, base, inverted, kind in gatings:
         term = ("nvar" if inverted else "var", new_register_nets[base])
+        gated_pin = gating_pin(net, kind) if args.slack else None
+        if gated_pin is not None:
+            instance, pin, pin_net = gated_pin
+            output = mapper.net_of(negation_normal((kind, [("var", pin_net), term])))
+            rewired.append((instance, pin, pin_net, output))
+            print(f"gating {unescape(instance)}/{pin} ({pin_net}, slack {slack['pin'][unescape(instance) + '/' + pin]:.1f} ps) "
+                  f"for the loads of {net} (slack {slack['net'].get(net, math.inf):.1f} ps)")
+            continue
         output = mapper.net_of(negation_normal((kind, [("var", net), term])))
         for instance, pin in routed.loads.get(net, []):
             if instance != "port":
@@ -1706,6 +1766,7 @@ def main(argv=None):
     # cluster; the second may read the first through an inverter, since the
     # spare flops have only QN
     flop_q = {q_net: base for base, d_net, q_net, clock in flop_jobs}
+    synchronizer = set()
     for gate, kind, inputs, output in gates:
         if kind == "inv" and inputs[0] in flop_q:
             flop_q.setdefault(output, flop_q[inputs[0]])
@@ -1725,6 +1786,7 @@ def main(argv=None):
         if best is None:
             raise SystemExit(f"no cluster has two free flops for {first} and {base}")
         _, cluster, one, two = best
+        synchronizer.update((first, base))
         for name, spare in ((first, one), (base, two)):
             bound[name] = (spare, cluster, math.dist(place[name], routed.places[spare]))
             free["flop"].remove((spare, cluster))
@@ -1762,10 +1824,14 @@ def main(argv=None):
         place[name] = routed.places[spare]
         relax(3)
 
+    if args.improve:
+        improve_binding(args, routed, movable, kind_of, bound, bound_kind, free, nets_of, driver_of, loads_of,
+                        place, synchronizer, slack["net"])
+
     # a spare buffer on each hop longer than the limit, beside its driver
     if args.hop_buffer is not None:
         gates, flop_jobs, rewired = hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free,
-                                                new_net, spare_count)
+                                                new_net, spare_count, slack["net"])
 
     # Each flop's clock leaf and scan place. Behind a clock gate it takes that
     # gate's leaf and chain neighbours nearest the spare; ungated it keeps its
@@ -2061,7 +2127,141 @@ def spares_in_reach(args, routed, free, kind_of, movable, nets_of, fixed_points)
     return near, count
 
 
-def hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free, new_net, spare_count):
+def improve_binding(args, routed, movable, kind_of, bound, bound_kind, free, nets_of, driver_of, loads_of, place,
+                    pinned, net_slack):
+    """Moves of a bound gate to a free spare and swaps of two bound gates, kept
+    while the wire from each driver to its loads falls. A hop beyond the
+    buffer limit costs four times its excess, so that long hops go first."""
+    limit = (args.hop_buffer or 20) * 1000
+
+    def at(name):
+        if name in bound:
+            return routed.places[bound[name][0]]
+        return routed.places.get(name)
+
+    def net_cost(net):
+        driver = driver_of.get(net)
+        if driver is None:
+            routed_driver = routed.driver.get(net)
+            driver = routed_driver[0] if routed_driver and routed_driver[0] != "port" else None
+        start = at(driver) if driver is not None else None
+        if start is None:
+            return 0
+        total = 0
+        for load in loads_of.get(net, []):
+            point = at(load)
+            if point is not None:
+                gap = manhattan(start, point)
+                total += gap + 4 * max(0, gap - limit)
+        return total * weight.get(net, 1)
+
+    # A routed net with little slack, and the new nets of a gate that
+    # touches one, weigh more: their hops lengthen a path that is nearly full.
+    def slack_weight(net):
+        value = net_slack.get(net)
+        return 1 if value is None else 3 + 3 * max(0.0, 300 - value) / 300
+
+    # and a gate on a long chain of new gates weighs more, since its hops add up
+    depth = {}
+
+    def chain(name, step, seen):
+        if (name, step) in depth:
+            return depth[(name, step)]
+        seen = seen | {name}
+        found = 0
+        for net in nets_of[name]:
+            if step == "in" and driver_of.get(net) not in (None, name) and name in loads_of.get(net, []):
+                others = [driver_of[net]]
+            elif step == "out" and driver_of.get(net) == name:
+                others = loads_of.get(net, [])
+            else:
+                others = []
+            for other in others:
+                if other in nets_of and other not in seen:
+                    found = max(found, 1 + chain(other, step, seen))
+        depth[(name, step)] = found
+        return found
+
+    gate_weight = {name: max([slack_weight(net) for net in nets_of[name] if net not in driver_of] or [1]) *
+                   (1 + (chain(name, "in", set()) + chain(name, "out", set())) / 5) for name in movable}
+    weight = {}
+    for name in movable:
+        for net in nets_of[name]:
+            if net in driver_of:
+                weight[net] = max(gate_weight.get(other, 1) for other in [driver_of[net]] + loads_of.get(net, []))
+                # a spare flop's output is weak
+                if kind_of.get(driver_of[net]) == "flop":
+                    weight[net] *= 3
+            else:
+                weight[net] = slack_weight(net)
+
+    def allowed(name):
+        kind = kind_of[name]
+        return [kind] + (PAIRED.get(kind, []) if args.paired else [])
+
+    def cost_of(names):
+        return sum(net_cost(net) for net in set().union(*(nets_of[name] for name in names)))
+
+    def take(name, spare, cluster, kind):
+        bound[name] = (spare, cluster, 0.0)
+        if kind != "flop":
+            bound_kind[name] = kind
+        place[name] = routed.places[spare]
+
+    start_cost = sum(net_cost(net) for net in set().union(*(nets_of[name] for name in movable)))
+    for _ in range(30):
+        better = False
+        for name in movable:
+            if name in pinned:
+                continue
+            kind_now = bound_kind.get(name, kind_of[name])
+            spare_now, cluster_now, _ = bound[name]
+            before = cost_of([name])
+            best = (before, None)
+            for kind in allowed(name):
+                for spare, cluster in free.get(kind, []):
+                    take(name, spare, cluster, kind)
+                    after = cost_of([name])
+                    if after < best[0] - 1:
+                        best = (after, ("move", kind, spare, cluster))
+            for other in movable:
+                if other == name or other in pinned:
+                    continue
+                kind_other = bound_kind.get(other, kind_of[other])
+                if kind_other not in allowed(name) or kind_now not in allowed(other):
+                    continue
+                spare_other, cluster_other, _ = bound[other]
+                take(name, spare_now, cluster_now, kind_now)
+                pair_before = cost_of([name, other])
+                take(name, spare_other, cluster_other, kind_other)
+                take(other, spare_now, cluster_now, kind_now)
+                pair_after = cost_of([name, other])
+                take(other, spare_other, cluster_other, kind_other)
+                gain = pair_before - pair_after
+                if gain > 1 and before - gain < best[0]:
+                    best = (before - gain, ("swap", other))
+            take(name, spare_now, cluster_now, kind_now)
+            if best[1] is None:
+                continue
+            better = True
+            if best[1][0] == "move":
+                _, kind, spare, cluster = best[1]
+                free[kind].remove((spare, cluster))
+                free.setdefault(kind_now, []).append((spare_now, cluster_now))
+                take(name, spare, cluster, kind)
+            else:
+                other = best[1][1]
+                kind_other = bound_kind.get(other, kind_of[other])
+                spare_other, cluster_other, _ = bound[other]
+                take(name, spare_other, cluster_other, kind_other)
+                take(other, spare_now, cluster_now, kind_now)
+        if not better:
+            break
+    end_cost = sum(net_cost(net) for net in set().union(*(nets_of[name] for name in movable)))
+    print(f"binding improved: weighted wire {start_cost / 1000:.0f} um to {end_cost / 1000:.0f} um")
+
+
+def hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free, new_net, spare_count, net_slack=None):
     """A free spare buffer near the driver of each net with a load of the patch
     farther than the limit; those far loads move to its output, the longest
     hops first while buffers last, and the report lists the rest."""
@@ -2084,6 +2284,7 @@ def hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free
             loads[net].append((("rewired", index), routed.places[instance]))
     # the longest hops first, while free buffers last; the rest are reported
     hops = []
+    isolated = set()
     for net in loads:
         start = driver_at.get(net)
         driver = routed.driver.get(net)
@@ -2092,22 +2293,54 @@ def hop_buffers(args, routed, gates, flop_jobs, rewired, bound, bound_kind, free
         if start is None:
             continue
         far = [key for key, point in loads[net] if manhattan(start, point) > limit]
+        # An x1 spare that drives many loads or much wire gets the buffer for
+        # all of them.
+        if args.improve and net in driver_at and (len(loads[net]) >= 4 or
+                                                  sum(manhattan(start, point) for key, point in loads[net]) > 3 * limit):
+            far = [key for key, point in loads[net]]
+        # A routed net with little slack keeps its own loads' timing: the
+        # patch's loads hang on a buffer at its driver.
+        isolate = bool(args.improve and net_slack and net not in driver_at and net_slack.get(net, math.inf) < 280 and
+                       sum(manhattan(start, point) for key, point in loads[net]) > limit)
+        if isolate:
+            far = [key for key, point in loads[net]]
+            isolated.add(net)
         if far:
             hops.append((-max(manhattan(start, point) for key, point in loads[net]), net, start, far))
     # Once the BUFx4 spares are used, an XOR2x2 with one input on its tie
     # net serves as the buffer.
     count = 0
-    for _, net, start, far in sorted(hops):
+    # isolations first, then shared nets of many loads, then the longest hops
+    for _, net, start, far in sorted(hops, key=lambda hop: (hop[1] not in isolated, len(loads[hop[1]]) < 4) + hop
+                                     if args.improve else hop):
         if spare_count is not None:
             spare_count["buf"]["needed"] += 1
-        kind = "buf" if free.get("buf") else "xor2"
-        if not free.get(kind):
+        # A buffer away from the driver adds a hop of its own, so only one
+        # beside the driver (its cluster, or a quarter of the hop) is taken.
+        length = max(manhattan(start, point) for key, point in loads[net] if key in far)
+        near = (max(20000 if net in isolated else 8000, length / 4)) if args.improve else math.inf
+        choices = [(manhattan(routed.places[spare], start), kind != "buf", spare, cluster, kind)
+                   for kind in ("buf", "xor2") for spare, cluster in free.get(kind, [])]
+        if args.improve:
+            # with none beside the driver, one that splits the hop will do
+            points = [point for key, point in loads[net] if key in far]
+            split = [choice for choice in choices if choice[0] > near and
+                     max(choice[0], max(manhattan(routed.places[choice[2]], point) for point in points)) < 0.7 * length]
+            choices = sorted(choice for choice in choices if choice[0] <= near)
+            choices.sort(key=lambda choice: (choice[1], choice[0], choice[2]))
+            choices += sorted(split, key=lambda choice: (choice[1], max(choice[0], max(
+                manhattan(routed.places[choice[2]], point) for point in points)), choice[2]))
+        else:
+            choices = sorted(choices)
+            if free.get("buf"):
+                choices = [choice for choice in choices if choice[4] == "buf"]
+        if not choices:
             if spare_count is None:
                 raise SystemExit(f"no free spare buffer for the hop of {net}")
             spare_count["buf"]["unbuffered"] = spare_count["buf"].get("unbuffered", 0) + 1
             print(f"no free spare buffer within reach for the hop of {net}")
             continue
-        spare, cluster = min(free[kind], key=lambda entry: (manhattan(routed.places[entry[0]], start), entry[0]))
+        _, _, spare, cluster, kind = choices[0]
         free[kind].remove((spare, cluster))
         count += 1
         name = f"h{count}"

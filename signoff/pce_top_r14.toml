@@ -87,8 +87,8 @@ reason = "the read result is held in the main domain until the acknowledge, whic
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.data", "u_ring_node.command"]
-to = ["u_regs.scratch", "u_regs.reg_error", "u_regs.reg_rdata", "spare_24_flop0", "spare_24_flop1", "spare_25_flop0", "spare_25_flop1"]
-reason = "command and write data are held on the ring side while the request is up, and the main side uses them only after the request's synchronizer; the spare flops named here hold slice_control's enable bits 0 to 3"
+to = ["u_regs.scratch", "u_regs.reg_error", "u_regs.reg_rdata", "spare_19_flop1", "spare_17_flop0", "spare_24_flop0", "spare_18_flop0", "spare_25_flop0"]
+reason = "command and write data are held on the ring side while the request is up, and the main side uses them only after the request's synchronizer; spare_19_flop1 holds the slice_control write strobe, loaded under reg_valid, and spare_17_flop0, spare_24_flop0, spare_18_flop0 and spare_25_flop0 hold the enable bits 0 to 3, loaded a cycle later under that strobe while the ring side still holds the data"
 
 # scan
 [[inserted]]
@@ -104,8 +104,8 @@ reason = "lockup latches at the ends of the scan chains"
 
 # A metal-only change: no cell is added, removed, moved or resized, and only
 # the nets whose pins the patch changes are routed again. The patch touches
-# 150 nets: the new nets of its 91 spares, the routed nets that they read or
-# that take a new input, the scan nets of the six flops and the spares' ties.
+# 153 nets: the new nets of its 88 spares, the routed nets that they read or
+# that take a new input, the scan nets of the eight flops and the spares' ties.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -124,4 +124,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 153
