@@ -185,8 +185,9 @@ release-top: release-slice
 # The README's layout pictures: each level's final picture (flow/picture.tcl),
 # the grade's top and release 1.3's beside release 1.1's, the slice's of release 1.1, reduced
 # to 1400 and 600 pixels wide and 256 colours by ImageMagick, the H-tree's
-# routed wires from the top's final DEF, and the cells that the ECO added.
-readme-images: eco-slice-final top-final eco-figure grade-top-final r13-top-final
+# routed wires from the top's final DEF, the cells that the ECO added, and
+# release 1.4's spares and rerouted nets at the top.
+readme-images: eco-slice-final top-final eco-figure grade-top-final r13-top-final r14-figure
 	convert $(BUILD)/flow/top/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top.png
 	convert $(GRADE_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_1100.png
 	convert $(R13_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_r13.png
@@ -195,6 +196,13 @@ readme-images: eco-slice-final top-final eco-figure grade-top-final r13-top-fina
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  $(BUILD)/flow/slice/views/pce_slice.lef
 	convert $(BUILD)/htree.svg -resize 1400x -colors 256 PNG8:doc/images/htree.png
+
+.PHONY: r14-figure
+
+r14-figure: $(R14_TOP)/final.def $(R14_TOP)/spares_used.txt $(R14_TOP)/nets.txt
+	python3 scripts/eco_top_figure.py $(R14_TOP)/final.def --lef $(KIT_LEFS) $(R14_SLICE_VIEWS)/pce_slice.lef \
+	  --used $(R14_TOP)/spares_used.txt --nets $(R14_TOP)/nets.txt -o $(BUILD)/r14_eco.svg
+	convert -font DejaVu-Sans $(BUILD)/r14_eco.svg -resize 1400x -colors 256 PNG8:doc/images/pce_top_r14_eco.png
 
 clean:
 	rm -rf $(BUILD)/*
