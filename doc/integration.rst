@@ -380,8 +380,9 @@ send frame beats on its own is not contained by the register.
 Scan
 ~~~~
 
-The six new flops of release 1.4 (the four enables and the two flops that
-bring the ring's reset into the ``clk`` domain) are spare flops of the
+The eight new flops of release 1.4 (the four enables, the two flops that
+delay a write by one cycle and the two that bring the ring's reset into the
+``clk`` domain) are spare flops of the
 top's own segment. Each joins a chain between two ungated flops of its
 ``clk`` leaf, so the top's segment of those chains is longer than in
 release 1.3.

@@ -320,9 +320,10 @@ link.
 alone it keeps its value. ``busy`` is cleared with the page counts by
 ``rst_n``.
 
-A slice whose ``enable`` bit is clear gets no new page from the first
-dispatch decision after the write reaches the main domain. That is before the
-write's response leaves ``ring_out``, so no fetch request for the slice's slot
+A slice whose ``enable`` bit is clear gets no new page from the dispatch
+decision two ``clk`` cycles after the write reaches the main domain (the
+enables load the cycle after the access). That is well before the write's
+response leaves ``ring_out``, so no fetch request for the slice's slot
 is raised once the response has left. A request raised earlier stays
 presented until the host takes it, as usual. Every page already dispatched
 to the slice finishes as in release 1.3: its frame leaves with its CRC, or,

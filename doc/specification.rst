@@ -1098,7 +1098,14 @@ Apart from the synchronizer below, the four enable bits are the only state
 that the change adds. The scan flops have no reset pin, so, as for every register here,
 the reset is logic on D. While the main domain is in reset the bits load 0xF
 if the ring domain is in reset too, and otherwise keep their value. Outside
-reset a write to 0x06 loads bits 3:0 of its data. ``busy`` is not stored. It
+reset a write to 0x06 loads bits 3:0 of its data the cycle after the access.
+Two more flops make that delay: ``slice_write`` takes the access's write and
+address decode while ``reg_valid`` is high, and ``access_done`` is
+``reg_valid`` one cycle later. The ring side holds the write data until its
+acknowledge, which comes several cycles later, so the data is still there.
+The delay keeps the ring's held command bits, a crossing bounded to one
+``clk`` period, to a few gates ahead of a flop, which a fix built of spare
+cells far apart could not otherwise meet. ``busy`` is not stored. It
 is decoded from the dispatcher's page counts (``busy[s]`` is ``pages[s] !=
 0``) and joins the enables in the register block's read-data select.
 
@@ -1124,10 +1131,11 @@ for the minimum reset length, the two domains are seen in reset together
 for most of it (more than 60 ns in ``func``, where the ring's 16 cycles set
 the length at 80 ns), and the enables load 0xF.
 
-The six new flops are spare flops of release 1.3's top and keep their spare
+The eight new flops are spare flops of release 1.3's top and keep their spare
 instance names, the two synchronizer flops from one cluster. The crossing
-list of ``pce_top_r14`` names the enable flops as destinations of the ring's
-register data and the two synchronizer flops as a synchronizer. Which spares
+list of ``pce_top_r14`` names the enable flops and ``slice_write`` as
+destinations of the ring's register data and the two synchronizer flops as
+a synchronizer. Which spares
 they are is in the run record of the ECO (``runs/r14.rst``).
 
 The enable in the slice choice
