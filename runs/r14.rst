@@ -166,6 +166,17 @@ and 153 nets rerouted. The slice rehearsal's patch files and DEF
 (``76dd1513c915``) came out byte for byte as before with the extended
 stage, and ``build/r13`` was left as it was.
 
+A fourth try kept attempt 3's fix and moved only the binding: named
+cones were anchored beside the cells they drive (each slice's gating, the
+read data's difference gates) and the enable flops beside their gating
+gates. The stage's report improved to -30.6 ps, but sign-off gave
+-40.8 ps at one endpoint, ``slice_write`` (``spare_19_flop1``) to
+``slice_enable[0]`` through an XOR2 hop buffer, which the stage had timed
+at +329.7 ps. It did not beat attempt 3, so the committed scripts and
+``build/r14/top`` are attempt 3's, reproduced byte for byte. The stage's
+timing report thus misses at least that path; sign-off's slack item is the
+figure to go by.
+
 What stays open
 ---------------
 
