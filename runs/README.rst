@@ -75,10 +75,18 @@ clean run 9a5ef1a, slice 1.3   GDS, sign-off PASS       +30.5     0     +23.5 / 
 clean run 9a5ef1a, top 1.3     GDS, sign-off PASS       +27.2     0     +20.5 / +11.9  0        0      5,459     ``r13.rst``
 release 1.3 run (9a5ef1a)      sign-off --release       -         -     -              -        -      -         ``release_1_3.rst``
 metal ECO rehearsal, r13 slice ECO, sign-off subset     +30.6     0     +15.1          0        0      4,225     ``eco_metal_rehearsal.rst``
+r14 top, attempt 1             ECO, sign-off subset     -468.7    -     +11.4          0        0      5,459     ``r14.rst``
+r14 top, attempt 2             ECO, sign-off subset     -372.2    -5.92 +11.9          0        0      5,459     ``r14.rst``
+r14 top, attempt 3             ECO, sign-off subset     -38.5     -0.18 +10.8          0        0      5,459     ``r14.rst``
+r14 top, binding try 4         ECO, sign-off subset     -40.8     -0.04 -              0        0      5,459     ``r14.rst``
+clean run 37a4e78, 1.0 to 1.3  GDS, sign-off PASS (8)   -         -     -              0        0      -         ``release_1_4.rst``
+clean run 37a4e78, top 1.4     ECO, sign-off OPEN       -372.2    -5.92 +11.9          0        0      5,459     ``release_1_4.rst``
+top 1.4 at 59ffbb8 (attempt 3) ECO, sign-off OPEN       -38.5     -0.18 +20.4 / +10.8  0        0      5,459     ``release_1_4.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
-``signoff.csv`` holds the figures that ``signoff --record`` wrote for all
-eight configurations in the final clean-checkout run of commit 9a5ef1a
-(``r13.rst``); the six rows of releases 1.0 to 1.2 came out as in the run of
-commit e18d3b2 (``grade_1100.rst``). Slack of the sign-off rows
+``signoff.csv`` holds the figures that ``signoff --record`` wrote for the
+eight configurations of releases 1.0 to 1.3 in the clean-checkout run of
+commit 9a5ef1a (``r13.rst``), which the clean run of commit 37a4e78 wrote
+again unchanged, and for ``pce_top_r14`` in the run of release 1.4's third
+attempt at commit 59ffbb8 (``release_1_4.rst``). Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.

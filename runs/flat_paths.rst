@@ -198,11 +198,54 @@ extraction read first, a session of each gave a reference at 395.5 and
 409.8 ps and flat setup of +30.5 ps (release 1.3, the slice) and +50.3 ps
 (release 1.2, the port path). The recorded figures keep the check's order.
 
+Release 1.4
+-----------
+
+Release 1.4's top, the metal-only fix on release 1.3's (attempt 3 of
+``r14.rst``), was timed the same way with ``make flat-paths-r14``, on the
+outputs of ``pce_top_r14``'s sign-off run from a fresh clone of commit
+59ffbb8 and ``pce_slice_r13``'s from the clean run of commit 37a4e78. Mode
+``func``. The top's clk flip-flops arrive at 402.3 ps on average at SS and
+the slices' at 395.1 ps, so the top is 7.2 ps late (10.8 ps at FF); the fix
+moved no clock cell, and the top's mean moved by 0.5 ps with the spare
+flops' clock pins.
+
+============ ===== ======= =============== ======= =============== ==============================================
+class        check SS ps   launch/capture  FF ps   launch/capture  worst path at SS
+============ ===== ======= =============== ======= =============== ==============================================
+top          setup -48.3   395.9 / 359.7   +284.1  256.3 / 217.1   u_dispatch.pages[2][0] to
+                                                                   g_table[3].u_table.valid[0]
+ports        setup +13.0   415.6 / 341.0   +226.0  239.5 / 210.9   host_dsc_valid to u_dsc_queue.occupancy[6]
+slice to top setup +457.8  395.5 / 339.3   +648.2  239.2 / 204.6   u_slice0/u_fill.ready_q to u_port0.fill_permit
+top to slice setup +169.8  391.6 / 234.4   +472.4  238.9 / 145.5   u_main_reset_sync.rst_n to the enable of
+                                                                   u_slice0/u_finder.u_hash_banks.u_first_gate
+slice        setup +30.5   394.2 / 345.4   +282.4  238.8 / 197.9   u_slice0/u_page.page_limit_q[1] to
+                                                                   u_slice0/u_formatter.out_limit
+top          hold  +20.5   360.1 / 407.7   +10.8   211.9 / 248.7   g_table[1].u_table.dirty[0] to
+                                                                   g_table[3].u_table.read_index[0] (scan input)
+ports        hold  +73.8   358.9 / 400.7   +19.4   207.9 / 247.2   host_pgd_data[73] to
+                                                                   u_fill_router.g_slot[1].g_entry[0].beat[73]
+slice to top hold  +73.8   335.6 / 407.6   +24.4   203.0 / 239.8   u_slice1/u_frame.frm_data[75] to
+                                                                   u_port1.frame_data[75]
+top to slice hold  +119.9  371.5 / 414.8   +60.1   225.5 / 253.7   u_port1.ring_in_data[0] to
+                                                                   u_slice1/u_ring.command[0] (ring_clk)
+slice        hold  +44.3   333.8 / 402.8   +16.8   208.7 / 243.5   u_slice0/u_finder.u_window.out_byte[31] to
+                                                                   u_slice0/u_parser.ev_byte[31]
+============ ===== ======= =============== ======= =============== ==============================================
+
+The engine's setup is now set inside the top, by the fix's gated slice
+choice of ``u_slice2`` into an in-flight table (-48.3 ps flat, -38.5 ps in
+the top's own sign-off, where the slices' arrivals come from their timing
+views). Every other class keeps release 1.3's figure within 0.4 ps: the
+port paths +13.0 ps, the slices +30.5 ps. Hold at FF fell from +11.9 to
++10.8 ps, on a scan path between two of ``u_port2``'s frame registers, in
+the chain where the fix put ``slice_write``'s spare flop beside
+``u_port2.frame_data[69]``; the cause was not traced further.
+
 What was not run
 ----------------
 
-Release 1.4 has no sign-off outputs yet, so it has no table here. The two
-what-if sessions above (the derated trim pad and the extraction read first)
+The two what-if sessions above (the derated trim pad and the extraction read first)
 ran once each from an edited copy of the loader, which stays in the build
 folder and is not part of the repository. ``make flat-paths-NAME`` is not
 part of ``make signoff`` or of any release's own checks.

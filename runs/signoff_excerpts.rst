@@ -427,3 +427,31 @@ The release run (``make release-r13``)::
 
    SIGNOFF PASS pce_slice_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pce_top_r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.4
+-----------
+
+``pce_top_r14`` on the third attempt's layout, built from a fresh clone of
+commit 59ffbb8 on the release 1.3 layouts of the clean run of commit
+37a4e78 (``release_1_4.rst``)::
+
+   SIGNOFF OPEN pce_top_r14 (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+   pce_top_r14: setup_slack_ns=-0.038486 hold_slack_ns=0.010802 period_ns=0.909 power_mw=373.883
+   pce_top_r14 slack/setup/func/SS: -0.038486 ns (at least 0), u_dispatch.pages[2][0]$_DFF_P_/QN to g_table[3].u_table.valid[1]$_DFFE_PP_/D; 6 of 15970 endpoints miss, by 0.1812 ns in all
+   pce_top_r14 frozen: ports, pins, pin_order, outline, base_layers, netlist 0 changes; 0 frozen.except names that match no change
+   pce_top_r14 goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (each at most 0), nets_rerouted 153 (at most 153)
+   pce_top_r14 crossings/synchroniser/u_ring_reset_sync.rst_n: 1 crossings
+   pce_top_r14 crossings/qualified/u_ring_node.data: 532 crossings
+   pce_top_r14 equiv/registers: 7490 of 7490 registers' next states proved equal to the synthesised netlist
+   pce_top_r14 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   pce_top_r14 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   pce_top_r14 coverage/lines: 100 % (at least 90), 1265 of 1265 covered
+   pce_top_r14 coverage/branches: 99.811 % (at least 90), 527 of 528 covered
+   pce_top_r14 ir/drop/VDD: 1.71 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
+   pce_top_r14 goals/engine_mbps_per_lane: 4096 (at least 3987.5)
+
+The same configuration in the clean run of 37a4e78, on the second
+attempt's layout::
+
+   SIGNOFF OPEN pce_top_r14 (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
+   pce_top_r14 slack/setup/func/SS: -0.37225 ns (at least 0), u_ring_node.command[7]$_DFFE_PP_/QN to spare_24_flop1/D; 97 of 15966 endpoints miss, by 5.923 ns in all
