@@ -58,9 +58,13 @@ views                        ``make views-1.4`` in the same clone, with the engi
                              ``make views-selftest-1.4`` caught 9 of 9
 power                        ``make power-table-r14`` (``power_r14.rst``): 373.9 mW
                              in both releases, the used spares 0.011 mW
-release run                  not run for this record: the release bars fail any
-                             pending item, so ``pce_top_r14`` cannot pass them
-                             while its slack is open
+release run                  ``signoff run signoff/pce_top_r14.toml --release`` was
+                             started in the same clone and ended after its first
+                             items when the machine's disk filled; it was not run
+                             again. The release bars fail any pending item, so
+                             ``pce_top_r14`` cannot pass them while its slack is
+                             open, and ``pce_slice_r13``'s release run is release
+                             1.3's (commit 9a5ef1a)
 CI                           CI_RECORD
 ============================ ==========================================================
 
@@ -77,8 +81,8 @@ run with release 1.4's final top. The clean run ran at the second attempt,
 because the third was made while it ran, and a second whole run did not fit
 the session; the third attempt's top was built and signed off from a fresh
 clone on the clean run's release 1.3 layouts instead, and reproduced the
-development build byte for byte. The release run of release 1.4 was not
-made, and its verdict would be a failure while the slack row stands.
+development build byte for byte. The release run of release 1.4 did not
+finish, and its verdict would be a failure while the slack row stands.
 
 The commits after 59ffbb8 add the generated tables and records, the
 README and the pending rows' figures; none is an input of a layout stage or
