@@ -43,6 +43,13 @@ release 1.4's top            the third attempt, committed after that run, built 
                              -38.5 ps over 6 endpoints, every other item passing,
                              the bench, mutants, coverage and gate-level simulation
                              on the patched sources included
+bench                        in that sign-off run: the twelve runs on the patched
+                             sources took 17.8 s together (``rtl_simulation_s``;
+                             release 1.3's took 17.1 s in the clean run), every
+                             fetch request's slot and every ``busy`` read checked
+                             against the bench's own model, ``FIGURE fenced_mbps``
+                             11,782 bytes per thousand cycles with ``u_slice2``
+                             fenced (the workload's 14,893 unchanged)
 own checks                   in the same clone: ``make -k checks-r14`` passed all but
                              flat setup at SS in func mode (-48.3 ps);
                              ``checks-r14-selftest`` caught 20 of 20;
