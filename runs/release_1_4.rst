@@ -72,7 +72,17 @@ release run                  ``signoff run signoff/pce_top_r14.toml --release`` 
                              ``pce_top_r14`` cannot pass them while its slack is
                              open, and ``pce_slice_r13``'s release run is release
                              1.3's (commit 9a5ef1a)
-CI                           CI_RECORD
+CI                           ``.ci/run`` on a fresh clone of commit ea7a425 with an
+                             empty ``HOME``: 31 passed, 0 failed in 22.1 minutes;
+                             the eight function runs (1.0 and 1.1 at both levels,
+                             the grade's lock, design and bench at both, the
+                             benches of release 1.3's and release 1.4's tops) side
+                             by side in 672 s after the mutant proofs (325 s),
+                             then the placements, release 1.3's spare check and
+                             early sign-off of each release, release 1.4's top
+                             included. An earlier run on commit bab129d failed 8
+                             steps when the disk filled (OSError 28) and was run
+                             again
 ============================ ==========================================================
 
 The clean run's verdict for ``pce_top_r14``::
@@ -93,4 +103,5 @@ finish, and its verdict would be a failure while the slack row stands.
 
 The commits after 59ffbb8 add the generated tables and records, the
 README and the pending rows' figures; none is an input of a layout stage or
-of a sign-off configuration.
+of a sign-off configuration, and the commits after ea7a425, the commit CI
+ran on, change records only.
