@@ -49,8 +49,9 @@ proc lines_of {path} {
   return $lines
 }
 
-proc slack_text {pin delay corner} {
-  set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+# worst slack of the paths to (or, with -through, through) the objects
+proc slack_text {objects delay corner {how -to}} {
+  set ends [find_timing_paths $how $objects -path_delay $delay -corner $corner]
   if {[llength $ends] == 0} { return "none" }
   return [format %.1f [get_property [lindex $ends 0] slack]]
 }
@@ -76,9 +77,8 @@ set through [get_pins [concat [lines_of $::env(PCE_ECO_THROUGH)] [lmap flop [lin
 puts $out "# worst path through the spares, in ps"
 foreach corner {slow fast} {
   foreach delay {max min} {
-    set ends [find_timing_paths -through $through -path_delay $delay -corner $corner]
-    set slack [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
-    puts $out [format "%-44s %s" "[dict get {max setup min hold} $delay] $corner" $slack]
+    puts $out [format "%-44s %s" "[dict get {max setup min hold} $delay] $corner" \
+      [slack_text $through $delay $corner -through]]
   }
 }
 
@@ -109,8 +109,7 @@ if {[info exists ::env(PCE_ECO_LOADED)]} {
     set figures {}
     foreach corner {slow fast} {
       foreach delay {max min} {
-        set ends [find_timing_paths -through $net -path_delay $delay -corner $corner]
-        lappend figures [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+        lappend figures [slack_text $net $delay $corner -through]
       }
     }
     puts $out [format "%-44s %9s %9s %9s %9s" $name {*}$figures]
