@@ -124,7 +124,7 @@
  print(f"{passed} passed, {failed} failed")
 --- a/rtl/pce_dispatch.sv
 +++ b/rtl/pce_dispatch.sv
-@@ -2,7 +2,7 @@
+@@ -2,10 +2,11 @@
  // the head descriptor goes to the first that has a free page buffer, a free in-flight entry
  // and no open fetch. The fetch request is presented from the next cycle, so we dispatch only
  // while the request register is empty. A head whose page is still in flight waits, so that
@@ -133,7 +133,11 @@
  module pce_dispatch (
    input  logic        clk,
    input  logic        rst_n,
-@@ -14,6 +14,8 @@
++  input  logic        port_rst_n,
+   input  logic        scan_en,
+   input  logic        head_valid,
+   input  logic [39:0] head_pfn,
+@@ -14,6 +15,8 @@
    input  logic [3:0]  fetch_open,
    input  logic [3:0]  table_full,
    input  logic [3:0]  frame_back,
@@ -142,7 +146,7 @@
    output logic [3:0]  dispatch,
    output logic        host_req_valid,
    input  logic        host_req_ready,
-@@ -33,7 +35,8 @@
+@@ -33,7 +36,8 @@
  
    // slice choice
    for (genvar s = 0; s < 4; s++) begin : g_can_take
@@ -152,10 +156,375 @@
    end
  
    always_comb begin
+@@ -71,22 +75,27 @@
+   // pages in each slice: sent against frames whose last beat came back
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      host_req_valid <= 1'b0;
+       last_served <= 2'd3;
+       for (int s = 0; s < 4; s++)
+         pages[s] <= 2'd0;
+     end else begin
+       if (pop)
+-        host_req_valid <= 1'b1;
+-      else if (host_req_ready)
+-        host_req_valid <= 1'b0;
+-      if (pop)
+         last_served <= chosen;
+       for (int s = 0; s < 4; s++)
+         pages[s] <= pages[s] + {1'b0, dispatch[s]} - {1'b0, frame_back[s]};
+     end
+   end
+ 
++  // the request's valid output takes the port reset, one edge ahead of the dispatcher's
++  always_ff @(posedge clk) begin
++    if (!port_rst_n)
++      host_req_valid <= 1'b0;
++    else if (pop)
++      host_req_valid <= 1'b1;
++    else if (host_req_ready)
++      host_req_valid <= 1'b0;
++  end
++
+   // request register
+   pce_clock_gate u_request_gate (
+     .clk         (clk),
+--- a/rtl/pce_dsc_queue.sv
++++ b/rtl/pce_dsc_queue.sv
+@@ -6,6 +6,7 @@
+ module pce_dsc_queue (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        port_rst_n,
+   input  logic        scan_en,
+   input  logic        dsc_valid,
+   output logic        dsc_ready,
+@@ -48,14 +49,20 @@
+     if (!rst_n) begin
+       in_valid <= 1'b0;
+       occupancy <= 9'd0;
+-      dsc_ready <= 1'b0;
+     end else begin
+       in_valid <= accept;
+       occupancy <= accept ? occupancy_up : occupancy_down;
+-      dsc_ready <= pop || !((occupancy == 9'd256) || ((occupancy == 9'd255) && accept));
+     end
+   end
+ 
++  // the ready output takes the port reset, one edge ahead of the queue's
++  always_ff @(posedge clk) begin
++    if (!port_rst_n)
++      dsc_ready <= 1'b0;
++    else
++      dsc_ready <= pop || !((occupancy == 9'd256) || ((occupancy == 9'd255) && accept));
++  end
++
+   always_ff @(posedge clk)
+     in_data <= dsc_data;
+ 
+--- a/rtl/pce_fill_router.sv
++++ b/rtl/pce_fill_router.sv
+@@ -5,6 +5,7 @@
+ module pce_fill_router (
+   input  logic             clk,
+   input  logic             rst_n,
++  input  logic             port_rst_n,
+   input  logic             scan_en,
+   input  logic             pgd_valid,
+   input  logic [1:0]       pgd_slot,
+@@ -65,7 +66,6 @@
+         write_index <= 1'b0;
+         read_index <= 1'b0;
+         upper_half <= 1'b0;
+-        ready_out <= 1'b0;
+       end else begin
+         open <= open_next;
+         if (dispatch[s])
+@@ -79,10 +79,17 @@
+         if (present)
+           upper_half <= !upper_half;
+         count <= remaining + {1'b0, accept[s]};
+-        ready_out <= !open_next || (accept[s] ? (remaining == 2'd0) : (remaining != 2'd2));
+       end
+     end
+ 
++    // the ready output takes the port reset, one edge ahead of the slot's
++    always_ff @(posedge clk) begin
++      if (!port_rst_n)
++        ready_out <= 1'b0;
++      else
++        ready_out <= !open_next || (accept[s] ? (remaining == 2'd0) : (remaining != 2'd2));
++    end
++
+     // beat buffer
+     for (genvar i = 0; i < 2; i++) begin : g_entry
+       pce_clock_gate u_gate (
+--- a/rtl/pce_link_arbiter.sv
++++ b/rtl/pce_link_arbiter.sv
+@@ -7,6 +7,7 @@
+ module pce_link_arbiter (
+   input  logic                clk,
+   input  logic                rst_n,
++  input  logic                port_rst_n,
+   input  logic                scan_en,
+   input  logic [3:0]          frame_available,
+   input  logic [3:0]          frame_stored,
+@@ -219,17 +220,22 @@
+   // link register
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      link_valid <= 1'b0;
+       beat_new <= 1'b0;
+       frame_sent <= 1'b0;
+     end else begin
+-      if (line_free)
+-        link_valid <= load;
+       beat_new <= load && !select_crc;
+       frame_sent <= link_valid && link_ready && link_last;
+     end
+   end
+ 
++  // the valid output takes the port reset, one edge ahead of the arbiter's
++  always_ff @(posedge clk) begin
++    if (!port_rst_n)
++      link_valid <= 1'b0;
++    else if (line_free)
++      link_valid <= load;
++  end
++
+   pce_clock_gate u_line_gate (
+     .clk         (clk),
+     .enable      (load),
+--- a/rtl/pce_reset_sync.sv
++++ b/rtl/pce_reset_sync.sv
+@@ -1,8 +1,15 @@
+ // Reset synchronizer: two flops and one distribution register
++//
++// rst_n, the distribution register, holds the domain's logic in reset from the third rising
++// edge after the pin falls until the third after it rises. port_rst_n is the second flop,
++// one edge ahead: it resets the domain's valid and ready output registers, so that these are
++// low from the third edge after the pin falls and take their working value at the third edge
++// after it rises, the edges at which the logic behind them enters and leaves reset.
+ module pce_reset_sync (
+   input  logic clk,
+   input  logic rst_async_n,
+-  output logic rst_n
++  output logic rst_n,
++  output logic port_rst_n
+ );
+ 
+   logic meta;
+@@ -15,4 +22,6 @@
+     rst_n <= settled;
+   end
+ 
++  assign port_rst_n = settled;
++
+ endmodule
+--- a/rtl/pce_return_queue.sv
++++ b/rtl/pce_return_queue.sv
+@@ -2,6 +2,7 @@
+ module pce_return_queue (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        port_rst_n,
+   input  logic        scan_en,
+   input  logic        push,
+   input  logic [63:0] push_descriptor,
+@@ -27,16 +28,22 @@
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      ret_valid <= 1'b0;
+       second_valid <= 1'b0;
+       returned <= 1'b0;
+     end else begin
+       returned <= pop;
+-      ret_valid <= (ret_valid && !pop) || second_valid || push;
+       second_valid <= ret_valid && (second_valid ? (!pop || push) : (push && !pop));
+     end
+   end
+ 
++  // the valid output takes the port reset, one edge ahead of the queue's
++  always_ff @(posedge clk) begin
++    if (!port_rst_n)
++      ret_valid <= 1'b0;
++    else
++      ret_valid <= (ret_valid && !pop) || second_valid || push;
++  end
++
+   pce_clock_gate u_first_gate (
+     .clk         (clk),
+     .enable      (first_load),
+--- a/rtl/pce_ring_node.sv
++++ b/rtl/pce_ring_node.sv
+@@ -3,7 +3,17 @@
+ // request crosses to the main domain with a four-phase req/ack handshake, and the response
+ // leaves from this node's output. While the main domain is in reset the node answers with
+ // status 1 and drops the request.
+-module pce_ring_node (
++//
++// With HOLD_ACKNOWLEDGE set (the top's node) an access that the main side has done is
++// answered with status 0 even if the main domain enters reset before the ring side sees the
++// acknowledge: the main side keeps the acknowledge through its reset until the request falls,
++// and the ring side looks at the acknowledge before the main domain's reset. The top's
++// slice_control keeps its value through a main reset, so its write must not be answered with
++// status 1. In a slice the main reset clears every register that the node writes, and the
++// parameter is clear there.
++module pce_ring_node #(
++  parameter bit HOLD_ACKNOWLEDGE = 1'b0
++) (
+   input  logic        ring_clk,
+   input  logic        ring_rst_n,
+   input  logic        ring_in_valid,
+@@ -40,6 +50,8 @@
+   logic        request;
+   logic        acknowledge_sync;
+   logic        main_active;
++  logic        answered;
++  logic        refused;
+ 
+   logic        request_sync;
+   logic        capture;
+@@ -57,6 +69,10 @@
+       flit_index <= (flit_index == 3'd5) ? 3'd0 : flit_index + 3'd1;
+   end
+ 
++  // the main side has done the access, or the main domain is in reset and has not
++  assign answered = request && acknowledge_sync;
++  assign refused = !main_active && !(HOLD_ACKNOWLEDGE && answered);
++
+   assign take = ring_in_valid && (flit_index == 3'd0) && !ring_in_data[7] &&
+                 (ring_in_data[6:0] == 7'd0) && (state == RING_IDLE);
+   assign forward = ring_in_valid && !take && (state != RING_COLLECT);
+@@ -93,10 +109,10 @@
+ 
+         RING_WAIT: begin
+           response_index <= 3'd0;
+-          if (!main_active) begin
++          if (refused) begin
+             request <= 1'b0;
+             state <= RING_RESPOND;
+-          end else if (request && acknowledge_sync) begin
++          end else if (answered) begin
+             request <= 1'b0;
+             state <= RING_RESPOND;
+           end else if (!request && !acknowledge_sync) begin
+@@ -131,9 +147,9 @@
+     end
+ 
+     if (state == RING_WAIT) begin
+-      if (!main_active) begin
++      if (refused) begin
+         status <= pce_pkg::RING_IN_RESET;
+-      end else if (request && acknowledge_sync) begin
++      end else if (answered) begin
+         status <= main_error ? pce_pkg::RING_NO_REGISTER : pce_pkg::RING_DONE;
+         if (!command[7])
+           data <= main_rdata;
+@@ -160,9 +176,11 @@
+ 
+   // main side
+ 
++  // with HOLD_ACKNOWLEDGE the request's synchronizer has no reset, so that the acknowledge
++  // falls only when the request does
+   pce_sync2 u_request_sync (
+     .clk   (clk),
+-    .rst_n (rst_n),
++    .rst_n (HOLD_ACKNOWLEDGE || rst_n),
+     .d     (request),
+     .q     (request_sync)
+   );
+@@ -171,17 +189,23 @@
+     if (!rst_n) begin
+       reg_valid <= 1'b0;
+       capture <= 1'b0;
+-      acknowledge <= 1'b0;
+     end else begin
+       reg_valid <= request_sync && !acknowledge && !reg_valid && !capture;
+       capture <= reg_valid;
+-      if (capture)
+-        acknowledge <= 1'b1;
+-      else if (!request_sync)
+-        acknowledge <= 1'b0;
+     end
+   end
+ 
++  // the acknowledge rises at the edge that completes the access, with the main domain out of
++  // reset, and falls once the request has fallen
++  always_ff @(posedge clk) begin
++    if (!rst_n && !HOLD_ACKNOWLEDGE)
++      acknowledge <= 1'b0;
++    else if (capture && rst_n)
++      acknowledge <= 1'b1;
++    else if (!request_sync)
++      acknowledge <= 1'b0;
++  end
++
+   always_ff @(posedge clk) begin
+     if (capture) begin
+       main_rdata <= reg_rdata;
+--- a/rtl/pce_slice_port.sv
++++ b/rtl/pce_slice_port.sv
+@@ -6,6 +6,7 @@
+   input  logic         rst_n,
+   input  logic         ring_clk,
+   input  logic         ring_rst_n,
++  input  logic         ring_port_rst_n,
+   input  logic         scan_en,
+ 
+   // fill port, top side
+@@ -92,13 +93,19 @@
+ 
+   // register ring
+   always_ff @(posedge ring_clk) begin
+-    if (!ring_rst_n) begin
++    if (!ring_rst_n)
+       ring_in_valid <= 1'b0;
+-      ring_down_valid <= 1'b0;
+-    end else begin
++    else
+       ring_in_valid <= ring_up_valid;
++  end
++
++  // the valid toward the next node, and from u_port3 the engine's ring_out_valid, takes the
++  // ring domain's port reset, one edge ahead of the ring's
++  always_ff @(posedge ring_clk) begin
++    if (!ring_port_rst_n)
++      ring_down_valid <= 1'b0;
++    else
+       ring_down_valid <= ring_out_valid;
+-    end
+   end
+ 
+   always_ff @(posedge ring_clk) begin
 --- a/rtl/pce_top.sv
 +++ b/rtl/pce_top.sv
-@@ -56,6 +56,15 @@
-     .rst_n       (ring_domain_rst_n)
+@@ -40,22 +40,35 @@
+   output logic [8:0]   scan_out
+ );
+ 
+-  // resets
++  // resets; each domain's valid and ready output registers take its port reset
+   logic main_rst_n;
++  logic main_port_rst_n;
+   logic ring_domain_rst_n;
++  logic ring_port_rst_n;
+ 
+   pce_reset_sync u_main_reset_sync (
+     .clk         (clk),
+     .rst_async_n (rst_n),
+-    .rst_n       (main_rst_n)
++    .rst_n       (main_rst_n),
++    .port_rst_n  (main_port_rst_n)
+   );
+ 
+   pce_reset_sync u_ring_reset_sync (
+     .clk         (ring_clk),
+     .rst_async_n (ring_rst_n),
+-    .rst_n       (ring_domain_rst_n)
++    .rst_n       (ring_domain_rst_n),
++    .port_rst_n  (ring_port_rst_n)
    );
  
 +  // the ring domain's reset, seen in the main domain through two clk flops
@@ -170,7 +539,7 @@
    // descriptor queue and dispatch
    logic              dsc_ready;
    logic              head_valid;
-@@ -67,6 +76,8 @@
+@@ -67,10 +80,13 @@
    logic [3:0]        frame_back;
    logic              request_valid;
    logic [3:0]        holds_head;
@@ -179,7 +548,20 @@
  
    pce_dsc_queue u_dsc_queue (
      .clk        (clk),
-@@ -91,6 +102,8 @@
+     .rst_n      (main_rst_n),
++    .port_rst_n (main_port_rst_n),
+     .scan_en    (scan_en),
+     .dsc_valid  (host_dsc_valid),
+     .dsc_ready  (dsc_ready),
+@@ -83,6 +99,7 @@
+   pce_dispatch u_dispatch (
+     .clk            (clk),
+     .rst_n          (main_rst_n),
++    .port_rst_n     (main_port_rst_n),
+     .scan_en        (scan_en),
+     .head_valid     (head_valid),
+     .head_pfn       (head_data[39:0]),
+@@ -91,6 +108,8 @@
      .fetch_open     (fetch_open),
      .table_full     (table_full),
      .frame_back     (frame_back),
@@ -188,7 +570,31 @@
      .dispatch       (dispatch),
      .host_req_valid (request_valid),
      .host_req_ready (host_req_ready),
-@@ -283,7 +296,10 @@
+@@ -149,6 +168,7 @@
+   pce_fill_router u_fill_router (
+     .clk        (clk),
+     .rst_n      (main_rst_n),
++    .port_rst_n (main_port_rst_n),
+     .scan_en    (scan_en),
+     .pgd_valid  (host_pgd_valid),
+     .pgd_slot   (host_pgd_slot),
+@@ -221,6 +241,7 @@
+   pce_link_arbiter u_link_arbiter (
+     .clk               (clk),
+     .rst_n             (main_rst_n),
++    .port_rst_n        (main_port_rst_n),
+     .scan_en           (scan_en),
+     .frame_available   (frame_available),
+     .frame_stored      (frame_stored),
+@@ -249,6 +270,7 @@
+   pce_return_queue u_return_queue (
+     .clk             (clk),
+     .rst_n           (main_rst_n),
++    .port_rst_n      (main_port_rst_n),
+     .scan_en         (scan_en),
+     .push            (return_push),
+     .push_descriptor (return_descriptor),
+@@ -283,10 +305,13 @@
      .frame_sent   (frame_sent),
      .page_dropped (page_returned),
      .stray_beat   (stray_beat),
@@ -199,7 +605,43 @@
 +    .slice_enable (slice_enable)
    );
  
-   pce_ring_node u_ring_node (
+-  pce_ring_node u_ring_node (
++  pce_ring_node #(.HOLD_ACKNOWLEDGE(1'b1)) u_ring_node (
+     .ring_clk       (ring_clk),
+     .ring_rst_n     (ring_domain_rst_n),
+     .ring_in_valid  (ring_valid[1]),
+@@ -332,6 +357,7 @@
+     .rst_n            (main_rst_n),
+     .ring_clk         (ring_clk),
+     .ring_rst_n       (ring_domain_rst_n),
++    .ring_port_rst_n  (ring_port_rst_n),
+     .scan_en          (scan_en),
+     .word_load        (word_load[0]),
+     .word_next        (word_next[0]),
+@@ -368,6 +394,7 @@
+     .rst_n            (main_rst_n),
+     .ring_clk         (ring_clk),
+     .ring_rst_n       (ring_domain_rst_n),
++    .ring_port_rst_n  (ring_port_rst_n),
+     .scan_en          (scan_en),
+     .word_load        (word_load[1]),
+     .word_next        (word_next[1]),
+@@ -404,6 +431,7 @@
+     .rst_n            (main_rst_n),
+     .ring_clk         (ring_clk),
+     .ring_rst_n       (ring_domain_rst_n),
++    .ring_port_rst_n  (ring_port_rst_n),
+     .scan_en          (scan_en),
+     .word_load        (word_load[2]),
+     .word_next        (word_next[2]),
+@@ -440,6 +468,7 @@
+     .rst_n            (main_rst_n),
+     .ring_clk         (ring_clk),
+     .ring_rst_n       (ring_domain_rst_n),
++    .ring_port_rst_n  (ring_port_rst_n),
+     .scan_en          (scan_en),
+     .word_load        (word_load[3]),
+     .word_next        (word_next[3]),
 --- a/rtl/pce_top_regs.sv
 +++ b/rtl/pce_top_regs.sv
 @@ -11,7 +11,10 @@
@@ -214,7 +656,7 @@
  );
  
    localparam logic [31:0] TOP_ID = {pce_pkg::ID_PREFIX, pce_pkg::ID_KIND_TOP,
-@@ -48,12 +51,36 @@
+@@ -48,12 +51,51 @@
        scratch <= 32'd0;
        reg_error <= 1'b0;
      end else if (reg_valid) begin
@@ -225,10 +667,25 @@
      end
    end
  
-+  // slice_control: the enables load 0xF only when both domains are in reset together and keep
-+  // their value through a reset of either alone; ring_in_reset_n is the ring domain's reset
-+  // seen through two clk flops
++  // slice_control: the enables load 0xF only when both domains have been in reset together
++  // for 32 clk cycles in a row, and keep their value through a reset of either alone;
++  // ring_in_reset_n is the ring domain's reset seen through two clk flops
 +  //
++  // ring_in_reset_n stays low for up to three ring_clk and two clk cycles after the ring's pin
++  // rises, so a main reset that starts just after a ring reset is seen together with it for
++  // at most about 17 clk cycles, while both pins low for the minimum reset length are seen
++  // together for more than 60. both_in_reset shifts in a one for each such cycle and is
++  // cleared by any other; a shift register, unlike a counter, holds no unknown value once it
++  // has taken 32 ones.
++  logic [31:0] both_in_reset;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n && !ring_in_reset_n)
++      both_in_reset <= {both_in_reset[30:0], 1'b1};
++    else
++      both_in_reset <= 32'd0;
++  end
++
 +  // A write is applied the cycle after the access, so that the ring's command and data reach
 +  // the enables through few gates. The ring side holds the write data until the acknowledge,
 +  // which comes later still.
@@ -243,7 +700,7 @@
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      if (!ring_in_reset_n)
++      if (both_in_reset[31])
 +        slice_enable <= 4'hF;
 +    end else if (slice_write && access_done)
 +      slice_enable <= reg_wdata[3:0];
@@ -252,7 +709,7 @@
    always_ff @(posedge clk) begin
      if (reg_valid) begin
        case (reg_addr)
-@@ -63,6 +90,7 @@
+@@ -63,6 +105,7 @@
          7'h03:   reg_rdata <= stray_beats;
          7'h04:   reg_rdata <= scratch;
          7'h05:   reg_rdata <= last_errors;
