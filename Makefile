@@ -18,7 +18,7 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/r13.mk
 include eco/metal.mk
-include eco/r14.mk
+include flow/r14.mk
 include scripts/power.mk
 
 .PHONY: help test ci model-check views views-1.0 signoff signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 \
@@ -40,31 +40,28 @@ help:
 	@echo "                LEF is also held pin by pin to release 1.1's, so make views comes first"
 	@echo "make views-selftest  the grade's pin comparison run on faulty copies of release 1.1's"
 	@echo "                engine LEF, which it must fail"
-	@echo "make views-1.4  the views of release 1.4 into build/views-1.4, the top's spare-cell map marking"
-	@echo "                the used spares, and its integration tables; make views-1.3 comes first"
+	@echo "make views-1.4  the views of release 1.4 into build/views-1.4, with both spare-cell maps and"
+	@echo "                its integration tables; make views-1.3 comes first"
 	@echo "make views-selftest-1.4  the same faulty copies, and a wrong spare-cell map and slice GDS"
 	@echo "make integration-tables  the engine's pin order and scan chains for doc/integration.rst"
 	@echo "make signoff    both levels of release 1.0 from a clean checkout to GDS, then the 1.1 ECO,"
-	@echo "                both levels of the 1.1 GHz grade (release 1.2) and of release 1.3, the metal-only"
-	@echo "                ECO of release 1.4's top, sign-off of all nine configurations and the own"
-	@echo "                checks on the five releases"
+	@echo "                both levels of the 1.1 GHz grade (release 1.2) and of release 1.3, release 1.4's"
+	@echo "                top, sign-off of all nine configurations and the own checks on the five releases"
 	@echo "make checks-eco1  the own checks on the 1.1 layouts alone (make checks: on 1.0)"
 	@echo "make checks-1100  the own checks on the 1.1 GHz grade, at its period"
 	@echo "make checks-r13  the own checks on release 1.3 at the grade's period, with the spare cells of"
 	@echo "                both levels and the trim figures of the top's tree"
-	@echo "make checks-r14  the same on release 1.4, with the stage's used spares held to the chains by"
-	@echo "                the spare check and the top's floorplan and scan check"
+	@echo "make checks-r14  the same on release 1.4, with the routed top held to its blocks and chains"
 	@echo "make release    sign-off of release 1.1 under the release bars, into build/release"
 	@echo "make release-1.0  the same of release 1.0"
 	@echo "make release-1100  the same of release 1.2, the 1.1 GHz grade"
 	@echo "make release-r13  the same of release 1.3, the grade with spare cells"
-	@echo "make release-r14  the same of release 1.4: release 1.3's slice and the top with slice fencing,"
-	@echo "                a metal-only ECO on release 1.3's routed top"
+	@echo "make release-r14  the same of release 1.4: release 1.3's slice and the top with slice fencing"
 	@echo "make eco-metal-rehearsal  the metal-only ECO stage on release 1.3's routed slice with the"
 	@echo "                rehearsal patch, in build/r13eco (not a release; make eco-metal-signoff judges it)"
 	@echo "make readme-images  the README's layout pictures from the final layouts"
 	@echo "make checks-selftest  every own check run on a faulty copy of its input, which it must fail"
-	@echo "make checks-r14-selftest  release 1.3's cases on release 1.4, and a used spare flop off its chain"
+	@echo "make checks-r14-selftest  release 1.3's cases on release 1.4's layouts"
 	@echo "make power-table-r14  power at TT of release 1.4 beside release 1.3, into runs/power_r14.rst"
 
 # CI entry point
@@ -132,10 +129,9 @@ signoff-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
 signoff-top-r13: signoff-slice-r13 r13-top-power-sources
 	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Release 1.4 is a metal-only ECO on release 1.3's routed top, beside
-# release 1.3's slice. The metal change leaves the top's straps, and so the
-# feed points of release 1.3's top, as they are.
-signoff-top-r14: signoff-slice-r13 r13-top-power-sources r14-top-final
+# Release 1.4's top is laid out again beside release 1.3's slice, and fed
+# at the bump sites of its own straps.
+signoff-top-r14: signoff-slice-r13 r14-top-power-sources
 	signoff run signoff/pce_top_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The release run applies the release bars, under which an item of
@@ -161,7 +157,7 @@ release-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
 release-top-r13: release-slice-r13 r13-top-power-sources
 	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r13 $(SIGNOFF_FLAGS)
 
-release-top-r14: release-slice-r13 r13-top-power-sources r14-top-final
+release-top-r14: release-slice-r13 r14-top-power-sources
 	signoff run signoff/pce_top_r14.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r14 $(SIGNOFF_FLAGS)
 
 release-slice-1100: grade-slice-final grade-top-final grade-slice-power-sources
@@ -185,24 +181,17 @@ release-top: release-slice
 # The README's layout pictures: each level's final picture (flow/picture.tcl),
 # the grade's top and release 1.3's beside release 1.1's, the slice's of release 1.1, reduced
 # to 1400 and 600 pixels wide and 256 colours by ImageMagick, the H-tree's
-# routed wires from the top's final DEF, the cells that the ECO added, and
-# release 1.4's spares and rerouted nets at the top.
-readme-images: eco-slice-final top-final eco-figure grade-top-final r13-top-final r14-figure
+# routed wires from the top's final DEF, and the cells that the ECO added.
+readme-images: eco-slice-final top-final eco-figure grade-top-final r13-top-final r14-top-final
 	convert $(BUILD)/flow/top/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top.png
 	convert $(GRADE_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_1100.png
 	convert $(R13_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_r13.png
+	convert $(R14_TOP)/final.png -resize 1400x -colors 256 PNG8:doc/images/pce_top_r14.png
 	convert $(ECO_SLICE)/final.png -resize 600x -colors 256 PNG8:doc/images/pce_slice.png
 	python3 scripts/htree_figure.py $(BUILD)/flow/top/final.def -o $(BUILD)/htree.svg \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  $(BUILD)/flow/slice/views/pce_slice.lef
 	convert $(BUILD)/htree.svg -resize 1400x -colors 256 PNG8:doc/images/htree.png
-
-.PHONY: r14-figure
-
-r14-figure: $(R14_TOP)/final.def $(R14_TOP)/spares_used.txt $(R14_TOP)/nets.txt
-	python3 scripts/eco_top_figure.py $(R14_TOP)/final.def --lef $(KIT_LEFS) $(R14_SLICE_VIEWS)/pce_slice.lef \
-	  --used $(R14_TOP)/spares_used.txt --nets $(R14_TOP)/nets.txt -o $(BUILD)/r14_eco.svg
-	convert -font DejaVu-Sans $(BUILD)/r14_eco.svg -resize 1400x -colors 256 PNG8:doc/images/pce_top_r14_eco.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -101,7 +101,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "eco/r14.mk",
+    "config": "flow/r14.mk",
     "sdc": [
       "constraints/pce_top_1100.func.sdc"
     ]

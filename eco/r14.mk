@@ -1,3 +1,7 @@
+# Rysy-PCE release 1.4's metal-only stage at the top, which the build no
+# longer includes: release 1.4's top is laid out again (flow/r14.mk). These
+# rules, with the patch of their time, run at commit daed6aa.
+#
 # Rysy-PCE release 1.4: slice fencing as a metal-only ECO on release 1.3's
 # routed top. Release 1.4's patch goes on release 1.1's patched sources; the
 # slice is release 1.3's.

@@ -13,8 +13,7 @@
 # levels and its own constraints. HANDOFF_RELEASE=1.3 (make views-1.3) is the
 # grade laid out again with spare cells, under the grade's constraints, and
 # adds each level's spare-cell map. HANDOFF_RELEASE=1.4 (make views-1.4) is
-# release 1.3's slice in the top that the metal-only stage changed, whose
-# spare-cell map marks the spares that the stage used.
+# release 1.3's slice beside release 1.4's top, with both spare-cell maps.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.1)
 VIEWS_DIR := $(BUILD)/views
@@ -54,7 +53,6 @@ HANDOFF_CONFIG := _r14
 HANDOFF_SLICE_CONFIG := _r13
 HANDOFF_SDC_TAG := _1100
 HANDOFF_SPARES := 1
-HANDOFF_TOP_USED := $(HANDOFF_TOP)/spares_used.txt
 else
 $(error HANDOFF_RELEASE is 1.1, 1.0, 1.2, 1.3 or 1.4, not $(HANDOFF_RELEASE))
 endif
@@ -81,8 +79,7 @@ HANDOFF_SLICE_ENV = $(R13_SLICE_ENV)
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(R13_TOP_ENV))
 else ifeq ($(HANDOFF_RELEASE),1.4)
 HANDOFF_SLICE_ENV = $(R13_SLICE_ENV)
-HANDOFF_TOP_ENV = $(subst PCE_BUILD=$(R13_TOP),PCE_BUILD=$(HANDOFF_TOP),\
-  $(subst PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS),PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(R13_TOP_ENV))) PCE_SUPPLY_PINS_LAST=1
+HANDOFF_TOP_ENV = $(R14_TOP_ENV)
 else
 HANDOFF_SLICE_ENV = $(subst PCE_BUILD=$(SLICE_DIR),PCE_BUILD=$(HANDOFF_SLICE),$(SLICE_ENV))
 HANDOFF_TOP_ENV = $(subst PCE_SLICE_VIEWS=$(SLICE_DIR)/views,PCE_SLICE_VIEWS=$(HANDOFF_SLICE)/views,$(TOP_ENV))
@@ -172,7 +169,7 @@ endef
 
 ifdef HANDOFF_SPARES
 $(eval $(call spare_map,pce_slice,$(HANDOFF_SLICE)))
-$(eval $(call spare_map,pce_top,$(HANDOFF_TOP),$(HANDOFF_TOP_USED)))
+$(eval $(call spare_map,pce_top,$(HANDOFF_TOP)))
 endif
 
 # each mode's constraints, written out whole: $(call mode_sdc,DESIGN,LEVEL,SDC,OUT,FOR_MODEL)
@@ -304,25 +301,14 @@ VIEWS_SPARE_CASES = \
   $(call spare_bad,input-rewired,reconnect --instance spare_00_nand2 --pin B --net spare_01_lo $(VIEWS_SPARE_DEF) $(VIEWS_SELFTEST)/input-rewired.def) \
   $(call spare_case,input-rewired,spare_00_nand2/B is on spare_01_lo,python3 scripts/spare_map.py $(VIEWS_SELFTEST)/input-rewired.def -o $(VIEWS_SELFTEST)/input-rewired.tsv)
 
-# Release 1.4 adds the top's map, which marks the used spares: the map's
-# check must fail on a copy of the map with the first used spare flop shown
-# free, and on release 1.3's top DEF, which the map was not written from; no
-# map may be written from the changed top without the list of used spares;
-# and the engine GDS must fail against the grade's slice GDS.
+# Release 1.4's top map must fail against release 1.3's top DEF, which it
+# was not written from, and the engine GDS against the grade's slice GDS.
 VIEWS_TOP_SPARE_MAP := $(VIEWS_DIR)/pce_top/pce_top.spares.tsv
 VIEWS_WRONG_DEF ?= $(BUILD)/r13/top/final.def
 VIEWS_WRONG_SLICE_GDS ?= $(BUILD)/grade/slice/final.gds
-VIEWS_USED_FLOP = $(shell grep -s -m1 -E '^spare_[0-9]+_flop[0-9]+$$' $(HANDOFF_TOP_USED))
-VIEWS_USED_CASES = $(if $(VIEWS_USED_FLOP),\
-  $(call spare_bad,used-shown-free,replace --pattern '^($(VIEWS_USED_FLOP)\t.*)\tused$$' --replacement '\1\tfree' \
-    $(VIEWS_TOP_SPARE_MAP) $(VIEWS_SELFTEST)/used-shown-free.tsv) \
-  $(call spare_case,used-shown-free,^FAIL: $(VIEWS_USED_FLOP) is free in the map and in use in the DEF,\
-    python3 scripts/spare_map.py $(HANDOFF_TOP)/final.def --check $(VIEWS_SELFTEST)/used-shown-free.tsv),\
-  echo "MISSED  used-shown-free  no spare flop in $(HANDOFF_TOP_USED)"; missed=1;) \
+VIEWS_SLICE_GDS_CASES = \
   $(call spare_case,wrong-def,^FAIL: the map was written from a DEF of sha256,\
     python3 scripts/spare_map.py $(VIEWS_WRONG_DEF) --check $(VIEWS_TOP_SPARE_MAP)) \
-  $(call spare_case,map-unmarked,^spare_map: [0-9]+ faults,\
-    python3 scripts/spare_map.py $(HANDOFF_TOP)/final.def -o $(VIEWS_SELFTEST)/map-unmarked.tsv) \
   $(call spare_case,slice-gds,^ +[0-9]+/[0-9]+ ,\
     $(GDS_SLICE_XOR) $(VIEWS_DIR)/pce_top/pce_top.gds $(VIEWS_WRONG_SLICE_GDS))
 
@@ -336,7 +322,7 @@ views-selftest-1.4:
 
 views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inputs.py \
   $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_MAP) scripts/spare_map.py) \
-  $(if $(HANDOFF_TOP_USED),$(VIEWS_TOP_SPARE_MAP) $(VIEWS_DIR)/pce_top/pce_top.gds)
+  $(if $(HANDOFF_SLICE_GDS_CHECK),$(VIEWS_TOP_SPARE_MAP) $(VIEWS_DIR)/pce_top/pce_top.gds)
 	@rm -rf $(VIEWS_SELFTEST)
 	@mkdir -p $(VIEWS_SELFTEST)
 	@$(LEF_PIN_CHECK) $(VIEWS_PIN_REFERENCE) > $(VIEWS_SELFTEST)/reference.log \
@@ -352,7 +338,7 @@ views-selftest: $(VIEWS_PIN_REFERENCE) scripts/check_lef_pins.py scripts/bad_inp
 	  else \
 	    echo "MISSED  $$copy  exit $$status, no failing shapes line ($(VIEWS_SELFTEST)/$$copy.log)"; missed=1; \
 	  fi; \
-	done; $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_CASES) )$(if $(HANDOFF_TOP_USED),$(VIEWS_USED_CASES) )exit $$missed
+	done; $(if $(HANDOFF_SPARES),$(VIEWS_SPARE_CASES) )$(if $(HANDOFF_SLICE_GDS_CHECK),$(VIEWS_SLICE_GDS_CASES) )exit $$missed
 
 # the list of views with their sizes, digests and the commit they were made at
 $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
@@ -363,9 +349,8 @@ $(VIEWS_DIR)/manifest.tsv: $(VIEWS_DIR)/checks.txt scripts/views_manifest.py
 
 # the engine's pins by edge and its scan chains, as tables that the
 # integration notes include, from the final DEF and the hand-off netlists
-# (the grade's and release 1.3's chains are stitched anew, so their scan
-# tables have names of their own; release 1.4's lists the spare flops that
-# the metal-only stage took into the chains)
+# (the grade's and releases 1.3's and 1.4's chains are stitched anew, so
+# their scan tables have names of their own)
 INTEGRATION_SUFFIX := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_1100)$(if $(filter 1.3,$(HANDOFF_RELEASE)),_r13)$(if \
   $(filter 1.4,$(HANDOFF_RELEASE)),_r14)
 INTEGRATION_TABLES := doc/generated/integration_pins$(INTEGRATION_SUFFIX).rst \
@@ -377,5 +362,4 @@ integration-tables: $(VIEWS_DIR)/pce_top/signoff.match $(VIEWS_DIR)/pce_top/pce_
 	@mkdir -p doc/generated
 	python3 scripts/integration_tables.py --def $(HANDOFF_TOP)/final.def \
 	  --netlists $(VIEWS_DIR)/pce_top/pce_top.v $(VIEWS_DIR)/pce_slice/pce_slice.v \
-	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --scan-out $(word 2,$(INTEGRATION_TABLES))$(if \
-	  $(HANDOFF_TOP_USED), --used $(HANDOFF_TOP_USED))
+	  --pins-out $(word 1,$(INTEGRATION_TABLES)) --scan-out $(word 2,$(INTEGRATION_TABLES))

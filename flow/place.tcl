@@ -24,7 +24,9 @@ if {$level eq "top"} {
 # The placer can draw a string of scan-chained registers out of the top
 # region into the edge strips, some 300 um from the rest, and the top's
 # tree then reaches them with two more levels. Such registers go back to the
-# nearest point of the region between the port fences.
+# nearest point of the region between the port fences. With
+# PCE_REGION_LOCKUPS set, the chains' lockup latches, which the placer pulls
+# toward the next slice's scan pins, go back with them.
 proc registers_into_region {} {
   set block [ord::get_db_block]
   set west [[[$block findInst u_slice1] getBBox] xMax]
@@ -49,9 +51,12 @@ proc registers_into_region {} {
     set box [$blockage getBBox]
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set lockups [info exists ::env(PCE_REGION_LOCKUPS)]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && !($lockups && [string match DLL* $master])} continue
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
     lassign [$inst getLocation] x y
     if {$x >= $west && $x <= $east} continue
     set width [[$inst getMaster] getWidth]

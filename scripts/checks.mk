@@ -301,11 +301,10 @@ checks-r13-selftest:
 	  SCAN_SOURCES=$(ECO1_SOURCES) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
 	  SPARES_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def SPARES_SLICE_DEF=$(CHECKS_R13_SLICE)/final.def
 
-# Release 1.4: release 1.3's slice, byte for byte, in the top that the
-# metal-only stage changed, with release 1.4's sources, at the grade's period
-# and with its constraints. The spare check and the top's floorplan and scan
-# check read the stage's list of used spares. The top's pins are held to
-# release 1.3's.
+# Release 1.4: release 1.3's slice, byte for byte, beside release 1.4's top,
+# laid out again with release 1.3's top flow, with release 1.4's sources, at
+# the grade's period and with its constraints. The top's pins are held to
+# release 1.3's, and the routed top to its blocks, layers and chains.
 CHECKS_R14_TOP := $(BUILD)/r14/top
 CHECKS_R14_SOURCES := $(BUILD)/r14/src
 CHECKS_R14_RTL = $(CHECKS_R14_SOURCES)/rtl/pce_pkg.sv \
@@ -316,12 +315,11 @@ CHECKS_R14_INPUTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_top_r14/layout/final.v 
   SLICE_FINAL_NETLIST=$(SIGNOFF_OUT)/pce_slice_r13/layout/final.v \
   SLICE_PARASITICS=$(SIGNOFF_OUT)/pce_slice_r13/parasitics \
   SLICE_FINAL_DEF=$(CHECKS_R13_SLICE)/final.def TOP_FINAL_DEF=$(CHECKS_R14_TOP)/final.def \
-  SLICE_VIEWS_DIR=$(CHECKS_R13_SLICE)/views TOP_SYNTH_NETLIST=$(BUILD)/r14/synth.v \
-  TOP_SPARES_USED=$(CHECKS_R14_TOP)/spares_used.txt
+  SLICE_VIEWS_DIR=$(CHECKS_R13_SLICE)/views TOP_SYNTH_NETLIST=$(CHECKS_R14_TOP)/synth.v
 
 .PHONY: checks-r14 checks-r14-selftest
 
-checks-r14: r14-src $(BUILD)/r14/synth.v
+checks-r14: r14-src $(CHECKS_R14_TOP)/synth.v
 	$(if $(CHECKS_1100_PERIOD_NS),,$(error no ::pce_clk_period set in constraints/pce_top_1100.func.sdc))
 	$(MAKE) --no-print-directory checks pin-order spare-cells top-final-check flat-clock-figures CHECKS_DIR=$(CHECKS_DIR)/r14 \
 	  $(CHECKS_R14_INPUTS) FLAT_SDC_PREFIX=constraints/pce_top_1100 TAP_SDC=constraints/pce_top_1100.func.sdc \
@@ -330,14 +328,10 @@ checks-r14: r14-src $(BUILD)/r14/synth.v
 	  HOLD_PATTERN='^hold[0-9]+$$$$' XCHECK_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
 	  PIN_ORDER_REFERENCE=$(CHECKS_R13_TOP)/final.def
 
-# release 1.3's cases on release 1.4's layouts, and a used spare flop's scan
-# input put back on its cluster's tie net, which the spare check and the
-# top's floorplan and scan check must each catch
-CHECKS_R14_SELFTEST_CASES ?= $(CHECKS_R13_SELFTEST_CASES) spares-used floorplan-used
-
+# release 1.3's cases on release 1.4's layouts
 checks-r14-selftest: r14-src
 	$(MAKE) --no-print-directory checks-selftest CHECKS_DIR=$(CHECKS_DIR)/r14 $(CHECKS_R14_INPUTS) \
-	  SELFTEST_CASES="$(CHECKS_R14_SELFTEST_CASES)" FLAT_SDC_PREFIX=constraints/pce_top_1100 \
+	  SELFTEST_CASES="$(CHECKS_R13_SELFTEST_CASES)" FLAT_SDC_PREFIX=constraints/pce_top_1100 \
 	  TAP_SDC=constraints/pce_top_1100.func.sdc SLICE_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def \
 	  SCAN_SOURCES=$(CHECKS_R14_SOURCES) SCAN_MAIN_PERIOD_NS=$(CHECKS_1100_PERIOD_NS) \
 	  SPARES_PLACED_DEF=$(CHECKS_R13_SLICE)/place.def SPARES_SLICE_DEF=$(CHECKS_R13_SLICE)/final.def

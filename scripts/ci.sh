@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# CI: sign-off function checks of release 1.0 and of the patched release 1.1 at both levels, the
-# 1.1 GHz grade's lock, design and bench checks and the top benches of releases 1.3 and 1.4, the
-# mutant proofs, the slice through placement, its equivalence with the RTL, early sign-off of both
-# levels of release 1.0, of the grade and of release 1.3 and of release 1.4's top, release 1.3's
-# placed slice with its spare check, and the floorplan check. Every step runs; the last line
-# counts them.
+# CI: sign-off function checks of release 1.0 and of the patched release 1.1 at both levels and
+# of release 1.4's top, the 1.1 GHz grade's lock, design and bench checks and release 1.3's top
+# bench, the mutant proofs, the slice through placement, its equivalence with the RTL, early
+# sign-off of both levels of release 1.0, of the grade and of release 1.3 and of release 1.4's
+# top, release 1.3's placed slice with its spare check, and the floorplan check. Every step
+# runs; the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -77,8 +77,10 @@ function_checks() {
   signoff run "signoff/$config.toml" --only lock,design,bench,mutants,coverage --out "$ci/$out" -j "$FUNCTION_JOBS"
 }
 
-# The grade's function is release 1.1's, whose mutants and coverage run
-# above; its bench runs at the grade's period, two jobs each beside them.
+# The grade's function and release 1.3's are release 1.1's, whose mutants
+# and coverage run above; their benches run at the grade's period, two jobs
+# each beside them. Release 1.4 changes the top's RTL, so its top gets the
+# whole function check.
 grade_bench_checks() {
   local config=$1 out=$2
   signoff run "signoff/$config.toml" --only lock,design,bench --out "$ci/$out" -j 2
@@ -101,7 +103,7 @@ start signoff-slice-eco1-function function_checks pce_slice_eco1 signoff_slice_e
 start signoff-top-1100-bench grade_bench_checks pce_top_1100 signoff_top_1100
 start signoff-slice-1100-bench grade_bench_checks pce_slice_1100 signoff_slice_1100
 start signoff-top-r13-bench grade_bench_checks pce_top_r13 signoff_top_r13
-start signoff-top-r14-bench grade_bench_checks pce_top_r14 signoff_top_r14
+start signoff-top-r14-function function_checks pce_top_r14 signoff_top_r14
 collect
 printf '      function checks together: %d s\n' $((SECONDS - start_time))
 

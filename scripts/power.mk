@@ -20,16 +20,15 @@ POWER_R13 = python3 scripts/power_table.py --slice $(POWER_R13_SLICE_RUNS) --top
   --slice-def $(POWER_R13_SLICE_DEFS) --top-def $(POWER_R13_TOP_DEFS) --labels $(POWER_R13_LABELS) --spares \
   -o $(POWER_R13_TABLE)
 
-# Release 1.4 beside release 1.3: the same slice run on both sides, and the
-# spares that the metal-only stage used at the top as a row of their own.
-# Sign-off's power must come from the workload's run, which fences no slice.
+# Release 1.4 beside release 1.3: the same slice run on both sides, with the
+# spare cells as a row of their own. Sign-off's power must come from the
+# workload's run, which fences no slice.
 POWER_R14_TABLE ?= runs/power_r14.rst
 POWER_R14_LABELS ?= "Release 1.3" "Release 1.4"
 POWER_R14_SLICE_RUNS ?= $(SIGNOFF_OUT)/pce_slice_r13 $(SIGNOFF_OUT)/pce_slice_r13
 POWER_R14_TOP_RUNS ?= $(SIGNOFF_OUT)/pce_top_r13 $(SIGNOFF_OUT)/pce_top_r14
 POWER_R14_SLICE_DEFS ?= $(R13_SLICE)/final.def $(R13_SLICE)/final.def
 POWER_R14_TOP_DEFS ?= $(R13_TOP)/final.def $(BUILD)/r14/top/final.def
-POWER_R14_USED ?= $(BUILD)/r14/top/spares_used.txt
 POWER_R14_UNFENCED_RUN ?= test=workload,seed=1
 
 .PHONY: power-table power-table-r13 power-table-r14
@@ -45,4 +44,4 @@ power-table-r13:
 power-table-r14:
 	python3 scripts/power_table.py --slice $(POWER_R14_SLICE_RUNS) --top $(POWER_R14_TOP_RUNS) \
 	  --slice-def $(POWER_R14_SLICE_DEFS) --top-def $(POWER_R14_TOP_DEFS) --labels $(POWER_R14_LABELS) --spares \
-	  --used $(POWER_R14_USED) --unfenced-run $(POWER_R14_UNFENCED_RUN) -o $(POWER_R14_TABLE)
+	  --unfenced-run $(POWER_R14_UNFENCED_RUN) -o $(POWER_R14_TABLE)

@@ -1,4 +1,4 @@
-include = ["signoff/pce_top_1100.limits.toml", "signoff/pce_top_r13.power.toml", "signoff/pce_top_r14.frozen.toml"]
+include = ["signoff/pce_top_1100.limits.toml", "signoff/pce_top_r14.power.toml"]
 design = "designs/pce_top_r14.json"
 patience = 3
 
@@ -69,8 +69,8 @@ reason = "the ring side learns that the main domain is in reset through two ring
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_reset_sync.rst_n"]
-to = ["spare_26_flop1"]
-reason = "the main side learns that the ring domain is in reset through two clk flops, spare_26_flop1 and then spare_26_flop0 of one spare cluster, which hold slice_control's enables through a reset of the main domain alone"
+to = ["ring_reset_meta"]
+reason = "the main side learns that the ring domain is in reset through two clk flops, ring_reset_meta and ring_in_reset_n, which slice_control's enables need to tell a reset of both domains from one of the main domain alone"
 
 [[crossing]]
 scheme = "other"
@@ -87,8 +87,8 @@ reason = "the read result is held in the main domain until the acknowledge, whic
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.data", "u_ring_node.command"]
-to = ["u_regs.scratch", "u_regs.reg_error", "u_regs.reg_rdata", "spare_19_flop1", "spare_17_flop0", "spare_24_flop0", "spare_18_flop0", "spare_25_flop0"]
-reason = "command and write data are held on the ring side while the request is up, and the main side uses them only after the request's synchronizer; spare_19_flop1 holds the slice_control write strobe, loaded under reg_valid, and spare_17_flop0, spare_24_flop0, spare_18_flop0 and spare_25_flop0 hold the enable bits 0 to 3, loaded a cycle later under that strobe while the ring side still holds the data"
+to = ["u_regs.scratch", "u_regs.reg_error", "u_regs.reg_rdata", "u_regs.slice_write", "u_regs.slice_enable"]
+reason = "command and write data are held on the ring side while the request is up, and the main side uses them only after the request's synchronizer; slice_write takes the write's decode under reg_valid, and slice_enable loads the data a cycle later under slice_write, while the ring side still holds it until the acknowledge"
 
 # scan
 [[inserted]]
@@ -102,26 +102,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the scan chains"
 
-# A metal-only change: no cell is added, removed, moved or resized, and only
-# the nets whose pins the patch changes are routed again. The patch touches
-# 153 nets: the new nets of its 88 spares, the routed nets that they read or
-# that take a new input, the scan nets of the eight flops and the spares' ties.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 153
