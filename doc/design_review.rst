@@ -116,7 +116,7 @@ shows the fix holds. Bench runs are named by their plusargs.
      - medium
      - A stored page stays in its history buffer and streams through the
        frame port straight to the link when granted, so replay and drain are
-       one pass (about 1,230 cycles a page).
+       one pass (about 1,220 cycles a page for a slice alone).
      - ``+test=stored`` (``stored_mbps`` 12,320 over 24 pages, against about
        11,000 with staging)
    * - C1

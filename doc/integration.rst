@@ -44,9 +44,17 @@ ring at a time and waits for its response at ``ring_out``. Every slice pin
 meets a register of the top's port module for that slice (``u_port0`` to
 ``u_port3``), and on the ring these add one ring_clk cycle on each side of a
 slice. A flit that no node takes therefore passes from ``ring_in`` to
-``ring_out`` in 13 ring_clk cycles, and the master's time-out must allow for
-that plus the access. The port registers lie inside the engine and change
-no other port's timing or protocol.
+``ring_out`` in 13 ring_clk cycles, and in ``func`` a response's first flit
+leaves ``ring_out`` at most 24 ring_clk cycles after its request's first flit
+entered ``ring_in``, which the master's time-out must allow for. Of those, the
+hops take 12 (the 13 less the node's own cycle); the node takes 7 to collect
+the six flits and raise its request, at most 2 until the acknowledge reaches
+its first ring_clk flop (the request's two clk flops, the access, the capture
+and the acknowledge take at most six clk cycles), and 3 for the second flop,
+the change to responding and the output register. Counted between the
+ring_clk edges that take the two flits, a time-out of 30 cycles covers this
+with margin. The port registers lie inside the engine and change no other
+port's timing or protocol.
 
 Stored limit. From release 1.1 each slice answers at address 0x05 with its
 ``stored_limit`` (interface document, Registers). After reset it is 4,096 and
@@ -335,7 +343,8 @@ of service:
 With all four bits clear nothing is dispatched. Descriptors queue until 256
 are waiting and ``host_dsc_ready`` falls, and they are dispatched in order
 once a bit is set again. Three slices give at most three quarters of the
-engine's throughput.
+engine's throughput, and at least three quarters of the grade's locked goal
+a lane (specification, Release 1.2, Throughput).
 
 With ``u_slice2`` fenced, the bench's r1 run measures 11,782 bytes per
 thousand cycles over 21 pages, about 12,960 MB/s at 1.1 GHz (``FIGURE

@@ -77,6 +77,8 @@ case                                         outcome
 two fetches for one slot                     never: a slot's next request is presented only
                                              after the last beat of its open fetch
 beat for a slot with no open fetch           taken, dropped, ``stray_beats`` counts it
+                                             (``last_errors`` does not, whatever
+                                             ``host_pgd_last``)
 ``host_pgd_last`` not on the 256th beat      the beat count decides; ``last_errors`` counts it
 snoop in the cycle of dispatch (``P - 1``)   counts against the dispatched page
 snoop in cycle ``t`` for a page              counts if ``P - 1 <= t <= H - 3``
@@ -229,7 +231,8 @@ flit        response
 0           bit 7 = 1; bits 6:0 = status: 0 done, 1 main domain in reset, 2 no such
             register
 1           the request's flit 1
-2 to 5      read data (or, for a write, the data written), least significant byte first
+2 to 5      read data (or, for a write, the data written), least significant byte
+            first; a read answered with status 1 or 2 returns 0
 =========== ==========================================================================
 
 A node forwards every flit it does not take one cycle later, with a request's
@@ -246,8 +249,9 @@ Registers
 
 All registers are 32 bits, in the main domain, and reset by ``rst_n``, with
 the one exception of the top's ``slice_control`` (see `Slice control`_).
-Counters wrap. Writes to a read-only register return status 2, as does any
-unlisted address.
+Counters wrap. The order of a read and a counted event that meet is free.
+Writes to a read-only register return status 2, as does any unlisted
+address.
 
 Slice registers:
 
@@ -258,13 +262,13 @@ address name            kind  content
 0x01    pages           RO    pages whose frame has left the slice
 0x02    stored_pages    RO    of those, pages sent stored
 0x03    token_bytes     RO    token bytes of compressed frames
-0x04    scratch         RW    no function beyond a read-back test
+0x04    scratch         RW    no function beyond a read-back test, reset 0
 0x05    stored_limit    RW    token bytes at which a page is sent stored, in
                               bits 12:0 (0 to 4,096, reset 4,096), the rest read 0
 ======= =============== ===== ===================================================
 
-A write to ``stored_limit`` of a value above 4,096 is refused. It returns
-status 2 with the value kept as its data, and the register does not change.
+A write to ``stored_limit`` whose 32-bit data is above 4,096 is refused. It
+returns status 2 with the data written, and the register does not change.
 An accepted write returns status 0 and the data written, and a read returns
 the value. Each page takes the limit that the register holds when its
 compression starts and keeps it to its end, so a write while a page is
@@ -280,9 +284,9 @@ address name            kind  content
 0x01    frames          RO    frames sent on the link
 0x02    dropped_pages   RO    dirty pages returned on host_ret
 0x03    stray_beats     RO    page data beats for a slot with no open fetch
-0x04    scratch         RW    no function beyond a read-back test
-0x05    last_errors     RO    ``host_pgd_last`` seen on a beat other than the 256th,
-                              or missing on the 256th
+0x04    scratch         RW    no function beyond a read-back test, reset 0
+0x05    last_errors     RO    ``host_pgd_last`` seen on a beat of an open fetch
+                              other than the 256th, or missing on the 256th
 0x06    slice_control   RW    which slices take new pages (bits 3:0) and which
                               hold one (bits 7:4), from release 1.4
 ======= =============== ===== ===================================================
@@ -317,8 +321,9 @@ link.
 ``enable`` loads 0xF on a reset of the whole engine, with ``rst_n`` and
 ``ring_rst_n`` low together for at least the minimum reset length
 (specification, Minimum reset length). Through a reset of either domain
-alone it keeps its value. ``busy`` is cleared with the page counts by
-``rst_n``.
+alone it keeps its value. Pins that are low together for less than the
+minimum length are outside the specification. ``busy`` is cleared with the
+page counts by ``rst_n``.
 
 A slice whose ``enable`` bit is clear gets no new page from the dispatch
 decision two ``clk`` cycles after the write reaches the main domain (the

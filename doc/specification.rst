@@ -98,10 +98,10 @@ synthesis (see ``runs/``).
 
 Throughput follows from L. A slice takes one group of L positions per cycle
 and never stalls on the data, so a page takes ``ceil(4096 / L)`` cycles plus a
-fixed overhead of about 20 cycles. With L = 4 this is about 1,045 cycles a page
-and 4 x 4,096 B / 1,045 ns = 15.7 GB/s for the engine. The host page data port
-carries 16 bytes a cycle, so above 4 lanes it, not the slices, limits the
-engine to 16 GB/s.
+fixed overhead of at most 20 cycles. With L = 4 this is at most 1,044 cycles a
+page, or 4 x 4,096 B / 1,044 ns = 15.7 GB/s for the engine. The host page
+data port carries 16 bytes a cycle, so above 4 lanes it, not the slices,
+limits the engine to 16 GB/s.
 
 Clocks, modes and resets
 ------------------------
@@ -491,8 +491,11 @@ buffer, and its beats wait on the frame port until the top's link arbiter
 grants the slice; the top then forwards them straight to the link. Meanwhile
 the slice compresses its next page into its output FIFO, and holds once that
 FIFO is full. At the reset limit, a stream of incompressible pages therefore
-costs about 964 cycles to reach the limit plus 256 for the raw stream, about
-1,230 cycles a page, or 13.3 GB/s for the engine.
+costs a slice alone about 964 cycles to reach the limit plus 256 for the raw
+stream, about 1,220 cycles a page. Four slices give 12,313 MB/s at 1.0 GHz
+(the bench's stored run, ``+test=stored``, in sign-off of ``pce_top_eco1`` in
+the clean run of commit e18d3b2), less than four times a slice's rate,
+because their raw streams wait for the one link.
 
 While a stored frame waits for the link, the frame port sends no row of the
 packer, so the next page compresses only as far as the packer and the
@@ -558,9 +561,10 @@ writes the table entry and presents the fetch request (``host_req_pfn``, and
 the slice number as ``host_req_slot``) from the next cycle.
 
 One fetch per slot. A fetch stays open from its request until the last of its
-256 page data beats. The dispatcher never requests for a slot with an open
-fetch, so the host may use the slot as a unique tag. A data beat for a slot
-with no open fetch is taken, dropped and counted (``stray_beats``).
+256 page data beats. The host sends the first beat no earlier than the cycle
+in which it takes the request. The dispatcher never requests for a slot with
+an open fetch, so the host may use the slot as a unique tag. A data beat for a
+slot with no open fetch is taken, dropped and counted (``stray_beats``).
 
 Fill path
 ~~~~~~~~~
@@ -610,10 +614,11 @@ otherwise the read.
 The link arbiter takes frames that are complete (all beats staged, or, for a
 stored frame, its first beat waiting on the slice's frame port), in the order
 each slice produced them. Among the slices with such a frame it grants
-round-robin, starting after the last slice granted. A frame is granted only
-when its path is free in the next cycle: a clean frame needs the link output
-register to be free, and a dirty frame needs room in the return queue. In the
-grant cycle (``H - 1``) the arbiter reads the entry's dirty bit.
+round-robin, starting after the last slice granted (``u_slice3`` after reset,
+so ``u_slice0`` comes first). A frame is granted only when its path is free in
+the next cycle: a clean frame needs the link output register to be free, and a
+dirty frame needs room in the return queue. In the grant cycle (``H - 1``) the
+arbiter reads the entry's dirty bit.
 
 - A clean frame leaves as a header beat, the payload beats, and a last beat
   with the CRC-32. The page's entry is freed when the header is presented.
@@ -666,15 +671,17 @@ beat        content
 header      bits 63:0 the descriptor, 76:64 the payload length in bytes (1 to 4,096),
             bit 77 the stored flag, the rest 0; ``link_bytes`` = 0
 payload     16 bytes a beat, byte ``k`` in bits ``8k+7:8k``; ``link_bytes`` gives the
-            valid bytes of the last payload beat (0 means 16), 0 on the others
+            valid bytes of the last payload beat (0 means 16), 0 on the others;
+            its unused bytes are 0
 CRC         bits 31:0 the CRC-32, the rest 0; ``link_last`` = 1, ``link_bytes`` = 4
 =========== ============================================================================
 
+``link_valid`` may be low between the beats of a frame.
+
 The CRC-32 is the usual one of IEEE 802.3 (reflected, polynomial
 0x04C11DB7, initial value and final XOR 0xFFFFFFFF), taken over the 16 bytes
-of the header beat and every payload beat as 16 bytes, with the unused bytes
-of the last payload beat as 0. It equals Python's ``zlib.crc32`` of those
-bytes.
+of the header beat and of every payload beat, as sent. It equals Python's
+``zlib.crc32`` of those bytes.
 
 Workload
 --------
@@ -698,9 +705,10 @@ Zero and sparse pages are common in freshly dirtied heap, records and text in
 caches, and the short-match pages are the finder's worst case for token rate.
 Incompressible pages (already compressed or encrypted data) are kept at 10%,
 because each costs a stored frame. The figure ``engine_mbps`` is page bytes
-taken per microsecond at 1 GHz over the run. The locked goal is set per
-lane: ``engine_mbps`` divided by ``MATCH_LANES`` must be at least 3,625, which
-is 14,500 with four lanes. The only-incompressible run reports its own figure.
+taken per microsecond at 1 GHz in steady state, from the 8th to the 40th of
+the run's 48 page ends. The locked goal is set per lane: ``engine_mbps``
+divided by ``MATCH_LANES`` must be at least 3,625, which is 14,500 with four
+lanes. The only-incompressible run reports its own figure.
 
 Release 1.1
 -----------
