@@ -24,10 +24,9 @@ set scan_in_clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set scan_out_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # resets
-# rst_n and ring_rst_n are asynchronous at the pins. They enter two-flop
-# synchronizers and also hold the valid and ready outputs of their domain
-# low, so we bound each by a period of its own clock, output delays
-# included, and drop hold.
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the first
+# flop of their domain's synchronizer, so we bound each by a period of its
+# own clock and drop hold.
 set_max_delay $clk_period -from [get_ports rst_n]
 set_max_delay $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -121,7 +121,9 @@ stay low for at least 16 ring_clk cycles and at least 80 clk cycles, whichever
 is longer, in either mode. They may be asserted alone or together, in any
 order. A domain is in reset from the third rising edge of its clock after
 its pin falls until the third after it rises, and during that time every
-handshake output of the domain is low.
+handshake output of the domain is low. Releases 1.0 to 1.3 keep these
+outputs active for one cycle into the reset and bring them up one cycle
+late after it (Release 1.4 below).
 
 Scan
 ----
@@ -308,18 +310,22 @@ Release 1.4
 Release 1.4 is release 1.3 with slice fencing. The driver can stop the
 dispatcher from giving pages to a slice, while traffic runs, through the
 top's register ``slice_control`` at address 0x06 (interface document, Slice
-control). It is a metal-only ECO on release 1.3's routed top, so release
-1.4's base layers are release 1.3's. Every cell, filler and tap of both
-levels stands where release 1.3 put it, the slice is release 1.3's byte for
-byte, and only metal and via layers of the top up to M7 change. A chip that
-holds release 1.3 can take release 1.4 with new metal masks alone. The
-engine's clock tree, outline, pins, pin order and port delays are release
-1.3's, and its engine LEF is held to release 1.3's pin by pin.
+control). The top is laid out again on all layers beside release 1.3's
+slice, which is release 1.3's byte for byte, so a chip that holds release
+1.3 needs a full mask set for release 1.4. The engine's outline, pins, pin
+order and port delays are release 1.3's, and its engine LEF is held to
+release 1.3's pin by pin.
 
 After a full reset ``slice_control`` reads 0xF in bits 3:0 and the engine
-is release 1.3, cycle for cycle. Software that never writes the register
-sees a difference only at address 0x06, which answered status 2 up to
-release 1.3 and now answers status 0.
+is release 1.3, cycle for cycle, outside the edges of a reset. Software
+that never writes the register sees a difference only at address 0x06,
+which answered status 2 up to release 1.3 and now answers status 0. Two
+differences at resets hold for every user. The valid and ready outputs of
+a domain are low from the third edge after its reset pin falls and at their
+working value from the third edge after it rises, as Resets above gives;
+up to release 1.3 they were still active for one cycle into the reset and
+came up one cycle late after it. And a ``slice_control`` write that took
+effect before a main reset is answered with status 0.
 
 Fencing a slice
 ~~~~~~~~~~~~~~~
@@ -361,7 +367,9 @@ reset                  ``enable`` (bits 3:0)     what the driver sees
 ====================== ========================= =============================================
 ``rst_n`` alone        kept                      ``busy`` clears, since pages in flight are
                                                  dropped. An access during the reset gets
-                                                 status 1 and changes nothing.
+                                                 status 1 and changes nothing. A write that
+                                                 took effect just before the reset gets
+                                                 status 0.
 ``ring_rst_n`` alone   kept                      An access under way may have taken effect
                                                  with its response lost, so the driver reads
                                                  the register back.
@@ -369,7 +377,9 @@ both together          0xF                       Every slice is enabled and ``bu
 ====================== ========================= =============================================
 
 Both pins count as low together when they are low at the same time for at
-least the minimum length given under Resets above. The host re-sends its
+least the minimum length given under Resets above. A reset of one domain
+that follows a reset of the other, however closely, is two resets of one
+domain each, and keeps the fence. The host re-sends its
 descriptors right after a main-domain reset, and a fence that such a reset
 cleared would hand the first of them to the fenced slice before the driver
 could write the register again over the ring.
@@ -389,16 +399,11 @@ send frame beats on its own is not contained by the register.
 Scan
 ~~~~
 
-The eight new flops of release 1.4 (the four enables, the two flops that
-delay a write by one cycle and the two that bring the ring's reset into the
-``clk`` domain) are spare flops of the
-top's own segment. Each joins a chain between two ungated flops of its
-``clk`` leaf, so the top's segment of those chains is longer than in
-release 1.3.
-
-Each new flop inverts what it passes on, as every scan flop here does, so a
-chain that gained an odd number of them comes out inverted where release 1.3's
-did not. The generated table gives each chain's polarity and the spare flops'
-positions.
+Release 1.4's top is stitched anew, with its 40 new flops (the four
+enables, the two that delay a write by one cycle, the two that bring the
+ring's reset into the ``clk`` domain and the 32 that count a full reset)
+in its own segment. Every scan flop inverts what it passes on, so a chain's
+polarity follows the number of flops in it. The generated table gives each
+chain's length and polarity.
 
 .. include:: generated/integration_scan_r14.rst

@@ -310,7 +310,9 @@ bits    field      kind  content
 
 Every write is accepted with status 0 and returns the data written, all 32
 bits of it, and only bits 3:0 are taken. A write while the main domain is in
-reset gets status 1 and changes nothing, as for every register. In a read,
+reset gets status 1 and changes nothing, as for every register. A write that
+the main domain has taken before it enters reset gets status 0, since the
+enables keep the value through that reset. In a read,
 bit ``4 + s`` is set when the dispatcher's page count of ``u_slice<s>`` is not
 zero in the cycle in which the main domain takes the access. A page counts from the end of its dispatch cycle until its frame's last beat
 reaches the top's frame port, also when the page turns out dirty and its
@@ -341,4 +343,5 @@ queue as they do when every slice is busy, until 256 are queued and
 ``host_dsc_ready`` falls. Setting a bit again resumes dispatch from the head
 of the queue, in descriptor order.
 
-At 0xF the engine behaves as release 1.3, cycle for cycle.
+At 0xF the engine behaves as release 1.3, cycle for cycle, outside the
+edges of a reset (specification, Release 1.4).

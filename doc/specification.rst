@@ -159,7 +159,9 @@ pin falls until the third rising edge after the pin rises, because the reset
 passes two synchronizer flops and a distribution register. While a domain is
 in reset, no port of that domain accepts or presents a transfer: every ready
 and valid output of the domain is low. In the first two cycles after the pin
-falls, the ports still work as before.
+falls, the ports still work as before. Releases 1.0 to 1.3 miss this rule by
+one cycle at each end of a reset, and release 1.4 meets it (Release 1.4,
+Resets at the ports).
 
 What reset leaves unknown
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +543,9 @@ A node's registers live in the main domain. The ring side passes a request to
 them with a four-phase request and acknowledge handshake, with two-flop
 synchronizers in each direction, and waits. If the main domain is in reset, or
 enters reset while the node waits, the node answers with status 1 and drops the
-request. Only one request may be on the ring at a time.
+request. From release 1.4 the top's node answers status 0 for an access that
+the main side completed before its reset (Release 1.4). Only one request may
+be on the ring at a time.
 
 Top
 ---
@@ -774,10 +778,10 @@ constraint                          release 1.1 grade     reason
 crossings' max delay, each way      1000 ps     909 ps    one ``clk`` period, because the ring node's
                                                           request and response words are held still
                                                           for the whole handshake
-max delay from the top's ``rst_n``  1000 ps     909 ps    one period of its own clock, output delays
-                                                          included, since the pin enters a two-flop
-                                                          synchronizer and also holds the domain's
-                                                          valid and ready outputs low
+max delay from the top's ``rst_n``  1000 ps     909 ps    one period of its own clock, since the pin
+                                                          reaches only the first flop of a two-flop
+                                                          synchronizer; no path runs from it to an
+                                                          output
 ``scan_en`` multicycle, setup       10          11        the whole ``clk`` periods that fit in a 10 ns
                                                           shift cycle (layout constraints only)
 ``scan_en`` multicycle, hold        9           10        the hold check of the edge before
@@ -1071,19 +1075,17 @@ buffer chains between some of them and the inverters behind their outputs,
 which hid the registers from that step. The chains now go with the pins'
 own buffers, and 596 registers are held.
 
-Release 1.4, slice fencing as a metal-only ECO
-----------------------------------------------
+Release 1.4, slice fencing
+--------------------------
 
-Release 1.3 goes into the NIC's next chip as the 1.1 GHz grade, and its
-base layers are fixed there. A part with one slice that fails manufacturing
-test (an SRAM bit, a datapath fault) is then scrap, because the dispatcher
-hands pages to every slice in turn. The product line wants to sell such a
-part as a three-slice engine at three quarters of the throughput, and the
-host's driver wants to take a slice out of service while traffic runs and
-learn when it has drained. Release 1.4 adds slice fencing for both. It is
-made in metal alone on release 1.3's routed top with its spare cells, so
-release 1.3's base-layer masks stay valid. Against release 1.3 it differs in
-these points:
+Release 1.3 goes into the NIC's next chip as the 1.1 GHz grade. A part with
+one slice that fails manufacturing test (an SRAM bit, a datapath fault) is
+then scrap, because the dispatcher hands pages to every slice in turn. The
+product line wants to sell such a part as a three-slice engine at three
+quarters of the throughput, and the host's driver wants to take a slice out
+of service while traffic runs and learn when it has drained. Release 1.4
+adds slice fencing for both, and mends three faults of the top's resets.
+Against release 1.3 it differs in these points:
 
 - ``slice_control`` answers at top address 0x06 (interface, Slice control).
   Up to release 1.3 the top answered 0x06 with status 2, as an unlisted
@@ -1091,31 +1093,37 @@ these points:
 - The dispatcher gives no new page to a slice whose enable bit is clear.
 - The ring domain's reset reaches the main domain through a two-flop
   synchronizer, which only the enables' reset reads.
+- Each domain's valid and ready outputs follow the rule of `A reset of one
+  domain alone`_ at both ends of a reset (see `Resets at the ports`_).
+- The top's ring node answers a write that took effect with status 0, even
+  when the main domain enters reset before the response (see `An access
+  that meets a main reset`_).
 
-At 0xF the engine is release 1.3, cycle for cycle. The slice is release
-1.3's, byte for byte, with its views and GDS. The configurations are
+At 0xF and outside a reset the engine is release 1.3, cycle for cycle. The
+slice is release 1.3's, byte for byte, with its views and GDS, and the top
+is laid out again on all layers with release 1.3's top flow, so the engine
+keeps release 1.3's outline and pins. The configurations are
 ``pce_slice_r13`` and ``pce_top_r14``. The top is built in ``build/r14``
-(``eco/r14.mk``) from release 1.1's patched sources with release 1.4's own
+(``flow/r14.mk``) from release 1.1's patched sources with release 1.4's own
 patch (``eco/release_1_4.patch``) applied after it, and releases 1.0 to 1.3
 rebuild byte for byte beside it.
 
 The enables and their reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Apart from the synchronizer below, the four enable bits are the only state
-that the change adds. The scan flops have no reset pin, so, as for every register here,
-the reset is logic on D. While the main domain is in reset the bits load 0xF
-if the ring domain is in reset too, and otherwise keep their value. Outside
-reset a write to 0x06 loads bits 3:0 of its data the cycle after the access.
-Two more flops make that delay: ``slice_write`` takes the access's write and
-address decode while ``reg_valid`` is high, and ``access_done`` is
-``reg_valid`` one cycle later. The ring side holds the write data until its
-acknowledge, which comes several cycles later, so the data is still there.
-The delay keeps the ring's held command bits, a crossing bounded to one
-``clk`` period, to a few gates ahead of a flop, which a fix built of spare
-cells far apart could not otherwise meet. ``busy`` is not stored. It
-is decoded from the dispatcher's page counts (``busy[s]`` is ``pages[s] !=
-0``) and joins the enables in the register block's read-data select.
+The scan flops have no reset pin, so, as for every register here, the
+enables' reset is logic on D. While the main domain is in reset the bits
+load 0xF once both domains have been seen in reset together for 32 clk
+cycles in a row, and otherwise keep their value. Outside reset a write to
+0x06 loads bits 3:0 of its data the cycle after the access. Two more flops
+make that delay: ``slice_write`` takes the access's write and address
+decode while ``reg_valid`` is high, and ``access_done`` is ``reg_valid`` one
+cycle later. The ring side holds the write data until its acknowledge, which
+comes several cycles later, so the data is still there. The delay keeps the
+ring's held command bits, a crossing bounded to one ``clk`` period, to a few
+gates ahead of a flop. ``busy`` is not stored. It is decoded from the
+dispatcher's page counts (``busy[s]`` is ``pages[s] != 0``) and joins the
+enables in the register block's read-data select.
 
 A reset of the main domain alone must keep the fence. The host re-sends its
 descriptors as soon as the main domain leaves reset (integration notes,
@@ -1133,18 +1141,21 @@ seen there. ``u_ring_reset_sync.rst_n``, the ring domain's reset after its
 own two ring_clk flops and distribution register, passes two more flops on
 clk, ``ring_reset_meta`` and ``ring_in_reset_n``, which have no reset of
 their own. The ring's reset thus arrives in the clk domain at most three
-ring_clk and three clk cycles after its pin, and the main domain's own
-reset at most three clk cycles after its pin. With both pins low together
-for the minimum reset length, the two domains are seen in reset together
-for most of it (more than 60 ns in ``func``, where the ring's 16 cycles set
-the length at 80 ns), and the enables load 0xF.
+ring_clk and three clk cycles after its pin, and leaves it as late after
+the pin rises: up to about 17 ns in ``func``. A main reset that starts in
+that time is seen together with the ring's for at most about 17 clk
+cycles, though the pins never overlap. With both pins low together for the
+minimum reset length, the two domains are seen in reset together for more
+than 60 ns in ``func``, where the ring's 16 cycles set the length at 80 ns,
+and for far longer in ``shift``. The enables therefore load 0xF only after
+32 clk cycles in a row with both seen in reset. The count is a shift
+register of 32 flops (``both_in_reset``), which takes a one in each such
+cycle and clears on any other, so that it holds no unknown value after 32
+cycles, as a counter would in the four-state check.
 
-The eight new flops are spare flops of release 1.3's top and keep their spare
-instance names, the two synchronizer flops from one cluster. The crossing
-list of ``pce_top_r14`` names the enable flops and ``slice_write`` as
-destinations of the ring's register data and the two synchronizer flops as
-a synchronizer. Which spares
-they are is in the run record of the ECO (``runs/r14.rst``).
+The crossing list of ``pce_top_r14`` names the enable flops and
+``slice_write`` as destinations of the ring's register data, and
+``ring_reset_meta`` as the first flop of a synchronizer.
 
 The enable in the slice choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1166,99 +1177,87 @@ register, is ``pop``. The path fans out from there:
   it gives ``dispatch[s]``, which writes the slice's in-flight table and
   counts its page.
 
-A metal-only fix of the slice choice therefore changes a clock-gate enable
-as well as register inputs.
+The enable itself comes straight from a flop and arrives early, so what it
+costs this path is the extra term in ``can_take`` and the load that the
+``busy`` taps add to the page counts.
 
-The slice-choice path starts at the page counts, the table-full flags and
-the open fetches and ends at the request gate's enable and the queue's
-registers. The enable itself comes straight from a flop and arrives early,
-so what the fix costs on this path is the extra term in ``can_take`` and the
-load that the ``busy`` taps add to the page counts. If gating the choice
-costs the top its setup, the enable may be taken one cycle earlier as a
-registered term, because the behaviour only requires that it act before the
-write's response leaves ``ring_out``. The stage's timing report
-(``runs/r14.rst``) gives the slack of these paths at SS and FF in both
-modes, and the form that was built.
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
 
-The metal-only stage at the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The distribution register of each reset synchronizer falls at the third
+edge after the pin falls. A register that takes that reset clears one edge
+later, at the fourth. In releases 1.0 to 1.3 the valid and ready output
+registers take it, so their outputs are still active in the first cycle of
+the reset: a descriptor offered there is taken at the fourth edge, into a
+queue that the same edge clears, and ``ring_out_valid`` carries a flit one
+ring_clk cycle too long. On the way out they load their working value one
+edge late as well, so ``host_pgd_ready`` is 0 for a cycle after the reset
+ends although no slot has an open fetch.
 
-Release 1.3's stage (Release 1.3, Metal-only ECO) was written for the slice
-and rehearsed on a fix that changed only registers' next states behind an
-existing clock gate. This fix asks more of it, so the stage is extended,
-not bypassed. Its steps stay as release 1.3 gives them, with these
-additions:
+In release 1.4 those registers take a port reset instead: the
+synchronizer's second flop, one edge ahead of the distribution register.
+They are ``host_dsc_ready`` in the descriptor queue, the slot readies of
+the fill router (``host_pgd_ready``), ``host_req_valid`` in the dispatcher,
+``host_ret_valid`` in the return queue, ``link_valid`` in the link arbiter
+and, on ring_clk, the ring valid register of each slice port, whose copy in
+``u_port3`` is ``ring_out_valid``. They clear at the third edge after the
+pin falls and load their working value at the third edge after it rises,
+from the logic behind them, which is still in reset then:
+``host_dsc_ready`` and every bit of ``host_pgd_ready`` come up at 1, the
+valids at 0. No path runs from a reset pin to an output. The pins reach
+only the synchronizers' first flops, and the port reset is a clk path
+(ring_clk for the ring) of a few loads.
 
-- The top is a level of its own. The four slices are fixed macros, and the
-  top's signal layers are M2 to M7. A touched net stays inside the top
-  region and never runs over a slice, on the H-tree's reserved tracks or on
-  a far-bus lane, and no M8 or M9 strap or via stack is touched.
-- Clock-gate enables and SRAM inputs are changed by the same rewiring and
-  the same re-simulation as register inputs. Release 1.3's stage stopped on
-  them.
-- An AOI22 or OAI22 with its inputs paired serves as a NOR2 or NAND2, so the
-  mapper can use one where the cluster's own NAND2 or NOR2 is taken. Spares
-  are bound by their distance to the cone as a whole, not one gate at a
-  time, which keeps a cone's gates in one cluster or its neighbours.
-- A hop longer than about 20 um gets a spare buffer. In the rehearsal four
-  x1 spares drove wires of 19 to 38 um to other clusters, with slews up to
-  108 ps.
-- Before it patches anything, the stage counts the fix's gates by master
-  against the free spares within reach of their cone, and stops with that
-  count if they are short. The fix's structure must then change, since the
-  spare grid is in the base layers.
-- Synthesis of the patched RTL may put a new register with a write enable
-  behind a clock gate of its own, which the spare mix lacks. The register is
-  then a spare flop on an ungated leaf with its enable as a hold term on D,
-  which equivalence accepts because it proves clock gates as enables. The
-  flop joins a scan chain between ungated flops of its leaf.
-- The timing report covers every path through a net that gains a load, as
-  well as the new paths, at SS and FF in both modes with the rest of the
-  layout held. Here the ``busy`` taps load the page counts, where the
-  slice-choice path starts. Sign-off then times everything.
+An access that meets a main reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fix was planned at about 6 flops and 45 to 55 gates: the address decode,
-the four enables with their reset on D, the synchronizer, the read-data
-select of bits 7:0, the error term of 0x06 and four gates in the slice
-choice. The top carries 35 clusters (70 spare flops and 280 spare gates),
-but each holds one NAND2, one NOR2 and one buffer, and only about 15 stand
-in the middle of the top region beside ``u_dispatch`` and ``u_regs``. The
-rest lie in the pin channels, 40 to 70 um away. That is why the count comes
-first. The count, the spares used by master, the clusters, the longest hop
-and the worst slew on a new path are in the run record of the ECO. The
-extended stage must still pass the slice's rehearsal (``make
-eco-metal-rehearsal``, ``make eco-metal-signoff``).
+A write to 0x06 loads the enables at the end of the cycle after
+``reg_valid``, the edge at which the node's acknowledge rises. In release
+1.3's node the main side cleared the acknowledge on ``rst_n``, and in
+``RING_WAIT`` the ring side tested the main domain's reset before the
+acknowledge. A main reset one cycle after the write then left an
+acknowledge of one clk cycle, which the ring side's two ring_clk flops
+catch only now and then, and the node answered status 1 for a write that
+had changed the enables, which keep their value through the reset.
 
-Sign-off
-~~~~~~~~
+The top's node (``HOLD_ACKNOWLEDGE`` set) keeps its acknowledge through a
+main reset until the request falls, and the ring side tests it before the
+reset. The acknowledge rises only at an edge outside the main reset, the
+same edge as the enables' write, so an access that the main side completed
+is answered with status 0, and one that the reset stopped with status 1
+and no change. The request's synchronizer on the main side has no reset
+there, so that the acknowledge falls only when the request does; a full
+reset clears the request, and so the acknowledge, through the ring's
+reset. A slice's node keeps release 1.3's handshake (the parameter is
+clear), since a main reset clears every register that it writes and the
+slice is release 1.3's hardened block.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The top is laid out with release 1.3's flow and settings (Release 1.3):
+spare cells in 35 clusters, the H-tree with its fifth branch trimmed to the
+slices' mean register arrival by measurement, and the far slices' buses on
+their M6 lanes. One setting is added. The chains' lockup latches are held
+in the top region with the scan-chained registers, because the placer pulls
+them toward ``u_slice2``'s scan pins on its far edge, where the top's tree
+reaches them only with several more levels (``runs/r14_layout.rst``).
 
 ``pce_top_r14`` includes the grade's locked top limits, so every target is
 the grade's, unchanged. It names release 1.4's sources and bench, release
-1.3's slice views and GDS, and the stage's frozen table. The table starts
-from release 1.3's routed top and keeps its ports, pins, pin order, outline
-and base layers, and it names the used spares and the routed cells that take
-a new input as exceptions, with the reason. The project's own ECO goals are
-that no cell is added, removed, moved or resized, and that no more nets are
-routed again than a number set from the fix. Every item runs, the bench,
-mutants, coverage and gate-level simulation on release 1.4's sources
-included, and the verdict must be SIGNOFF PASS.
-
-``make checks-r14`` runs every own check of release 1.3 again on the engine
-with the fenced top. The spare check and the floorplan and scan check read
-the stage's list of used spares: an unused spare keeps release 1.3's rules,
-and a used flop must be in a chain.
+1.3's slice views and GDS, and the top's own feed points. ``make
+checks-r14`` runs every own check of release 1.3 on the engine with release
+1.4's top, the engine's pins held to release 1.3's.
 
 The top's tap
 ~~~~~~~~~~~~~
 
-The tap spread counts the top's own tap, and in release 1.3 it is 16.0 ps
-at SS, against 8.1 ps among the four slices' taps. The trim moves that tap,
-because it picks the flavours of the fifth branch's head, middle, end and
-tap buffers and any pad. A metal-only release cannot move the tree, so the
-spread stays 16.0 ps in release 1.4, within the 20 ps target, and ``make
-checks-r14`` measures it again. A later all-layer respin would build the
-fifth branch as the slices' branches are built, so that its tap arrives
-with theirs, and put the trim below the tap, in the top's own tree (the tap
-buffer and the first buffers of the tree behind it). The spread would then
-return near the slices' 8.1 ps, and the top's registers would still meet
-the slices' mean arrival.
+The tap spread counts the top's own tap, which the trim moves, because it
+picks the flavours of the fifth branch's head, middle, end and tap buffers
+and its pads. Release 1.4 keeps release 1.3's trim, and the spread is
+14.7 ps at SS (``make checks-r14``), within the 20 ps target, against 8 ps
+or so among the four slices' taps. A later change of the flow could build
+the fifth branch as the slices' branches are built, so that its tap arrives
+with theirs, and put the trim below the tap, in the top's own tree. The
+spread would then return near the slices', and the top's registers would
+still meet the slices' mean arrival.
