@@ -131,7 +131,7 @@ signoff-top-r13: signoff-slice-r13 r13-top-power-sources
 
 # Release 1.4's top is laid out again beside release 1.3's slice, and fed
 # at the bump sites of its own straps.
-signoff-top-r14: signoff-slice-r13 r14-top-power-sources
+signoff-top-r14: signoff-slice-r13 r14-top-final r14-top-power-sources
 	signoff run signoff/pce_top_r14.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The release run applies the release bars, under which an item of
@@ -157,7 +157,7 @@ release-slice-r13: r13-slice-final r13-top-final r13-slice-power-sources
 release-top-r13: release-slice-r13 r13-top-power-sources
 	signoff run signoff/pce_top_r13.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r13 $(SIGNOFF_FLAGS)
 
-release-top-r14: release-slice-r13 r14-top-power-sources
+release-top-r14: release-slice-r13 r14-top-final r14-top-power-sources
 	signoff run signoff/pce_top_r14.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)/pce_top_r14 $(SIGNOFF_FLAGS)
 
 release-slice-1100: grade-slice-final grade-top-final grade-slice-power-sources
