@@ -409,15 +409,20 @@ those of the clean-checkout run of commit 9a5ef1a.
 Release 1.4
 -----------
 
-The plan for slice fencing (specification, Release 1.4, slice fencing as a
-metal-only ECO) was reviewed against release 1.3's RTL (the dispatcher, the
-top's register block, the ring node and the descriptor queue), its
-testbench, the metal-only stage and its rehearsal record, the project's
-spare and floorplan checks and the top's sign-off configuration, in cases F1
-to F8. One is of high severity and four of medium; each is fixed in the
-plan. Bench runs are those of the testbench as release 1.4's patch leaves
-it, sign-off runs are named by their configuration, and the figures are in
-the run records named.
+The plan for slice fencing, then a metal-only ECO on release 1.3's routed
+top, was reviewed against release 1.3's RTL (the dispatcher, the top's
+register block, the ring node and the descriptor queue), its testbench, the
+metal-only stage and its rehearsal record, the project's spare and
+floorplan checks and the top's sign-off configuration, in cases F1 to F8.
+One is of high severity and four of medium; each is fixed in the plan.
+Release 1.4's top has since been laid out again on all layers
+(specification, Release 1.4, slice fencing), which makes F2 and F4 moot.
+Cases F9 to F11 are faults of the top's resets that simulation at the
+engine's ports showed after the plan was fixed. They change the RTL, so the
+top was laid out again with their fixes.
+Bench runs are those of the testbench as release 1.4's patch leaves it,
+sign-off runs are named by their configuration, and the figures are in the
+run records named.
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +440,10 @@ the run records named.
        before a rewrite could cross the ring. With ``u_slice0`` fenced for a
        bad history bit, wrong frames left with a good CRC.
      - high
-     - ``slice_control`` loads 0xF only when both domains are in reset
-       together and keeps its value through a reset of either alone. The
-       ring's reset reaches the main domain through a two-flop synchronizer
-       that the crossing list names.
+     - ``slice_control`` loads 0xF only when both domains are seen in reset
+       together for 32 clk cycles in a row, and keeps its value through a
+       reset of either alone. The ring's reset reaches the main domain
+       through a two-flop synchronizer that the crossing list names.
      - the reset cases of ``pce_top_r14``'s bench: ``u_slice0`` fenced
        through ``rst_n`` alone in mid-traffic and through ``ring_rst_n``
        alone, with no request to slot 0 from the first cycle after, and
@@ -452,9 +457,9 @@ the run records named.
      - medium
      - Both checks read the stage's list of used spares. An unused spare
        keeps release 1.3's rules, and a used flop must be in a chain.
-     - both checks on release 1.4's top (``make checks-r14``), and their
-       self-test cases on a copy with a used flop's scan input left on its
-       tie net, which both fail (``make checks-r14-selftest``)
+     - moot: the top laid out again uses no spare, and ``make checks-r14``
+       holds every spare to release 1.3's rules and every register to a
+       chain
    * - F3
      - The top catches 26 of 30 mutants against a bar of 26, and the bench
        checked that a fetch request was legal but not which slice the
@@ -479,10 +484,9 @@ the run records named.
        by master against the spares within reach before it patches and
        stops if short, and its timing report covers every path through a
        net that gains a load.
-     - the stage's record from ``make r14-top-final`` in ``runs/r14.rst``
-       (the count, clusters used, longest hop, worst slew on a new path,
-       the paths through loaded nets); the slack and electrical items of
-       ``pce_top_r14``
+     - moot for the top laid out again; the metal-only attempts' records
+       are in ``runs/r14.rst``, and the slack and electrical items of
+       ``pce_top_r14`` time the new layout
    * - F5
      - ``host_dsc_ready`` falls only with 256 descriptors queued, and
        draining them after re-enabling takes at least 65,536 cycles, 3.4
@@ -499,7 +503,8 @@ the run records named.
        crossing list for the ring's register data does not name, so the
        crossings item would fail.
      - low
-     - ``pce_top_r14`` names the enable flops and the synchronizer.
+     - ``pce_top_r14`` names the enable flops and the synchronizer, now by
+       their RTL names.
      - the crossings item of ``pce_top_r14``
    * - F7
      - CI took 23.0 minutes at release 1.3, and release 1.4 adds a
@@ -515,3 +520,46 @@ the run records named.
      - low
      - The plan's text is corrected.
      - none needed
+   * - F9
+     - A domain's valid and ready output registers took the distributed
+       reset, which falls at the third edge after the pin, so they cleared
+       at the fourth. With ``host_dsc_valid`` held, a descriptor was taken at
+       that edge into a queue that the same edge cleared, ``ring_out_valid``
+       carried a flit one ring_clk cycle into the reset, and
+       ``host_pgd_ready`` stayed 0 for a cycle after the reset ended.
+       Releases 1.0 to 1.3 share this top.
+     - medium
+     - In release 1.4 those registers take a port reset, the
+       synchronizer's second flop, one edge ahead. Releases 1.0 to 1.3 keep
+       their layouts and the fault, which the specification states.
+     - every run of ``pce_top_r14``'s bench: each reset's window checked
+       output by output, with transfers offered up to the third edge and
+       in the first cycle after; all twelve runs fail on the RTL before the
+       fix
+   * - F10
+     - A main reset that began within about 17 ns of a ring reset's end was
+       taken for a full reset, because the ring's reset reaches the clk
+       domain late: the enables loaded 0xF and a page went to the fenced
+       slice.
+     - high
+     - The enables load 0xF only after 32 clk cycles in a row with both
+       domains seen in reset; a full reset of the minimum length gives more
+       than 60, two resets of one domain each at most about 17.
+     - the reset run of ``pce_top_r14``'s bench: ``u_slice0`` fenced, a
+       ring reset and then a main reset 0.1 to 12 ns after it (seven
+       gaps), no request for slot 0 and 0xE read back; it fails on the RTL
+       before the fix
+   * - F11
+     - A ``slice_control`` write done one cycle before the main domain
+       entered reset left an acknowledge one clk cycle long, which the ring
+       side caught only now and then, and it tested the reset first: the
+       write took effect and was answered with status 1.
+     - medium
+     - The top's node keeps its acknowledge through a main reset until the
+       request falls and tests it before the reset; a slice's node, whose
+       registers the reset clears, keeps release 1.3's handshake.
+     - the min_reset run: a write of 6 over 9 met by a main reset 60 to 84
+       clk cycles after its first flit, in thirds of a cycle, status and
+       enables agreeing, and an ID read of each node raced the same way,
+       whose status 1 must carry the request's data; it fails on the RTL
+       before the fix

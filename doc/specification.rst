@@ -1150,8 +1150,12 @@ than 60 ns in ``func``, where the ring's 16 cycles set the length at 80 ns,
 and for far longer in ``shift``. The enables therefore load 0xF only after
 32 clk cycles in a row with both seen in reset. The count is a shift
 register of 32 flops (``both_in_reset``), which takes a one in each such
-cycle and clears on any other, so that it holds no unknown value after 32
-cycles, as a counter would in the four-state check.
+cycle and clears on any other. It reaches all ones after 32 such cycles
+whatever it held before, which a counter does only from a known clear, and
+the first reset after power-up gives it none. No legal stimulus tells a
+count of 32 from any between about 17 and 60, so the bench checks both
+ends (resets of one domain each that follow closely, and full resets of
+the minimum length), not the count itself.
 
 The crossing list of ``pce_top_r14`` names the enable flops and
 ``slice_write`` as destinations of the ring's register data, and
@@ -1225,7 +1229,9 @@ main reset until the request falls, and the ring side tests it before the
 reset. The acknowledge rises only at an edge outside the main reset, the
 same edge as the enables' write, so an access that the main side completed
 is answered with status 0, and one that the reset stopped with status 1
-and no change. The request's synchronizer on the main side has no reset
+and no change. It rises at least one clk cycle before the main domain's
+reset reaches the node, so no ring_clk edge can take the reset into the
+ring side's synchronizer without taking the acknowledge as well. The request's synchronizer on the main side has no reset
 there, so that the acknowledge falls only when the request does; a full
 reset clears the request, and so the acknowledge, through the ring's
 reset. A slice's node keeps release 1.3's handshake (the parameter is

@@ -1,6 +1,10 @@
 Release 1.4: slice fencing as a metal-only ECO on release 1.3's top
 ===================================================================
 
+Release 1.4's top is now laid out again with the reset mends
+(``r14_layout.rst``). This record keeps the earlier metal-only form, whose
+rules and scripts run at commit daed6aa.
+
 Release 1.4 adds ``slice_control`` (top address 0x06) to release 1.3's
 engine in metal alone. The slice is release 1.3's, byte for byte, and the
 top starts from release 1.3's routed top (``build/r13/top/final.def``,
