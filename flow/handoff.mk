@@ -307,7 +307,7 @@ VIEWS_TOP_SPARE_MAP := $(VIEWS_DIR)/pce_top/pce_top.spares.tsv
 VIEWS_WRONG_DEF ?= $(BUILD)/r13/top/final.def
 VIEWS_WRONG_SLICE_GDS ?= $(BUILD)/grade/slice/final.gds
 VIEWS_SLICE_GDS_CASES = \
-  $(call spare_case,wrong-def,^FAIL: the map was written from a DEF of sha256,\
+  $(call spare_case,wrong-def,spare cells in $(VIEWS_WRONG_DEF): FAIL,\
     python3 scripts/spare_map.py $(VIEWS_WRONG_DEF) --check $(VIEWS_TOP_SPARE_MAP)) \
   $(call spare_case,slice-gds,^ +[0-9]+/[0-9]+ ,\
     $(GDS_SLICE_XOR) $(VIEWS_DIR)/pce_top/pce_top.gds $(VIEWS_WRONG_SLICE_GDS))
