@@ -82,11 +82,16 @@ r14 top, binding try 4         ECO, sign-off subset     -40.8     -0.04 -       
 clean run 37a4e78, 1.0 to 1.3  GDS, sign-off PASS (8)   -         -     -              0        0      -         ``release_1_4.rst``
 clean run 37a4e78, top 1.4     ECO, sign-off OPEN       -372.2    -5.92 +11.9          0        0      5,459     ``release_1_4.rst``
 top 1.4 at 59ffbb8 (attempt 3) ECO, sign-off OPEN       -38.5     -0.18 +20.4 / +10.8  0        0      5,459     ``release_1_4.rst``
+r14 top run 1, lockups east    GDS (flow only)          -0.0      0     +28.4 / -49.8  0        0      5,778     ``r14_layout.rst``
+r14 top run 2, lockups held    GDS, sign-off (dev)      +37.4     0     +27.4 / +11.7  0        0      5,494     ``r14_layout.rst``
+clean run 312eaf9, top 1.4     GDS, sign-off PASS       +37.4     0     +27.4 / +11.7  0        0      5,494     ``release_1_4.rst``
+release 1.4 run (f848079)      sign-off --release       -         -     -              -        -      -         ``release_1_4.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for the
 eight configurations of releases 1.0 to 1.3 in the clean-checkout run of
 commit 9a5ef1a (``r13.rst``), which the clean run of commit 37a4e78 wrote
-again unchanged, and for ``pce_top_r14`` in the run of release 1.4's third
-attempt at commit 59ffbb8 (``release_1_4.rst``). Slack of the sign-off rows
+again unchanged, and for ``pce_top_r14`` in the clean clone of commit
+312eaf9, whose top is laid out again (``release_1_4.rst``); that clone wrote
+the other configurations' rows it signed off unchanged. Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.

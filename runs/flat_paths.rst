@@ -201,46 +201,45 @@ extraction read first, a session of each gave a reference at 395.5 and
 Release 1.4
 -----------
 
-Release 1.4's top, the metal-only fix on release 1.3's (attempt 3 of
-``r14.rst``), was timed the same way with ``make flat-paths-r14``, on the
-outputs of ``pce_top_r14``'s sign-off run from a fresh clone of commit
-59ffbb8 and ``pce_slice_r13``'s from the clean run of commit 37a4e78. Mode
-``func``. The top's clk flip-flops arrive at 402.3 ps on average at SS and
-the slices' at 395.1 ps, so the top is 7.2 ps late (10.8 ps at FF); the fix
-moved no clock cell, and the top's mean moved by 0.5 ps with the spare
-flops' clock pins.
+Release 1.4's top, laid out again with the reset mends (``r14_layout.rst``),
+was timed the same way with ``make flat-paths-r14``, on the outputs of
+``pce_top_r14``'s and ``pce_slice_r13``'s sign-off runs in the clean clone
+of commit 312eaf9. Mode ``func``. The top's clk flip-flops arrive at 401.5
+ps on average at SS and the slices' at 394.0 ps, so the top is 7.5 ps late
+(11.6 ps at FF).
 
 ============ ===== ======= =============== ======= =============== ==============================================
 class        check SS ps   launch/capture  FF ps   launch/capture  worst path at SS
 ============ ===== ======= =============== ======= =============== ==============================================
-top          setup -48.3   395.9 / 359.7   +284.1  256.3 / 217.1   u_dispatch.pages[2][0] to
-                                                                   g_table[3].u_table.valid[0]
-ports        setup +13.0   415.6 / 341.0   +226.0  239.5 / 210.9   host_dsc_valid to u_dsc_queue.occupancy[6]
-slice to top setup +457.8  395.5 / 339.3   +648.2  239.2 / 204.6   u_slice0/u_fill.ready_q to u_port0.fill_permit
-top to slice setup +169.8  391.6 / 234.4   +472.4  238.9 / 145.5   u_main_reset_sync.rst_n to the enable of
-                                                                   u_slice0/u_finder.u_hash_banks.u_first_gate
-slice        setup +30.5   394.2 / 345.4   +282.4  238.8 / 197.9   u_slice0/u_page.page_limit_q[1] to
-                                                                   u_slice0/u_formatter.out_limit
-top          hold  +20.5   360.1 / 407.7   +10.8   211.9 / 248.7   g_table[1].u_table.dirty[0] to
-                                                                   g_table[3].u_table.read_index[0] (scan input)
-ports        hold  +73.8   358.9 / 400.7   +19.4   207.9 / 247.2   host_pgd_data[73] to
-                                                                   u_fill_router.g_slot[1].g_entry[0].beat[73]
-slice to top hold  +73.8   335.6 / 407.6   +24.4   203.0 / 239.8   u_slice1/u_frame.frm_data[75] to
-                                                                   u_port1.frame_data[75]
-top to slice hold  +119.9  371.5 / 414.8   +60.1   225.5 / 253.7   u_port1.ring_in_data[0] to
+top          setup +104.9  403.4 / 345.5   +279.8  246.6 / 216.8   u_link_arbiter.link_data[19] to
+                                                                   u_link_arbiter.crc[9]
+ports        setup +38.7   400.0 / 282.1   +214.9  251.1 / 176.4   link_ready to the enable of
+                                                                   u_link_arbiter.g_queue[0].u_gate
+slice to top setup +373.2  392.3 / 349.6   +613.3  236.6 / 214.3   u_slice0/u_frame.frm_valid to u_port0.frame_valid
+top to slice setup +198.2  403.0 / 233.0   +478.8  245.6 / 144.9   u_main_reset_sync.rst_n to the enable of
+                                                                   u_slice3/u_finder.u_hash_banks.u_first_gate
+slice        setup +30.5   384.9 / 336.9   +282.4  238.4 / 197.6   u_slice1/u_page.page_limit_q[1] to
+                                                                   u_slice1/u_formatter.out_limit
+top          hold  +27.4   346.6 / 401.0   +11.7   213.8 / 246.4   g_staging[2].u_staging.stored_available to
+                                                                   g_staging[2].u_staging.skip_pending (scan input)
+ports        hold  +58.4   347.8 / 401.2   +27.4   219.0 / 246.2   host_pgd_valid to
+                                                                   u_fill_router.g_slot[1].ready_out
+slice to top hold  +107.8  406.4 / 471.5   +42.1   204.3 / 242.1   u_slice2/u_ring.ring_out_data[0] to
+                                                                   u_port2.ring_down_data[0] (ring_clk)
+top to slice hold  +136.6  409.5 / 463.6   +65.6   253.5 / 287.1   u_port1.ring_in_data[0] to
                                                                    u_slice1/u_ring.command[0] (ring_clk)
-slice        hold  +44.3   333.8 / 402.8   +16.8   208.7 / 243.5   u_slice0/u_finder.u_window.out_byte[31] to
-                                                                   u_slice0/u_parser.ev_byte[31]
+slice        hold  +44.3   332.4 / 401.2   +16.8   208.0 / 242.7   u_slice3/u_finder.u_window.out_byte[31] to
+                                                                   u_slice3/u_parser.ev_byte[31]
 ============ ===== ======= =============== ======= =============== ==============================================
 
-The engine's setup is now set inside the top, by the fix's gated slice
-choice of ``u_slice2`` into an in-flight table (-48.3 ps flat, -38.5 ps in
-the top's own sign-off, where the slices' arrivals come from their timing
-views). Every other class keeps release 1.3's figure within 0.4 ps: the
-port paths +13.0 ps, the slices +30.5 ps. Hold at FF fell from +11.9 to
-+10.8 ps, on a scan path between two of ``u_port2``'s frame registers, in
-the chain where the fix put ``slice_write``'s spare flop beside
-``u_port2.frame_data[69]``; the cause was not traced further.
+The engine's setup is set inside the slices again (+30.5 ps, release 1.3's
+figure). The top's own worst setup path is now the link's CRC at +104.9
+ps, and the port paths have +38.7 ps against release 1.3's +13.0 ps. The
+FF columns give each class's worst path at FF, which may differ from the SS
+column's path; hold at FF is +11.7 ps, on a scan path between two of
+``g_table[1]``'s flops. The earlier metal-only form of
+release 1.4 missed setup at -48.3 ps on its gated slice choice
+(``r14.rst``).
 
 What was not run
 ----------------

@@ -189,17 +189,17 @@ pce_top_r14,bench_records_page_cycles,1053
 pce_top_r14,bench_short_page_cycles,1053
 pce_top_r14,bench_stored_mbps,12344
 pce_top_r14,bench_zero_page_cycles,1052
-pce_top_r14,cell_area_um2,5459.12
+pce_top_r14,cell_area_um2,5493.77
 pce_top_r14,core_area_um2,93392
 pce_top_r14,die_area_um2,95304.1
 pce_top_r14,engine_mbps_per_lane,4095.98
 pce_top_r14,excepted_endpoints,533
 pce_top_r14,exceptions,12
-pce_top_r14,hold_slack_ns,0.010802
+pce_top_r14,hold_slack_ns,0.011656
 pce_top_r14,max_delays_ns,15.909
 pce_top_r14,period_ns,0.909
-pce_top_r14,power_mw,373.883
-pce_top_r14,setup_slack_ns,-0.038486
-pce_top_r14,synth_cells,20617
-pce_top_r14,timed_endpoints,32506
-pce_top_r14,wire_length_um,447396
+pce_top_r14,power_mw,374.057
+pce_top_r14,setup_slack_ns,0.037354
+pce_top_r14,synth_cells,20645
+pce_top_r14,timed_endpoints,32634
+pce_top_r14,wire_length_um,444833
