@@ -256,28 +256,16 @@ clean run of commit 9a5ef1a (``r13.rst``).
 Release 1.4
 -----------
 
-The spare check and the floorplan and scan check read the metal-only
-stage's list of used spares (``build/r14/top/spares_used.txt``). An unused
-spare keeps release 1.3's rules, and a used flop must be in a chain.
-``make checks-r14-selftest`` runs release 1.3's cases on release 1.4's
-layouts and adds a copy of the top's final DEF in which the first used
-spare flop's scan input is put back on its cluster's tie net, which each of
-the two checks must fail:
-
-::
-
-   caught  spares-used      FAIL: used spare flop spare_17_flop0/SI is on the tie net spare_17_lo of spare_17_tie
-   caught  floorplan-used   FAIL: used spare flop spare_17_flop0 is in no chain
-   20 caught, 0 missed
-
-``make views-selftest-1.4`` holds release 1.3's engine LEF with the two
-faults against release 1.4's, runs release 1.3's three spare-map cases, and
-adds four: the map with a used spare flop shown free, the map checked
-against release 1.3's top DEF, a map written from the changed top without
-the list of used spares, and the engine GDS held against the grade's slice
-GDS in place of release 1.3's. It caught all nine.
-
-Both ran in a fresh clone of commit 59ffbb8 on the outputs of
-``pce_top_r14``'s sign-off there (``release_1_4.rst``). ``make checks-r14``
-on the same outputs passed every check but flat setup at SS in func mode
-(-48.3 ps, listed in ``signoff/pending``).
+Release 1.4's top is laid out again and uses no spare, so its checks are
+release 1.3's. ``make checks-r14-selftest`` runs release 1.3's cases on
+release 1.4's layouts and caught 18 of 18. ``make views-selftest-1.4``
+holds release 1.3's engine LEF with the two faults against release 1.4's,
+runs release 1.3's three spare-map cases, checks the top's map against
+release 1.3's top DEF, and holds the engine GDS against another slice GDS
+(release 1.0's, as the grade's was not yet built) in place of release
+1.3's. It caught all seven. Both ran in the clean clone of commit 312eaf9
+on the outputs of its sign-off (``release_1_4.rst``), where ``make
+checks-r14`` passed every check. The metal-only form's two cases on a used
+spare flop (``spares-used``, ``floorplan-used``) stay in
+``scripts/check_selftest.sh`` for that form, and the release no longer
+runs them.

@@ -18,19 +18,19 @@ Simulation at the engine's ports showed three faults of the top's resets
 fails on the RTL before its mend and passes after it. The bench was run on
 the RTL before the mends, on the mended RTL, and on the mended RTL with each
 mend undone alone; each undone mend fails the runs below with the message
-shown.
+shown (messages as the bench prints them).
 
 =============================== ================== ==========================================================
 fault                           run that shows it  first failure with the mend undone
 =============================== ================== ==========================================================
-outputs active one cycle into   all twelve         ``first cycle after the main reset, in the cycle after clk
+outputs active one cycle into   all twelve         first cycle after the main reset, in the cycle after clk
 a reset, one cycle late after                      edge 3 since rst_n rose: host_dsc_ready 0 ...
-                                                   host_pgd_ready 0000 ..., expected 1 0 1111 0 0``
-fence lost when a main reset    reset              ``fetch request for slot 0, which slice_control e has
-follows a ring reset                               disabled``
-status 1 for a slice_control    min_reset          ``write of 00000006 to slice_control over 9, met by a main
+                                                   host_pgd_ready 0000 ..., expected 1 0 1111 0 0
+fence lost when a main reset    reset              fetch request for slot 0, which slice_control e has
+follows a ring reset                               disabled
+status 1 for a slice_control    min_reset          write of 00000006 to slice_control over 9, met by a main
 write that took effect                             reset 220/3 clk cycles after its first flit, gives status 1
-                                                   data 00000006, and enable reads 6``
+                                                   data 00000006, and enable reads 6
 =============================== ================== ==========================================================
 
 With all three mends every run passes, with the figures of release 1.3's

@@ -2,106 +2,112 @@ Release 1.4
 ===========
 
 Release 1.4 is release 1.3's engine with slice fencing (``slice_control``
-at top address 0x06), made in metal alone on release 1.3's routed top and
-its spare cells (``r14.rst``). Its base layers and its slice are release
-1.3's, and its targets are the grade's locked limits. It is not signed off:
-the top's setup at SS misses by 38.5 ps after three attempts, and that item
-stands in ``signoff/pending``.
+at top address 0x06) and three mends of the top's resets, with the top laid
+out again beside release 1.3's slice (``r14_layout.rst``). Its targets are
+the grade's locked limits. The earlier metal-only form of release 1.4 and
+its runs are in ``r14.rst``.
 
 ============================ ==========================================================
 item                         record
 ============================ ==========================================================
 version                      1.4
+design commit                312eaf9
 clean-checkout run           ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a fresh
-                             clone of commit 37a4e78 with an empty build folder,
-                             2 h 20 min: releases 1.0 to 1.3 rebuilt with DEFs byte
-                             for byte those of the clean run of 9a5ef1a (release
-                             1.0's slice and top, the 1.1 ECO's slice, the grade's
-                             slice and top, release 1.3's slice ``b72ff075dbbf`` and
-                             top ``b6a73272be99``); ``pce_slice`` (28 passed),
-                             ``pce_top`` (29), ``pce_slice_eco1`` (29),
-                             ``pce_top_eco1`` (30), ``pce_slice_1100`` (28),
-                             ``pce_top_1100`` (29), ``pce_slice_r13`` (28) and
-                             ``pce_top_r13`` (29) SIGNOFF PASS, their rows of
-                             ``runs/signoff.csv`` unchanged; every own check of
-                             ``make checks``, ``checks-eco1``, ``checks-1100`` and
-                             ``checks-r13`` passed. Release 1.4's top was the
-                             second attempt at that commit (DEF ``cf8d2a4b8727``,
-                             byte for byte the development build's):
-                             ``pce_top_r14`` SIGNOFF OPEN, 28 passed, slack and
-                             electrical open (-372.2 ps, one pin at 361 ps), and
-                             ``make checks-r14`` failed flat setup (-372.0 ps)
-release 1.4's top            the third attempt, committed after that run, built in a
-                             fresh clone of commit 59ffbb8 whose build folder took
-                             the clean run's release 1.1 sources, release 1.3
-                             layouts and ``pce_slice_r13``/``pce_top_r13`` sign-off
-                             outputs (release 1.3's stages found themselves up to
-                             date), then ``make r14-top-final`` (DEF
-                             ``834d182e3ef9``, byte for byte the development
-                             build's) and ``signoff run signoff/pce_top_r14.toml
-                             --record``: SIGNOFF OPEN, 29 passed, slack open at
-                             -38.5 ps over 6 endpoints, every other item passing,
-                             the bench, mutants, coverage and gate-level simulation
-                             on the patched sources included
-bench                        in that sign-off run: the twelve runs on the patched
-                             sources took 17.8 s together (``rtl_simulation_s``;
-                             release 1.3's took 17.1 s in the clean run), every
-                             fetch request's slot and every ``busy`` read checked
-                             against the bench's own model, ``FIGURE fenced_mbps``
-                             11,782 bytes per thousand cycles with ``u_slice2``
-                             fenced (the workload's 14,893 unchanged)
-own checks                   in the same clone: ``make -k checks-r14`` passed all but
-                             flat setup at SS in func mode (-48.3 ps);
-                             ``checks-r14-selftest`` caught 20 of 20;
-                             ``make flat-paths-r14`` passed
-                             (``flat_paths.rst``)
-views                        ``make views-1.4`` in the same clone, with the engine's
-                             abstract held to release 1.3's handed-over abstract of
-                             the clean run of 9a5ef1a: every read-back and
-                             cross-check passed, the engine's 547 pins equal release
-                             1.3's in names, order, layers and shapes, the engine
-                             GDS holds release 1.3's slice GDS unchanged, and the
-                             top's spare-cell map marks 88 used spares;
-                             ``make views-selftest-1.4`` caught 9 of 9
-power                        ``make power-table-r14`` (``power_r14.rst``): 373.9 mW
-                             in both releases, the used spares 0.011 mW
-release run                  ``signoff run signoff/pce_top_r14.toml --release`` was
-                             started in the same clone and ended after its first
-                             items when the machine's disk filled; it was not run
-                             again. The release bars fail any pending item, so
-                             ``pce_top_r14`` cannot pass them while its slack is
-                             open, and ``pce_slice_r13``'s release run is release
-                             1.3's (commit 9a5ef1a)
-CI                           ``.ci/run`` on a fresh clone of commit ea7a425 with an
-                             empty ``HOME``: 31 passed, 0 failed in 22.1 minutes;
-                             the eight function runs (1.0 and 1.1 at both levels,
-                             the grade's lock, design and bench at both, the
-                             benches of release 1.3's and release 1.4's tops) side
-                             by side in 672 s after the mutant proofs (325 s),
-                             then the placements, release 1.3's spare check and
-                             early sign-off of each release, release 1.4's top
-                             included. An earlier run on commit bab129d failed 8
-                             steps when the disk filled (OSError 28) and was run
-                             again
+                             clone of commit 312eaf9 with an empty build folder.
+                             Release 1.3's slice and top and release 1.4's top came
+                             out with DEFs byte for byte those of the development
+                             build (``b72ff075dbbf``, ``b6a73272be99``,
+                             ``96488c52407e``), and release 1.0's top and release
+                             1.1's slice with those that ``runs/power_1100.rst``
+                             records (``6664970b481c``, ``4ab8724486d9``), and the
+                             grade's slice and top with those of ``power_r13.rst``
+                             (``0c5bf31c0074``, ``579e340152fb``); release 1.0's
+                             slice (``2a7837f8f16f``) has no digest on record.
+                             ``pce_slice`` (28 passed), ``pce_top`` (29),
+                             ``pce_slice_r13`` (28), ``pce_top_r13`` (29) and
+                             ``pce_slice_eco1`` (29) gave SIGNOFF PASS.
+                             ``pce_top_r14`` failed drc and lvs, and only them:
+                             ``there is no file build/r14/top/final.gds``, since
+                             commit c65708f had left the top's GDS out of the
+                             target's prerequisites. make stopped there, before
+                             release 1.1's top, the grade and the own checks.
+                             Commit f848079 mends the target; in the same clone
+                             ``make r14-top-final`` streamed the GDS and
+                             ``signoff run signoff/pce_top_r14.toml --record`` gave
+                             SIGNOFF PASS, 29 passed. A ``make r14-top-final`` with
+                             ``PCE_THREADS=4``, run there by mistake before it,
+                             laid release 1.3's slice and release 1.4's top out
+                             again at four threads, byte for byte the same DEFs.
+                             The configurations that make had not reached were then
+                             made and signed off in the same clone, each with
+                             ``--record``: ``pce_top_eco1`` (30 passed),
+                             ``pce_slice_1100`` (28) and ``pce_top_1100`` (29), all
+                             SIGNOFF PASS, so all nine configurations passed in
+                             this clone. Their rows of ``signoff.csv`` came out
+                             unchanged; only ``pce_top_r14``'s changed.
+                             ``make -k checks``, ``checks-eco1``, ``checks-r13`` and
+                             ``checks-1100`` then passed there, every check of each
+bench                        in that sign-off run: the twelve runs took 25.7 s together
+                             (``rtl_simulation_s``, the machine loaded by CI beside
+                             it; 17.8 s before the reset cases), ``FIGURE
+                             fenced_mbps`` 11,782, mutants 26 of 30 and 19 of 20,
+                             lines 100%, branches 99.8%. The reset cases and their
+                             failures on the RTL without each mend are in
+                             ``r14_layout.rst``
+own checks                   in the same clone: ``make -k checks-r14`` passed every
+                             check (flat setup +30.5 ps at SS, hold +27.4 / +11.7
+                             ps, tap spread 14.7 ps, skew 53.3 ps, insertion 417.0
+                             ps, the engine's 545 edge pins in release 1.3's order,
+                             scan shift through nine chains, the four-state reset
+                             check, the slice boundary and the spare cells);
+                             ``make -k checks-r14-selftest`` caught 18 of 18;
+                             ``make flat-paths-r14`` passed (``flat_paths.rst``)
+views                        ``make views-1.4`` in the same clone: every read-back and
+                             cross-check passed (66 items), the engine's 547 pins
+                             equal release 1.3's in names, order, layers and shapes,
+                             and the engine GDS holds release 1.3's slice GDS
+                             unchanged. The release 1.3 abstract it was held to came
+                             from ``make views-1.3`` in the same clone with that
+                             release's own pin check against release 1.2 left out
+                             (``VIEWS_PIN_CHECK=``), because the grade's views were
+                             not made in this run. make views-selftest-1.4
+                             caught 7 of 7 there, with release 1.0's slice GDS as
+                             the wrong slice GDS (the grade's was not yet built), after
+                             commit 0feee77 gave its wrong-DEF case the line that the
+                             check prints for a map with no used spare; before it,
+                             that case failed the check as it should but was counted
+                             missed for another line
+power                        ``make power-table-r14`` (``power_r14.rst``): 374.1 mW for
+                             release 1.4 against 373.9 mW for release 1.3, the top's
+                             new flops and repair within 0.2 mW
+release run                  ``make release-r14`` in the same clone:
+                             ``pce_top_r14`` SIGNOFF PASS under the release bars (30
+                             passed, the record check matching the rows the clean
+                             run wrote). That make's ``pce_slice_r13`` release run
+                             was emptied by a second release make started by
+                             mistake beside it, which was stopped; ``signoff run
+                             signoff/pce_slice_r13.toml --release`` run again alone
+                             gave SIGNOFF PASS (29 passed)
+CI                           ``.ci/run`` on a fresh clone of commit 312eaf9 with an
+                             empty ``HOME``, beside the clean run: 31 passed, 0 failed
+                             in 43.3 minutes (2,595 s). The function checks took
+                             1,562 s side by side, the longest being release 1.4's
+                             top with its mutants and coverage, which CI now runs
+                             in full; alone, CI took 22.1 minutes at commit ea7a425
 ============================ ==========================================================
 
-The clean run's verdict for ``pce_top_r14``::
+The verdicts of release 1.4's two levels, in the clone::
 
-   SIGNOFF OPEN pce_top_r14 (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS pce_slice_r13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pce_top_r14: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pce_top_r14: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pce_slice_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and the third attempt's::
+The last two are the release runs. The first ``pce_top_r14`` run of the
+clean run, before the target was mended::
 
-   SIGNOFF OPEN pce_top_r14 (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF FAIL pce_top_r14 (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
 
-What the item asked for and this record does not give: one clean-checkout
-run with release 1.4's final top. The clean run ran at the second attempt,
-because the third was made while it ran, and a second whole run did not fit
-the session; the third attempt's top was built and signed off from a fresh
-clone on the clean run's release 1.3 layouts instead, and reproduced the
-development build byte for byte. The release run of release 1.4 did not
-finish, and its verdict would be a failure while the slack row stands.
-
-The commits after 59ffbb8 add the generated tables and records, the
-README and the pending rows' figures; none is an input of a layout stage or
-of a sign-off configuration, and the commits after ea7a425, the commit CI
-ran on, change records only.
+The commits after 312eaf9 are f848079 (the make target), 0feee77 (a
+self-test case's expected line) and documents and records; none changes an
+input of a layout stage or of a sign-off configuration.

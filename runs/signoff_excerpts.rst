@@ -431,27 +431,28 @@ The release run (``make release-r13``)::
 Release 1.4
 -----------
 
-``pce_top_r14`` on the third attempt's layout, built from a fresh clone of
-commit 59ffbb8 on the release 1.3 layouts of the clean run of commit
-37a4e78 (``release_1_4.rst``)::
+``pce_top_r14`` on release 1.4's top laid out again, in the clean clone of
+commit 312eaf9 once the top's GDS was streamed (``release_1_4.rst``)::
 
-   SIGNOFF OPEN pce_top_r14 (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
-   pce_top_r14: setup_slack_ns=-0.038486 hold_slack_ns=0.010802 period_ns=0.909 power_mw=373.883
-   pce_top_r14 slack/setup/func/SS: -0.038486 ns (at least 0), u_dispatch.pages[2][0]$_DFF_P_/QN to g_table[3].u_table.valid[1]$_DFFE_PP_/D; 6 of 15970 endpoints miss, by 0.1812 ns in all
-   pce_top_r14 frozen: ports, pins, pin_order, outline, base_layers, netlist 0 changes; 0 frozen.except names that match no change
-   pce_top_r14 goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (each at most 0), nets_rerouted 153 (at most 153)
+   SIGNOFF PASS pce_top_r14: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   pce_top_r14: setup_slack_ns=0.037354 hold_slack_ns=0.011656 period_ns=0.909 power_mw=374.06
+   pce_top_r14 slack/setup/func/SS: 0.037354 ns (at least 0), link_ready to u_link_arbiter.g_queue[0].u_gate.u_cell/ENA
+   pce_top_r14 slack/hold/func/FF: 0.011656 ns (at least 0), g_table[1].u_table.dirty[3]$_DFFE_PP_/QN to g_table[1].u_table.valid[3]$_DFFE_PP_/SI
    pce_top_r14 crossings/synchroniser/u_ring_reset_sync.rst_n: 1 crossings
    pce_top_r14 crossings/qualified/u_ring_node.data: 532 crossings
-   pce_top_r14 equiv/registers: 7490 of 7490 registers' next states proved equal to the synthesised netlist
+   pce_top_r14 equiv/registers: 7522 of 7522 registers' next states proved equal to the synthesised netlist
    pce_top_r14 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
-   pce_top_r14 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
-   pce_top_r14 coverage/lines: 100 % (at least 90), 1265 of 1265 covered
-   pce_top_r14 coverage/branches: 99.811 % (at least 90), 527 of 528 covered
+   pce_top_r14 mutants/control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   pce_top_r14 coverage/lines: 100 % (at least 90), 1282 of 1282 covered
+   pce_top_r14 coverage/branches: 99.815 % (at least 90), 540 of 541 covered; not build/r14/src/rtl/pce_finder_control.sv:74 (else)
    pce_top_r14 ir/drop/VDD: 1.71 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
    pce_top_r14 goals/engine_mbps_per_lane: 4096 (at least 3987.5)
 
-The same configuration in the clean run of 37a4e78, on the second
-attempt's layout::
+and its release run (``make release-r14``), beside ``pce_slice_r13``'s::
 
-   SIGNOFF OPEN pce_top_r14 (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
-   pce_top_r14 slack/setup/func/SS: -0.37225 ns (at least 0), u_ring_node.command[7]$_DFFE_PP_/QN to spare_24_flop1/D; 97 of 15966 endpoints miss, by 5.923 ns in all
+   SIGNOFF PASS pce_top_r14: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pce_slice_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The earlier metal-only form's third attempt, from a fresh clone of commit
+59ffbb8, ended ``SIGNOFF OPEN pce_top_r14 (not signed off): 29 passed; open:
+slack`` at -38.5 ps (``r14.rst``).
