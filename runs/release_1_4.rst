@@ -93,7 +93,11 @@ CI                           ``.ci/run`` on a fresh clone of commit 312eaf9 with
                              in 43.3 minutes (2,595 s). The function checks took
                              1,562 s side by side, the longest being release 1.4's
                              top with its mutants and coverage, which CI now runs
-                             in full; alone, CI took 22.1 minutes at commit ea7a425
+                             in full; alone, CI took 22.1 minutes at commit ea7a425.
+                             Again on a fresh clone of commit dac0ae6, alone: 31
+                             passed, 0 failed in 29.5 minutes (1,771 s), the function
+                             checks 932 s side by side, release 1.4's top the
+                             longest; CI aims at 20 minutes
 ============================ ==========================================================
 
 The verdicts of release 1.4's two levels, in the clone::
