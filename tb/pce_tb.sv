@@ -1238,7 +1238,7 @@ module pce_tb;
       if (main_reset_cycles == 0) reset_models();
       main_reset_cycles++;
       main_active_cycles = 0;
-      if (main_reset_cycles > 8) check_main_outputs_low();
+      if (main_reset_cycles > 3) check_main_outputs_low();
       drive_idle();
       last_progress = cycle;
     end else begin
@@ -1246,6 +1246,10 @@ module pce_tb;
       main_active_cycles++;
       if (main_active_cycles > 8 && $isunknown({host_dsc_ready, host_req_valid, host_pgd_ready, host_ret_valid, link_valid}))
         fail($sformatf("unknown handshake output: dsc_ready %b req_valid %b pgd_ready %b ret_valid %b link_valid %b",
+                       host_dsc_ready, host_req_valid, host_pgd_ready, host_ret_valid, link_valid));
+      if (main_active_cycles == 4 && (host_dsc_ready !== 1'b1 || host_req_valid !== 1'b0 || host_pgd_ready !== 4'b1111
+          || host_ret_valid !== 1'b0 || link_valid !== 1'b0))
+        fail($sformatf("first cycle after the main reset, yet dsc_ready %b req_valid %b pgd_ready %b ret_valid %b link_valid %b",
                        host_dsc_ready, host_req_valid, host_pgd_ready, host_ret_valid, link_valid));
       observe_snoop();
       observe_descriptor();
@@ -1294,7 +1298,7 @@ module pce_tb;
       ring_in_data <= 8'h00;
       ring_reset_cycles++;
       ring_active_cycles = 0;
-      if (ring_reset_cycles > 6 && ring_out_valid !== 1'b0)
+      if (ring_reset_cycles > 3 && ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b with the ring reset held %0d cycles", ring_out_valid, ring_reset_cycles));
     end else begin
       ring_reset_cycles = 0;
