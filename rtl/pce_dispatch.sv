@@ -6,6 +6,7 @@
 module pce_dispatch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        head_valid,
   input  logic [39:0] head_pfn,
@@ -71,20 +72,25 @@ module pce_dispatch (
   // pages in each slice: sent against frames whose last beat came back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_req_valid <= 1'b0;
       last_served <= 2'd3;
       for (int s = 0; s < 4; s++)
         pages[s] <= 2'd0;
     end else begin
       if (pop)
-        host_req_valid <= 1'b1;
-      else if (host_req_ready)
-        host_req_valid <= 1'b0;
-      if (pop)
         last_served <= chosen;
       for (int s = 0; s < 4; s++)
         pages[s] <= pages[s] + {1'b0, dispatch[s]} - {1'b0, frame_back[s]};
     end
+  end
+
+  // the request's valid output takes the port reset, one edge ahead of the dispatcher's
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      host_req_valid <= 1'b0;
+    else if (pop)
+      host_req_valid <= 1'b1;
+    else if (host_req_ready)
+      host_req_valid <= 1'b0;
   end
 
   // request register

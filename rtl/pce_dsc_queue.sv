@@ -6,6 +6,7 @@
 module pce_dsc_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        dsc_valid,
   output logic        dsc_ready,
@@ -48,12 +49,18 @@ module pce_dsc_queue (
     if (!rst_n) begin
       in_valid <= 1'b0;
       occupancy <= 9'd0;
-      dsc_ready <= 1'b0;
     end else begin
       in_valid <= accept;
       occupancy <= accept ? occupancy_up : occupancy_down;
-      dsc_ready <= pop || !((occupancy == 9'd256) || ((occupancy == 9'd255) && accept));
     end
+  end
+
+  // the ready output takes the port reset, one edge ahead of the queue's
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      dsc_ready <= 1'b0;
+    else
+      dsc_ready <= pop || !((occupancy == 9'd256) || ((occupancy == 9'd255) && accept));
   end
 
   always_ff @(posedge clk)

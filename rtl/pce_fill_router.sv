@@ -5,6 +5,7 @@
 module pce_fill_router (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             pgd_valid,
   input  logic [1:0]       pgd_slot,
@@ -65,7 +66,6 @@ module pce_fill_router (
         write_index <= 1'b0;
         read_index <= 1'b0;
         upper_half <= 1'b0;
-        ready_out <= 1'b0;
       end else begin
         open <= open_next;
         if (dispatch[s])
@@ -79,8 +79,15 @@ module pce_fill_router (
         if (present)
           upper_half <= !upper_half;
         count <= remaining + {1'b0, accept[s]};
-        ready_out <= !open_next || (accept[s] ? (remaining == 2'd0) : (remaining != 2'd2));
       end
+    end
+
+    // the ready output takes the port reset, one edge ahead of the slot's
+    always_ff @(posedge clk) begin
+      if (!port_rst_n)
+        ready_out <= 1'b0;
+      else
+        ready_out <= !open_next || (accept[s] ? (remaining == 2'd0) : (remaining != 2'd2));
     end
 
     // beat buffer

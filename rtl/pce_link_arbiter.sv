@@ -7,6 +7,7 @@
 module pce_link_arbiter (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                scan_en,
   input  logic [3:0]          frame_available,
   input  logic [3:0]          frame_stored,
@@ -219,15 +220,20 @@ module pce_link_arbiter (
   // link register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_valid <= 1'b0;
       beat_new <= 1'b0;
       frame_sent <= 1'b0;
     end else begin
-      if (line_free)
-        link_valid <= load;
       beat_new <= load && !select_crc;
       frame_sent <= link_valid && link_ready && link_last;
     end
+  end
+
+  // the valid output takes the port reset, one edge ahead of the arbiter's
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      link_valid <= 1'b0;
+    else if (line_free)
+      link_valid <= load;
   end
 
   pce_clock_gate u_line_gate (

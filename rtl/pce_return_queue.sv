@@ -2,6 +2,7 @@
 module pce_return_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] push_descriptor,
@@ -27,14 +28,20 @@ module pce_return_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ret_valid <= 1'b0;
       second_valid <= 1'b0;
       returned <= 1'b0;
     end else begin
       returned <= pop;
-      ret_valid <= (ret_valid && !pop) || second_valid || push;
       second_valid <= ret_valid && (second_valid ? (!pop || push) : (push && !pop));
     end
+  end
+
+  // the valid output takes the port reset, one edge ahead of the queue's
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      ret_valid <= 1'b0;
+    else
+      ret_valid <= (ret_valid && !pop) || second_valid || push;
   end
 
   pce_clock_gate u_first_gate (

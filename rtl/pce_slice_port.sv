@@ -6,6 +6,7 @@ module pce_slice_port (
   input  logic         rst_n,
   input  logic         ring_clk,
   input  logic         ring_rst_n,
+  input  logic         ring_port_rst_n,
   input  logic         scan_en,
 
   // fill port, top side
@@ -92,13 +93,19 @@ module pce_slice_port (
 
   // register ring
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n)
       ring_in_valid <= 1'b0;
-      ring_down_valid <= 1'b0;
-    end else begin
+    else
       ring_in_valid <= ring_up_valid;
+  end
+
+  // the valid toward the next node, and from u_port3 the engine's ring_out_valid, takes the
+  // ring domain's port reset, one edge ahead of the ring's
+  always_ff @(posedge ring_clk) begin
+    if (!ring_port_rst_n)
+      ring_down_valid <= 1'b0;
+    else
       ring_down_valid <= ring_out_valid;
-    end
   end
 
   always_ff @(posedge ring_clk) begin

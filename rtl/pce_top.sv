@@ -40,20 +40,24 @@ module pce_top (
   output logic [8:0]   scan_out
 );
 
-  // resets
+  // resets; each domain's valid and ready output registers take its port reset
   logic main_rst_n;
+  logic main_port_rst_n;
   logic ring_domain_rst_n;
+  logic ring_port_rst_n;
 
   pce_reset_sync u_main_reset_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
-    .rst_n       (main_rst_n)
+    .rst_n       (main_rst_n),
+    .port_rst_n  (main_port_rst_n)
   );
 
   pce_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .rst_async_n (ring_rst_n),
-    .rst_n       (ring_domain_rst_n)
+    .rst_n       (ring_domain_rst_n),
+    .port_rst_n  (ring_port_rst_n)
   );
 
   // descriptor queue and dispatch
@@ -71,6 +75,7 @@ module pce_top (
   pce_dsc_queue u_dsc_queue (
     .clk        (clk),
     .rst_n      (main_rst_n),
+    .port_rst_n (main_port_rst_n),
     .scan_en    (scan_en),
     .dsc_valid  (host_dsc_valid),
     .dsc_ready  (dsc_ready),
@@ -83,6 +88,7 @@ module pce_top (
   pce_dispatch u_dispatch (
     .clk            (clk),
     .rst_n          (main_rst_n),
+    .port_rst_n     (main_port_rst_n),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_pfn       (head_data[39:0]),
@@ -149,6 +155,7 @@ module pce_top (
   pce_fill_router u_fill_router (
     .clk        (clk),
     .rst_n      (main_rst_n),
+    .port_rst_n (main_port_rst_n),
     .scan_en    (scan_en),
     .pgd_valid  (host_pgd_valid),
     .pgd_slot   (host_pgd_slot),
@@ -221,6 +228,7 @@ module pce_top (
   pce_link_arbiter u_link_arbiter (
     .clk               (clk),
     .rst_n             (main_rst_n),
+    .port_rst_n        (main_port_rst_n),
     .scan_en           (scan_en),
     .frame_available   (frame_available),
     .frame_stored      (frame_stored),
@@ -249,6 +257,7 @@ module pce_top (
   pce_return_queue u_return_queue (
     .clk             (clk),
     .rst_n           (main_rst_n),
+    .port_rst_n      (main_port_rst_n),
     .scan_en         (scan_en),
     .push            (return_push),
     .push_descriptor (return_descriptor),
@@ -332,6 +341,7 @@ module pce_top (
     .rst_n            (main_rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_domain_rst_n),
+    .ring_port_rst_n  (ring_port_rst_n),
     .scan_en          (scan_en),
     .word_load        (word_load[0]),
     .word_next        (word_next[0]),
@@ -368,6 +378,7 @@ module pce_top (
     .rst_n            (main_rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_domain_rst_n),
+    .ring_port_rst_n  (ring_port_rst_n),
     .scan_en          (scan_en),
     .word_load        (word_load[1]),
     .word_next        (word_next[1]),
@@ -404,6 +415,7 @@ module pce_top (
     .rst_n            (main_rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_domain_rst_n),
+    .ring_port_rst_n  (ring_port_rst_n),
     .scan_en          (scan_en),
     .word_load        (word_load[2]),
     .word_next        (word_next[2]),
@@ -440,6 +452,7 @@ module pce_top (
     .rst_n            (main_rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_domain_rst_n),
+    .ring_port_rst_n  (ring_port_rst_n),
     .scan_en          (scan_en),
     .word_load        (word_load[3]),
     .word_next        (word_next[3]),
