@@ -63,12 +63,22 @@ GRADE_TOP_SETUP_MARGIN ?= 25
 # top's registers 120 ps ahead of the slices' and flat skew at 154 ps.
 GRADE_TOP_TREE_PS ?= 270
 
+# The estimate holds only while the top's tree stays in the top region, so
+# its registers and the chains' lockup latches are held there. Left where
+# the placer pulls them, 22 of slot 2's fill beats stood beside u_slice3 and
+# three latches beside the far slices' scan pins, and the top's registers
+# came out 60 to 90 ps later than the slices'. As in release 1.3, the far
+# slices' input port registers are held beside their edge drivers with the
+# buffers that repair put behind them taken off, and the far slices' rst_n
+# crosses the inner slices on a driver and receiver of its own
+# (flow/top_ports.tcl).
 GRADE_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(GRADE_TOP) PCE_NETLIST=$(GRADE_TOP)/synth.v \
   PCE_SDC=constraints/pce_top_1100.flow.sdc PCE_SIGN_SDC=constraints/pce_top_1100.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
   PCE_SLICE_VIEWS=$(GRADE_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl \
-  PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) PCE_TOP_TREE_PS=$(GRADE_TOP_TREE_PS)
+  PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) PCE_TOP_TREE_PS=$(GRADE_TOP_TREE_PS) \
+  PCE_REGION_REGISTERS=1 PCE_REGION_LOCKUPS=1 PCE_PORT_REGISTER_BUFFERS=1 PCE_FAR_RESETS=1
 
 $(eval $(call layout_stages,$(GRADE_SLICE),GRADE_SLICE_ENV,floorplan.tcl,pdn.tcl,$(GRADE_SLICE_SDC),,0.1))
 $(eval $(call layout_stages,$(GRADE_TOP),GRADE_TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(GRADE_TOP_SDC),$(GRADE_TOP_VIEW_FILES) flow/top_ports.tcl flow/tracks.tcl flow/pce_top_pins.tcl,0.25))

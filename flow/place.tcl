@@ -89,6 +89,7 @@ global_connect
 global_placement -timing_driven -routability_driven -density $density
 if {$level eq "top" && [info exists ::env(PCE_REGION_REGISTERS)]} { registers_into_region }
 if {$level eq "top"} { buffer_far_buses }
+if {$level eq "top" && [info exists ::env(PCE_FAR_RESETS)]} { buffer_far_resets }
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -48,8 +48,8 @@ R13_TOP_RING_HOLD_UNCERTAINTY ?= 28
 # The top's own tree is measured after it is built and the H-tree's fifth
 # branch trimmed to the slices' mean register arrival (flow/htree.tcl), so
 # the top carries no estimate of its tree. Its registers are held in the top
-# region after timing-driven placement, and the far slices' buses go on
-# drawn M6 lanes over the inner slices (flow/far_tracks.tcl).
+# region after timing-driven placement, and the far slices' buses and rst_n
+# go on drawn M6 lanes over the inner slices (flow/far_tracks.tcl).
 R13_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(R13_TOP) PCE_NETLIST=$(R13_TOP)/synth.v \
   PCE_SDC=constraints/pce_top_1100.flow.sdc PCE_SIGN_SDC=constraints/pce_top_1100.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
@@ -57,7 +57,7 @@ R13_TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(R13_TOP) PCE_NETLIST=$(R13_TOP)/synth.v 
   PCE_SLICE_VIEWS=$(R13_TOP_SLICE_VIEWS) PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl \
   PCE_SETUP_MARGIN=$(GRADE_TOP_SETUP_MARGIN) PCE_TOP_TREE_TRIM=$(R13_TOP_SLICE_VIEWS)/clock_mean.txt \
   PCE_SPARE_PITCH="$(R13_TOP_SPARES)" PCE_SCAN_FROM=spares PCE_REGION_REGISTERS=1 PCE_PORT_REGISTER_BUFFERS=1 PCE_FAR_TRACKS=1 \
-  PCE_TRIM_SWAPS=$(R13_TOP)/trim_swaps.tcl PCE_RING_HOLD_UNCERTAINTY=$(R13_TOP_RING_HOLD_UNCERTAINTY)
+  PCE_TRIM_SWAPS=$(R13_TOP)/trim_swaps.tcl PCE_RING_HOLD_UNCERTAINTY=$(R13_TOP_RING_HOLD_UNCERTAINTY) PCE_FAR_RESETS=1
 
 # spare cells, between the power grid and the scan stage
 define spare_stage

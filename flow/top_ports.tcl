@@ -263,6 +263,47 @@ proc buffer_far_buses {} {
   set ::pce_crossing_cells $placed
 }
 
+# The far slices' rst_n. The distribution register's net reaches the top's
+# registers and all four slices, and repair hangs a far slice's pin on the
+# end of the top's load tree, up to eleven buffers deep, so that rst_n
+# arrived 477 ps after the clock, against the slice's 400. Each far slice's
+# rst_n gets a crossing of its own, as its buses do: a receiver on the pin
+# and a strong driver at the region's edge, which the register's net reaches
+# as one more load. The register itself stays where placement put it.
+proc buffer_far_resets {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height 0.27
+  set sides [list \
+    u_slice0 [[$block findInst u_slice0] getBBox] [[$block findInst u_slice1] getBBox] ports_west west \
+    u_slice3 [[$block findInst u_slice3] getBBox] [[$block findInst u_slice2] getBBox] ports_east east]
+  set crossing_nets {}
+  set placed {}
+  foreach {slice far inner group_name side} $sides {
+    set pin [[$block findInst $slice] findITerm rst_n]
+    if {$side eq "west"} {
+      set channel_x [expr {double([$far xMax]) / $dbu + 0.5}]
+      set edge_x [expr {double([$inner xMax]) / $dbu + 0.5}]
+    } else {
+      set channel_x [expr {double([$far xMin]) / $dbu - 2.5}]
+      set edge_x [expr {double([$inner xMin]) / $dbu - 2.5}]
+    }
+    set box [$pin getBBox]
+    set y [expr {floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_height) * $row_height}]
+    set rx [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list "$slice/rst_n"] \
+      -location [list $channel_x $y] -buffer_name ${slice}_rst_n_rx -net_name ${slice}_rst_n_in]
+    set tx [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list "[get_name $rx]/A"] \
+      -location [list $edge_x $y] -buffer_name ${slice}_rst_n_tx -net_name ${slice}_rst_n_cross]
+    [dict get $::pce_port_groups $group_name] addInst [$block findInst [get_name $tx]]
+    lappend crossing_nets [get_nets -of_objects [get_pins [get_name $tx]/Y]]
+    lappend placed [get_name $tx] [get_name $rx]
+  }
+  set_dont_touch $crossing_nets
+  set_dont_touch $placed
+  lappend ::pce_crossing_cells {*}$placed
+  puts "far resets: [llength $placed] crossing cells"
+}
+
 # After legalizing: the crossing's cells stay where they are.
 proc hold_far_buses {} {
   set block [ord::get_db_block]
