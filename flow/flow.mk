@@ -38,11 +38,14 @@ SLICE_ENV = PCE_LEVEL=slice PCE_BUILD=$(SLICE_DIR) PCE_NETLIST=$(SLICE_DIR)/synt
   PCE_SDC=constraints/pce_slice.flow.sdc PCE_SIGN_SDC=constraints/pce_slice.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M5 PCE_PLACE_DENSITY=$(SLICE_DENSITY) PCE_CHAIN_BLOCKS=self \
   PCE_ROUTER_SETTINGS=$(PNR_SETTINGS)
+# The engine's signal pins are release 1.0's as first laid out
+# (flow/pce_top_pins.tcl), so that a top laid out again takes the same place
+# in a chip; the pin placer would move them with the netlist.
 TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(TOP_DIR) PCE_NETLIST=$(TOP_DIR)/synth.v \
   PCE_SDC=constraints/pce_top.flow.sdc PCE_SIGN_SDC=constraints/pce_top.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
-  PCE_SLICE_VIEWS=$(SLICE_DIR)/views PCE_ROUTER_SETTINGS=$(PNR_SETTINGS)
+  PCE_SLICE_VIEWS=$(SLICE_DIR)/views PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl
 
 SLICE_VIEWS := $(SLICE_DIR)/views/pce_slice.lef \
   $(foreach corner,slow typical fast,$(SLICE_DIR)/views/pce_slice_$(corner).lib)
@@ -102,7 +105,7 @@ $(1)/place.png: $(1)/picture.sum
 endef
 
 $(eval $(call layout_stages,$(SLICE_DIR),SLICE_ENV,floorplan.tcl,pdn.tcl,$(SLICE_SDC) constraints/pce_slice.flow.sdc constraints/pce_slice.func.sdc,,0.1))
-$(eval $(call layout_stages,$(TOP_DIR),TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS) flow/top_ports.tcl flow/tracks.tcl,0.25))
+$(eval $(call layout_stages,$(TOP_DIR),TOP_ENV,top_floorplan.tcl,top_pdn.tcl,$(TOP_SDC) constraints/pce_top.flow.sdc constraints/pce_top.func.sdc,$(SLICE_VIEWS) flow/top_ports.tcl flow/tracks.tcl flow/pce_top_pins.tcl,0.25))
 
 # clock trees, routing, fillers, GDS and picture of one level:
 # $(call final_stages,DIR,ENV,SDC,EXTRA,TREE,BLOCK_GDS,BLOCK_LEFS,RESOLUTION,DESIGN)
