@@ -51,32 +51,32 @@ Measured
 
 Flat timing of the final layouts (``make flat-timing``, on sign-off's
 netlists and SPEF of both levels) measures each share from the slice's mean
-clock arrival. In the clean-checkout run of commit 7e10956 every position
+clock arrival. On the clean clone of commit d4a8af2 every position
 of release 1.1 (``make checks-eco1``, the ECO'd slice in the 1.0 top) keeps
 within every budget at SS:
 
 ========== ======================= ===== ========= ======== ======== ========
 slice      ports                   dir   outside   budget   inside   budget
 ========== ======================= ===== ========= ======== ======== ========
-u_slice0   fill, ``frm_ready``     in    316.8     450      211.4    520
-u_slice0   ``fill_ready``, frame   out   341.4     450      175.7    520
-u_slice0   ``rst_n``               in    335.0     400      111.3    570
-u_slice1   fill, ``frm_ready``     in    209.5     450      225.3    520
-u_slice1   ``fill_ready``, frame   out   281.9     450      176.0    520
-u_slice1   ``rst_n``               in    212.5     400      117.8    570
-u_slice2   fill, ``frm_ready``     in    195.8     450      225.3    520
-u_slice2   ``fill_ready``, frame   out   259.1     450      177.2    520
-u_slice2   ``rst_n``               in    260.3     400      121.6    570
-u_slice3   fill, ``frm_ready``     in    313.7     450      212.8    520
-u_slice3   ``fill_ready``, frame   out   353.3     450      178.2    520
-u_slice3   ``rst_n``               in    353.1     400      118.8    570
+u_slice0   fill, ``frm_ready``     in    353.8     450      198.5    520
+u_slice0   ``fill_ready``, frame   out   222.2     450      174.3    520
+u_slice0   ``rst_n``               in    326.0     400      106.5    570
+u_slice1   fill, ``frm_ready``     in    283.6     450      207.0    520
+u_slice1   ``fill_ready``, frame   out   418.0     450      176.0    520
+u_slice1   ``rst_n``               in    251.1     400      106.9    570
+u_slice2   fill, ``frm_ready``     in    226.5     450      213.0    520
+u_slice2   ``fill_ready``, frame   out   201.2     450      175.9    520
+u_slice2   ``rst_n``               in    221.2     400      108.7    570
+u_slice3   fill, ``frm_ready``     in    356.8     450      199.4    520
+u_slice3   ``fill_ready``, frame   out   318.3     450      176.5    520
+u_slice3   ``rst_n``               in    366.8     400      107.4    570
 ========== ======================= ===== ========= ======== ======== ========
 
 Release 1.0's shares in the same run (``make checks``) differ from these by
 under 1 ps outside and at most 4 ps inside, since the ECO left the slice's ports
 and their paths in place.
 
-The ring ports read at most 684 ps outside and 525 ps inside against 3,000
+The ring ports read at most 728 ps outside and 526 ps inside against 3,000
 and 1,970. The far slices, ``u_slice0`` and ``u_slice3``, take about 100 ps
 more outside than the near ones, which is the crossing of the near slice: a
 strong driver beside the port register at the top region's edge, about
@@ -139,25 +139,25 @@ eleven clk periods for setup, which is as many whole periods as fit in a
 10 ns shift cycle at 909 ps.
 
 Flat timing of the grade's final layouts (``make checks-1100``)
-measures each share from the slice's mean clock arrival at 909 ps. In the
-clean-checkout run of commit e18d3b2 the positions read at SS:
+measures each share from the slice's mean clock arrival at 909 ps. On the
+clean clone of commit 6a465b4 the positions read at SS:
 
-========== ======================= ===== ==================================== ======== =================================== ========
-slice      ports                   dir   outside                              budget   inside                              budget
-========== ======================= ===== ==================================== ======== =================================== ========
-u_slice0   fill, ``frm_ready``     in    412.2    450      223.8    429
-u_slice0   ``fill_ready``, frame   out   346.9   450      183.6   429
-u_slice0   ``rst_n``               in    298.1     400      35.5     479
-u_slice1   fill, ``frm_ready``     in    295.0    450      234.3    429
-u_slice1   ``fill_ready``, frame   out   290.0   450      191.1   429
-u_slice1   ``rst_n``               in    309.0     400      41.1     479
-u_slice2   fill, ``frm_ready``     in    220.2    450      235.2    429
-u_slice2   ``fill_ready``, frame   out   220.4   450      178.9   429
-u_slice2   ``rst_n``               in    310.6     400      44.7     479
-u_slice3   fill, ``frm_ready``     in    332.3    450      225.9    429
-u_slice3   ``fill_ready``, frame   out   237.8   450      186.1   429
-u_slice3   ``rst_n``               in    309.4     400      35.4     479
-========== ======================= ===== ==================================== ======== =================================== ========
+========== ======================= ===== ========= ======== ======== ========
+slice      ports                   dir   outside   budget   inside   budget
+========== ======================= ===== ========= ======== ======== ========
+u_slice0   fill, ``frm_ready``     in    349.0     450      224.7    429
+u_slice0   ``fill_ready``, frame   out   396.3     450      183.0    429
+u_slice0   ``rst_n``               in    313.3     400      43.2     479
+u_slice1   fill, ``frm_ready``     in    368.0     450      236.3    429
+u_slice1   ``fill_ready``, frame   out   295.2     450      192.1    429
+u_slice1   ``rst_n``               in    261.8     400      49.2     479
+u_slice2   fill, ``frm_ready``     in    319.1     450      241.1    429
+u_slice2   ``fill_ready``, frame   out   258.3     450      199.1    429
+u_slice2   ``rst_n``               in    284.7     400      48.4     479
+u_slice3   fill, ``frm_ready``     in    357.5     450      222.0    429
+u_slice3   ``fill_ready``, frame   out   325.8     450      187.7    429
+u_slice3   ``rst_n``               in    312.5     400      46.3     479
+========== ======================= ===== ========= ======== ======== ========
 
-The ring ports read at most 618.3 ps outside and
-524.7 ps inside against 3,000 and 1,970.
+The ring ports read at most 578.0 ps outside and
+530.3 ps inside against 3,000 and 1,970.

@@ -529,13 +529,16 @@ run records named.
        ``host_pgd_ready`` stayed 0 for a cycle after the reset ended.
        Releases 1.0 to 1.3 share this top.
      - medium
-     - In release 1.4 those registers take a port reset, the
-       synchronizer's second flop, one edge ahead. Releases 1.0 to 1.3 keep
-       their layouts and the fault, which the specification states.
-     - every run of ``pce_top_r14``'s bench: each reset's window checked
+     - Those registers take a port reset, the synchronizer's second flop,
+       one edge ahead, in every release. The tops of releases 1.0 to 1.3
+       are laid out again; their slices are unchanged.
+     - every run of the bench of releases 1.0 to 1.3 (outputs low from the
+       fourth edge of a reset, at their working value in the fourth cycle
+       after it) and of ``pce_top_r14``'s (each reset's window checked
        output by output, with transfers offered up to the third edge and
-       in the first cycle after; all twelve runs fail on the RTL before the
-       fix
+       in the first cycle after); all twelve runs fail on release 1.0's
+       and 1.1's RTL before the fix, and release 1.4's on its RTL before
+       its own mend
    * - F10
      - A main reset that began within about 17 ns of a ring reset's end was
        taken for a full reset, because the ring's reset reaches the clk

@@ -1,7 +1,7 @@
 Rysy-PCE hand-off views
 =======================
 
-.. |final| replace:: clean run of commit 7e10956
+.. |final| replace:: clean clone of commit d4a8af2
 
 The engine is handed over at two levels. The slice (``pce_slice``) is
 hardened once and placed four times, and the engine (``pce_top``) holds the
@@ -160,25 +160,21 @@ is the one made from the final clean-checkout run.
      - ``make views-1.3``, from the final DEF; release 1.3 only
      - metal-only fixes in the slice, which apply to all four copies
 
-The handed-over set of release 1.1 was made by ``make views`` at commit
-561d0df, in the clone of the final clean-checkout run of commit 7e10956, on
-that run's layouts and sign-off outputs of ``pce_slice_eco1`` and
-``pce_top_eco1``. The commit between the two adds only the sign-off record
-and ``signoff/pending``, so no layout stage ran again. Every view passed the
-checks below (``runs/release_1_1.rst``).
-
-The handed-over set of release 1.3 was made by ``make views-1.3`` with
-``VIEWS_PIN_REFERENCE`` naming release 1.2's handed-over engine abstract, in
-the clone of the clean-checkout run of commit 9a5ef1a, on that run's layouts and sign-off outputs of
-``pce_slice_r13`` and ``pce_top_r13``, so no layout stage ran again. That
-abstract is the one of the clean run of commit e18d3b2, whose release 1.2
-layouts the run of 9a5ef1a rebuilt byte for byte. Every view passed the checks below at both levels: the spare-cell
-maps against their DEFs (374 rows in the slice, 385 in the engine) and the
-engine's 547 pins against release 1.2's, names, order, layers and shapes.
-The read-back's worst func slacks at SS were setup 30.5 ps and hold 22.8 ps
-in the slice, setup 26.5 ps and hold 20.6 ps in the engine, beside sign-off's
-30.5 / 23.5 ps and 27.2 / 20.5 ps. ``make views-selftest-1.3`` caught all
-five faults (``runs/release_1_3.rst``).
+The handed-over sets of every release were made again after the tops of
+releases 1.0 to 1.3 took the port reset (``runs/reset_ports.rst``), in the
+clean clone of that change, on that clone's layouts and sign-off outputs,
+so no layout stage ran again: ``make views`` and ``make views-1.0`` at
+commit d4a8af2, and ``make views-1.2``, ``make views-1.3`` and ``make
+views-1.4`` at commit 6a465b4, each in that order after the one it is held
+to. Release 1.4's engine and release 1.3's slice are those of the run of
+commit 312eaf9, byte for byte. Every view passed the checks below at both
+levels: the spare-cell maps against their DEFs (374 rows in the slice, 385
+in the engine of releases 1.3 and 1.4) and each engine's 547 pins against
+the release before, names, order, layers and shapes. The read-back's worst
+func slacks at SS in the engine were setup 72.8 ps and hold 28.6 ps
+in release 1.1, 31.5 / 29.3 ps in release 1.2, 32.7 / 26.6 ps in release 1.3
+and 38.1 / 27.4 ps in release 1.4, beside sign-off's +79.1 / +28.6, +35.6 /
++29.4, +32.8 / +26.5 and +37.4 / +27.4 ps.
 
 The engine's pin order along each edge and its scan chains are in the
 integration notes, as tables that ``make integration-tables`` writes from

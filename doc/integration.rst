@@ -8,10 +8,10 @@ note lists what the neighbours and the chip's clock, reset, scan and power
 plans must provide. The ports themselves are specified in the interface
 document, and the views that carry them in the hand-off document.
 
-The figures here are release 1.1's and come from the final clean-checkout
-run of commit 7e10956 (``make signoff SIGNOFF_FLAGS=--record``), and the pin
-and scan tables from ``make integration-tables`` on that run's final
-layouts. The ECO joined the slice's 26 new flops to chain 2, which is
+The figures here are release 1.1's and come from the clean clone of commit
+d4a8af2, in which the tops were laid out again for the port reset and
+signed off (``runs/reset_ports.rst``), and the pin and scan tables from
+``make integration-tables`` on that clone's final layouts. The ECO joined the slice's 26 new flops to chain 2, which is
 therefore 104 flops longer than the others over the engine.
 
 Neighbours
@@ -80,23 +80,23 @@ Clocks
 
 ``clk`` enters at the north edge at the centre of the strip. Inside the
 engine, a scripted H-tree on M6 and M7 carries it from a root buffer at the
-centre to one tap per slice, where four pad buffers lead to the slice's
-``clk`` pin, and a fifth branch to the top's own tree. The chip's clock tree sees one sink at the engine's
+centre to one tap per slice beside the slice's ``clk`` pin, and a fifth
+branch, through one pad buffer, to the top's own tree. The chip's clock tree sees one sink at the engine's
 ``clk`` pin, and should balance it with the insertion delay below. The
 engine's Liberty models hold the same latency in their arcs.
 
 =============================== ================== ==================
 clock arrival from ``clk`` pin  SS (ps)            FF (ps)
 =============================== ================== ==================
-H-tree taps                     147.1 to 154.1     90.8 to 96.1
-slice ``clk`` pins              251.9 to 258.7     151.9 to 157.1
-registers, both levels          459.6 to 513.3     277.4 to 342.7
-SRAM clock pins                 485.4 to 533.0     287.1 to 311.4
-skew over both levels           53.7               66.0
+slice ``clk`` pins              149.0 to 155.8     92.1 to 97.1
+the top's tap                   151.5              94.2
+registers, both levels          365.3 to 444.3     216.9 to 269.3
+SRAM clock pins                 390.0 to 446.7     228.6 to 263.4
+skew over both levels           79.0               52.4
 =============================== ================== ==================
 
 The figures are from flat timing and the tap arrival report of the run named
-above. The middle of the register range (486 ps at SS, 310 ps at FF) is the
+above. The middle of the register range (405 ps at SS, 243 ps at FF) is the
 insertion delay to give the chip's tree for the engine's ``clk`` pin.
 
 ``ring_clk`` enters at the west edge and is asynchronous to ``clk``.
@@ -121,9 +121,9 @@ stay low for at least 16 ring_clk cycles and at least 80 clk cycles, whichever
 is longer, in either mode. They may be asserted alone or together, in any
 order. A domain is in reset from the third rising edge of its clock after
 its pin falls until the third after it rises, and during that time every
-handshake output of the domain is low. Releases 1.0 to 1.3 keep these
-outputs active for one cycle into the reset and bring them up one cycle
-late after it (Release 1.4 below).
+handshake output of the domain is low. From the third edge after the pin
+rises the outputs are at their working value, which for an idle engine is
+``host_dsc_ready`` 1, ``host_pgd_ready`` 1111 and the valids 0.
 
 Scan
 ----
@@ -204,9 +204,9 @@ whose local memory runs at DDR5-8800. It keeps the outline, the pin order
 and the engine's port delays given above, so a chip can take either grade
 in the same place with the same constraints apart from the clock. The
 grade's register arrivals differ from release 1.1's, and the middle of their
-range (378.6 to 453.5 ps at SS, 226.8 to 275.9 ps at FF in the clean run of
-commit e18d3b2), 416 ps at SS and 251 ps at FF, is the insertion delay to
-give the chip's tree. Its power is given in the specification (Release 1.2,
+range (379.2 to 444.6 ps at SS, 227.0 to 275.8 ps at FF in ``make
+checks-1100`` on the clean clone of commit 6a465b4), 412 ps at SS and 251 ps
+at FF, is the insertion delay to give the chip's tree. Its power is given in the specification (Release 1.2,
 Power). Each release has its own views:
 
 =================== ========== =======================
@@ -249,14 +249,14 @@ spare-cell maps of both levels     1.3 only, since no earlier release has spares
 
 The grade's register arrivals and insertion delay given above don't carry
 over, because release 1.3's tree is built again and the top's branch trimmed
-to the slices'. In release 1.3's flat timing (``make checks-r13`` in the
-clean-checkout run of commit 9a5ef1a) the insertion delay is 417.3 ps at SS,
-the top's clk flip-flops arrive 6.7 ps after the slices' on average, and the
-skew over both levels is 52.5 ps at SS and 42.3 ps at FF.
+to the slices'. In release 1.3's flat timing (``make checks-r13`` on the
+clean clone of commit 6a465b4) the insertion delay is 416.4 ps at SS,
+the top's clk flip-flops arrive 5.4 ps after the slices' on average, and the
+skew over both levels is 50.9 ps at SS and 46.0 ps at FF.
 
-Sign-off's power of release 1.3's engine at TT on the workload is 373.9 mW,
-as release 1.2's, and a slice's 83.3 mW, from the clean-checkout runs of
-commits 9a5ef1a and e18d3b2. The spare cells draw 0.45 mW of it, 0.12% of
+Sign-off's power of release 1.3's engine at TT on the workload is 374.0 mW,
+as release 1.2's, and a slice's 83.3 mW, from the sign-off runs on that
+clone. The spare cells draw 0.45 mW of it, 0.12% of
 the engine, almost all of it the internal power at the clock pins of the 342
 spare flops; their leakage is 0.25 uW at TT. The clock tree's switching
 power into those pins is in the tree's own figure and can't be split off.
@@ -319,13 +319,9 @@ release 1.3's pin by pin.
 After a full reset ``slice_control`` reads 0xF in bits 3:0 and the engine
 is release 1.3, cycle for cycle, outside the edges of a reset. Software
 that never writes the register sees a difference only at address 0x06,
-which answered status 2 up to release 1.3 and now answers status 0. Two
-differences at resets hold for every user. The valid and ready outputs of
-a domain are low from the third edge after its reset pin falls and at their
-working value from the third edge after it rises, as Resets above gives;
-up to release 1.3 they were still active for one cycle into the reset and
-came up one cycle late after it. And a ``slice_control`` write that took
-effect before a main reset is answered with status 0.
+which answered status 2 up to release 1.3 and now answers status 0. One
+difference at resets holds for every user: a ``slice_control`` write that
+took effect before a main reset is answered with status 0.
 
 Fencing a slice
 ~~~~~~~~~~~~~~~

@@ -159,9 +159,24 @@ pin falls until the third rising edge after the pin rises, because the reset
 passes two synchronizer flops and a distribution register. While a domain is
 in reset, no port of that domain accepts or presents a transfer: every ready
 and valid output of the domain is low. In the first two cycles after the pin
-falls, the ports still work as before. Releases 1.0 to 1.3 miss this rule by
-one cycle at each end of a reset, and release 1.4 meets it (Release 1.4,
-Resets at the ports).
+falls, the ports still work as before.
+
+The distribution register falls at the third edge, and a register that
+takes it clears one edge later, at the fourth. So the valid and ready output
+registers take a port reset instead: the synchronizer's second flop, one
+edge ahead of the distribution register. They are ``host_dsc_ready`` in the
+descriptor queue, the slot readies of the fill router (``host_pgd_ready``),
+``host_req_valid`` in the dispatcher, ``host_ret_valid`` in the return
+queue, ``link_valid`` in the link arbiter and, on ring_clk, the ring valid
+register of each slice port, whose copy in ``u_port3`` is
+``ring_out_valid``. They clear at the third edge after the pin falls and
+load their working value at the third edge after it rises, from the logic
+behind them, which is still in reset then: ``host_dsc_ready`` and every bit
+of ``host_pgd_ready`` come up at 1, the valids at 0. Without the port reset,
+a descriptor offered in the first cycle of the reset would be taken at the
+fourth edge into a queue that the same edge clears. No path runs from a
+reset pin to an output. The pins reach only the synchronizers' first flops,
+and the port reset is a clk path (ring_clk for the ring) of a few loads.
 
 What reset leaves unknown
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,10 +256,13 @@ channel between the top region's edge and the staging SRAMs. The second runs
 on M6 over a slice, with one jog of a lane pitch on M7, to an end buffer.
 Four branches end 4 um from a slice's ``clk`` pin, which is that slice's
 tap. The fifth ends in the top region's east channel, where a tap buffer
-drives the top's own tree. That tree, with the subtrees behind the clock
-gates, takes about 390 ps at SS, against 261 ps inside a slice, so each slice
-tap gets the same chain of four pad buffers between its end buffer and its
-``clk`` pin. The pads bring the slices' registers level with the top's.
+drives the top's own tree. With the top's registers held in the top
+region, that tree, with the subtrees behind the clock gates, takes about
+270 ps at SS, against 261 ps inside a slice, so the H-tree puts pad buffers
+on the shorter side by that estimate: one on the top's tap in release 1.0,
+two in the grade. Release 1.0's first layout left registers in the edge
+strips, and its tree of about 390 ps took a chain of four pads on each
+slice's tap.
 
 The far slices' second hops (``u_slice0``, ``u_slice3``) run straight across
 the near slice. The near slices' and the top's second hops turn back over
@@ -271,16 +289,17 @@ second hop   -                 jog from the first hop  148.6 um on M6, 0.4 um
                                to B (slices) or E      on M7
                                (top)
 ends         5 x BUFx12f       B or E                  -
-slice taps   4 x BUFx4 pads    -                       4 to 6 um, M2 to M5
-             each
+slice taps   -                 -                       4 to 6 um, M2 to M5
 top branch   tap buffer        E                       the top's own tree
-             BUFx12f
+             BUFx12f, then
+             BUFx4 pads (1 in
+             release 1.0, 2
+             in the grade)
 ============ ================= ======================= =========================
 
 Cell names are ASAP7's, with the ``_ASAP7_75t_L`` suffix left out. The tap
-arrival check (``make tap-arrival``) times the input of each slice's first
-pad and the tap buffer's input on the final layout at SS and FF, and reports
-the four ``clk`` pins beside them.
+arrival check (``make tap-arrival``) times each slice's ``clk`` pin and the
+tap buffer's input on the final layout at SS and FF.
 
 .. figure:: images/htree.png
    :width: 100%
@@ -822,6 +841,16 @@ release 1.0's fits in it before utilization leaves 53 +-2%. The top's
 outline follows from the slice's, and the macro places, the H-tree and the
 supply grid are release 1.0's.
 
+The H-tree pads the top's tap by an estimate of the top's own tree (270 ps),
+which holds only while that tree stays in the top region. So the top's
+registers and the chains' lockup latches are held in the region after
+timing-driven placement, and the far slices' input port registers beside
+their edge drivers. Each far slice's ``rst_n`` crosses the inner slice on a
+driver at the region's edge and a receiver in the far slice's channel, as
+its buses do, because on the distribution register's own net repair hangs
+the far pin on the end of the top's load tree, past the 400 ps that the
+slice allows outside.
+
 The other targets do not change with the grade:
 
 =================================== ==========================================
@@ -879,26 +908,26 @@ Power
 ~~~~~
 
 Power is reported at TT on the workload run, beside release 1.1's, from
-sign-off's power runs of the clean-checkout run of commit e18d3b2. The engine
-draws 373.9 mW in the grade against 340.6 mW in release 1.1, and a slice
-83.3 mW against 75.8 mW. The rise of 33.3 mW (9.8%) splits by kind of cell as
+sign-off's power runs on the clean clone of commit 6a465b4. The engine
+draws 374.0 mW in the grade against 340.6 mW in release 1.1, and a slice
+83.3 mW against 75.8 mW. The rise of 33.4 mW (9.8%) splits by kind of cell as
 follows (``make power-table``, the whole table in ``runs/power_1100.rst``):
 
 =============================================== ============ ============ ==========
 kind of cell, whole engine                      release 1.1  grade        change
 =============================================== ============ ============ ==========
-clock tree and clock gates                      11.01 mW     11.87 mW     +0.86 mW
-memories, Liberty model                         195.06 mW    213.26 mW    +18.20 mW
+clock tree and clock gates                      11.02 mW     11.89 mW     +0.86 mW
+memories, Liberty model                         195.06 mW    213.27 mW    +18.20 mW
 memories, stated power (10% higher)             104.00 mW    114.40 mW    +10.40 mW
-hold repair                                     1.12 mW      1.37 mW      +0.24 mW
-timing and design repair                        2.10 mW      3.24 mW      +1.14 mW
-SLVT leakage                                    0.09 mW      0.11 mW      +0.02 mW
-registers and latches                           20.61 mW     22.74 mW     +2.13 mW
-other logic, port buffers and bus repeaters     6.60 mW      6.92 mW      +0.32 mW
+hold repair                                     1.08 mW      1.38 mW      +0.31 mW
+timing and design repair                        2.12 mW      3.28 mW      +1.17 mW
+SLVT leakage                                    0.09 mW      0.10 mW      +0.02 mW
+registers and latches                           20.61 mW     22.73 mW     +2.12 mW
+other logic, port buffers and bus repeaters     6.60 mW      6.98 mW      +0.38 mW
 =============================================== ============ ============ ==========
 
 Nearly all of the rise is the memories, whose power scales with the clock.
-The cells that sizing and hold repair added draw 1.4 mW more, the clock
+The cells that sizing and hold repair added draw 1.5 mW more, the clock
 network 0.9 mW, and SLVT leakage stays under 0.2 mW at TT. A memory counts
 with both of its rows, because sign-off adds the stated power to its Liberty
 model's. The SRAM views are typical only, so the memory figures are
@@ -1058,7 +1087,8 @@ their difference.
 Far slices' buses
 ~~~~~~~~~~~~~~~~~
 
-The far slices' 446 crossing nets run on M6 lanes of their own over the
+The far slices' 448 crossing nets, 446 of their buses and each far slice's
+``rst_n`` (see Release 1.2), run on M6 lanes of their own over the
 inner slices (``flow/far_tracks.tcl``), in the gaps between the M8 straps'
 via stacks, clear of the H-tree's tracks. Each net gets its own free track,
 as near its pins' height as the others allow, and the lane is drawn as fixed
@@ -1084,7 +1114,7 @@ then scrap, because the dispatcher hands pages to every slice in turn. The
 product line wants to sell such a part as a three-slice engine at three
 quarters of the throughput, and the host's driver wants to take a slice out
 of service while traffic runs and learn when it has drained. Release 1.4
-adds slice fencing for both, and mends three faults of the top's resets.
+adds slice fencing for both, and mends two faults of the top's resets.
 Against release 1.3 it differs in these points:
 
 - ``slice_control`` answers at top address 0x06 (interface, Slice control).
@@ -1093,8 +1123,6 @@ Against release 1.3 it differs in these points:
 - The dispatcher gives no new page to a slice whose enable bit is clear.
 - The ring domain's reset reaches the main domain through a two-flop
   synchronizer, which only the enables' reset reads.
-- Each domain's valid and ready outputs follow the rule of `A reset of one
-  domain alone`_ at both ends of a reset (see `Resets at the ports`_).
 - The top's ring node answers a write that took effect with status 0, even
   when the main domain enters reset before the response (see `An access
   that meets a main reset`_).
@@ -1185,33 +1213,6 @@ The enable itself comes straight from a flop and arrives early, so what it
 costs this path is the extra term in ``can_take`` and the load that the
 ``busy`` taps add to the page counts.
 
-Resets at the ports
-~~~~~~~~~~~~~~~~~~~
-
-The distribution register of each reset synchronizer falls at the third
-edge after the pin falls. A register that takes that reset clears one edge
-later, at the fourth. In releases 1.0 to 1.3 the valid and ready output
-registers take it, so their outputs are still active in the first cycle of
-the reset: a descriptor offered there is taken at the fourth edge, into a
-queue that the same edge clears, and ``ring_out_valid`` carries a flit one
-ring_clk cycle too long. On the way out they load their working value one
-edge late as well, so ``host_pgd_ready`` is 0 for a cycle after the reset
-ends although no slot has an open fetch.
-
-In release 1.4 those registers take a port reset instead: the
-synchronizer's second flop, one edge ahead of the distribution register.
-They are ``host_dsc_ready`` in the descriptor queue, the slot readies of
-the fill router (``host_pgd_ready``), ``host_req_valid`` in the dispatcher,
-``host_ret_valid`` in the return queue, ``link_valid`` in the link arbiter
-and, on ring_clk, the ring valid register of each slice port, whose copy in
-``u_port3`` is ``ring_out_valid``. They clear at the third edge after the
-pin falls and load their working value at the third edge after it rises,
-from the logic behind them, which is still in reset then:
-``host_dsc_ready`` and every bit of ``host_pgd_ready`` come up at 1, the
-valids at 0. No path runs from a reset pin to an output. The pins reach
-only the synchronizers' first flops, and the port reset is a clk path
-(ring_clk for the ring) of a few loads.
-
 An access that meets a main reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1244,10 +1245,12 @@ Layout and sign-off
 The top is laid out with release 1.3's flow and settings (Release 1.3):
 spare cells in 35 clusters, the H-tree with its fifth branch trimmed to the
 slices' mean register arrival by measurement, and the far slices' buses on
-their M6 lanes. One setting is added. The chains' lockup latches are held
-in the top region with the scan-chained registers, because the placer pulls
-them toward ``u_slice2``'s scan pins on its far edge, where the top's tree
-reaches them only with several more levels (``runs/r14_layout.rst``).
+their M6 lanes. The chains' lockup latches are held in the top region with
+the scan-chained registers, because the placer pulls them toward
+``u_slice2``'s scan pins on its far edge, where the top's tree reaches them
+only with several more levels (``runs/r14_layout.rst``). The far slices'
+``rst_n`` keeps the distribution register's net without a crossing of its
+own, which in this layout reaches it within the slice's budget.
 
 ``pce_top_r14`` includes the grade's locked top limits, so every target is
 the grade's, unchanged. It names release 1.4's sources and bench, release

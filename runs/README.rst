@@ -86,12 +86,25 @@ r14 top run 1, lockups east    GDS (flow only)          -0.0      0     +28.4 / 
 r14 top run 2, lockups held    GDS, sign-off (dev)      +37.4     0     +27.4 / +11.7  0        0      5,494     ``r14_layout.rst``
 clean run 312eaf9, top 1.4     GDS, sign-off PASS       +37.4     0     +27.4 / +11.7  0        0      5,494     ``release_1_4.rst``
 release 1.4 run (f848079)      sign-off --release       -         -     -              -        -      -         ``release_1_4.rst``
+top 1.0, port reset, run 1     GDS, pins moved          +18.8     0     +26.1 / +12.8  0        0      5,542     ``reset_ports.rst``
+top 1.2, port reset, run 1     GDS, flat timing FAIL    +9.3      0     +30.3 / +10.7  0        0      5,657     ``reset_ports.rst``
+top 1.3, port reset, run 1     GDS, flat budget FAIL    -1.1      -1.1  +29.5 / +12.1  0        0      5,413     ``reset_ports.rst``
+top 1.2 run 2, latches, rst_n  GDS, flat timing FAIL    +9.7      0     +27.0 / +12.2  0        0      5,585     ``reset_ports.rst``
+top 1.2 run 3, registers       GDS, flat budget FAIL    +102.4    0     +21.2 / +11.8  0        0      5,394     ``reset_ports.rst``
+top 1.2 run 4 (65cf02f)        GDS, flat timing PASS    +36.7     0     +30.4 / +11.8  0        0      5,416     ``reset_ports.rst``
+top 1.3 run 2 (65cf02f)        GDS, flat timing PASS    +29.9     0     +27.3 / +12.1  0        0      5,443     ``reset_ports.rst``
+top 1.0 run 2, pins (6a465b4)  GDS, flat timing PASS    +54.6     0     +30.8 / +12.3  0        0      5,462     ``reset_ports.rst``
+clean clone, top 1.0           GDS, sign-off PASS       +68.1     0     +30.7 / +12.3  0        0      5,462     ``reset_ports.rst``
+clean clone, top 1.1           GDS merge, sign-off PASS +39.1     0     +30.7 / +12.3  0        0      5,462     ``reset_ports.rst``
+clean clone, top 1.2           GDS, sign-off PASS       +35.6     0     +29.4 / +11.3  0        0      5,416     ``reset_ports.rst``
+clean clone, top 1.3           GDS, sign-off PASS       +32.8     0     +26.5 / +11.9  0        0      5,443     ``reset_ports.rst``
+clean clone, top 1.4           GDS, sign-off PASS       +37.4     0     +27.4 / +11.7  0        0      5,494     ``reset_ports.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
-``signoff.csv`` holds the figures that ``signoff --record`` wrote for the
-eight configurations of releases 1.0 to 1.3 in the clean-checkout run of
-commit 9a5ef1a (``r13.rst``), which the clean run of commit 37a4e78 wrote
-again unchanged, and for ``pce_top_r14`` in the clean clone of commit
-312eaf9, whose top is laid out again (``release_1_4.rst``); that clone wrote
-the other configurations' rows it signed off unchanged. Slack of the sign-off rows
+``signoff.csv`` holds the figures that ``signoff --record`` wrote for all
+nine configurations in the clean clone of the port reset
+(``reset_ports.rst``): the slices' and ``pce_top_r14``'s from the run of
+commit 2a8280a, which wrote the slices' rows unchanged, ``pce_top_1100``'s
+and ``pce_top_r13``'s from their runs at commit 65cf02f and ``pce_top``'s
+and ``pce_top_eco1``'s from theirs at commit 6a465b4. Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.

@@ -248,3 +248,79 @@ The two what-if sessions above (the derated trim pad and the extraction read fir
 ran once each from an edited copy of the loader, which stays in the build
 folder and is not part of the repository. ``make flat-paths-NAME`` is not
 part of ``make signoff`` or of any release's own checks.
+
+The tops laid out again with the port reset
+-------------------------------------------
+
+The sections above time the layouts of the clean run of commit 9a5ef1a.
+The tops of releases 1.2 and 1.3 were laid out again when their valid and
+ready output registers took the port reset (``reset_ports.rst``), and
+``make flat-paths-1100`` and ``make flat-paths-r13`` were run again on the
+sign-off outputs of the clean clone of that change (commit 65cf02f for both
+tops, the slices unchanged). Mode ``func``, slack and arrivals in ps, from
+the runs' summaries:
+
+Release 1.2:
+
+.. code-block:: text
+
+   func SS: setup +54.4 ps, hold +29.3 ps; mean clk flop arrival top 433.5 ps, slices 400.5 ps, top late by 33.0 ps
+     class        check  slack  launch / capture   worst path
+     top          setup    +77.1   430.4 / 385.5   u_fill_router.g_slot[0].read_index -> u_port0.fill_data[34]/D
+     ports        setup    +62.4   401.4 / 372.7   host_pgd_valid -> u_fill_router.last_error/D
+     slice_to_top setup   +317.7   400.5 / 372.7   u_slice0/u_fill.ready_q -> u_port0.fill_permit/D
+     top_to_slice setup   +185.3   430.3 / 309.0   u_main_reset_sync.rst_n -> u_slice3/u_finder.u_hash_banks.u_valid.g_bank[0].g_row[1].u_row_gate.u_cell/ENA
+     slice        setup    +54.4   410.7 / 342.2   u_slice0/u_parser.dist_q[6] -> u_slice0/u_parser.tail_len_q[0]/D
+     top          hold     +29.3   374.3 / 434.1   u_fill_router.g_slot[2].g_entry[1].beat[119] -> u_fill_router.g_slot[2].g_entry[1].beat[126]/SI
+     ports        hold     +45.6   348.5 / 430.1   host_pgd_slot[0] -> u_fill_router.g_slot[1].open/D
+     slice_to_top hold     +69.2   339.9 / 429.0   u_slice2/u_frame.frm_data[30] -> u_port2.frame_data[30]/D
+     top_to_slice hold    +162.3   371.4 / 402.1   u_port1.ring_in_data[0] -> u_slice1/u_ring.ring_out_data[0]/D
+     slice        hold     +39.7   339.6 / 407.1   u_slice3/u_finder.u_hash_banks.tag3[7] -> u_slice3/u_finder.u_hash_banks.last_word[79]/D
+   func FF: setup +248.9 ps, hold +11.3 ps; mean clk flop arrival top 261.0 ps, slices 239.7 ps, top late by 21.3 ps
+     class        check  slack  launch / capture   worst path
+     top          setup   +278.1   263.9 / 234.3   g_table[3].u_table.g_entry[2].entry[44] -> scan_lockup_3/D
+     ports        setup   +248.9   258.3 / 209.4   u_link_arbiter.link_data[109] -> link_data[109]
+     slice_to_top setup   +579.2   242.2 / 220.9   u_slice0/u_fill.ready_q -> u_port0.fill_permit/D
+     top_to_slice setup   +462.1   250.9 / 187.9   u_main_reset_sync.rst_n -> u_slice0/u_finder.u_hash_banks.u_valid.g_bank[0].g_row[2].u_row_gate.u_cell/ENA
+     slice        setup   +307.7   244.5 / 206.0   u_slice1/u_finder.u_hash_banks.last_index[10] -> u_slice1/scan_lockup_3/D
+     top          hold     +11.3   228.0 / 263.1   u_fill_router.g_slot[2].g_entry[1].beat[119] -> u_fill_router.g_slot[2].g_entry[1].beat[126]/SI
+     ports        hold     +17.2   209.4 / 253.3   host_snp_pfn[15] -> snoop_pfn[15]/D
+     slice_to_top hold     +21.7   206.3 / 254.4   u_slice2/u_frame.frm_data[30] -> u_port2.frame_data[30]/D
+     top_to_slice hold     +78.2   216.6 / 237.5   u_port2.ring_in_data[0] -> u_slice2/u_ring.ring_out_data[0]/D
+     slice        hold     +15.4   209.3 / 247.6   u_slice0/u_finder.u_history_banks.read_done[1] -> u_slice0/u_finder.u_rotate_compare.history7[254]/SI
+
+Release 1.3:
+
+.. code-block:: text
+
+   func SS: setup +30.5 ps, hold +26.6 ps; mean clk flop arrival top 401.1 ps, slices 395.7 ps, top late by 5.4 ps
+     class        check  slack  launch / capture   worst path
+     top          setup    +91.8   393.6 / 340.5   g_staging[2].u_staging.skid_read_index[1] -> u_link_arbiter.link_data[67]/D
+     ports        setup    +46.2   387.5 / 346.0   host_pgd_data[40] -> u_fill_router.g_slot[1].g_entry[1].beat[40]/D
+     slice_to_top setup   +278.0   395.6 / 339.6   u_slice0/u_fill.ready_q -> u_port0.fill_permit/D
+     top_to_slice setup   +187.1   397.1 / 229.0   u_main_reset_sync.rst_n -> u_slice2/u_finder.u_hash_banks.u_first_gate.u_cell/ENA
+     slice        setup    +30.5   388.3 / 340.1   u_slice2/u_page.page_limit_q[1] -> u_slice2/u_formatter.out_limit/D
+     top          hold     +26.6   340.1 / 393.5   g_staging[2].u_staging.skid_read_index[2] -> g_staging[2].u_staging.skid_write_index[0]/SI
+     ports        hold     +67.8   336.5 / 395.7   host_snp_pfn[15] -> snoop_pfn[15]/D
+     slice_to_top hold     +63.3   337.8 / 402.7   u_slice2/u_frame.frm_data[106] -> u_port2.frame_data[106]/D
+     top_to_slice hold    +141.0   336.5 / 406.3   scan_in[4] -> u_slice0/u_packer.g_row[2].g_byte[2].byte_q[7]/SI
+     slice        hold     +44.3   333.9 / 402.9   u_slice0/u_finder.u_window.out_byte[31] -> u_slice0/u_parser.ev_byte[31]/D
+   func FF: setup +225.5 ps, hold +11.9 ps; mean clk flop arrival top 248.3 ps, slices 238.0 ps, top late by 10.3 ps
+     class        check  slack  launch / capture   worst path
+     top          setup   +296.4   242.4 / 217.3   u_port3.frame_valid -> scan_lockup_7/D
+     ports        setup   +225.5   254.4 / 207.7   link_ready -> u_link_arbiter.queue_count[1]/D
+     slice_to_top setup   +565.5   239.3 / 208.1   u_slice0/u_fill.ready_q -> u_port0.fill_permit/D
+     top_to_slice setup   +499.2   239.7 / 141.7   u_main_reset_sync.rst_n -> u_slice2/u_finder.u_hash_banks.u_first_gate.u_cell/ENA
+     slice        setup   +282.4   239.2 / 198.4   u_slice1/u_finder.u_window.g_slot[7].slot[55] -> u_slice1/scan_lockup_5/D
+     top          hold     +11.9   207.2 / 239.9   g_staging[0].u_staging.stored_available -> g_staging[0].u_staging.info_length[3][8]/SI
+     ports        hold     +40.3   220.4 / 238.0   host_snp_pfn[15] -> snoop_pfn[15]/D
+     slice_to_top hold     +23.7   204.7 / 245.8   u_slice2/u_frame.frm_data[122] -> u_port2.frame_data[122]/D
+     top_to_slice hold     +67.8   224.4 / 254.1   u_port1.ring_in_data[2] -> u_slice1/u_ring.command[2]/D
+     slice        hold     +16.8   208.5 / 243.4   u_slice3/u_finder.u_hash_banks.last_index[1] -> u_slice3/u_finder.u_hash_banks.last_index[2]/SI
+
+With its registers held in the top region the grade's top is 33.0 ps late
+at SS, against 40.0 ps before, and the worst flat setup path is a slice's
+own (+54.4 ps, as before). Release 1.3's top is 5.4 ps late after the trim,
+and its figure is again the slice's +30.5 ps; the ports class, which set
++13.4 ps before, now reads +46.2 ps, since this layout's host input paths
+are shorter.

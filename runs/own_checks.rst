@@ -269,3 +269,19 @@ checks-r14`` passed every check. The metal-only form's two cases on a used
 spare flop (``spares-used``, ``floorplan-used``) stay in
 ``scripts/check_selftest.sh`` for that form, and the release no longer
 runs them.
+
+The port reset
+--------------
+
+When the tops of releases 1.0 to 1.3 were laid out again for the port reset
+(``reset_ports.rst``), the flat check failed on three first layouts that
+sign-off passed: the grade's top at 136.9 ps of skew and -14.2 ps of flat
+setup, release 1.3's with ``u_slice0``'s ``rst_n`` at 477.5 ps outside
+against 400, and release 1.0's, once held to its first pins, with the far
+slices' ``rst_n`` at 435.7 ps and ``u_slice1``'s frame outputs at 486.5 ps
+outside. After the flow settings that followed, ``make checks``,
+``checks-eco1``, ``checks-1100``, ``checks-r13`` and ``checks-r14`` passed
+every check on the final layouts in the clean clone. The self-tests
+(``make checks-selftest``, ``checks-r13-selftest``, ``checks-r14-selftest``,
+``views-selftest``, ``views-selftest-1.4``) were not run again, since no
+check script changed.

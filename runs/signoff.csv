@@ -96,20 +96,20 @@ pce_top,bench_records_page_cycles,1052
 pce_top,bench_short_page_cycles,1052
 pce_top,bench_stored_mbps,12313
 pce_top,bench_zero_page_cycles,1052
-pce_top,cell_area_um2,5526.17
+pce_top,cell_area_um2,5334.6
 pce_top,core_area_um2,93392
 pce_top,die_area_um2,95304.1
 pce_top,engine_mbps_per_lane,3719.75
 pce_top,excepted_endpoints,509
 pce_top,exceptions,12
-pce_top,hold_slack_ns,0.005746
+pce_top,hold_slack_ns,0.010667
 pce_top,max_delays_ns,16
 pce_top,period_ns,1
-pce_top,power_mw,340.945
-pce_top,setup_slack_ns,0.043037
-pce_top,synth_cells,20464
+pce_top,power_mw,340.511
+pce_top,setup_slack_ns,0.079107
+pce_top,synth_cells,20382
 pce_top,timed_endpoints,32474
-pce_top,wire_length_um,468820
+pce_top,wire_length_um,447179
 pce_top_1100,bench_cycles,19552
 pce_top_1100,bench_engine_mbps,14893
 pce_top_1100,bench_many_short_page_cycles,1053
@@ -119,20 +119,20 @@ pce_top_1100,bench_records_page_cycles,1053
 pce_top_1100,bench_short_page_cycles,1053
 pce_top_1100,bench_stored_mbps,12344
 pce_top_1100,bench_zero_page_cycles,1052
-pce_top_1100,cell_area_um2,5414.55
+pce_top_1100,cell_area_um2,5415.86
 pce_top_1100,core_area_um2,93392
 pce_top_1100,die_area_um2,95304.1
 pce_top_1100,engine_mbps_per_lane,4095.98
 pce_top_1100,excepted_endpoints,509
 pce_top_1100,exceptions,12
-pce_top_1100,hold_slack_ns,0.010959
+pce_top_1100,hold_slack_ns,0.01134
 pce_top_1100,max_delays_ns,15.909
 pce_top_1100,period_ns,0.909
-pce_top_1100,power_mw,373.903
-pce_top_1100,setup_slack_ns,0.025207
-pce_top_1100,synth_cells,20540
+pce_top_1100,power_mw,374.023
+pce_top_1100,setup_slack_ns,0.03558
+pce_top_1100,synth_cells,20564
 pce_top_1100,timed_endpoints,32474
-pce_top_1100,wire_length_um,427579
+pce_top_1100,wire_length_um,454475
 pce_top_eco1,bench_cycles,19153
 pce_top_eco1,bench_engine_mbps,14879
 pce_top_eco1,bench_many_short_page_cycles,1053
@@ -142,20 +142,20 @@ pce_top_eco1,bench_records_page_cycles,1052
 pce_top_eco1,bench_short_page_cycles,1052
 pce_top_eco1,bench_stored_mbps,12313
 pce_top_eco1,bench_zero_page_cycles,1052
-pce_top_eco1,cell_area_um2,5526.17
+pce_top_eco1,cell_area_um2,5334.6
 pce_top_eco1,core_area_um2,93392
 pce_top_eco1,die_area_um2,95304.1
 pce_top_eco1,engine_mbps_per_lane,3719.75
 pce_top_eco1,excepted_endpoints,509
 pce_top_eco1,exceptions,12
-pce_top_eco1,hold_slack_ns,0.005746
+pce_top_eco1,hold_slack_ns,0.010667
 pce_top_eco1,max_delays_ns,16
 pce_top_eco1,period_ns,1
-pce_top_eco1,power_mw,340.589
-pce_top_eco1,setup_slack_ns,0.043037
-pce_top_eco1,synth_cells,20464
+pce_top_eco1,power_mw,340.16
+pce_top_eco1,setup_slack_ns,0.079107
+pce_top_eco1,synth_cells,20382
 pce_top_eco1,timed_endpoints,32474
-pce_top_eco1,wire_length_um,468820
+pce_top_eco1,wire_length_um,447179
 pce_top_r13,bench_cycles,19552
 pce_top_r13,bench_engine_mbps,14893
 pce_top_r13,bench_many_short_page_cycles,1053
@@ -165,20 +165,20 @@ pce_top_r13,bench_records_page_cycles,1053
 pce_top_r13,bench_short_page_cycles,1053
 pce_top_r13,bench_stored_mbps,12344
 pce_top_r13,bench_zero_page_cycles,1052
-pce_top_r13,cell_area_um2,5459.12
+pce_top_r13,cell_area_um2,5443.27
 pce_top_r13,core_area_um2,93392
 pce_top_r13,die_area_um2,95304.1
 pce_top_r13,engine_mbps_per_lane,4095.98
 pce_top_r13,excepted_endpoints,509
 pce_top_r13,exceptions,12
-pce_top_r13,hold_slack_ns,0.011867
+pce_top_r13,hold_slack_ns,0.011901
 pce_top_r13,max_delays_ns,15.909
 pce_top_r13,period_ns,0.909
-pce_top_r13,power_mw,373.875
-pce_top_r13,setup_slack_ns,0.02723
-pce_top_r13,synth_cells,20540
+pce_top_r13,power_mw,373.95
+pce_top_r13,setup_slack_ns,0.032797
+pce_top_r13,synth_cells,20564
 pce_top_r13,timed_endpoints,32474
-pce_top_r13,wire_length_um,443979
+pce_top_r13,wire_length_um,437059
 pce_top_r14,bench_cycles,19552
 pce_top_r14,bench_engine_mbps,14893
 pce_top_r14,bench_fenced_mbps,11782
