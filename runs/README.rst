@@ -93,9 +93,11 @@ top 1.2 run 2, latches, rst_n  GDS, flat timing FAIL    +9.7      0     +27.0 / 
 top 1.2 run 3, registers       GDS, flat budget FAIL    +102.4    0     +21.2 / +11.8  0        0      5,394     ``reset_ports.rst``
 top 1.2 run 4 (65cf02f)        GDS, flat timing PASS    +36.7     0     +30.4 / +11.8  0        0      5,416     ``reset_ports.rst``
 top 1.3 run 2 (65cf02f)        GDS, flat timing PASS    +29.9     0     +27.3 / +12.1  0        0      5,443     ``reset_ports.rst``
-top 1.0 run 2, pins (6a465b4)  GDS, flat timing PASS    +54.6     0     +30.8 / +12.3  0        0      5,462     ``reset_ports.rst``
-clean clone, top 1.0           GDS, sign-off PASS       +68.1     0     +30.7 / +12.3  0        0      5,462     ``reset_ports.rst``
-clean clone, top 1.1           GDS merge, sign-off PASS +39.1     0     +30.7 / +12.3  0        0      5,462     ``reset_ports.rst``
+top 1.0 run 2, pins (6a465b4)  GDS, flat budget FAIL    +54.6     0     +30.8 / +12.3  0        0      5,462     ``reset_ports.rst``
+top 1.0 run 3, region, 390 ps  GDS, flat timing FAIL    +51.9     0     +31.1 / +7.6   0        0      5,275     ``reset_ports.rst``
+top 1.0 run 4 (d4a8af2)        GDS, flat timing PASS    +58.8     0     +28.6 / +11.8  0        0      5,335     ``reset_ports.rst``
+clean clone, top 1.0           GDS, sign-off PASS       +79.1     0     +28.6 / +10.7  0        0      5,335     ``reset_ports.rst``
+clean clone, top 1.1           GDS merge, sign-off PASS +79.1     0     +28.6 / +10.7  0        0      5,335     ``reset_ports.rst``
 clean clone, top 1.2           GDS, sign-off PASS       +35.6     0     +29.4 / +11.3  0        0      5,416     ``reset_ports.rst``
 clean clone, top 1.3           GDS, sign-off PASS       +32.8     0     +26.5 / +11.9  0        0      5,443     ``reset_ports.rst``
 clean clone, top 1.4           GDS, sign-off PASS       +37.4     0     +27.4 / +11.7  0        0      5,494     ``reset_ports.rst``
@@ -106,5 +108,5 @@ nine configurations in the clean clone of the port reset
 (``reset_ports.rst``): the slices' and ``pce_top_r14``'s from the run of
 commit 2a8280a, which wrote the slices' rows unchanged, ``pce_top_1100``'s
 and ``pce_top_r13``'s from their runs at commit 65cf02f and ``pce_top``'s
-and ``pce_top_eco1``'s from theirs at commit 6a465b4. Slack of the sign-off rows
+and ``pce_top_eco1``'s from theirs at commit d4a8af2. Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.
