@@ -55,9 +55,9 @@ Why new layouts
 ---------------
 
 Releases 1.0 to 1.2 carry no spare cells, so their tops are laid out again
-from synthesis with their own flows, unchanged. Release 1.3's top carries
-spares and could take the change in metal alone. It is laid out again
-instead, with release 1.3's top flow unchanged, for two reasons. Its netlist
+from synthesis with their own flows. Release 1.3's top carries spares and
+could take the change in metal alone. It is laid out again instead, with
+release 1.3's top flow, for two reasons. Its netlist
 is the grade's, which changes with the same sources, so make rebuilds it
 from the mended netlist without a stage of its own. And the change moves
 twelve registers' reset from a buffered tree onto a flop that had one load,
@@ -111,7 +111,7 @@ registers (commit 65cf02f):
   beside the far slice, joined by a net that repair leaves alone
   (``PCE_FAR_RESETS``, ``flow/top_ports.tcl``). The register's net reaches
   the driver as one more load, and the register stays where it was placed.
-  Releases 1.2 and 1.3 set it.
+  Releases 1.2 and 1.3 set it, and release 1.0 since commit d4a8af2.
 - The grade holds its registers and lockup latches in the top region and
   its far input port registers beside their edge drivers, with release
   1.3's settings (``PCE_REGION_REGISTERS``, ``PCE_REGION_LOCKUPS``,
