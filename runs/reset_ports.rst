@@ -118,7 +118,9 @@ registers (commit 65cf02f):
   ``PCE_PORT_REGISTER_BUFFERS``).
 
 The grade took three runs. Holding the latches alone, with the reset
-crossing, left 22 registers outside the region and skew at 104.2 ps. With
+crossing, left 22 registers outside the region and skew at 104.2 ps (a
+trial whose variant of ``registers_into_region``, latches without
+registers, was not kept). With
 the registers held too, skew fell to 79.0 ps but the far fill inputs read
 457.8 and 466.7 ps outside, because 64 of the far slices' input port
 registers sat behind buffers that hid them from the step that holds them
