@@ -48,16 +48,14 @@ SLICE_ENV = PCE_LEVEL=slice PCE_BUILD=$(SLICE_DIR) PCE_NETLIST=$(SLICE_DIR)/synt
 # and the far slices' rst_n arrived up to 435.7 ps outside, against 400.
 # Held in the region, the top's own tree came out 274 ps long, where release
 # 1.0's first layout had about 390, so the H-tree pads by the grade's
-# estimate (flow/grade.mk).
-TOP_TREE_PS ?= 270
-
+# estimate (GRADE_TOP_TREE_PS, flow/grade.mk).
 TOP_ENV = PCE_LEVEL=top PCE_BUILD=$(TOP_DIR) PCE_NETLIST=$(TOP_DIR)/synth.v \
   PCE_SDC=constraints/pce_top.flow.sdc PCE_SIGN_SDC=constraints/pce_top.func.sdc \
   PCE_SIGNAL_LAYERS=M2-M7 PCE_PLACE_DENSITY=$(TOP_DENSITY) \
   PCE_CHAIN_BLOCKS="u_slice0 u_slice1 self u_slice2 u_slice3" \
   PCE_SLICE_VIEWS=$(SLICE_DIR)/views PCE_ROUTER_SETTINGS=$(PNR_SETTINGS) PCE_PIN_PLACEMENT=flow/pce_top_pins.tcl \
   PCE_REGION_REGISTERS=1 PCE_REGION_LOCKUPS=1 PCE_PORT_REGISTER_BUFFERS=1 PCE_FAR_RESETS=1 \
-  PCE_TOP_TREE_PS=$(TOP_TREE_PS)
+  PCE_TOP_TREE_PS=$(GRADE_TOP_TREE_PS)
 
 SLICE_VIEWS := $(SLICE_DIR)/views/pce_slice.lef \
   $(foreach corner,slow typical fast,$(SLICE_DIR)/views/pce_slice_$(corner).lib)

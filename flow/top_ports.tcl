@@ -168,6 +168,46 @@ proc pin_buffers {pin} {
   return $found
 }
 
+# The far slices beside their inner neighbours, as slice, its box, the
+# inner slice's box, its port group and side
+proc far_sides {} {
+  set block [ord::get_db_block]
+  list \
+    u_slice0 [[$block findInst u_slice0] getBBox] [[$block findInst u_slice1] getBBox] ports_west west \
+    u_slice3 [[$block findInst u_slice3] getBBox] [[$block findInst u_slice2] getBBox] ports_east east
+}
+
+# A crossing's ends in um: in the channel beside the far slice and at the
+# top region's edge beside the inner one
+proc crossing_ends {far inner side} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$side eq "west"} {
+    return [list [expr {double([$far xMax]) / $dbu + 0.5}] [expr {double([$inner xMax]) / $dbu + 0.5}]]
+  }
+  list [expr {double([$far xMin]) / $dbu - 2.5}] [expr {double([$inner xMin]) / $dbu - 2.5}]
+}
+
+# the row of a pin's middle, in um
+proc pin_row {pin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height 0.27
+  set box [$pin getBBox]
+  expr {floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_height) * $row_height}
+}
+
+set ::pce_crossing_driver BUFx12f_ASAP7_75t_R
+set ::pce_crossing_receiver BUFx4f_ASAP7_75t_R
+
+# An input's crossing: a receiver on the slice's pin in the channel, fed from
+# a strong driver at the region's edge; gives the receiver and the driver
+proc input_crossing {slice name tag channel_x edge_x y} {
+  set rx [insert_buffer -buffer_cell $::pce_crossing_receiver -load_pins [list "$slice/$name"] \
+    -location [list $channel_x $y] -buffer_name ${slice}_${tag}_rx -net_name ${slice}_${tag}_in]
+  set tx [insert_buffer -buffer_cell $::pce_crossing_driver -load_pins [list "[get_name $rx]/A"] \
+    -location [list $edge_x $y] -buffer_name ${slice}_${tag}_tx -net_name ${slice}_${tag}_cross]
+  list $rx $tx
+}
+
 # Far slices' buses. Each wire of u_slice0 and u_slice3 crosses the inner
 # slice, where no cell can stand, so it gets one strong driver and one
 # receiver, placed on the pin's row: at the region's edge in the port fence,
@@ -178,12 +218,6 @@ proc pin_buffers {pin} {
 proc buffer_far_buses {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set row_height 0.27
-  set strong BUFx12f_ASAP7_75t_R
-  set receiver BUFx4f_ASAP7_75t_R
-  set sides [list \
-    u_slice0 [[$block findInst u_slice0] getBBox] [[$block findInst u_slice1] getBBox] ports_west west \
-    u_slice3 [[$block findInst u_slice3] getBBox] [[$block findInst u_slice2] getBBox] ports_east east]
   set crossing_nets {}
   set placed {}
   set ::pce_port_moved {}
@@ -201,34 +235,23 @@ proc buffer_far_buses {} {
   if {[info exists ::env(PCE_PORT_REGISTER_BUFFERS)]} { set stripped [lsort -unique $stripped] }
   if {[llength $stripped]} { remove_buffers [get_cells $stripped] }
   puts "far buses: [llength $stripped] placement buffers taken off"
-  foreach {slice far inner group_name side} $sides {
+  foreach {slice far inner group_name side} [far_sides] {
     set group [dict get $::pce_port_groups $group_name]
-    if {$side eq "west"} {
-      set channel_x [expr {double([$far xMax]) / $dbu + 0.5}]
-      set edge_x [expr {double([$inner xMax]) / $dbu + 0.5}]
-    } else {
-      set channel_x [expr {double([$far xMin]) / $dbu - 2.5}]
-      set edge_x [expr {double([$inner xMin]) / $dbu - 2.5}]
-    }
+    lassign [crossing_ends $far $inner $side] channel_x edge_x
     set count 0
     foreach pin [slice_port_pins $slice] {
       set name [[$pin getMTerm] getName]
-      set box [$pin getBBox]
-      set y [expr {floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_height) * $row_height}]
+      set y [pin_row $pin]
       set tag [string map {[ _ ] ""} $name]
       set net [$pin getNet]
       if {[$pin isInputSignal]} {
-        # receiver on the pin, fed from a strong driver at the region's edge
-        set rx [insert_buffer -buffer_cell $receiver -load_pins [list "$slice/$name"] \
-          -location [list $channel_x $y] -buffer_name ${slice}_${tag}_rx -net_name ${slice}_${tag}_in]
-        set tx [insert_buffer -buffer_cell $strong -load_pins [list "[get_name $rx]/A"] \
-          -location [list $edge_x $y] -buffer_name ${slice}_${tag}_tx -net_name ${slice}_${tag}_cross]
+        lassign [input_crossing $slice $name $tag $channel_x $edge_x $y] rx tx
       } else {
         # strong driver on the pin, into a receiver at the region's edge
-        set tx [insert_buffer -buffer_cell $strong -net [$net getName] \
+        set tx [insert_buffer -buffer_cell $::pce_crossing_driver -net [$net getName] \
           -location [list $channel_x $y] -buffer_name ${slice}_${tag}_tx -net_name ${slice}_${tag}_cross]
         set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_name $tx]/Y]] -filter "direction == input"]
-        set rx [insert_buffer -buffer_cell $receiver -load_pins $loads \
+        set rx [insert_buffer -buffer_cell $::pce_crossing_receiver -load_pins $loads \
           -location [list $edge_x $y] -buffer_name ${slice}_${tag}_rx -net_name ${slice}_${tag}_out]
       }
       set edge_cell [expr {[$pin isInputSignal] ? $tx : $rx}]
@@ -272,28 +295,12 @@ proc buffer_far_buses {} {
 # as one more load. The register itself stays where placement put it.
 proc buffer_far_resets {} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set row_height 0.27
-  set sides [list \
-    u_slice0 [[$block findInst u_slice0] getBBox] [[$block findInst u_slice1] getBBox] ports_west west \
-    u_slice3 [[$block findInst u_slice3] getBBox] [[$block findInst u_slice2] getBBox] ports_east east]
   set crossing_nets {}
   set placed {}
-  foreach {slice far inner group_name side} $sides {
+  foreach {slice far inner group_name side} [far_sides] {
     set pin [[$block findInst $slice] findITerm rst_n]
-    if {$side eq "west"} {
-      set channel_x [expr {double([$far xMax]) / $dbu + 0.5}]
-      set edge_x [expr {double([$inner xMax]) / $dbu + 0.5}]
-    } else {
-      set channel_x [expr {double([$far xMin]) / $dbu - 2.5}]
-      set edge_x [expr {double([$inner xMin]) / $dbu - 2.5}]
-    }
-    set box [$pin getBBox]
-    set y [expr {floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_height) * $row_height}]
-    set rx [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [list "$slice/rst_n"] \
-      -location [list $channel_x $y] -buffer_name ${slice}_rst_n_rx -net_name ${slice}_rst_n_in]
-    set tx [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list "[get_name $rx]/A"] \
-      -location [list $edge_x $y] -buffer_name ${slice}_rst_n_tx -net_name ${slice}_rst_n_cross]
+    lassign [crossing_ends $far $inner $side] channel_x edge_x
+    lassign [input_crossing $slice rst_n rst_n $channel_x $edge_x [pin_row $pin]] rx tx
     [dict get $::pce_port_groups $group_name] addInst [$block findInst [get_name $tx]]
     lappend crossing_nets [get_nets -of_objects [get_pins [get_name $tx]/Y]]
     lappend placed [get_name $tx] [get_name $rx]
