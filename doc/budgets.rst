@@ -51,7 +51,7 @@ Measured
 
 Flat timing of the final layouts (``make flat-timing``, on sign-off's
 netlists and SPEF of both levels) measures each share from the slice's mean
-clock arrival. On the clean clone of commit d4a8af2 every position
+clock arrival. In the clean run of commit d1b9b7d every position
 of release 1.1 (``make checks-eco1``, the ECO'd slice in the 1.0 top) keeps
 within every budget at SS:
 
@@ -139,8 +139,8 @@ eleven clk periods for setup, which is as many whole periods as fit in a
 10 ns shift cycle at 909 ps.
 
 Flat timing of the grade's final layouts (``make checks-1100``)
-measures each share from the slice's mean clock arrival at 909 ps. On the
-clean clone of commit 6a465b4 the positions read at SS:
+measures each share from the slice's mean clock arrival at 909 ps. In the
+clean run of commit d1b9b7d the positions read at SS:
 
 ========== ======================= ===== ========= ======== ======== ========
 slice      ports                   dir   outside   budget   inside   budget

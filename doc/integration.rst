@@ -205,7 +205,7 @@ and the engine's port delays given above, so a chip can take either grade
 in the same place with the same constraints apart from the clock. The
 grade's register arrivals differ from release 1.1's, and the middle of their
 range (379.2 to 444.6 ps at SS, 227.0 to 275.8 ps at FF in ``make
-checks-1100`` on the clean clone of commit 6a465b4), 412 ps at SS and 251 ps
+checks-1100`` in the clean run of commit d1b9b7d), 412 ps at SS and 251 ps
 at FF, is the insertion delay to give the chip's tree. Its power is given in the specification (Release 1.2,
 Power). Each release has its own views:
 
@@ -249,8 +249,8 @@ spare-cell maps of both levels     1.3 only, since no earlier release has spares
 
 The grade's register arrivals and insertion delay given above don't carry
 over, because release 1.3's tree is built again and the top's branch trimmed
-to the slices'. In release 1.3's flat timing (``make checks-r13`` on the
-clean clone of commit 6a465b4) the insertion delay is 416.4 ps at SS,
+to the slices'. In release 1.3's flat timing (``make checks-r13`` in the
+clean run of commit d1b9b7d) the insertion delay is 416.4 ps at SS,
 the top's clk flip-flops arrive 5.4 ps after the slices' on average, and the
 skew over both levels is 50.9 ps at SS and 46.0 ps at FF.
 

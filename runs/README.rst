@@ -96,17 +96,18 @@ top 1.3 run 2 (65cf02f)        GDS, flat timing PASS    +29.9     0     +27.3 / 
 top 1.0 run 2, pins (6a465b4)  GDS, flat budget FAIL    +54.6     0     +30.8 / +12.3  0        0      5,462     ``reset_ports.rst``
 top 1.0 run 3, region, 390 ps  GDS, flat timing FAIL    +51.9     0     +31.1 / +7.6   0        0      5,275     ``reset_ports.rst``
 top 1.0 run 4 (d4a8af2)        GDS, flat timing PASS    +58.8     0     +28.6 / +11.8  0        0      5,335     ``reset_ports.rst``
-clean clone, top 1.0           GDS, sign-off PASS       +79.1     0     +28.6 / +10.7  0        0      5,335     ``reset_ports.rst``
-clean clone, top 1.1           GDS merge, sign-off PASS +79.1     0     +28.6 / +10.7  0        0      5,335     ``reset_ports.rst``
-clean clone, top 1.2           GDS, sign-off PASS       +35.6     0     +29.4 / +11.3  0        0      5,416     ``reset_ports.rst``
-clean clone, top 1.3           GDS, sign-off PASS       +32.8     0     +26.5 / +11.9  0        0      5,443     ``reset_ports.rst``
-clean clone, top 1.4           GDS, sign-off PASS       +37.4     0     +27.4 / +11.7  0        0      5,494     ``reset_ports.rst``
+first clean run, top 1.0       GDS, sign-off PASS       +79.1     0     +28.6 / +10.7  0        0      5,335     ``reset_ports.rst``
+first clean run, top 1.1       GDS merge, sign-off PASS +79.1     0     +28.6 / +10.7  0        0      5,335     ``reset_ports.rst``
+first clean run, top 1.2       GDS, sign-off PASS       +35.6     0     +29.4 / +11.3  0        0      5,416     ``reset_ports.rst``
+first clean run, top 1.3       GDS, sign-off PASS       +32.8     0     +26.5 / +11.9  0        0      5,443     ``reset_ports.rst``
+first clean run, top 1.4       GDS, sign-off PASS       +37.4     0     +27.4 / +11.7  0        0      5,494     ``reset_ports.rst``
+clean run d1b9b7d, all nine    GDS, sign-off PASS (9)   -         -     -              0        0      -         ``reset_ports.rst``
+clean run d1b9b7d, own checks  five releases, PASS      -         -     -              -        -      -         ``reset_ports.rst``
 ============================== ======================== ========= ===== ============== ======== ====== ========= =======================
 
 ``signoff.csv`` holds the figures that ``signoff --record`` wrote for all
-nine configurations in the clean clone of the port reset
-(``reset_ports.rst``): the slices' and ``pce_top_r14``'s from the run of
-commit 2a8280a, which wrote the slices' rows unchanged, ``pce_top_1100``'s
-and ``pce_top_r13``'s from their runs at commit 65cf02f and ``pce_top``'s
-and ``pce_top_eco1``'s from theirs at commit d4a8af2. Slack of the sign-off rows
+nine configurations in the clean run of commit d1b9b7d (``make -j2 signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder,
+``reset_ports.rst``, The clean run of the final commit), which wrote the
+file byte for byte as the earlier runs had left it. Slack of the sign-off rows
 is sign-off's worst over corners; flow rows give the flow's own figures.

@@ -281,7 +281,9 @@ against 400, and release 1.0's, once held to its first pins, with the far
 slices' ``rst_n`` at 435.7 ps and ``u_slice1``'s frame outputs at 486.5 ps
 outside. After the flow settings that followed, ``make checks``,
 ``checks-eco1``, ``checks-1100``, ``checks-r13`` and ``checks-r14`` passed
-every check on the final layouts in the clean clone. The self-tests
+every check on the final layouts in the first clean clone, and again, with
+the same figures, in the clean run of commit d1b9b7d, where ``make signoff``
+ran them after the nine sign-off runs. The self-tests
 (``make checks-selftest``, ``checks-r13-selftest``, ``checks-r14-selftest``,
 ``views-selftest``, ``views-selftest-1.4``) were not run again, since no
 check script changed.

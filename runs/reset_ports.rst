@@ -185,8 +185,8 @@ worst outside                  486.5 ps (out)   572.4 ps (out)   418 ps (out)
 flat check                     FAIL             FAIL             PASS
 ============================== ================ ================ ================
 
-The clean run
--------------
+The first clean run
+-------------------
 
 A fresh clone of commit 2a8280a with an empty build folder ran ``make -j2
 signoff SIGNOFF_FLAGS=--record``. Its layouts were those of the development
@@ -208,12 +208,50 @@ slices' feed points and the tops' came out unchanged throughout. Every own
 check was run by hand on the final layouts: ``make checks-1100``,
 ``checks-r13`` and ``checks-r14`` at 6a465b4 and ``make checks`` and
 ``checks-eco1`` at d4a8af2, all passing.
+The figures of these runs are those of the clean run of the final commit
+below, to the last digit.
+
+The hand-off views of every release were made again in the clone
+(``make views`` and ``views-1.0`` at d4a8af2, ``views-1.2``, ``views-1.3``
+and ``views-1.4`` at 6a465b4), each passing its checks, the engines' 547
+pins equal to the release before, and the integration tables made from
+them came out unchanged. The power tables (``power_1100.rst``,
+``power_r13.rst``, ``power_r14.rst``) and the flat paths of releases 1.2
+and 1.3 (``flat_paths.rst``) were made again from the same outputs.
+
+What was not run: a release run (``make release*``) of releases 1.0 to
+1.3; the bench's ring check on the RTL before the mend on its own (see
+above); the metal-only rehearsal, whose slice is unchanged.
+
+The clean run of the final commit
+---------------------------------
+
+A fresh clone of commit d1b9b7d, the last commit of the change, with an
+empty build folder ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` once and
+without a stop: synthesis and layout of every level of the five releases to
+GDS, the release 1.1 ECO on the routed slice and its merged GDS, sign-off of
+all nine configurations, and the own checks of ``make checks``,
+``checks-eco1``, ``checks-1100``, ``checks-r13`` and ``checks-r14``. The
+make ended with exit 0 after 6,840 s, each stage at 8 threads and two at a
+time.
+
+Every configuration gave SIGNOFF PASS: ``pce_slice`` (28 items passed),
+``pce_slice_eco1`` (29), ``pce_slice_1100`` (28), ``pce_slice_r13`` (28),
+``pce_top`` (29), ``pce_top_eco1`` (30), ``pce_top_1100`` (29),
+``pce_top_r13`` (29) and ``pce_top_r14`` (29). Every own check passed, 299
+lines of PASS and none of FAIL. The final DEFs are the development build's
+byte for byte: the slices ``2a7837f8f16f`` (release 1.0), ``4ab8724486d9``
+(release 1.1's ECO), ``0c5bf31c0074`` (the grade) and ``b72ff075dbbf``
+(release 1.3), and the tops ``483a81fc835f`` (release 1.0),
+``5bfdf4e48712`` (the grade), ``0ca7dae4aeca`` (release 1.3) and
+``96488c52407e`` (release 1.4). ``--record`` wrote ``signoff.csv`` byte for
+byte as it was committed, and every figure line of the own checks equals
+that of the first clean run's checks. The figures of the tops:
 
 ========================= ============== ============== ============== ============== ==============
 figure (sign-off)         1.0            1.1            1.2            1.3            1.4
 ========================= ============== ============== ============== ============== ==============
 configuration             pce_top        pce_top_eco1   pce_top_1100   pce_top_r13    pce_top_r14
-commit                    d4a8af2        d4a8af2        65cf02f        65cf02f        2a8280a
 verdict                   PASS (29)      PASS (30)      PASS (29)      PASS (29)      PASS (29)
 setup at SS               +79.1 ps       +79.1 ps       +35.6 ps       +32.8 ps       +37.4 ps
 hold at SS / FF           +28.6 / +10.7  +28.6 / +10.7  +29.4 / +11.3  +26.5 / +11.9  +27.4 / +11.7
@@ -231,7 +269,7 @@ FF. Each configuration's mutants are those of its earlier run, with the
 same survivors.
 
 The own checks on the final layouts, from ``make checks``, ``checks-eco1``,
-``checks-1100``, ``checks-r13`` and ``checks-r14`` in the clone (budgets in
+``checks-1100``, ``checks-r13`` and ``checks-r14`` in the run (budgets in
 ps; the inside budget is 520 ps at 1.0 GHz and 429 ps at 909 ps, the
 outside 450 ps, and 400 ps for ``rst_n``):
 
@@ -256,14 +294,18 @@ releases 1.3 and 1.4 also pass the spare-cell checks. The flat check is the
 one that caught the first layouts above, so it was seen failing on real
 layouts of this change before it passed.
 
-The hand-off views of every release were made again in the clone
-(``make views`` and ``views-1.0`` at d4a8af2, ``views-1.2``, ``views-1.3``
-and ``views-1.4`` at 6a465b4), each passing its checks, the engines' 547
-pins equal to the release before, and the integration tables made from
-them came out unchanged. The power tables (``power_1100.rst``,
-``power_r13.rst``, ``power_r14.rst``) and the flat paths of releases 1.2
-and 1.3 (``flat_paths.rst``) were made again from the same outputs.
 
-What was not run: a release run (``make release*``) of releases 1.0 to
-1.3; the bench's ring check on the RTL before the mend on its own (see
-above); the metal-only rehearsal, whose slice is unchanged.
+The slices' figures are those that the README quotes: setup at SS +54.2,
++49.4, +55.8 and +30.5 ps and hold at FF +8.3, +7.8, +13.2 and +15.0 ps
+for ``pce_slice``, ``pce_slice_eco1``, ``pce_slice_1100`` and
+``pce_slice_r13``. Sign-off's bench took 13.3 s in ``pce_top_r13`` and
+17.6 s in ``pce_top_r14`` (the limit is 40 s), a wall-clock figure that
+varies between runs.
+
+What ``make signoff`` does not run, and this run therefore did not: the
+release runs (``make release*``), the hand-off views (``make views*``) and
+the integration tables, the power tables, the flat paths, the checks'
+self-tests and the metal-only rehearsal. The committed power tables, flat
+paths and integration tables, and the views that the hand-off document
+describes, come from the first clean run and earlier ones, on layouts whose
+DEFs equal this run's.

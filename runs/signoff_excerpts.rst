@@ -457,14 +457,26 @@ The earlier metal-only form's third attempt, from a fresh clone of commit
 59ffbb8, ended ``SIGNOFF OPEN pce_top_r14 (not signed off): 29 passed; open:
 slack`` at -38.5 ps (``r14.rst``).
 
-The tops laid out again with the port reset
---------------------------------------------
+The clean run of the final commit
+---------------------------------
 
-From the clean clone of the port reset (``reset_ports.rst``), release 1.0's
-and 1.1's tops at commit d4a8af2, the grade's and release 1.3's at
-65cf02f::
+From the clean run of commit d1b9b7d (``make -j2 signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder,
+``reset_ports.rst``), the verdicts of all nine configurations, and the
+items behind the tops' figures that the README quotes::
 
+   SIGNOFF PASS pce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pce_slice_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pce_slice_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pce_slice_r13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pce_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS pce_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pce_top_r13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pce_top_r14: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+::
+
    pce_top coverage/lines: 100 % (at least 90), 1246 of 1246 covered
    pce_top mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    pce_top mutants/control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
@@ -472,7 +484,6 @@ and 1.1's tops at commit d4a8af2, the grade's and release 1.3's at
    pce_top ir/drop/VDD: 1.5714 % (at most 2), 11 mV at u_slice1 (227.31, 62.507)
    pce_top slack/setup/func/SS: 0.079107 ns (at least 0), g_table[3].u_table.dirty[3]$_DFFE_PP_/QN to u_link_arbiter.link_data[26]$_DFF_P_/D
    pce_top slack/hold/func/FF: 0.010667 ns (at least 0), u_port2.frame_data[34]$_DFF_P_/QN to u_port2.frame_data[113]$_DFF_P_/SI
-   SIGNOFF PASS pce_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
    pce_top_eco1 coverage/lines: 100 % (at least 90), 1262 of 1262 covered
    pce_top_eco1 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    pce_top_eco1 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
@@ -480,7 +491,6 @@ and 1.1's tops at commit d4a8af2, the grade's and release 1.3's at
    pce_top_eco1 ir/drop/VDD: 1.5701 % (at most 2), 11 mV at u_slice1 (227.31, 62.507)
    pce_top_eco1 slack/setup/func/SS: 0.079107 ns (at least 0), g_table[3].u_table.dirty[3]$_DFFE_PP_/QN to u_link_arbiter.link_data[26]$_DFF_P_/D
    pce_top_eco1 slack/hold/func/FF: 0.010667 ns (at least 0), u_port2.frame_data[34]$_DFF_P_/QN to u_port2.frame_data[113]$_DFF_P_/SI
-   SIGNOFF PASS pce_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    pce_top_1100 coverage/lines: 100 % (at least 90), 1262 of 1262 covered
    pce_top_1100 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    pce_top_1100 mutants/control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
@@ -488,7 +498,6 @@ and 1.1's tops at commit d4a8af2, the grade's and release 1.3's at
    pce_top_1100 ir/drop/VDD: 1.7109 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
    pce_top_1100 slack/setup/func/SS: 0.03558 ns (at least 0), host_pgd_valid to u_fill_router.last_error$_SDFF_PP0_/D
    pce_top_1100 slack/hold/func/FF: 0.01134 ns (at least 0), u_fill_router.g_slot[2].g_entry[1].beat[119]$_DFF_P_/QN to u_fill_router.g_slot[2].g_entry[1].beat[126]$_DFF_P_/SI
-   SIGNOFF PASS pce_top_r13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    pce_top_r13 coverage/lines: 100 % (at least 90), 1262 of 1262 covered
    pce_top_r13 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    pce_top_r13 mutants/control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
@@ -496,3 +505,10 @@ and 1.1's tops at commit d4a8af2, the grade's and release 1.3's at
    pce_top_r13 ir/drop/VDD: 1.71 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
    pce_top_r13 slack/setup/func/SS: 0.032797 ns (at least 0), host_pgd_data[40] to u_fill_router.g_slot[1].g_entry[1].beat[40]$_DFF_P_/D
    pce_top_r13 slack/hold/func/FF: 0.011901 ns (at least 0), g_staging[0].u_staging.stored_available$_DFFE_PP_/QN to g_staging[0].u_staging.info_length[3][8]$_DFFE_PP_/SI
+   pce_top_r14 coverage/lines: 100 % (at least 90), 1282 of 1282 covered
+   pce_top_r14 mutants/all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   pce_top_r14 mutants/control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   pce_top_r14 equiv/registers: 7522 of 7522 registers' next states proved equal to the synthesised netlist
+   pce_top_r14 ir/drop/VDD: 1.71 % (at most 2), 12 mV at u_slice1 (227.31, 62.507)
+   pce_top_r14 slack/setup/func/SS: 0.037354 ns (at least 0), link_ready to u_link_arbiter.g_queue[0].u_gate.u_cell/ENA
+   pce_top_r14 slack/hold/func/FF: 0.011656 ns (at least 0), g_table[1].u_table.dirty[3]$_DFFE_PP_/QN to g_table[1].u_table.valid[3]$_DFFE_PP_/SI
