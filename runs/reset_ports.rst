@@ -302,10 +302,19 @@ for ``pce_slice``, ``pce_slice_eco1``, ``pce_slice_1100`` and
 17.6 s in ``pce_top_r14`` (the limit is 40 s), a wall-clock figure that
 varies between runs.
 
-What ``make signoff`` does not run, and this run therefore did not: the
-release runs (``make release*``), the hand-off views (``make views*``) and
-the integration tables, the power tables, the flat paths, the checks'
-self-tests and the metal-only rehearsal. The committed power tables, flat
-paths and integration tables, and the views that the hand-off document
-describes, come from the first clean run and earlier ones, on layouts whose
-DEFs equal this run's.
+``make signoff`` does not make the power tables, the bus delays or the
+flat paths. They were made afterwards in the same clone from the run's
+outputs (``make power-table``, ``power-table-r14``, ``bus-delays`` with
+``BUS_LEVEL=build/grade`` and ``build/r13``, ``flat-paths-1100``,
+``flat-paths-r13`` and ``flat-paths-r14``), all with exit 0. The three
+power tables came out as committed, apart from the output path in
+``power_1100.rst``'s command line. The bus delays read worst 135.7 ps and a
+mean of 72.3 ps in the grade and 76.7 ps and 57.9 ps in release 1.3, as
+the README has them. The flat paths' logs equal the first clean run's line
+for line.
+
+Not run in this clone: the release runs (``make release*``), the hand-off
+views (``make views*``) and the integration tables made from them, the
+checks' self-tests and the metal-only rehearsal. The views that the
+hand-off document describes and the integration tables come from the first
+clean run, on layouts whose DEFs equal this run's.
